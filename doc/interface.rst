@@ -1,0 +1,678 @@
+========================
+bbrx interface reference
+========================
+
+1 Interfaces
+============
+
+bbrx has four interfaces. The converter delivers sample words on the west
+edge, the AHB-Lite slave on the north edge gives software the registers and
+the packet buffers, the MAC stream on the east edge carries every frame byte,
+and the scan ports sit on the south edge. Each port's prefix names its
+interface, and every port belongs to one clock. The interfaces are summarised
+in the table below.
+
+=============== ============================================== ============ =====
+Interface       Ports                                          Clock        Edge
+=============== ============================================== ============ =====
+Converter       ``adc_*``                                      ``adc_clk``  West
+AHB-Lite slave  ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``irq`` ``fab_clk``  North
+MAC stream      ``mac_*``, ``core_clk``, ``core_rst_n``        ``core_clk`` East
+Test            ``scan_*``                                     shift clocks South
+=============== ============================================== ============ =====
+
+Every port is sampled or driven on the rising edge of its clock. The three
+clocks are asynchronous to each other. Their periods, the port budgets and the
+behaviour inside the block are given in the bbrx receiver specification.
+
+2 Ports
+=======
+
+The ports are listed in the table below. Resets are active low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 12 7 48
+
+   * - Name
+     - Dir.
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``adc_clk``
+     - in
+     - 1
+     -
+     - West
+     - Converter word clock, 25 MHz
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - ``adc_clk``
+     - West
+     - Converter domain reset, asserted asynchronously, released through a
+       two-stage synchroniser
+   * - ``adc_data``
+     - in
+     - 64
+     - ``adc_clk``
+     - West
+     - Four complex 8-bit samples a word (receiver specification, section 4.1)
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - North
+     - Fabric clock, 50 MHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - ``fab_clk``
+     - North
+     - Fabric domain reset, released on a ``fab_clk`` edge, used directly
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fab_clk``
+     - North
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``fab_clk``
+     - North
+     - Byte address within the 4 KB window
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fab_clk``
+     - North
+     - Transfer type (IDLE 0, BUSY 1, NONSEQ 2, SEQ 3)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fab_clk``
+     - North
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fab_clk``
+     - North
+     - Transfer size (0 byte, 1 halfword, 2 word)
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fab_clk``
+     - North
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fab_clk``
+     - North
+     - 1 when the previous transfer on the bus has completed
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fab_clk``
+     - North
+     - 0 to extend the data phase. 1 in reset
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fab_clk``
+     - North
+     - Read data, in the last cycle of the data phase
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fab_clk``
+     - North
+     - 0 OKAY, 1 ERROR. 0 in reset
+   * - ``irq``
+     - out
+     - 1
+     - ``fab_clk``
+     - North
+     - Interrupt, active high level (section 6). 0 in reset
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - East
+     - Core clock, 133 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - East
+     - Core domain reset, asserted asynchronously, released through a
+       two-stage synchroniser
+   * - ``mac_tdata``
+     - out
+     - 8
+     - ``core_clk``
+     - East
+     - Frame byte
+   * - ``mac_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - East
+     - A beat is offered. 0 in reset
+   * - ``mac_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - East
+     - Last beat of a packet
+   * - ``mac_tuser``
+     - out
+     - 1
+     - ``core_clk``
+     - East
+     - On the last beat, 1 when the packet is good
+   * - ``mac_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - East
+     - The MAC takes the offered beat
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - South
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - South
+     - Test mode, reset ports drive their flip-flops directly
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - South
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - South
+     - Scan chain outputs
+
+3 Converter interface
+=====================
+
+A converter word is taken at every rising edge of ``adc_clk`` while the
+front-end gate is open, from two to three chips after a slot start until the
+slot end. Words at other times are ignored. The word format, the phases and
+the quantisation are given in the receiver specification, section 4.1. The
+converter side has no flow control, and every word is one chip at the nominal
+rate.
+
+4 AHB-Lite slave
+================
+
+4.1 Transfers
+-------------
+
+The slave takes a transfer at a rising edge of ``fab_clk`` where ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are 1 (NONSEQ or SEQ). That cycle is the
+address phase, and the data phase follows. SEQ is handled as a single transfer
+and bursts need no other support. IDLE and BUSY transfers get a zero-wait OKAY
+response. The data phases are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Transfer
+     - Wait states
+     - Data phase
+   * - Register read
+     - 0
+     - ``ahb_hrdata`` valid in the first data-phase cycle
+   * - Register write
+     - 0
+     - ``ahb_hwdata`` taken in the first data-phase cycle. The register holds
+       the new value from the next cycle
+   * - Buffer read
+     - 1
+     - ``ahb_hreadyout`` 0 in the first cycle, 1 with ``ahb_hrdata`` in the
+       second
+   * - ERROR cases (section 4.2)
+     - 1
+     - Two-cycle ERROR response
+   * - IDLE, BUSY
+     - 0
+     - OKAY
+
+Reads of any size return the whole 32-bit word, and ``ahb_haddr[1:0]`` is
+ignored by every access. A read that follows a write to the same register
+returns the new value.
+
+4.2 ERROR responses
+-------------------
+
+An ERROR response takes two cycles. In the first ``ahb_hresp`` is 1 and
+``ahb_hreadyout`` is 0, and in the second both are 1. A transfer that gets
+ERROR has no effect, and ``ahb_hrdata`` carries no meaning. The slave answers
+with ERROR in the cases below and in no other.
+
+* A write to a packet buffer (0x000 to 0x7FF).
+* An access to an unmapped address (0x840 to 0xFFF).
+* A register write whose ``ahb_hsize`` is not 2 (word).
+* Any access to CTRL, STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME or STREAM_STATUS
+  while the fabric side does not see the core out of reset.
+
+A write to a read-only register is answered OKAY and has no effect.
+
+4.3 Address map
+---------------
+
+The 4 KB window is divided as given in the table below.
+
+=============== =============== ============================================
+Offset          Content         Access
+=============== =============== ============================================
+0x000 to 0x3FF  Packet buffer 0 Read, one wait state
+0x400 to 0x7FF  Packet buffer 1 Read, one wait state
+0x800 to 0x83F  Registers       Section 5
+0x840 to 0xFFF  Unmapped        ERROR
+=============== =============== ============================================
+
+Frame byte j of a buffer (j = 0 is LEN) is at buffer offset j, in lane
+j modulo 4 of the word at offset 4 (j / 4), little-endian. A frame fills
+LEN + 3 bytes from offset 0. Words beyond the frame, and every word of a
+buffer that is not full, read as undefined data with OKAY.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are listed in the table below. Access R is read only, W write
+only, RW read and write, and W1C write 1 to clear. Reserved bits read 0 and
+ignore writes. Configuration registers can be written at any time, and the
+core uses the values captured at the last accepted ARM.
+
+====== ============== ======= ============= =========================================
+Offset Name           Access  Reset value   Content
+====== ============== ======= ============= =========================================
+0x800  CTRL           W, R    0x0000_0000   Commands, busy
+0x804  STATUS         R       0x0000_0100   State, last result, slot count
+0x808  SLOT_DELAY     RW      0x0000_0040   Arm to slot start
+0x80C  SLOT_LENGTH    RW      0x00FF_FFFF   Slot start to forced end
+0x810  SEARCH_CFG     RW      0x0030_2002   Windows, latest symbol, deadline
+0x814  THRESHOLD      RW      0x0000_0040   Peak over mean
+0x818  LOOP_CFG       RW      see 5.8       Tracking gains
+0x81C  IRQ_ENABLE     RW      0x0000_0007   Interrupt enables
+0x820  IRQ_STATUS     R, W1C  0x0000_0000   Interrupt sources
+0x824  BUF0_STATUS    R, W    0x0000_0000   Buffer 0 descriptor, release
+0x828  BUF1_STATUS    R, W    0x0000_0000   Buffer 1 descriptor, release
+0x82C  PEAK           R       0x0000_0000   Last search result
+0x830  PEAK_ENERGY    R       0x0000_0000   Energy of the last peak
+0x834  SEARCH_TIME    R       0x0000_0000   Cycles and passes of the last search
+0x838  STREAM_STATUS  R       0x0000_0000   Loss counters
+0x83C  ID             R       0xBB01_0020   Identity and size (32 correlators)
+====== ============== ======= ============= =========================================
+
+The reset values of STATUS, BUF0_STATUS, BUF1_STATUS, PEAK, PEAK_ENERGY,
+SEARCH_TIME and STREAM_STATUS are those after a core reset. The other reset
+values are those after a fabric reset.
+
+5.2 CTRL
+--------
+
+CTRL takes the commands and shows whether the receiver is busy. Its fields are
+given in the table below.
+
+===== ======= ====== ===== ====================================================
+Bits  Field   Access Reset Description
+===== ======= ====== ===== ====================================================
+0     ARM     W      0     1 arms a slot with the current configuration.
+                           Ignored while busy
+1     ABORT   W      0     1 ends the slot in progress with result 7 (aborted)
+0     busy    R      0     1 while a command is pending or the receiver is not
+                           idle
+31:1  \-      R      0     Reserved
+===== ======= ====== ===== ====================================================
+
+ARM is accepted only when busy reads 0 in the same cycle. An accepted ARM
+sends the command with a snapshot of SLOT_DELAY, SLOT_LENGTH, SEARCH_CFG,
+THRESHOLD and LOOP_CFG. Busy reads 1 from the cycle after the write until the
+slot has ended and the fabric side has seen the receiver idle.
+
+5.3 STATUS
+----------
+
+STATUS shows the receiver state and the last slot result. Its fields are given
+in the table below.
+
+====== ============ ====== ===== ================================================
+Bits   Field        Access Reset Description
+====== ============ ====== ===== ================================================
+2:0    state        R      0     0 idle, 1 armed, 2 search, 3 track, 4 frame
+6:4    result       R      0     Result of the last slot that ended
+8      core ready   R      1     The fabric side sees the core out of reset
+19:16  slots ended  R      0     Slots ended since the core reset, modulo 16
+====== ============ ====== ===== ================================================
+
+The result values are listed in the receiver specification, section 3.2.
+
+A read of STATUS while the core is not seen out of reset gets ERROR, so the
+core-ready bit reads 1 on every read that completes.
+
+5.4 SLOT_DELAY and SLOT_LENGTH
+------------------------------
+
+Both registers hold a count of core cycles in bits 23:0. Their fields are
+given in the table below.
+
+=========== ====== ====== ========= ==========================================
+Register    Bits   Access Reset     Description
+=========== ====== ====== ========= ==========================================
+SLOT_DELAY  23:0   RW     64        Core cycles from the accepted ARM to the
+                                    slot start
+SLOT_LENGTH 23:0   RW     16777215  Core cycles from the slot start to the
+                                    forced slot end (result 5)
+=========== ====== ====== ========= ==========================================
+
+5.5 SEARCH_CFG
+--------------
+
+SEARCH_CFG sets the search and the start-of-frame deadline. Its fields are
+given in the table below.
+
+====== ================ ====== ===== ===========================================
+Bits   Field            Access Reset Description
+====== ================ ====== ===== ===========================================
+2:0    windows          RW     2     Windows searched a slot, capped at the
+                                     size's window cap (ID[7:0] 24: 1, 32: 2,
+                                     40: 2, 48: 3)
+13:8   latest symbol    RW     32    A window result counts only while
+                                     ``symbol_count`` is at most this value
+23:16  deadline         RW     48    Symbols from the tracking start to the
+                                     start-of-frame timeout
+====== ================ ====== ===== ===========================================
+
+5.6 THRESHOLD
+-------------
+
+THRESHOLD sets the detection ratio. Its field is given in the table below.
+
+===== =========== ====== ===== =================================================
+Bits  Field       Access Reset Description
+===== =========== ====== ===== =================================================
+7:0   threshold   RW     64    Peak over mean energy, in sixteenths. A window is
+                               found when 3968 x peak > threshold x E_sum
+===== =========== ====== ===== =================================================
+
+5.7 IRQ_ENABLE and IRQ_STATUS
+-----------------------------
+
+The interrupt sources and their enables are given in the table below.
+
+===== ============== ============ ============= ===== ============================
+Bit   Source         IRQ_STATUS   IRQ_ENABLE    Reset Description
+===== ============== ============ ============= ===== ============================
+0     buffer 0 full  R            RW, reset 1   0     Level, BUF0_STATUS full
+1     buffer 1 full  R            RW, reset 1   0     Level, BUF1_STATUS full
+2     slot end       R, W1C       RW, reset 1   0     Set at every slot end
+===== ============== ============ ============= ===== ============================
+
+The Reset column gives the IRQ_STATUS bit. Bits 0 and 1 follow the full flags
+and ignore writes. Bit 2 is cleared by writing 1 to it.
+
+5.8 LOOP_CFG
+------------
+
+LOOP_CFG holds the tracking gains as shifts. Its fields and reset values are
+set with the tracking unit (receiver specification, section 11).
+
+5.9 BUF0_STATUS and BUF1_STATUS
+-------------------------------
+
+Each buffer has a status register, BUF0_STATUS at 0x824 and BUF1_STATUS at
+0x828. Its fields are given in the table below.
+
+====== ============ ====== ===== ===============================================
+Bits   Field        Access Reset Description
+====== ============ ====== ===== ===============================================
+0      full         R      0     The buffer holds a completed frame
+1      CRC good     R      0     The frame's CRC check passed
+7:4    sequence     R      0     Completed frames since the core reset, modulo
+                                 16, at this frame
+24:16  bytes        R      0     Frame bytes, LEN + 3
+0      release      W      \-    1 releases the buffer, 0 has no effect
+====== ============ ====== ===== ===============================================
+
+Bits 1, 7:4 and 24:16 are valid while full is 1. A release written while full
+reads 0 has no effect.
+
+5.10 PEAK, PEAK_ENERGY and SEARCH_TIME
+--------------------------------------
+
+These registers show the last window search of the last slot. Their fields are
+given in the table below.
+
+============ ====== ============ ====== =========================================
+Register     Bits   Field        Access Description
+============ ====== ============ ====== =========================================
+PEAK         4:0    offset       R      Code offset k of the peak, 0 to 30
+PEAK         10:8   phase        R      Phase p of the peak, 0 to 7
+PEAK         16     found        R      The threshold test passed
+PEAK         22:20  window       R      Window of the result, from 1
+PEAK_ENERGY  19:0   energy       R      Energy E of the peak
+SEARCH_TIME  15:0   cycles       R      Core cycles from the first read address
+                                        to the valid peak
+SEARCH_TIME  23:16  passes       R      Passes of the search
+============ ====== ============ ====== =========================================
+
+Every field resets to 0 with the core.
+
+5.11 STREAM_STATUS
+------------------
+
+STREAM_STATUS counts losses since the core reset. Its fields are given in the
+table below.
+
+====== ================== ====== ===== ==========================================
+Bits   Field              Access Reset Description
+====== ================== ====== ===== ==========================================
+7:0    stream overflows   R      0     Bytes dropped by the MAC stream FIFO
+15:8   buffer overruns    R      0     Frames that found both buffers full
+23:16  converter losses   R      0     Slots ended by the converter reset
+====== ================== ====== ===== ==========================================
+
+5.12 ID
+-------
+
+ID identifies the block and its size. Its fields are given in the table below.
+
+====== ============= ====== ============ ========================================
+Bits   Field         Access Value        Description
+====== ============= ====== ============ ========================================
+7:0    correlators   R      32           ``CORRELATORS``, 24, 32, 40 or 48
+31:16  identity      R      0xBB01       Block identity
+====== ============= ====== ============ ========================================
+
+6 Interrupt
+===========
+
+``irq`` is a level on ``fab_clk``. It is 1 while any IRQ_STATUS bit is 1 with
+its IRQ_ENABLE bit set. A buffer source stays 1 until the buffer is released,
+and the slot-end source until software clears it.
+
+7 Receiving a packet
+====================
+
+Software receives packets with the sequence below.
+
+1. Write SLOT_DELAY, SLOT_LENGTH, SEARCH_CFG, THRESHOLD and LOOP_CFG as
+   needed, then write 1 to CTRL.ARM while CTRL.busy is 0.
+2. Wait for ``irq``. A slot-end interrupt gives the result in STATUS. Clear it
+   by writing 4 to IRQ_STATUS.
+3. For a buffer-full interrupt, read BUFn_STATUS for the byte count, the CRC
+   result and the sequence number, then read the frame words from the buffer.
+4. Write 1 to BUFn_STATUS to release the buffer.
+
+A buffer whose sequence number equals that of the frame read last from either
+buffer has been shown twice after a fabric reset and can be dropped.
+
+8 MAC stream
+============
+
+A beat is transferred at a rising edge of ``core_clk`` where ``mac_tvalid``
+and ``mac_tready`` are both 1. The stream rules are the following.
+
+* Every frame byte, LEN to CRC low, is offered in order. ``mac_tlast`` is 1 on
+  the CRC low byte, and ``mac_tuser`` on that beat is 1 when the CRC check
+  passed and no byte of the packet was lost.
+* ``mac_tuser`` is 0 on every beat where ``mac_tlast`` is 0.
+* Once ``mac_tvalid`` is 1, it stays 1 and ``mac_tdata``, ``mac_tlast`` and
+  ``mac_tuser`` hold their values until the beat is taken. Only the core reset
+  withdraws a beat.
+* A packet that cannot complete is closed by one beat with ``mac_tlast`` 1,
+  ``mac_tuser`` 0 and ``mac_tdata`` 0. This follows a converter reset, a slot
+  end before the CRC low byte (slot timeout or abort) and an overflow of the
+  MAC stream FIFO. Two packets are therefore never joined.
+* The MAC stream FIFO holds 4 beats and keeps one entry free for the closing
+  beat. A byte that finds only that entry free is dropped and counted in
+  STREAM_STATUS[7:0], and the packet is closed. Its remaining bytes are not
+  offered.
+* ``mac_tready`` may stay 0 for any time, across slot ends and new slots.
+  Bytes arrive at one every 4 symbols, so the FIFO overflows only after the
+  MAC has held ``mac_tready`` at 0 for about three bytes (2,000 core cycles).
+
+A frame that found both packet buffers full is still streamed in full.
+
+9 Scan
+======
+
+The scan ports are used only in test. In functional mode ``scan_mode`` and
+``scan_en`` are 0 and ``scan_in`` is ignored. In shift mode both are 1 and
+every clock runs at 25 MHz. The chains are given in the table below.
+
+====== ============ ================== ===================
+Chain  Clock        Input              Output
+====== ============ ================== ===================
+0 to 5 ``core_clk`` ``scan_in[5:0]``   ``scan_out[5:0]``
+6      ``adc_clk``  ``scan_in[6]``     ``scan_out[6]``
+7      ``fab_clk``  ``scan_in[7]``     ``scan_out[7]``
+====== ============ ================== ===================
+
+``scan_en`` also drives the test enable of every clock gate, so the gated
+clocks run during shift. With ``scan_mode`` at 1 each reset port drives its
+flip-flops directly.
+
+10 Requests that meet
+=====================
+
+The table below gives the outcome wherever two requests meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Software reads a full buffer
+     - The data stays stable until the buffer is released. The core never
+       writes a full buffer.
+   * - Software reads a buffer that is not full, also while the core writes it
+     - OKAY with undefined data. The two ports never use one buffer at once for
+       a frame.
+   * - Release written while the buffer is full
+     - The full flag falls once the core has seen the release, and the buffer
+       is free again when the core sees the release fall. Data read after the
+       release write is undefined once the core reuses the buffer.
+   * - Release written while full reads 0, or written twice
+     - No effect.
+   * - A frame completes while software reads the other buffer
+     - The two buffers are independent. The new frame raises its own full
+       flag and interrupt.
+   * - A start-of-frame finds both buffers full
+     - The frame takes no buffer, STREAM_STATUS[15:8] increases and the frame
+       is streamed to the MAC. It sets the slot result but no full flag.
+   * - A configuration register is written during a slot
+     - The register takes the value at once and reads it back. The core keeps
+       the snapshot of the last accepted ARM, and the value is used from the
+       next ARM.
+   * - ARM while busy
+     - Ignored, OKAY.
+   * - ABORT while idle
+     - No effect, OKAY.
+   * - ABORT while armed, searching, tracking or in a frame
+     - The slot ends with result 7. An open MAC packet is closed by a closing
+       beat.
+   * - ARM and ABORT in the same write
+     - ABORT is taken and ARM is ignored.
+   * - Slot end sets IRQ_STATUS[2] in the cycle software clears it
+     - The bit stays 1, so no slot end is lost.
+   * - MAC stream FIFO overflow
+     - The byte is dropped and counted, the packet is closed by a closing beat
+       and its remaining bytes are not offered. The packet buffer still
+       receives every byte.
+   * - A slot ends (timeout, abort, converter reset) during a frame
+     - The MAC packet is closed by a closing beat, and the buffer's full flag
+       is not set.
+   * - ``fab_rst_n`` asserted during an AHB transfer
+     - The transfer is abandoned without effect. ``ahb_hreadyout`` goes to 1
+       and ``ahb_hresp`` to 0.
+   * - ``fab_rst_n`` asserted while a release is in progress
+     - The release level falls. If the core had not yet seen it, the buffer
+       stays full, and after the reset it is shown again with the same
+       sequence number.
+   * - ``core_rst_n`` asserted during a register access
+     - The access completes with the fabric-side value while the fabric still
+       sees the core out of reset. Later accesses to the core-side registers
+       get ERROR.
+   * - ``core_rst_n`` asserted while a beat is offered
+     - ``mac_tvalid`` falls at once and the beat is withdrawn. The MAC shares
+       this reset.
+   * - ``adc_rst_n`` asserted during a frame
+     - The slot ends with result 6, STREAM_STATUS[23:16] increases and the MAC
+       packet is closed by a closing beat.
+
+11 Resets
+=========
+
+No port accepts a transfer while the logic behind it is in reset. The effects
+of a reset of one domain alone are given in the receiver specification,
+section 5.3. The outcomes at the ports are given in the table below, with the
+first access after each reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - First cycles after the release
+   * - ``adc_rst_n``
+     - ``adc_data`` is ignored. AHB and the MAC stream work, and a slot in
+       progress ends with result 6.
+     - The front end can take the word at the third ``adc_clk`` edge. The
+       gate opens at the next slot start.
+   * - ``core_rst_n``
+     - ``mac_tvalid`` is 0. Accesses to CTRL, STATUS, PEAK, PEAK_ENERGY,
+       SEARCH_TIME and STREAM_STATUS get ERROR once the fabric sees the reset.
+       Both buffers read as empty with no interrupt. Configuration registers
+       work.
+     - Accesses to those registers still get ERROR until the core has left
+       reset (two ``core_clk`` edges) and the core-alive flag has passed its
+       synchroniser (two to three ``fab_clk`` edges). STATUS then reads idle
+       with result 0.
+   * - ``fab_rst_n``
+     - ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``irq`` 0. The core
+       continues its slot and the MAC stream runs.
+     - A transfer in the first cycle after the release is accepted. ``irq``
+       rises for every full buffer once the full flags have been read afresh.
