@@ -1,0 +1,176 @@
+==================
+bbrx design review
+==================
+
+1 Findings
+==========
+
+The plan of the receiver was reviewed against the requirements before design
+work started. Every finding was shown with a concrete failing case, worked
+through the plan step by step. Findings R1 to R11 changed the plan, and the
+receiver specification describes the design as fixed. R12 led to no change,
+for the reason given.
+
+The findings are listed in the table below with the test or run that covers
+each. A bench run is named by its ``+test=`` argument. Items marked planned
+are not yet in the repository, and items marked open have no covering test
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - Slot control drove the front-end clock gate on ``adc_clk`` straight
+       from ``core_clk``. A slot start that lands in the gate's enable window,
+       about 0.1 ns of the 40 ns period, cuts a runt pulse on the front-end
+       clock and corrupts the input register and the FIFO write pointer. The
+       crossing was not listed.
+     - Fixed. ``fe_run`` passes a two-stage synchroniser and an enable
+       register on the free-running ``adc_clk`` beside the gate at the west
+       edge, and is listed as a crossing. The front end opens two to three
+       chips after the core side.
+     - Bench run ``slot_phases`` (slot starts at many phases of ``adc_clk``).
+       Sign-off check crossings.
+   * - R2
+     - high
+     - Buffer events were toggles. A core reset with the toggle at 1 made a
+       false packet event. A packet that completed during a fabric reset made
+       no event, so its buffer was never released and a later packet was
+       delivered from the wrong buffer.
+     - Fixed. Each buffer has a four-phase handshake of levels, full from the
+       core and release from the fabric. The fabric side reads the full flags
+       afresh after its reset and ignores them while the core is in reset.
+       Each frame carries a sequence number.
+     - Bench run ``resets`` (each reset alone in mid-traffic, with the three
+       buffer cases).
+   * - R3
+     - high
+     - A converter reset in mid-packet left 20 bytes open, and the next packet
+       was appended with ``mac_tuser`` 1. An overflow under ``mac_tready`` low
+       lost bytes and still ended with ``mac_tuser`` 1. An abort withdrew
+       ``mac_tvalid`` before the handshake. A packet that ended with
+       ``mac_tready`` low left ``mac_tvalid`` high under a stopped clock, so
+       one byte was repeated when ``mac_tready`` rose.
+     - Fixed. A packet that cannot complete is closed by one beat with
+       ``mac_tlast`` 1 and ``mac_tuser`` 0. An offered beat is held until
+       taken. One FIFO entry is kept for the closing beat, overflows are
+       counted, and the MAC stream FIFO is clocked while it holds a byte.
+     - Bench runs ``mac_backpressure`` (``mac_tready`` low across a re-arm, a
+       core reset in mid-packet, an overflow) and ``resets`` (converter reset
+       in mid-packet).
+   * - R4
+     - high
+     - ``fab_rst_n`` was released at edge 0 and a write started in cycle 1. A
+       synchronised reset was still low at edge 2, so the address phase was
+       lost and the write completed OKAY with no effect.
+     - Fixed. ``fab_rst_n`` is released on a ``fab_clk`` edge, as AHB-Lite
+       defines, and is used directly by the slave. Its recovery and removal
+       are timed within the AHB budget, under which the limits list it.
+     - Bench run ``resets`` (an access in the first cycle after each reset).
+       Sign-off check timing.
+   * - R5
+     - high
+     - A noise peak in window 1 started tracking at 3,552 cycles. No
+       start-of-frame came, and the receiver stayed in tracking with every
+       trunk gate open. At 24 correlators the result of window 2 came after
+       the preamble.
+     - Fixed. A start-of-frame deadline ends the slot, a slot-length timer
+       ends it from any state, a result later than a programmed symbol is
+       dropped, and the window count is capped for each size.
+     - Bench runs ``noise_only`` (no peak, gates closed) and
+       ``late_preamble`` (second window). The start-of-frame deadline and the
+       slot-length timer: open.
+   * - R6
+     - high
+     - Found phase 7 put the late tap at phase 9, which is phase 1 of the next
+       chip. An eight-phase select took phase 1 of the same chip, 6/8 chip
+       early, so the DLL stepped the wrong way and lock was lost. Half the
+       found phases and every step from phase 7 to 0 under clock drift fail in
+       this way.
+     - Fixed. Tracking keeps the previous, current and next chip words and
+       selects over 24 phases. A step across a chip boundary moves the chip
+       counter in the same cycle.
+     - Bench runs ``phases`` (found phases 0 to 7) and ``drift`` (50 ppm, the
+       prompt crossing a chip boundary).
+   * - R7
+     - medium
+     - A search (1,984 cycles at 32 correlators) is longer than a capture
+       (1,319 cycles). Capturing one bank while the other is replayed fails
+       from window 3 on, and the plan gave no schedule.
+     - Fixed. The result of window n is ready about 1,319 + n times the
+       search cycles after the slot start. Capture pauses while no bank is
+       free, and the chip counter keeps running.
+     - The model's window schedule (``python3 model/demo.py``). Bench runs
+       ``late_preamble`` (second window) and ``workload``.
+   * - R8
+     - medium
+     - Offset 0 summed eight symbols and offsets 1 to 30 seven, so noise peaks
+       gathered at offset 0 (7.5% of trials against 3.2%). Offsets of 31 and
+       above from the last pass aliased, 33 becoming 1 instead of 2.
+     - Fixed. Every hypothesis sums exactly seven symbols, and offsets of 31
+       and above are masked from the pick.
+     - Bench run ``noise_only``. Bench runs ``cfo_minus100``, ``cfo_plus100``,
+       ``phases`` and ``late_preamble`` compare the peak with the model.
+       Peaks at offsets 0 and 30 and at a pass boundary: open.
+   * - R9
+     - medium
+     - The plan mirrored the packet buffers. Their pins, all on the bottom
+       edge in R0, would then face the die edge, 137 um of Metal1 to Metal4
+       blockage away from the AHB slave.
+     - Fixed. The packet buffers are unrotated (R0), with their pins facing
+       the AHB slave. Metal5 is the only signal layer over a macro and runs
+       east to west.
+     - CI floorplan check of each macro's orientation and pin edge
+       (``scripts/check_floorplan.tcl``, run by ``make check-floorplan``).
+   * - R10
+     - medium
+     - The north edge holds 2 x 702.8 um of packet buffers, their halos and
+       89 AHB pins. With the core width taken from the area, a cell area 4.7%
+       below the estimate gives a core 1,488 um wide with no room for the
+       pins.
+     - Fixed. The core is at least 1,490 um wide, and the height follows the
+       52% rule.
+     - CI floorplan check of the core width. The run record of the first
+       synthesis (``runs/``) gives the measured cell area and the outline.
+   * - R11
+     - medium
+     - At 48 correlators six passes take 1,488 cycles against a goal of
+       1,536. A picker that compares one energy a cycle after the last pass
+       ends at 1,542 cycles, 257 a pass.
+     - Fixed. The picker keeps a running maximum as each lane finishes a
+       hypothesis, so the search ends within 5 + R cycles and the lane
+       latency after the last read.
+     - Bench run ``workload`` (search cycles and passes) against the
+       sign-off goals of 256 cycles a pass and 2,800 a search, at the size
+       built. Other sizes by the derivation in the receiver specification,
+       section 4.8.
+   * - R12
+     - medium
+     - The size limit of 62,000 cells lets the size check pass up to 93,000
+       synthesised cells, three times the planned size. The insertion cap
+       could have been a sign-off goal on the command's clock latency.
+     - No change. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The planned 31,000
+       placed cells are held by the sizing rule and the project's own count.
+       The command's clock latency counts registers only, not the SRAM clock
+       pins, so the project measures the cap over every sink.
+     - The run record of the first synthesis (``runs/``). The project's own
+       insertion-delay script: planned, open.
+
+2 Open coverage
+===============
+
+The items below have no covering test or script yet.
+
+* R5: a run that reaches the start-of-frame deadline after a peak, and one
+  that reaches the slot-length timer.
+* R8: peaks at offsets 0 and 30 and at a pass boundary, compared with the
+  model.
+* R12: the insertion-delay script over every sink of ``core_clk``.
