@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------
+# Makefile  -  bbrx build, flow and sign-off targets
+# ------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# yosys-abc writes its scratch files here
+export TMPDIR ?= /tmp
+
+PYTHON    ?= python3
+THREADS    = 4
+CELLS_DIR  = build/cells
+FLOW_DIR   = build/flow
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so the rules
+# behind it rerun on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------
+# Approved cells
+# ------------------------------------------------------------------
+
+CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LISTS   = $(CELLS_DIR)/approved.txt $(CELLS_DIR)/clock_cells.txt $(CELLS_DIR)/dont_use.txt
+
+.PHONY: cells
+cells: $(CELL_LISTS)
+
+$(CELLS_DIR)/cells.sha256: FORCE
+	$(call stamp,scripts/cell_list.py $(CELL_LIBERTY))
+
+$(CELL_LISTS) &: $(CELLS_DIR)/cells.sha256
+	$(PYTHON) scripts/cell_list.py --liberty $(CELL_LIBERTY) --out $(CELLS_DIR)
+
+# ------------------------------------------------------------------
+# Synthesis and placement stages
+# ------------------------------------------------------------------
+
+include flow/synth.mk
+include flow/stages.mk
+
+# ------------------------------------------------------------------
+# Cell audit
+# ------------------------------------------------------------------
+
+AUDIT      = $(PYTHON) scripts/audit_cells.py --cells $(CELLS_DIR) --liberty $(CELL_LIBERTY)
+AUDIT_CASE = tests/cases/audit_banned
+
+# The synthesized netlist, and every stage database built so far
+.PHONY: audit
+audit: $(CELL_LISTS) $(FLOW_DIR)/1_synth.v
+	$(AUDIT) $(FLOW_DIR)/1_synth.v $(sort $(wildcard $(FLOW_DIR)/[2-7]_*.odb))
+
+# The audit must fail on a netlist with banned cells, in both of its views
+.PHONY: audit-selftest
+audit-selftest: $(CELL_LISTS)
+	AUDIT_ODB=$(CELLS_DIR)/audit_banned.odb openroad -no_init -no_splash -threads 1 -exit $(AUDIT_CASE)/netlist_to_odb.tcl > $(CELLS_DIR)/audit_banned_odb.log
+	@for netlist in $(AUDIT_CASE)/netlist.v $(CELLS_DIR)/audit_banned.odb; do \
+	  status=0; \
+	  $(AUDIT) $$netlist > $(CELLS_DIR)/audit_banned.log || status=$$?; \
+	  cat $(CELLS_DIR)/audit_banned.log; \
+	  if [ $$status -ne 1 ]; then echo "audit-selftest: exit $$status on $$netlist, expected 1"; exit 1; fi; \
+	  while read -r line; do \
+	    grep -qF "$$line" $(CELLS_DIR)/audit_banned.log || { echo "audit-selftest: '$$line' missing for $$netlist"; exit 1; }; \
+	  done < $(AUDIT_CASE)/expected.txt; \
+	done
+	@echo "audit-selftest: the audit failed on $(AUDIT_CASE) as expected"
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+.PHONY: bench
+bench:
+	signoff run signoff/bbrx.toml --only design,bench --out build/signoff/bench
+
+.PHONY: early
+early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/bbrx.toml --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
+
+.PHONY: ci
+ci: audit-selftest audit early check-floorplan
+	signoff run signoff/bbrx.toml --only lock,design,bench --out build/signoff/ci
