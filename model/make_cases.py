@@ -1,0 +1,427 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# make_cases.py  -  writes the testbench cases in tests/cases
+# ----------------------------------------------------------------
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bbrx_model as model
+
+# ----------------------------------------------------------------
+# Slot timing
+# ----------------------------------------------------------------
+
+# The ARM write, the configuration crossing and the slot timer's first
+# cycle take about 100 ns. The front end opens 3 to 4 converter edges
+# after the slot start, about 140 ns. Chip 0 is therefore expected
+# near arm_word + (slot_delay x 7.518 ns + 240 ns) / 40 ns, and every
+# case covers 8 words either side of that.
+ARM_LATENCY_NS     = 240.0
+CHIP0_MARGIN       = 8
+SLOT_DELAY         = 256
+FIRST_ARM_WORD     = 64
+SLOT_GAP_WORDS     = 256
+TAIL_WORDS         = 64
+NOISE_ONLY_CHIPS   = 1536
+
+# The preamble starts this many chips after the expected chip 0, so the
+# window-1 offset lies between LEAD - 8 and LEAD + 8 and is never 0.
+LEAD               = 16
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
+GENERATOR = "model/make_cases.py"
+
+
+def expected_chip0(arm_word, slot_delay):
+    return arm_word + int(round((slot_delay * model.CORE_PERIOD_NS + ARM_LATENCY_NS) / model.ADC_PERIOD_NS))
+
+
+def payload_bytes(length, salt):
+    return [(37 * i + 11 * salt + 5) & 0xFF for i in range(length)]
+
+
+# ----------------------------------------------------------------
+# Case plans
+# ----------------------------------------------------------------
+
+class SlotPlan:
+    def __init__(self, payload_length=None, lead=LEAD, fraction=0.5, slot_delay=SLOT_DELAY,
+                 carrier_phase=0.0, late=False, corrupt=False, target_phase=None):
+        self.payload_length = payload_length
+        self.lead = lead
+        self.fraction = fraction
+        self.slot_delay = slot_delay
+        self.carrier_phase = carrier_phase
+        self.late = late
+        self.corrupt = corrupt
+        self.target_phase = target_phase
+
+
+class CasePlan:
+    def __init__(self, name, slots, cfo_hz=0.0, ppm=0.0, snr_db=5.0, seed=1,
+                 chip_shape="rectangular", expect_crossing=False):
+        self.name = name
+        self.slots = slots
+        self.cfo_hz = cfo_hz
+        self.ppm = ppm
+        self.snr_db = snr_db
+        self.seed = seed
+        self.chip_shape = chip_shape
+        self.expect_crossing = expect_crossing
+
+
+def phase_slot(p):
+    # Apex of a triangular chip on phase p of a word
+    leads = [9, 12, 15, 16, 19, 20, 22, 13]
+    return SlotPlan(payload_length=4, lead=leads[p], fraction=p / 2.0 - 2.0,
+                    carrier_phase=0.4 + 0.7 * p, target_phase=p)
+
+
+CASE_PLANS = [
+    CasePlan("workload", [SlotPlan(20, slot_delay=4096, carrier_phase=0.5),
+                          SlotPlan(20, fraction=1.5, carrier_phase=2.0),
+                          SlotPlan(20, fraction=2.5, carrier_phase=4.0)],
+             cfo_hz=40.0e3, ppm=-20.0, seed=1101),
+    CasePlan("cfo_minus100", [SlotPlan(8, fraction=1.5, carrier_phase=1.0)],
+             cfo_hz=-100.0e3, ppm=50.0, seed=1102),
+    CasePlan("cfo_plus100", [SlotPlan(8, fraction=2.5, carrier_phase=2.5)],
+             cfo_hz=100.0e3, ppm=-50.0, seed=1103),
+    CasePlan("phases", [phase_slot(p) for p in range(model.PHASES)],
+             seed=1104, chip_shape="triangular"),
+    CasePlan("drift", [SlotPlan(100, fraction=0.5, carrier_phase=0.3)],
+             ppm=50.0, seed=1105, expect_crossing=True),
+    CasePlan("late_preamble", [SlotPlan(6, fraction=3.5, carrier_phase=5.0, late=True)],
+             cfo_hz=30.0e3, ppm=20.0, seed=1106),
+    CasePlan("noise_only", [SlotPlan(None)], seed=1107),
+    CasePlan("clean", [SlotPlan(4, carrier_phase=0.2),
+                       SlotPlan(40, fraction=1.5, carrier_phase=1.7),
+                       SlotPlan(0, fraction=3.5, carrier_phase=3.1),
+                       SlotPlan(8, fraction=2.5, carrier_phase=4.4, corrupt=True)],
+             snr_db=20.0, seed=1108),
+]
+
+
+# ----------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------
+
+class Slot:
+    pass
+
+
+def build_case(plan):
+    slots = []
+    bursts = []
+    arm_word = FIRST_ARM_WORD
+    salt = 0
+
+    for index, slot_plan in enumerate(plan.slots):
+        slot = Slot()
+        slot.index = index
+        slot.plan = slot_plan
+        slot.arm_word = arm_word
+        slot.slot_delay = slot_plan.slot_delay
+        slot.chip0_nominal = expected_chip0(arm_word, slot_plan.slot_delay)
+        slot.chip0_first = slot.chip0_nominal - CHIP0_MARGIN
+        slot.chip0_last = slot.chip0_nominal + CHIP0_MARGIN
+        slot.frame = None
+        slot.burst = None
+
+        if slot_plan.payload_length is None:
+            slot.preamble_word = None
+            slot.end_word = slot.chip0_last + NOISE_ONLY_CHIPS
+        else:
+            frame = model.frame_bytes(payload_bytes(slot_plan.payload_length, salt))
+            salt += 1
+            if slot_plan.corrupt:
+                frame[1] ^= 0x10
+            start_chip = slot.chip0_nominal + slot_plan.lead
+            if slot_plan.late:
+                start_chip += model.WINDOW_CHIPS
+            start_sample = model.SAMPLES_PER_CHIP * start_chip + slot_plan.fraction
+            burst = model.Burst(model.transmit(model.air_bytes(frame)), start_sample,
+                                plan.cfo_hz, slot_plan.carrier_phase, plan.chip_shape)
+            slot.frame = frame
+            slot.burst = burst
+            slot.preamble_word = burst.first_word()
+            slot.end_word = burst.last_word(plan.ppm)
+            bursts.append(burst)
+
+        slots.append(slot)
+        arm_word = slot.end_word + SLOT_GAP_WORDS
+
+    words = slots[-1].end_word + TAIL_WORDS
+    sample_i, sample_q = model.converter_samples(words, bursts, plan.ppm, plan.snr_db, plan.seed)
+    converter_words = model.pack_converter_words(sample_i, sample_q)
+    chip_i, chip_q = model.front_end(converter_words)
+    return slots, converter_words, chip_i, chip_q
+
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+
+def chip0_invariant(converter_words, chip_i, chip_q, w, search):
+    """True when no history value changes the window-1 row.
+
+    The front end may build chip 0 from stale history, so x[-1] of chip 0
+    (read by phase 1 only) is unknown to the model. Only the k = 0
+    hypotheses read address 0.
+    """
+    sample_i, sample_q = model.unpack_converter_words(converter_words[w:w + 2])
+    window_i = chip_i[w:w + model.WINDOW_CHIPS]
+    window_q = chip_q[w:w + model.WINDOW_CHIPS]
+    sum_i, sum_q = model.symbol_sums(window_i, window_q)
+    code = int(model.CODE_VALUES[0])
+
+    def nibbles(samples):
+        base = 9 * (int(samples[0, 0]) + int(samples[0, 1])) - int(samples[0, 2])
+        values = set()
+        for history in range(model.SAMPLE_MINIMUM, model.SAMPLE_MAXIMUM + 1):
+            values.add(int(model.quantize(np.int64(base - history))))
+        return sorted(values)
+
+    rest_i = int(sum_i[0, 0, 1]) - code * int(window_i[0, 1])
+    rest_q = int(sum_q[0, 0, 1]) - code * int(window_q[0, 1])
+    present = int(sum_i[0, 0, 1]) ** 2 + int(sum_q[0, 0, 1]) ** 2
+    for nibble_i in nibbles(sample_i):
+        for nibble_q in nibbles(sample_q):
+            energies = search.energies.copy()
+            energies[0, 1] += (rest_i + code * nibble_i) ** 2 + (rest_q + code * nibble_q) ** 2 - present
+            other = model.SearchResult(energies, search.threshold)
+            if other.row() != search.row()[:4] + (other.energy_sum,) or other.found != search.found:
+                return False
+    return True
+
+
+def expected_result(slot):
+    if slot.frame is None:
+        return "no_peak"
+    if model.crc_good(slot.frame):
+        return "packet_good"
+    return "crc_error"
+
+
+def expected_window(slot):
+    if slot.frame is None:
+        return 0
+    return 2 if slot.plan.late else 1
+
+
+def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
+    label = "%s slot %d" % (plan.name, slot.index)
+    window = expected_window(slot)
+
+    # Search rows
+    for w, window_index, search in rows:
+        if window_index == 1 and not chip0_invariant(converter_words, chip_i, chip_q, w, search):
+            failures.append("%s w %d: window-1 row depends on chip 0" % (label, w))
+        wanted = window_index >= window and window != 0
+        if search.found != wanted:
+            failures.append("%s w %d window %d: found %d" % (label, w, window_index, int(search.found)))
+        if window != 0 and window_index == window:
+            lead = slot.preamble_word - w - (model.WINDOW_CHIPS if slot.plan.late else 0)
+            if search.offset != lead % model.CODE_LENGTH and search.offset != (lead + 1) % model.CODE_LENGTH \
+                    and search.offset != (lead - 1) % model.CODE_LENGTH:
+                failures.append("%s w %d: offset %d for lead %d" % (label, w, search.offset, lead))
+        if slot.plan.target_phase is not None and window_index == 1 and search.phase != slot.plan.target_phase:
+            failures.append("%s w %d: phase %d, not %d" % (label, w, search.phase, slot.plan.target_phase))
+
+    # Decoding with the behavioural loops
+    trials = [(slot.chip0_nominal, c) for c in sorted(model.WINDOW_CAP)]
+    trials += [(slot.chip0_first, 32), (slot.chip0_last, 32)]
+    summary = None
+    for w, correlators in trials:
+        if slot.plan.late and model.WINDOW_CAP[correlators] < 2:
+            continue
+        result = model.receive_slot(chip_i, chip_q, w, correlators=correlators)
+        wanted = expected_result(slot)
+        if result.result != wanted:
+            failures.append("%s w %d, %d correlators: %s, not %s" % (label, w, correlators, result.result, wanted))
+            continue
+        if slot.frame is not None and result.frame != slot.frame:
+            failures.append("%s w %d, %d correlators: bytes differ" % (label, w, correlators))
+        if window != 0 and result.accepted[0]["window"] != window:
+            failures.append("%s w %d, %d correlators: window %d" % (label, w, correlators, result.accepted[0]["window"]))
+        if plan.expect_crossing:
+            moves = [record for record in result.tracker.history if record["chip_move"] != 0]
+            if not moves:
+                failures.append("%s w %d, %d correlators: prompt never crossed a chip boundary" % (label, w, correlators))
+        if w == slot.chip0_nominal and correlators == 32:
+            summary = result
+    return summary
+
+
+# ----------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------
+
+def model_lines(summary):
+    """Behavioural figures at the expected chip 0 with 32 correlators."""
+    if summary.tracker is None:
+        return []
+    moves = sum(1 for record in summary.tracker.history if record["chip_move"] != 0)
+    return [
+        "model_tracking_start_chip %d" % summary.tracking_start,
+        "model_sfd_symbol %d" % summary.deframer.sfd_symbol,
+        "model_chip_moves %d" % moves,
+    ]
+
+
+def write_case(plan, slots, converter_words, chip_i, chip_q, failures, report):
+    folder = os.path.join(CASES_DIRECTORY, plan.name)
+    os.makedirs(folder, exist_ok=True)
+    several = len(slots) > 1
+    frames = [slot for slot in slots if slot.frame is not None]
+
+    search_lines = []
+    summaries = []
+    for slot in slots:
+        rows = []
+        for w in range(slot.chip0_first, slot.chip0_last + 1):
+            for window_index in (1, 2):
+                start = w + (window_index - 1) * model.WINDOW_CHIPS
+                rows.append((w, window_index, model.search_window(chip_i, chip_q, start)))
+        if several:
+            search_lines.append("slot %d" % slot.index)
+        for w, window_index, search in rows:
+            search_lines.append("%d %d %d %d %d %d %d" % ((w, window_index) + search.row()))
+        summaries.append(check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures))
+        report.append((plan.name, slot, rows, summaries[-1]))
+
+    first = slots[0]
+    lines = [
+        "generator %s" % GENERATOR,
+        "case %s" % plan.name,
+        "words %d" % len(converter_words),
+        "cfo_hz %d" % int(round(plan.cfo_hz)),
+        "ppm %d" % int(round(plan.ppm)),
+        "snr_db %d" % int(round(plan.snr_db)),
+        "seed %d" % plan.seed,
+        "amplitude %d" % model.AMPLITUDE,
+        "chip_shape %s" % plan.chip_shape,
+        "threshold %d" % model.THRESHOLD_RESET,
+        "windows %d" % model.WINDOWS_RESET,
+        "latest_symbol %d" % model.LATEST_SYMBOL,
+        "sfd_deadline %d" % model.SFD_DEADLINE,
+        "preamble_word %d" % (first.preamble_word if first.preamble_word is not None else -1),
+        "chip0_first %d" % first.chip0_first,
+        "chip0_last %d" % first.chip0_last,
+        "arm_word %d" % first.arm_word,
+        "slot_delay %d" % first.slot_delay,
+        "expect_result %s" % expected_result(first),
+        "expect_window %d" % expected_window(first),
+        "frames %d" % len(frames),
+    ]
+    for f, slot in enumerate(frames):
+        slot.frame_index = f
+        lines.append("frame %d bytes %s" % (f, " ".join("%02x" % byte for byte in slot.frame)))
+        lines.append("frame %d crc_good %d" % (f, int(model.crc_good(slot.frame))))
+
+    if not several and summaries[0] is not None:
+        lines.extend(model_lines(summaries[0]))
+
+    if several:
+        lines.append("slots %d" % len(slots))
+        for slot in slots:
+            lines.append("slot %d preamble_word %d chip0_first %d chip0_last %d"
+                         % (slot.index, slot.preamble_word, slot.chip0_first, slot.chip0_last))
+            lines.append("slot %d arm_word %d slot_delay %d" % (slot.index, slot.arm_word, slot.slot_delay))
+            lines.append("slot %d frame %d expect_result %s expect_window %d"
+                         % (slot.index, slot.frame_index, expected_result(slot), expected_window(slot)))
+            if slot.plan.target_phase is not None:
+                lines.append("slot %d expect_phase %d" % (slot.index, slot.plan.target_phase))
+            if summaries[slot.index] is not None:
+                pairs = [line.split() for line in model_lines(summaries[slot.index])]
+                lines.append("slot %d %s" % (slot.index, " ".join(" ".join(pair) for pair in pairs)))
+
+    with open(os.path.join(folder, "case.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, "search.txt"), "w") as handle:
+        handle.write("\n".join(search_lines) + "\n")
+    with open(os.path.join(folder, "adc.hex"), "w") as handle:
+        handle.write("\n".join(model.hex_lines(converter_words)) + "\n")
+
+
+README = """\
+Testbench cases
+===============
+
+The folders below are written by model/make_cases.py, which is committed
+with them. Do not edit their files by hand.
+
+%s
+
+Run
+
+    python3 model/make_cases.py
+
+to write them again. The noise seeds are fixed, so a second run gives
+identical files. Each folder holds adc.hex (converter words), case.txt
+(key and value lines) and search.txt (search rows for every chip-0 word
+in the range that case.txt gives).
+"""
+
+
+# ----------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------
+
+def describe(report):
+    for name, slot, rows, summary in report:
+        offsets = sorted(set(search.offset for w, window, search in rows if window == expected_window(slot)))
+        phases = sorted(set(search.phase for w, window, search in rows if window == expected_window(slot)))
+        ratios = [search.ratio() for w, window, search in rows]
+        text = "%-14s slot %d  chip0 %5d..%5d  offsets %s  phases %s  peak/mean %.1f..%.1f" % (
+            name, slot.index, slot.chip0_first, slot.chip0_last,
+            ",".join(str(offset) for offset in offsets) if slot.frame is not None else "-",
+            ",".join(str(phase) for phase in phases) if slot.frame is not None else "-",
+            min(ratios), max(ratios))
+        if summary is not None and summary.tracker is not None:
+            moves = [record["symbol"] for record in summary.tracker.history if record["chip_move"] != 0]
+            text += "  %s, SFD at symbol %s, frequency %d" % (
+                summary.result, summary.deframer.sfd_symbol, summary.tracker.frequency)
+            if moves:
+                text += ", chip moves at %s" % ",".join(str(symbol) for symbol in moves)
+        print(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    arguments = parser.parse_args()
+
+    plans = [plan for plan in CASE_PLANS if not arguments.names or plan.name in arguments.names]
+    if arguments.names and len(plans) != len(arguments.names):
+        print("unknown case in %s" % " ".join(arguments.names))
+        return 1
+
+    os.makedirs(CASES_DIRECTORY, exist_ok=True)
+    with open(os.path.join(CASES_DIRECTORY, "README.rst"), "w") as handle:
+        handle.write(README % "\n".join("* " + plan.name for plan in CASE_PLANS))
+
+    failures = []
+    report = []
+    for plan in plans:
+        slots, converter_words, chip_i, chip_q = build_case(plan)
+        write_case(plan, slots, converter_words, chip_i, chip_q, failures, report)
+
+    describe(report)
+    for failure in failures:
+        print("FAIL " + failure)
+    if failures:
+        print("make_cases: %d checks failed" % len(failures))
+        return 1
+    print("make_cases: %d cases written, every check passed" % len(plans))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
