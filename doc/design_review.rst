@@ -116,9 +116,12 @@ yet.
        above from the last pass aliased, 33 becoming 1 instead of 2.
      - Fixed. Every hypothesis sums exactly seven symbols, and offsets of 31
        and above are masked from the pick.
-     - Bench run ``noise_only``. Bench runs ``cfo_minus100``, ``cfo_plus100``,
-       ``phases`` and ``late_preamble`` compare the peak with the model.
-       Peaks at offsets 0 and 30 and at a pass boundary: open.
+     - The model's demo (``python3 model/demo.py``) checks its search
+       against a pass-by-pass search with masking at every size, with peaks
+       at offsets 0 and 30 and at the pass boundaries. Bench run
+       ``noise_only``. Bench runs ``cfo_minus100``, ``cfo_plus100``,
+       ``phases`` and ``late_preamble`` compare the peak with the model, at
+       offsets 1 to 30. A bench peak at offset 0: open.
    * - R9
      - medium
      - The plan mirrored the packet buffers. Their pins, all on the bottom
@@ -171,6 +174,6 @@ The items below have no covering test or script yet.
 
 * R5: a run that reaches the start-of-frame deadline after a peak, and one
   that reaches the slot-length timer.
-* R8: peaks at offsets 0 and 30 and at a pass boundary, compared with the
-  model.
+* R8: a bench peak at offset 0. The window-1 peak at offset 0 depends on the
+  stale history of chip 0, so no case puts one there.
 * R12: the insertion-delay script over every sink of ``core_clk``.
