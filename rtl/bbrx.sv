@@ -146,6 +146,7 @@ module bbrx
   bbrx_front_end u_front_end (
     .clock      (fe_clock),
     .reset_n    (adc_reset_n),
+    .run        (fe_run_adc),
     .adc_data   (adc_data),
     .chip_valid (fe_chip_valid),
     .chip_word  (fe_chip_word)
