@@ -168,10 +168,15 @@ module bbrx
   // Configuration and status crossings
   // ----------------------------------------------------------------
 
+  // LOOP_CFG reset value, shared by the register file and the core copy
+  localparam logic [31:0] LOOP_CONFIG_RESET = 32'h0000_0000;
+
   logic        fab_command_arm;
   logic        fab_command_abort;
   logic        fab_command_request;
   logic        fab_command_busy;
+  logic        fab_command_acknowledge;
+  logic        core_command_acknowledge;
   logic [23:0] fab_slot_delay;
   logic [23:0] fab_slot_length;
   logic [2:0]  fab_windows;
@@ -191,7 +196,9 @@ module bbrx
   logic [7:0]  cfg_threshold;
   logic [31:0] cfg_loop_config;
 
-  bbrx_config_sync u_config_sync (
+  bbrx_config_sync #(
+    .LOOP_CONFIG_RESET (LOOP_CONFIG_RESET)
+  ) u_config_sync (
     .fab_clock           (fab_clk),
     .fab_reset_n         (fab_rst_n),
     .fab_request         (fab_command_request),
@@ -204,9 +211,11 @@ module bbrx
     .fab_sfd_deadline    (fab_sfd_deadline),
     .fab_threshold       (fab_threshold),
     .fab_loop_config     (fab_loop_config),
+    .fab_acknowledge     (fab_command_acknowledge),
     .fab_busy            (fab_command_busy),
     .core_clock          (core_clk),
     .core_reset_n        (core_reset_n),
+    .core_acknowledge    (core_command_acknowledge),
     .core_command_valid  (command_valid),
     .core_arm            (command_arm),
     .core_abort          (command_abort),
@@ -223,7 +232,6 @@ module bbrx
   logic [2:0]  core_state;
   logic [2:0]  core_result;
   logic [3:0]  core_slots_ended;
-  logic        core_slot_end;
   logic [4:0]  core_peak_offset;
   logic [2:0]  core_peak_phase;
   logic        core_peak_found;
@@ -268,6 +276,7 @@ module bbrx
     .core_stream_overflows  (core_stream_overflows),
     .core_buffer_overruns   (core_buffer_overruns),
     .core_converter_losses  (core_converter_losses),
+    .core_acknowledge       (core_command_acknowledge),
     .fab_clock              (fab_clk),
     .fab_reset_n            (fab_rst_n),
     .fab_core_ready         (fab_core_ready),
@@ -284,7 +293,8 @@ module bbrx
     .fab_search_passes      (fab_search_passes),
     .fab_stream_overflows   (fab_stream_overflows),
     .fab_buffer_overruns    (fab_buffer_overruns),
-    .fab_converter_losses   (fab_converter_losses)
+    .fab_converter_losses   (fab_converter_losses),
+    .fab_acknowledge        (fab_command_acknowledge)
   );
 
   // ----------------------------------------------------------------
@@ -333,10 +343,8 @@ module bbrx
     .search_result_offset (search_result_offset),
     .search_result_phase  (search_result_phase),
     .search_result_energy (search_result_energy),
-    .search_result_window (search_result_window),
     .search_cycles        (search_cycles),
     .search_passes        (search_passes),
-    .search_busy          (search_busy),
     .frame_started        (frame_started),
     .sfd_timeout          (sfd_timeout),
     .frame_done           (frame_done),
@@ -360,7 +368,6 @@ module bbrx
     .state                (core_state),
     .result               (core_result),
     .slots_ended          (core_slots_ended),
-    .slot_end             (core_slot_end),
     .peak_offset          (core_peak_offset),
     .peak_phase           (core_peak_phase),
     .peak_found           (core_peak_found),
@@ -506,6 +513,7 @@ module bbrx
   bbrx_buffer_owner u_buffer_owner (
     .clock            (core_clk),
     .reset_n          (core_reset_n),
+    .frame_done       (frame_done),
     .commit_valid     (commit_valid),
     .commit_buffer    (commit_buffer),
     .commit_bytes     (commit_bytes),
@@ -582,7 +590,7 @@ module bbrx
   logic [5:0]  register_index;
   logic [31:0] register_write_data;
   logic [31:0] register_read_data;
-  logic        register_error;
+  logic [1:0]  fab_buffer_owned;
   logic        buffer_access;
   logic        buffer_access_select;
   logic [7:0]  buffer_access_address;
@@ -601,12 +609,12 @@ module bbrx
     .hreadyout             (ahb_hreadyout),
     .hrdata                (ahb_hrdata),
     .hresp                 (ahb_hresp),
+    .core_ready            (fab_core_ready),
     .register_access       (register_access),
     .register_write        (register_write),
     .register_index        (register_index),
     .register_write_data   (register_write_data),
     .register_read_data    (register_read_data),
-    .register_error        (register_error),
     .buffer_access         (buffer_access),
     .buffer_select         (buffer_access_select),
     .buffer_address        (buffer_access_address),
@@ -619,6 +627,7 @@ module bbrx
     .access            (buffer_access),
     .select            (buffer_access_select),
     .address           (buffer_access_address),
+    .owned             (fab_buffer_owned),
     .read_data         (buffer_access_data),
     .sram_read_enable  (read_enable),
     .sram_select       (read_select),
@@ -627,7 +636,9 @@ module bbrx
     .sram1_read_data   (buffer1_read_data)
   );
 
-  bbrx_register_file u_register_file (
+  bbrx_register_file #(
+    .LOOP_CONFIG_RESET (LOOP_CONFIG_RESET)
+  ) u_register_file (
     .clock             (fab_clk),
     .reset_n           (fab_rst_n),
     .access            (register_access),
@@ -635,7 +646,6 @@ module bbrx
     .index             (register_index),
     .write_data        (register_write_data),
     .read_data         (register_read_data),
-    .error             (register_error),
     .command_request   (fab_command_request),
     .command_arm       (fab_command_arm),
     .command_abort     (fab_command_abort),
@@ -664,6 +674,7 @@ module bbrx
     .converter_losses  (fab_converter_losses),
     .buffer_full       (fab_buffer_full),
     .buffer_release    (fab_buffer_release),
+    .buffer_owned      (fab_buffer_owned),
     .buffer0_bytes     (fab_buffer0_bytes),
     .buffer1_bytes     (fab_buffer1_bytes),
     .buffer_crc_good   (fab_buffer_crc_good),
