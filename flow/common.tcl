@@ -1,0 +1,261 @@
+# ----------------------------------------------------------------
+# common.tcl  -  libraries, layers and helpers of the flow stages
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------
+
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_dir      [file dirname [file normalize [info script]]]
+set root_dir      [file dirname $flow_dir]
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Scratch runs point these elsewhere
+set build_dir     [flow_setting FLOW_BUILD    $root_dir/build/flow]
+set netlist_file  [flow_setting FLOW_NETLIST  $build_dir/1_synth.v]
+set sdc_file      [flow_setting FLOW_SDC      $root_dir/constraints/bbrx_func.sdc]
+set dont_use_file [flow_setting FLOW_DONT_USE $root_dir/build/cells/dont_use.txt]
+set report_dir    $build_dir/reports
+
+file mkdir $report_dir
+
+# ----------------------------------------------------------------
+# Design settings
+# ----------------------------------------------------------------
+
+set top_module          bbrx
+set site_name           CoreSite
+set start_utilisation   0.52
+set core_aspect         1.3
+set core_min_width      1490.0
+set macro_halo          20.0
+set min_routing_layer   Metal2
+set max_routing_layer   Metal5
+set pin_layers          {Metal2 Metal3}
+
+set single_port_master  RM_IHPSG13_1P_256x32_c2_bm_bist
+set two_port_master     RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Macro roles by hierarchy name; each pattern must match exactly one macro
+set macro_roles {
+  packet_buffer0  RM_IHPSG13_2P_256x32_c2_bm_bist  {^u_packet_buffer0[./]u_macro$}
+  packet_buffer1  RM_IHPSG13_2P_256x32_c2_bm_bist  {^u_packet_buffer1[./]u_macro$}
+  bank0_low       RM_IHPSG13_1P_256x32_c2_bm_bist  {^u_search[./](.+[./])?u_bank0_low[./]u_macro$}
+  bank0_high      RM_IHPSG13_1P_256x32_c2_bm_bist  {^u_search[./](.+[./])?u_bank0_high[./]u_macro$}
+  bank1_low       RM_IHPSG13_1P_256x32_c2_bm_bist  {^u_search[./](.+[./])?u_bank1_low[./]u_macro$}
+  bank1_high      RM_IHPSG13_1P_256x32_c2_bm_bist  {^u_search[./](.+[./])?u_bank1_high[./]u_macro$}
+}
+# ----------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------
+
+set tech_lef    $platform_dir/lef/sg13g2_tech.lef
+set cell_lef    $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs  [list $sram_dir/lef/$single_port_master.lef $sram_dir/lef/$two_port_master.lef]
+set slow_libs   [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $sram_dir/lib/${single_port_master}_slow_1p08V_125C.lib \
+                      $sram_dir/lib/${two_port_master}_slow_1p08V_125C.lib]
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {odb_file} {
+  read_libraries
+  read_db $odb_file
+}
+
+# The approved cell list is the library minus the names in this file
+proc apply_dont_use {} {
+  if {![file exists $::dont_use_file]} {
+    error "approved cell list $::dont_use_file is missing (make cells)"
+  }
+  set names {}
+  set stream [open $::dont_use_file]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line ne ""} {
+      lappend names {*}$line
+    }
+  }
+  close $stream
+  if {[llength $names] == 0} {
+    error "approved cell list $::dont_use_file names no cell"
+  }
+  set_dont_use $names
+  puts "dont_use: [llength $names] cells from $::dont_use_file"
+}
+
+# ----------------------------------------------------------------
+# Tracks, routing layers and parasitics
+# ----------------------------------------------------------------
+
+# The platform's tracks miss the cell pin grid; these match CoreSite
+proc make_flow_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+}
+
+# The placer reads the adjustments too, so it gets a flat one; routing gets Metal2 kept clear
+proc set_flow_routing_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+  set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.3
+}
+
+proc set_global_route_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+proc set_flow_parasitics {} {
+  source $::platform_dir/setRC.tcl
+}
+
+# ----------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------
+
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# One instance for each role of macro_roles, by master and name
+proc find_macro_roles {} {
+  set roles [dict create]
+  foreach {role master pattern} $::macro_roles {
+    set found {}
+    foreach inst [block_macros] {
+      if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      set names [lmap inst $found {$inst getName}]
+      error "macro role $role ($master, $pattern) matches [llength $found] instances: $names"
+    }
+    dict set roles $role [lindex $found 0]
+  }
+  return $roles
+}
+
+# Standard cells with a clock-to-output arc; the SRAMs have one too
+proc flop_masters {} {
+  set flops {}
+  foreach lib_cell [get_lib_cells */*] {
+    set master [[ord::get_db] findMaster [get_name $lib_cell]]
+    if {$master eq "NULL" || [$master isBlock]} {
+      continue
+    }
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if {[$arc_set role] eq "Reg Clk to Q"} {
+        lappend flops [get_name $lib_cell]
+        break
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc is_scan_master {name} {
+  set lib_cell [lindex [get_lib_cells */$name] 0]
+  return [expr {$lib_cell ne "" && [$lib_cell test_cell] ne "NULL"}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc cell_area_um2 {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc macro_area_um2 {} {
+  set area 0
+  foreach inst [block_macros] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# ----------------------------------------------------------------
+# Pin edges
+# ----------------------------------------------------------------
+
+# Port name patterns of each die edge, in the order they are tested
+set pin_edges {
+  west   {^adc_}
+  north  {^ahb_ ^fab_ ^irq$}
+  east   {^mac_ ^core_clk$ ^core_rst_n$}
+  south  {^scan_}
+}
+
+proc port_edge {name} {
+  foreach {edge patterns} $::pin_edges {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        return $edge
+      }
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------
+# Timing summary
+# ----------------------------------------------------------------
+
+# Worst and total negative setup slack of each clock's endpoints. Each search frees the
+# paths of the one before, so every slack is read before the next.
+proc report_clock_slack {} {
+  foreach clock [all_clocks] {
+    set name  [get_name $clock]
+    set worst [find_timing_paths -path_group $name -path_delay max -group_path_count 1]
+    set wns   [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+    set failing [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max 0.0]
+    set tns 0.0
+    foreach path $failing {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    sta::report_line [format "%-10s period %7.3f ns  WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" \
+      $name [get_property $clock period] $wns $tns [llength $failing]]
+  }
+}

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------
+# floorplan.tcl  -  outline, scan flops, macros and pins
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $netlist_file
+link_design $top_module
+apply_dont_use
+
+# Synthesis leaves about a buffer a gate; repair buffers afresh from placement
+remove_buffers
+
+source $flow_dir/scan_replace.tcl
+
+# One tie cell a load, so the area below counts them
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$port
+}
+
+# ----------------------------------------------------------------
+# Core from the starting utilisation
+# ----------------------------------------------------------------
+
+# Counted on the scan netlist: cells plus SRAMs over the core
+set cell_area   [cell_area_um2]
+set macro_area  [macro_area_um2]
+set core_area   [expr {($cell_area + $macro_area) / $start_utilisation}]
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site_name] ne "NULL"} {
+    set site [$lib findSite $site_name]
+  }
+}
+set site_width   [microns [$site getWidth]]
+set row_height   [microns [$site getHeight]]
+
+# Width at least the north edge's need, height from the area
+set core_width   [expr {max($core_min_width, sqrt($core_area * $core_aspect))}]
+set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height  [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+# Margins on the site and row grids, which also hold the tracks
+set margin_x     [expr {20 * $site_width}]
+set margin_y     [expr {3 * $row_height}]
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+set start_util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, aspect %.3f, utilisation %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $start_util}]]
+
+make_flow_tracks
+set_flow_routing_layers
+
+# ----------------------------------------------------------------
+# Macros and pins
+# ----------------------------------------------------------------
+
+source $flow_dir/macros.tcl
+source $flow_dir/pins.tcl
+
+# ----------------------------------------------------------------
+# Database and report
+# ----------------------------------------------------------------
+
+set report [open $report_dir/2_floorplan.rpt w]
+puts $report [format "scan netlist cell area   %12.1f um2" $cell_area]
+puts $report [format "SRAM area                %12.1f um2" $macro_area]
+puts $report [format "core                     %8.2f x %.2f um" $core_width $core_height]
+puts $report [format "die                      %8.2f x %.2f um" $die_width $die_height]
+puts $report [format "aspect                   %12.3f" [expr {$core_width / $core_height}]]
+puts $report [format "starting utilisation     %12.2f %%" [expr {100 * $start_util}]]
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  puts $report [format "%-44s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $report
+
+write_db $build_dir/2_floorplan.odb.tmp
+file rename -force $build_dir/2_floorplan.odb.tmp $build_dir/2_floorplan.odb
