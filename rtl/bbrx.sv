@@ -342,9 +342,6 @@ module bbrx
     .search_result_found  (search_result_found),
     .search_result_offset (search_result_offset),
     .search_result_phase  (search_result_phase),
-    .search_result_energy (search_result_energy),
-    .search_cycles        (search_cycles),
-    .search_passes        (search_passes),
     .frame_started        (frame_started),
     .sfd_timeout          (sfd_timeout),
     .frame_done           (frame_done),
@@ -368,15 +365,17 @@ module bbrx
     .state                (core_state),
     .result               (core_result),
     .slots_ended          (core_slots_ended),
-    .peak_offset          (core_peak_offset),
-    .peak_phase           (core_peak_phase),
-    .peak_found           (core_peak_found),
     .peak_window          (core_peak_window),
-    .peak_energy          (core_peak_energy),
-    .last_search_cycles   (core_search_cycles),
-    .last_search_passes   (core_search_passes),
     .converter_losses     (core_converter_losses)
   );
+
+  // The search holds its last result, which the status snapshot reads
+  assign core_peak_offset   = search_result_offset;
+  assign core_peak_phase    = search_result_phase;
+  assign core_peak_found    = search_result_found;
+  assign core_peak_energy   = search_result_energy;
+  assign core_search_cycles = search_cycles;
+  assign core_search_passes = search_passes;
 
   // ----------------------------------------------------------------
   // Search

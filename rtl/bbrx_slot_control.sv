@@ -26,9 +26,6 @@ module bbrx_slot_control
   input  logic        search_result_found,
   input  logic [4:0]  search_result_offset,
   input  logic [2:0]  search_result_phase,
-  input  logic [19:0] search_result_energy,
-  input  logic [15:0] search_cycles,
-  input  logic [7:0]  search_passes,
 
   // Deframer and MAC stream
   input  logic        frame_started,
@@ -62,13 +59,7 @@ module bbrx_slot_control
   output logic [2:0]  state,
   output logic [2:0]  result,
   output logic [3:0]  slots_ended,
-  output logic [4:0]  peak_offset,
-  output logic [2:0]  peak_phase,
-  output logic        peak_found,
   output logic [2:0]  peak_window,
-  output logic [19:0] peak_energy,
-  output logic [15:0] last_search_cycles,
-  output logic [7:0]  last_search_passes,
   output logic [7:0]  converter_losses
 );
 
@@ -92,7 +83,9 @@ module bbrx_slot_control
   // Search results
   // ----------------------------------------------------------------
 
-  // The result is registered first and acted on in the next cycle
+  // The result is registered first and acted on in the next cycle. The
+  // search holds its result fields until its next result, so only the
+  // window number of the slot is kept here.
   logic       ending;
   logic [1:0] windows_done;
   logic [1:0] window_limit;
@@ -106,26 +99,14 @@ module bbrx_slot_control
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      result_seen        <= 1'b0;
-      result_accepted    <= 1'b0;
-      peak_offset        <= 5'd0;
-      peak_phase         <= 3'd0;
-      peak_found         <= 1'b0;
-      peak_window        <= 3'd0;
-      peak_energy        <= 20'd0;
-      last_search_cycles <= 16'd0;
-      last_search_passes <= 8'd0;
+      result_seen     <= 1'b0;
+      result_accepted <= 1'b0;
+      peak_window     <= 3'd0;
     end else begin
       result_seen <= result_capture;
       if (result_capture) begin
-        result_accepted    <= search_result_found & (symbol_count <= {10'd0, latest_symbol});
-        peak_offset        <= search_result_offset;
-        peak_phase         <= search_result_phase;
-        peak_found         <= search_result_found;
-        peak_window        <= {1'b0, windows_done} + 3'd1;
-        peak_energy        <= search_result_energy;
-        last_search_cycles <= search_cycles;
-        last_search_passes <= search_passes;
+        result_accepted <= search_result_found & (symbol_count <= {10'd0, latest_symbol});
+        peak_window     <= {1'b0, windows_done} + 3'd1;
       end
     end
   end
@@ -339,8 +320,8 @@ module bbrx_slot_control
       deframe_start <= accept_peak;
       deframe_stop  <= track_stop_next;
       if (accept_peak) begin
-        track_offset <= peak_offset;
-        track_phase  <= peak_phase;
+        track_offset <= search_result_offset;
+        track_phase  <= search_result_phase;
       end
     end
   end
