@@ -5,6 +5,7 @@
 module bbrx_tracking_arctangent (
   input  logic               clock,
   input  logic               reset_n,
+  input  logic               clear,
   input  logic               start,
   input  logic signed [10:0] in_i,
   input  logic signed [10:0] in_q,
@@ -52,6 +53,8 @@ module bbrx_tracking_arctangent (
       x         <= '0;
       y         <= '0;
       z         <= '0;
+    end else if (clear) begin
+      busy <= 1'b0;
     end else if (start) begin
       busy      <= 1'b1;
       iteration <= '0;
@@ -85,7 +88,7 @@ module bbrx_tracking_arctangent (
     if (!reset_n) begin
       done <= 1'b0;
     end else begin
-      done <= busy && (iteration == 3'(ITERATIONS - 1));
+      done <= busy && !clear && (iteration == 3'(ITERATIONS - 1));
     end
   end
 

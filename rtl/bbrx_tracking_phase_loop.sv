@@ -33,6 +33,7 @@ module bbrx_tracking_phase_loop (
   bbrx_tracking_arctangent u_arctangent (
     .clock   (clock),
     .reset_n (reset_n),
+    .clear   (load),
     .start   (prompt_valid),
     .in_i    (prompt_i),
     .in_q    (prompt_q),
