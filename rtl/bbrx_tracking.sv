@@ -305,7 +305,9 @@ module bbrx_tracking
   // Assertions
   // ----------------------------------------------------------------
 
+  // Icarus has no concurrent assertions, so its four-state run skips them
 `ifndef SYNTHESIS
+`ifndef __ICARUS__
 
   // The select acts in the cycle after the loop filter decides
   property select_follows_decision;
@@ -343,6 +345,7 @@ module bbrx_tracking
   assert property (earlier_step_inside_symbol)
     else $error("earlier step at the last chip of a symbol");
 
+`endif
 `endif
 
 endmodule

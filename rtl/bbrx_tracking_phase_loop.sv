@@ -155,7 +155,13 @@ module bbrx_tracking_phase_loop (
         STEP_IDLE: begin
           if (angle_done) begin
             symbol_locked <= locked;
-            step          <= start_aid ? STEP_AID_COARSE : start_integral ? STEP_INTEGRAL : STEP_PHASE;
+            if (start_aid) begin
+              step <= STEP_AID_COARSE;
+            end else if (start_integral) begin
+              step <= STEP_INTEGRAL;
+            end else begin
+              step <= STEP_PHASE;
+            end
           end
         end
         STEP_AID_COARSE: begin
