@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------
+# picture.tcl  -  layout picture of the placed design
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+
+# OpenROAD's own image writer fails without a display here, so KLayout draws it
+set python [flow_setting PYTHON_EXE python3]
+exec $python $flow_dir/picture.py $build_dir/4_place.def $report_dir/layout.png 800 \
+  $tech_lef $cell_lef {*}$macro_lefs >@ stdout 2>@ stderr
+
+set size [file size $report_dir/layout.png]
+puts "picture: $report_dir/layout.png, [expr {$size / 1024}] KB"
+if {$size > 300 * 1024} {
+  error "layout picture is over 300 KB"
+}

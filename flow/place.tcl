@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------
+# place.tcl  -  global and detailed placement with repair
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build_dir/3_pdn.odb
+read_sdc $sdc_file
+set_flow_parasitics
+apply_dont_use
+set_flow_routing_layers
+
+set start_time [clock seconds]
+
+# ----------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------
+# Electrical repair and legalisation
+# ----------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+
+# ----------------------------------------------------------------
+# Timing repair at the slow corner
+# ----------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# ----------------------------------------------------------------
+# Supply connections of the new cells
+# ----------------------------------------------------------------
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/4_place_$net.rpt
+}
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $report_dir/4_place.rpt
+tee -file $report          {report_design_area}
+tee -file $report -append  {report_cell_usage}
+tee -file $report -append  {report_clock_slack}
+tee -file $report -append  {report_worst_slack -max -digits 3}
+tee -file $report -append  {report_tns -max -digits 3}
+tee -file $report -append  {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3}
+tee -file $report -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append  {check_placement -verbose}
+
+puts [format "place: %d s" [expr {[clock seconds] - $start_time}]]
+
+write_db $build_dir/4_place.odb.tmp
+file rename -force $build_dir/4_place.odb.tmp $build_dir/4_place.odb

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------
+# stages.mk  -  floorplan, grid and placement stages
+# ----------------------------------------------------------------
+
+FLOW_BUILD    ?= build/flow
+OPENROAD      ?= openroad
+FLOW_THREADS  ?= 4
+FLOW_NETLIST  ?= $(FLOW_BUILD)/1_synth.v
+FLOW_SDC      ?= constraints/bbrx_func.sdc
+FLOW_DONT_USE ?= build/cells/dont_use.txt
+
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_DONT_USE
+
+RUN_OPENROAD   = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
+FLOW_SCRIPTS   = flow/common.tcl
+
+# ----------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------
+
+# A stage reruns when the content of its inputs or the tool changes: each stage's
+# .inputs file holds their hashes and is rewritten only when one differs
+STAGE_TOOLS := $(shell $(OPENROAD) -version 2>/dev/null)
+
+define inputs_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "openroad $(STAGE_TOOLS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: floorplan pdn place check-floorplan check-floorplan-selftest picture FORCE
+FORCE:
+
+FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
+                   $(FLOW_NETLIST) $(FLOW_DONT_USE)
+PDN_INPUTS       = $(FLOW_SCRIPTS) flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
+PLACE_INPUTS     = $(FLOW_SCRIPTS) flow/place.tcl $(FLOW_BUILD)/3_pdn.odb $(FLOW_SDC) $(FLOW_DONT_USE)
+PICTURE_INPUTS   = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(FLOW_BUILD)/4_place.odb
+
+$(FLOW_BUILD)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	$(call inputs_hash,$(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/3_pdn.inputs: $(PDN_INPUTS) FORCE
+	$(call inputs_hash,$(PDN_INPUTS))
+
+$(FLOW_BUILD)/4_place.inputs: $(PLACE_INPUTS) FORCE
+	$(call inputs_hash,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/reports/layout.inputs: $(PICTURE_INPUTS) FORCE
+	$(call inputs_hash,$(PICTURE_INPUTS))
+
+# ----------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/3_pdn.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/3_pdn.log flow/pdn.tcl
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/4_place.log flow/place.tcl
+
+$(FLOW_BUILD)/reports/layout.png: $(FLOW_BUILD)/reports/layout.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/picture.log flow/picture.tcl
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn:       $(FLOW_BUILD)/3_pdn.odb
+place:     $(FLOW_BUILD)/4_place.odb
+picture:   $(FLOW_BUILD)/reports/layout.png
+
+# ----------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------
+
+check-floorplan: $(FLOW_BUILD)/4_place.odb
+	$(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# Each case makes a bad database (mutate.tcl) or bad settings (settings.tcl) and lists
+# the items the check must fail on; a case passes only when the check fails on all of them.
+FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan_*))
+
+check-floorplan-selftest: $(FLOW_BUILD)/4_place.odb
+	@test -n "$(FLOORPLAN_CASES)" || { echo "no floorplan check cases"; exit 1; }
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case); dir=$(FLOW_BUILD)/selftest/$$name; mkdir -p $$dir; \
+	  placed=$(FLOW_BUILD)/4_place.odb; settings=; \
+	  if [ -f $$case/mutate.tcl ]; then \
+	    FLOW_CASE_OUT=$$dir/4_place.odb $(RUN_OPENROAD) $$case/mutate.tcl > $$dir/mutate.log 2>&1 \
+	      || { echo "FAIL $$name: mutate.tcl failed, see $$dir/mutate.log"; exit 1; }; \
+	    placed=$$dir/4_place.odb; \
+	  fi; \
+	  if [ -f $$case/settings.tcl ]; then settings=$$case/settings.tcl; fi; \
+	  if CHECK_PLACED_DB=$$placed CHECK_SETTINGS=$$settings \
+	       $(RUN_OPENROAD) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q "^check_floorplan: FAILED" $$dir/check.log \
+	    || { echo "FAIL $$name: the check ended without its verdict, see $$dir/check.log"; exit 1; }; \
+	  for item in $$(cat $$case/expected_failures); do \
+	    grep -q "^FAIL $$item " $$dir/check.log \
+	      || { echo "FAIL $$name: no failure of $$item, see $$dir/check.log"; exit 1; }; \
+	  done; \
+	  echo "PASS $$name: check_floorplan failed on $$(tr '\n' ' ' < $$case/expected_failures)"; \
+	done
