@@ -311,7 +311,7 @@ Offset Name           Access  Reset value   Content
 0x80C  SLOT_LENGTH    RW      0x00FF_FFFF   Slot start to forced end
 0x810  SEARCH_CFG     RW      0x0030_2002   Windows, latest symbol, deadline
 0x814  THRESHOLD      RW      0x0000_0040   Peak over mean
-0x818  LOOP_CFG       RW      see 5.8       Tracking gains
+0x818  LOOP_CFG       RW      0x0033_32A1   Tracking gains
 0x81C  IRQ_ENABLE     RW      0x0000_0007   Interrupt enables
 0x820  IRQ_STATUS     R, W1C  0x0000_0000   Interrupt sources
 0x824  BUF0_STATUS    R, W    0x0000_0000   Buffer 0 descriptor, release
@@ -433,8 +433,28 @@ and ignore writes. Bit 2 is cleared by writing 1 to it.
 5.8 LOOP_CFG
 ------------
 
-LOOP_CFG holds the tracking gains as shifts. Its fields and reset values are
-set with the tracking unit (receiver specification, section 11).
+LOOP_CFG holds the tracking gains as shifts. Its fields are given in the table
+below, and their use in the receiver specification, section 4.9.
+
+====== ================ ====== ===== =============================================
+Bits   Field            Access Reset Description
+====== ================ ====== ===== =============================================
+3:0    phase_shift      RW     1     After lock, phase correction is the error
+                                     shifted right by this
+7:4    frequency_shift  RW     10    After lock, frequency correction is the
+                                     error shifted right by this
+11:8   aid_shift        RW     2     Before lock, the frequency aid's gain falls
+                                     from 1 by halves down to 2^-aid_shift
+14:12  threshold_shift  RW     3     DLL dead band, the prompt strength shifted
+                                     right by this
+17:16  block_shift      RW     3     DLL block of 2^block_shift symbols
+22:20  lock_symbols     RW     3     Symbols within 22.5 degrees to lock. 0 locks
+                                     only at the start-of-frame
+====== ================ ====== ===== =============================================
+
+The other bits are reserved. The reset values are chosen for 5 dB SNR,
+100 kHz and 50 ppm, the conditions of the bench runs ``cfo_minus100`` and
+``cfo_plus100``.
 
 5.9 BUF0_STATUS and BUF1_STATUS
 -------------------------------
