@@ -168,8 +168,10 @@ module bbrx
   // Configuration and status crossings
   // ----------------------------------------------------------------
 
-  // LOOP_CFG reset value, shared by the register file and the core copy
-  localparam logic [31:0] LOOP_CONFIG_RESET = 32'h0000_0000;
+  // LOOP_CFG reset value and defined fields, for the register file and
+  // the core copy
+  localparam logic [31:0] LOOP_CONFIG_RESET = 32'h0033_32A1;
+  localparam logic [31:0] LOOP_CONFIG_MASK  = 32'h0073_7FFF;
 
   logic        fab_command_arm;
   logic        fab_command_abort;
@@ -636,7 +638,8 @@ module bbrx
   );
 
   bbrx_register_file #(
-    .LOOP_CONFIG_RESET (LOOP_CONFIG_RESET)
+    .LOOP_CONFIG_RESET (LOOP_CONFIG_RESET),
+    .LOOP_CONFIG_MASK  (LOOP_CONFIG_MASK)
   ) u_register_file (
     .clock             (fab_clk),
     .reset_n           (fab_rst_n),

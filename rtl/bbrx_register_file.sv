@@ -5,7 +5,8 @@
 module bbrx_register_file
   import bbrx_pkg::*;
 #(
-  parameter logic [31:0] LOOP_CONFIG_RESET = 32'h0000_0000
+  parameter logic [31:0] LOOP_CONFIG_RESET = 32'h0000_0000,
+  parameter logic [31:0] LOOP_CONFIG_MASK  = 32'hFFFF_FFFF
 ) (
   input  logic        clock,
   input  logic        reset_n,
@@ -126,7 +127,7 @@ module bbrx_register_file
           threshold <= write_data[7:0];
         end
         INDEX_LOOP_CFG: begin
-          loop_config <= write_data;
+          loop_config <= write_data & LOOP_CONFIG_MASK;
         end
         INDEX_IRQ_ENABLE: begin
           irq_enable <= write_data[2:0];
