@@ -63,8 +63,10 @@ yet.
        taken. One FIFO entry is kept for the closing beat, overflows are
        counted, and the MAC stream FIFO is clocked while it holds a byte.
      - Bench runs ``mac_backpressure`` (``mac_tready`` low across a re-arm, a
-       core reset in mid-packet, an overflow) and ``resets`` (converter reset
-       in mid-packet).
+       core reset in mid-packet, an overflow, an abort and a slot timeout in
+       mid-packet) and ``resets`` (converter reset in mid-packet). The
+       testbench's valid/ready assertions hold an offered beat and keep
+       ``mac_tuser`` off beats that are not last, in every run.
    * - R4
      - high
      - ``fab_rst_n`` was released at edge 0 and a write started in cycle 1. A
@@ -81,12 +83,14 @@ yet.
        start-of-frame came, and the receiver stayed in tracking with every
        trunk gate open. At 24 correlators the result of window 2 came after
        the preamble.
-     - Fixed. A start-of-frame deadline ends the slot, a slot-length timer
-       ends it from any state, a result later than a programmed symbol is
-       dropped, and the window count is capped for each size.
-     - Bench runs ``noise_only`` (no peak, gates closed) and
-       ``late_preamble`` (second window). The start-of-frame deadline and the
-       slot-length timer: open.
+     - Fixed. A start-of-frame deadline stops tracking and searches again
+       while the slot has window results left, and otherwise ends the slot. A
+       slot-length timer ends the slot from any state, a result later than a
+       programmed symbol is dropped, and the window count is capped for each
+       size.
+     - Bench runs ``noise_only`` (no peak, gates closed), ``late_preamble``
+       (second window) and ``mac_backpressure`` (slot timeout in
+       mid-packet). The start-of-frame deadline: open.
    * - R6
      - high
      - Found phase 7 put the late tap at phase 9, which is phase 1 of the next
@@ -172,8 +176,8 @@ yet.
 
 The items below have no covering test or script yet.
 
-* R5: a run that reaches the start-of-frame deadline after a peak, and one
-  that reaches the slot-length timer.
+* R5: a bench run that reaches the start-of-frame deadline after a peak, with
+  and without a window left.
 * R8: a bench peak at offset 0. The window-1 peak at offset 0 depends on the
   stale history of chip 0, so no case puts one there.
 * R12: the insertion-delay script over every sink of ``core_clk``.

@@ -222,8 +222,9 @@ rate.
 -------------
 
 The slave takes a transfer at a rising edge of ``fab_clk`` where ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` are 1 (NONSEQ or SEQ). That cycle is the
-address phase, and the data phase follows. SEQ is handled as a single transfer
+``ahb_hready``, ``ahb_htrans[1]`` (NONSEQ or SEQ) and its own
+``ahb_hreadyout`` are 1. That cycle is the address phase, and the data phase
+follows. SEQ is handled as a single transfer
 and bursts need no other support. IDLE and BUSY transfers get a zero-wait OKAY
 response. The data phases are given in the table below.
 
@@ -243,8 +244,9 @@ response. The data phases are given in the table below.
        the new value from the next cycle
    * - Buffer read
      - 1
-     - ``ahb_hreadyout`` 0 in the first cycle, 1 with ``ahb_hrdata`` in the
-       second
+     - ``ahb_hreadyout`` 0 and ``ahb_hrdata`` 0 in the first cycle. The SRAM
+       is read at the edge between the cycles, and ``ahb_hreadyout`` is 1 with
+       the data in the second
    * - ERROR cases (section 4.2)
      - 1
      - Two-cycle ERROR response
@@ -253,16 +255,20 @@ response. The data phases are given in the table below.
      - OKAY
 
 Reads of any size return the whole 32-bit word, and ``ahb_haddr[1:0]`` is
-ignored by every access. A read that follows a write to the same register
-returns the new value.
+ignored by every access. A register read drives ``ahb_hrdata`` from the
+register selected by the registered address, so a read that directly follows
+a write to the same register returns the new value. ``ahb_hrdata`` is 0 in
+the data phase of a write, an ERROR, an IDLE or a BUSY transfer.
 
 4.2 ERROR responses
 -------------------
 
 An ERROR response takes two cycles. In the first ``ahb_hresp`` is 1 and
-``ahb_hreadyout`` is 0, and in the second both are 1. A transfer that gets
-ERROR has no effect, and ``ahb_hrdata`` carries no meaning. The slave answers
-with ERROR in the cases below and in no other.
+``ahb_hreadyout`` is 0, and in the second both are 1. The slave takes a new
+transfer at the end of the second cycle, and the master may also drive IDLE
+there. A transfer that gets ERROR has no effect. The decision is made in the
+address phase, with the core-ready state of that cycle. The slave answers with
+ERROR in the cases below and in no other.
 
 * A write to a packet buffer (0x000 to 0x7FF).
 * An access to an unmapped address (0x840 to 0xFFF).
@@ -288,8 +294,11 @@ Offset          Content         Access
 
 Frame byte j of a buffer (j = 0 is LEN) is at buffer offset j, in lane
 j modulo 4 of the word at offset 4 (j / 4), little-endian. A frame fills
-LEN + 3 bytes from offset 0. Words beyond the frame, and every word of a
-buffer that is not full, read as undefined data with OKAY.
+LEN + 3 bytes from offset 0, and the bytes after it keep whatever the buffer
+held before. The SRAM is read only while the fabric owns the buffer, that is
+while its full flag is shown and no release of it is written in the same
+cycle. Any other buffer read gets OKAY with data 0, still with one wait state,
+and leaves the SRAM alone.
 
 5 Registers
 ===========
@@ -311,7 +320,7 @@ Offset Name           Access  Reset value   Content
 0x80C  SLOT_LENGTH    RW      0x00FF_FFFF   Slot start to forced end
 0x810  SEARCH_CFG     RW      0x0030_2002   Windows, latest symbol, deadline
 0x814  THRESHOLD      RW      0x0000_0040   Peak over mean
-0x818  LOOP_CFG       RW      0x0033_32A1   Tracking gains
+0x818  LOOP_CFG       RW      0x0023_32A1   Tracking gains
 0x81C  IRQ_ENABLE     RW      0x0000_0007   Interrupt enables
 0x820  IRQ_STATUS     R, W1C  0x0000_0000   Interrupt sources
 0x824  BUF0_STATUS    R, W    0x0000_0000   Buffer 0 descriptor, release
@@ -323,9 +332,12 @@ Offset Name           Access  Reset value   Content
 0x83C  ID             R       0xBB01_0020   Identity and size (32 correlators)
 ====== ============== ======= ============= =========================================
 
-The reset values of STATUS, BUF0_STATUS, BUF1_STATUS, PEAK, PEAK_ENERGY,
-SEARCH_TIME and STREAM_STATUS are those after a core reset. The other reset
-values are those after a fabric reset.
+The configuration registers (SLOT_DELAY to IRQ_ENABLE), IRQ_STATUS[2], the
+release levels and a pending ABORT are cleared by the fabric reset. The core
+keeps its own copy of the configuration for the slot, which the core reset
+returns to the same reset values. STATUS, BUF0_STATUS, BUF1_STATUS, PEAK,
+PEAK_ENERGY, SEARCH_TIME and STREAM_STATUS show core state and return to their
+reset values with the core reset.
 
 5.2 CTRL
 --------
@@ -344,10 +356,30 @@ Bits  Field   Access Reset Description
 31:1  \-      R      0     Reserved
 ===== ======= ====== ===== ====================================================
 
-ARM is accepted only when busy reads 0 in the same cycle. An accepted ARM
-sends the command with a snapshot of SLOT_DELAY, SLOT_LENGTH, SEARCH_CFG,
-THRESHOLD and LOOP_CFG. Busy reads 1 from the cycle after the write until the
-slot has ended and the fabric side has seen the receiver idle.
+A CTRL write acts at the ``fab_clk`` edge that ends its data phase. The rules
+for the commands are the following.
+
+* ARM (bit 0 at 1, bit 1 at 0) is sent only if busy reads 0 in that data
+  phase. Otherwise it is ignored with OKAY.
+* An ARM takes a snapshot of SLOT_DELAY, SLOT_LENGTH, SEARCH_CFG, THRESHOLD
+  and LOOP_CFG as they stand before that edge. A write whose data phase ends
+  later is not in it, even one issued directly after the ARM.
+* ABORT (bit 1 at 1, whatever bit 0) is never dropped. While the command
+  crossing is busy it is held, busy reads 1, and it is sent as soon as the
+  crossing is free. With both bits set the write is an ABORT only.
+* ABORT while the receiver is idle has no effect. In any other state it ends
+  the slot with result 7, so every accepted ARM leads to exactly one slot end
+  unless a core reset comes first.
+
+Busy is 1 while an ABORT is pending, while the command handshake has not
+finished, or while the fabric's copy of the state is not idle. The handshake
+ends only when STATUS already shows the command's effect, so busy never
+reads 0 between an ARM and the armed state. Busy is 0 after a core reset.
+
+The core enters the armed state at ``core_clk`` edge k + 3, where k is the
+first core edge after the ``fab_clk`` edge that ends the ARM write, and one
+core cycle later when the synchroniser resolves late. The slot starts
+SLOT_DELAY + 1 core cycles after that, at core edge k + SLOT_DELAY + 4.
 
 5.3 STATUS
 ----------
@@ -367,7 +399,8 @@ Bits   Field        Access Reset Description
 The result values are listed in the receiver specification, section 3.2.
 
 A read of STATUS while the core is not seen out of reset gets ERROR, so the
-core-ready bit reads 1 on every read that completes.
+core-ready bit reads 1 on every read that completes. The state and the result
+change in the same status snapshot.
 
 5.4 SLOT_DELAY and SLOT_LENGTH
 ------------------------------
@@ -378,11 +411,17 @@ given in the table below.
 =========== ====== ====== ========= ==========================================
 Register    Bits   Access Reset     Description
 =========== ====== ====== ========= ==========================================
-SLOT_DELAY  23:0   RW     64        Core cycles from the accepted ARM to the
-                                    slot start
+SLOT_DELAY  23:0   RW     64        Core cycles in the armed state before
+                                    the slot start, less 1 (section 5.2)
 SLOT_LENGTH 23:0   RW     16777215  Core cycles from the slot start to the
-                                    forced slot end (result 5)
+                                    forced slot end (result 5), less 1
 =========== ====== ====== ========= ==========================================
+
+The end of a slot by SLOT_LENGTH is decided SLOT_LENGTH + 1 core cycles after
+the slot start, in any state, and SLOT_LENGTH 0 ends the slot in its first
+cycle. Every slot end takes two cycles. At the decision the units are
+stopped and ``fe_run`` falls, and one cycle later the state becomes idle, the
+result is written and the slot count increases.
 
 5.5 SEARCH_CFG
 --------------
@@ -393,14 +432,17 @@ given in the table below.
 ====== ================ ====== ===== ===========================================
 Bits   Field            Access Reset Description
 ====== ================ ====== ===== ===========================================
-2:0    windows          RW     2     Windows searched a slot, capped at the
-                                     size's window cap (ID[7:0] 24: 1, 32: 2,
-                                     40: 2, 48: 3)
+2:0    windows          RW     2     Window results taken a slot. 0 counts as
+                                     1, and values above the window cap (24: 1,
+                                     32: 2, 40: 2, 48: 3) as the cap
 13:8   latest symbol    RW     32    A window result counts only while
                                      ``symbol_count`` is at most this value
 23:16  deadline         RW     48    Symbols from the tracking start to the
-                                     start-of-frame timeout
+                                     start-of-frame timeout. 0 counts as 1
 ====== ================ ====== ===== ===========================================
+
+The fields read back as written. The core applies the cap and the limits at
+the slot start.
 
 5.6 THRESHOLD
 -------------
@@ -428,7 +470,11 @@ Bit   Source         IRQ_STATUS   IRQ_ENABLE    Reset Description
 ===== ============== ============ ============= ===== ============================
 
 The Reset column gives the IRQ_STATUS bit. Bits 0 and 1 follow the full flags
-and ignore writes. Bit 2 is cleared by writing 1 to it.
+as BUFn_STATUS shows them and ignore writes. Bit 2 is set for every status
+snapshot whose slot count differs from the one before, so two slot ends within
+one snapshot round trip set it once. The return of the count to 0 at a core
+reset does not set it. Writing 1 to bit 2 clears it, and a slot end in the
+same cycle keeps it set.
 
 5.8 LOOP_CFG
 ------------
@@ -448,11 +494,11 @@ Bits   Field            Access Reset Description
 14:12  threshold_shift  RW     3     DLL dead band, the prompt strength shifted
                                      right by this
 17:16  block_shift      RW     3     DLL block of 2^block_shift symbols
-22:20  lock_symbols     RW     3     Symbols within 22.5 degrees to lock. 0 locks
+22:20  lock_symbols     RW     2     Symbols within 22.5 degrees to lock. 0 locks
                                      only at the start-of-frame
 ====== ================ ====== ===== =============================================
 
-The other bits are reserved. The reset values are chosen for 5 dB SNR,
+The other bits are reserved and read 0. The reset values are chosen for 5 dB SNR,
 100 kHz and 50 ppm, the conditions of the bench runs ``cfo_minus100`` and
 ``cfo_plus100``.
 
@@ -468,19 +514,26 @@ Bits   Field        Access Reset Description
 0      full         R      0     The buffer holds a completed frame
 1      CRC good     R      0     The frame's CRC check passed
 7:4    sequence     R      0     Completed frames since the core reset, modulo
-                                 16, at this frame
+                                 16, this frame included
 24:16  bytes        R      0     Frame bytes, LEN + 3
 0      release      W      \-    1 releases the buffer, 0 has no effect
 ====== ============ ====== ===== ===============================================
 
-Bits 1, 7:4 and 24:16 are valid while full is 1. A release written while full
-reads 0 has no effect.
+The full bit is shown while the synchronised full flag is 1, the core is seen
+out of reset and no release of the buffer is pending. While full is not shown
+every field reads 0. A write of 1 while full is shown raises the release, and
+full reads 0 from the next cycle. A write while full is not shown has no
+effect.
+
+The sequence counts every completed frame, also one that found both buffers
+full, so the first frame after a core reset carries 1 and a gap in the
+sequence shows a frame lost to a buffer overrun.
 
 5.10 PEAK, PEAK_ENERGY and SEARCH_TIME
 --------------------------------------
 
-These registers show the last window search of the last slot. Their fields are
-given in the table below.
+These registers show the last window result. Their fields are given in the
+table below.
 
 ============ ====== ============ ====== =========================================
 Register     Bits   Field        Access Description
@@ -488,14 +541,18 @@ Register     Bits   Field        Access Description
 PEAK         4:0    offset       R      Code offset k of the peak, 0 to 30
 PEAK         10:8   phase        R      Phase p of the peak, 0 to 7
 PEAK         16     found        R      The threshold test passed
-PEAK         22:20  window       R      Window of the result, from 1
+PEAK         22:20  window       R      Results taken in the slot so far, from 1
 PEAK_ENERGY  19:0   energy       R      Energy E of the peak
 SEARCH_TIME  15:0   cycles       R      Core cycles from the first read address
                                         to the valid peak
 SEARCH_TIME  23:16  passes       R      Passes of the search
 ============ ====== ============ ====== =========================================
 
-Every field resets to 0 with the core.
+Every field resets to 0 with the core. The window field counts on through a
+search restarted after a start-of-frame timeout, so the third result of a slot
+reads 3. For one core cycle after a result a status snapshot can pair the new
+offset with the previous window number. Reads after the slot end are
+consistent.
 
 5.11 STREAM_STATUS
 ------------------
@@ -508,8 +565,10 @@ Bits   Field              Access Reset Description
 ====== ================== ====== ===== ==========================================
 7:0    stream overflows   R      0     Bytes dropped by the MAC stream FIFO
 15:8   buffer overruns    R      0     Frames that found both buffers full
-23:16  converter losses   R      0     Slots ended by the converter reset
+23:16  converter losses   R      0     Slots that ended with result 6
 ====== ================== ====== ===== ==========================================
+
+Each counter stops at 255.
 
 5.12 ID
 -------
@@ -526,9 +585,9 @@ Bits   Field         Access Value        Description
 6 Interrupt
 ===========
 
-``irq`` is a level on ``fab_clk``. It is 1 while any IRQ_STATUS bit is 1 with
-its IRQ_ENABLE bit set. A buffer source stays 1 until the buffer is released,
-and the slot-end source until software clears it.
+``irq`` is a registered level on ``fab_clk``. It is 1 from the cycle after any
+IRQ_STATUS bit is 1 with its IRQ_ENABLE bit set. A buffer source stays 1 until
+the release is written, and the slot-end source until software clears it.
 
 7 Receiving a packet
 ====================
@@ -558,20 +617,30 @@ and ``mac_tready`` are both 1. The stream rules are the following.
 * ``mac_tuser`` is 0 on every beat where ``mac_tlast`` is 0.
 * Once ``mac_tvalid`` is 1, it stays 1 and ``mac_tdata``, ``mac_tlast`` and
   ``mac_tuser`` hold their values until the beat is taken. Only the core reset
-  withdraws a beat.
+  withdraws a beat, and it gives no closing beat.
 * A packet that cannot complete is closed by one beat with ``mac_tlast`` 1,
   ``mac_tuser`` 0 and ``mac_tdata`` 0. This follows a converter reset, a slot
   end before the CRC low byte (slot timeout or abort) and an overflow of the
-  MAC stream FIFO. Two packets are therefore never joined.
-* The MAC stream FIFO holds 4 beats and keeps one entry free for the closing
-  beat. A byte that finds only that entry free is dropped and counted in
-  STREAM_STATUS[7:0], and the packet is closed. Its remaining bytes are not
-  offered.
+  MAC stream FIFO. A frame cut off after its delimiter but before its first
+  byte gives a packet of the closing beat alone.
+* The MAC stream FIFO holds 4 beats. A frame byte is taken only when at least
+  two entries are free at the start of the cycle, a pop in that cycle not
+  counted, so one entry stays free for the closing beat while a packet is
+  open.
+* A byte that does not fit is dropped and the packet is closed. Every later
+  byte of that frame, the CRC low byte included, is dropped as well. Every
+  dropped byte is counted in STREAM_STATUS[7:0]. With ``mac_tready`` held at
+  0 over a 13-byte frame, the MAC gets 3 bytes and the closing beat, and the
+  count rises by 10.
+* A frame whose first byte finds all four entries taken, by beats of the
+  previous packet, is dropped whole without a closing beat and counted.
 * ``mac_tready`` may stay 0 for any time, across slot ends and new slots.
   Bytes arrive at one every 4 symbols, so the FIFO overflows only after the
   MAC has held ``mac_tready`` at 0 for about three bytes (2,000 core cycles).
 
-A frame that found both packet buffers full is still streamed in full.
+Every frame past its delimiter therefore ends on the stream with exactly one
+beat with ``mac_tlast`` 1, apart from a frame dropped whole. A frame that
+found both packet buffers full is still streamed in full.
 
 9 Scan
 ======
@@ -608,59 +677,81 @@ resource.
      - The data stays stable until the buffer is released. The core never
        writes a full buffer.
    * - Software reads a buffer that is not full, also while the core writes it
-     - OKAY with undefined data. The two ports never use one buffer at once for
-       a frame.
+     - OKAY with data 0 and one wait state. The SRAM is not read, so the two
+       ports never meet on one buffer.
+   * - A read of a buffer in the cycle its release is written
+     - The read already sees the buffer released and returns 0.
    * - Release written while the buffer is full
-     - The full flag falls once the core has seen the release, and the buffer
-       is free again when the core sees the release fall. Data read after the
-       release write is undefined once the core reuses the buffer.
+     - Full reads 0 from the next cycle. The core sees the release and clears
+       its flag, the fabric drops the release once it sees the flag low, and
+       the buffer is free once the core sees the release fall.
    * - Release written while full reads 0, or written twice
-     - No effect.
+     - No effect. This includes a release written while the core is setting
+       full, because full is not yet shown.
    * - A frame completes while software reads the other buffer
      - The two buffers are independent. The new frame raises its own full
        flag and interrupt.
    * - A start-of-frame finds both buffers full
      - The frame takes no buffer, STREAM_STATUS[15:8] increases and the frame
-       is streamed to the MAC. It sets the slot result but no full flag.
-   * - A configuration register is written during a slot
+       is streamed to the MAC. It completes, sets the slot result and takes a
+       sequence number, but sets no full flag.
+   * - A configuration register is written during a slot, or right after ARM
      - The register takes the value at once and reads it back. The core keeps
        the snapshot of the last accepted ARM, and the value is used from the
        next ARM.
    * - ARM while busy
      - Ignored, OKAY.
+   * - ABORT while a command is in the crossing
+     - Held and sent when the crossing is free. Busy reads 1 meanwhile.
    * - ABORT while idle
-     - No effect, OKAY.
+     - No effect, OKAY. The result is unchanged and no slot end is counted.
    * - ABORT while armed, searching, tracking or in a frame
      - The slot ends with result 7. An open MAC packet is closed by a closing
        beat.
    * - ARM and ABORT in the same write
      - ABORT is taken and ARM is ignored.
+   * - Two slot-end causes in one cycle
+     - The highest is taken, in the order frame complete (1 or 2), converter
+       lost (6), ABORT (7), slot length (5), start-of-frame timeout (4), no
+       peak (3).
+   * - A frame completes in the cycle a slot end is decided
+     - The frame wins. The result is 1 or 2, the buffer is full and the MAC
+       packet is complete. An end decided earlier aborts the frame.
    * - Slot end sets IRQ_STATUS[2] in the cycle software clears it
      - The bit stays 1, so no slot end is lost.
    * - MAC stream FIFO overflow
-     - The byte is dropped and counted, the packet is closed by a closing beat
-       and its remaining bytes are not offered. The packet buffer still
-       receives every byte.
+     - The byte and the rest of its frame are dropped and counted, and the
+       packet is closed by a closing beat. The packet buffer still receives
+       every byte.
    * - A slot ends (timeout, abort, converter reset) during a frame
      - The MAC packet is closed by a closing beat, and the buffer's full flag
        is not set.
    * - ``fab_rst_n`` asserted during an AHB transfer
      - The transfer is abandoned without effect. ``ahb_hreadyout`` goes to 1
        and ``ahb_hresp`` to 0.
+   * - ``fab_rst_n`` asserted during the command handshake
+     - The request falls. The command is either run completely with its own
+       snapshot or not at all.
    * - ``fab_rst_n`` asserted while a release is in progress
      - The release level falls. If the core had not yet seen it, the buffer
        stays full, and after the reset it is shown again with the same
-       sequence number.
+       sequence number and raises ``irq`` again.
    * - ``core_rst_n`` asserted during a register access
-     - The access completes with the fabric-side value while the fabric still
-       sees the core out of reset. Later accesses to the core-side registers
+     - The ERROR decision is made in the address phase. An access whose
+       address phase comes before the fabric sees the reset completes with
+       the fabric's status copy. Later accesses to the core-side registers
        get ERROR.
+   * - ``core_rst_n`` asserted while a command is in flight
+     - The command is lost, and it is never run twice. Busy reads 0 after the
+       reset.
    * - ``core_rst_n`` asserted while a beat is offered
-     - ``mac_tvalid`` falls at once and the beat is withdrawn. The MAC shares
-       this reset.
-   * - ``adc_rst_n`` asserted during a frame
-     - The slot ends with result 6, STREAM_STATUS[23:16] increases and the MAC
-       packet is closed by a closing beat.
+     - ``mac_tvalid`` falls at once and the beat is withdrawn without a
+       closing beat. The MAC shares this reset.
+   * - ``adc_rst_n`` asserted during a slot
+     - In search, tracking or a frame the slot ends with result 6,
+       STREAM_STATUS[23:16] increases and an open MAC packet is closed by a
+       closing beat. An armed slot is not affected, but if the converter is
+       still in reset at the slot start the slot ends at once with result 6.
 
 11 Resets
 =========
@@ -678,21 +769,30 @@ first access after each reset ends.
      - While asserted
      - First cycles after the release
    * - ``adc_rst_n``
-     - ``adc_data`` is ignored. AHB and the MAC stream work, and a slot in
-       progress ends with result 6.
+     - ``adc_data`` is ignored. AHB and the MAC stream work, and a started
+       slot ends with result 6.
      - The front end can take the word at the third ``adc_clk`` edge. The
        gate opens at the next slot start.
    * - ``core_rst_n``
-     - ``mac_tvalid`` is 0. Accesses to CTRL, STATUS, PEAK, PEAK_ENERGY,
-       SEARCH_TIME and STREAM_STATUS get ERROR once the fabric sees the reset.
-       Both buffers read as empty with no interrupt. Configuration registers
-       work.
-     - Accesses to those registers still get ERROR until the core has left
-       reset (two ``core_clk`` edges) and the core-alive flag has passed its
-       synchroniser (two to three ``fab_clk`` edges). STATUS then reads idle
-       with result 0.
+     - ``mac_tvalid`` is 0. From 3 to 4 ``fab_clk`` edges after the reset
+       falls, accesses to CTRL, STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME and
+       STREAM_STATUS get ERROR and both buffers read as empty with no
+       interrupt. A reset shorter than about two ``fab_clk`` cycles may pass
+       without an ERROR window, while the receiver is still reset.
+       Configuration registers work.
+     - Accesses to those registers get ERROR until core ready rises, two
+       ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after the release.
+       An access in the first ``fab_clk`` cycle after the release therefore
+       gets ERROR. STATUS then reads 0x0000_0100.
    * - ``fab_rst_n``
      - ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``irq`` 0. The core
        continues its slot and the MAC stream runs.
-     - A transfer in the first cycle after the release is accepted. ``irq``
-       rises for every full buffer once the full flags have been read afresh.
+     - A transfer in the first cycle after the release is accepted, also to a
+       core-side register, because core ready is kept through a fabric reset.
+       ``irq`` rises for every full buffer once the full flags have been read
+       afresh.
+
+At power-on ``fab_clk`` must run for at least three cycles while
+``core_rst_n`` is low, so that the fabric's status copy settles. With the
+clocks running, every control output is at a known value before the resets
+are released.
