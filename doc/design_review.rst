@@ -90,7 +90,7 @@ yet.
        size.
      - Bench runs ``noise_only`` (no peak, gates closed), ``late_preamble``
        (second window) and ``mac_backpressure`` (slot timeout in
-       mid-packet). The start-of-frame deadline: open.
+       mid-packet). The start-of-frame deadline has no run yet (open).
    * - R6
      - high
      - Found phase 7 put the late tap at phase 9, which is phase 1 of the next
@@ -125,7 +125,7 @@ yet.
        at offsets 0 and 30 and at the pass boundaries. Bench run
        ``noise_only``. Bench runs ``cfo_minus100``, ``cfo_plus100``,
        ``phases`` and ``late_preamble`` compare the peak with the model, at
-       offsets 1 to 30. A bench peak at offset 0: open.
+       offsets 1 to 30. A bench peak at offset 0 is open.
    * - R9
      - medium
      - The plan mirrored the packet buffers. Their pins, all on the bottom
@@ -169,15 +169,15 @@ yet.
        The command's clock latency counts registers only, not the SRAM clock
        pins, so the project measures the cap over every sink.
      - The run record of the first synthesis (``runs/``). The project's own
-       insertion-delay script: planned, open.
+       insertion-delay script (planned, open).
 
 2 Open coverage
 ===============
 
 The items below have no covering test or script yet.
 
-* R5: a bench run that reaches the start-of-frame deadline after a peak, with
-  and without a window left.
-* R8: a bench peak at offset 0. The window-1 peak at offset 0 depends on the
+* A bench run that reaches the start-of-frame deadline after a peak, with and
+  without a window left (R5).
+* A bench peak at offset 0 (R8). The window-1 peak at offset 0 depends on the
   stale history of chip 0, so no case puts one there.
-* R12: the insertion-delay script over every sink of ``core_clk``.
+* The insertion-delay script over every sink of ``core_clk`` (R12).

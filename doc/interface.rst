@@ -224,9 +224,9 @@ rate.
 The slave takes a transfer at a rising edge of ``fab_clk`` where ``ahb_hsel``,
 ``ahb_hready``, ``ahb_htrans[1]`` (NONSEQ or SEQ) and its own
 ``ahb_hreadyout`` are 1. That cycle is the address phase, and the data phase
-follows. SEQ is handled as a single transfer
-and bursts need no other support. IDLE and BUSY transfers get a zero-wait OKAY
-response. The data phases are given in the table below.
+follows. SEQ is handled as a single transfer and bursts need no other
+support. IDLE and BUSY transfers get a zero-wait OKAY response. The data
+phases are given in the table below.
 
 .. list-table::
    :header-rows: 1

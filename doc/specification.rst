@@ -55,7 +55,7 @@ gates and synchronisers sit behind the wrappers ``bbrx_sram_single``,
      - both
      - Asynchronous FIFO of chip words
    * - Search capture and replay
-     - ``bbrx_search``, ``bbrx_search_capture``
+     - ``bbrx_search``, ``bbrx_search_capture``, ``bbrx_search_sequencer``
      - ``core_clk``
      - Window writes, read address, five-stage distribution
    * - Correlator array
@@ -71,7 +71,9 @@ gates and synchronisers sit behind the wrappers ``bbrx_sram_single``,
      - ``core_clk``
      - Largest energy, total energy, threshold test
    * - Tracking
-     - ``bbrx_tracking``
+     - ``bbrx_tracking``, ``bbrx_tracking_derotator``,
+       ``bbrx_tracking_despreader``, ``bbrx_tracking_dll``,
+       ``bbrx_tracking_phase_loop``, ``bbrx_tracking_arctangent``
      - ``core_clk``
      - Early, prompt and late correlators, DLL, NCO, derotator, phase loop
    * - Deframer
@@ -224,8 +226,8 @@ Software writes the configuration registers and then ARM. The fabric side
 sends the command to the core with a snapshot of the configuration, which the
 core uses for the whole slot. A slot then runs through the steps below.
 
-1. The receiver is armed. Slot control counts SLOT_DELAY core cycles from the
-   command to the slot start. Only the ungated logic (slot control, the
+1. The receiver is armed, and the slot timer counts down SLOT_DELAY (section
+   3.2). Only the ungated logic (slot control, the
    crossings, the FIFO read side and the buffer flags), the AHB slave and a MAC
    stream FIFO that still holds bytes are clocked.
 2. At the slot start slot control clears ``chip_index`` and ``symbol_count``,
@@ -284,7 +286,8 @@ the first slot ends after a core reset.
      - Frame complete, CRC bad
    * - 3
      - no peak
-     - No window of the slot gave a result that was found and accepted
+     - The last window result that the slot may take was not found or came
+       too late
    * - 4
      - start-of-frame timeout
      - No delimiter by the deadline after tracking started, and no window
@@ -532,9 +535,10 @@ The table below gives the schedule printed by the model
 (``python3 model/demo.py``). It takes chip 0's ``chip_valid`` at 33 core
 cycles after the slot start and a lane latency L of 2 cycles. Both are
 estimates until the RTL is measured. The front end and the FIFO as designed
-put chip 0's ``chip_valid`` at 36 to 42 cycles: two or three ``adc_clk`` edges
-through the synchroniser, one through the enable register, the first gated
-edge, three edges to the FIFO write and three to four core cycles to the pop. The times are core cycles from the slot
+put chip 0's ``chip_valid`` at 36 to 42 cycles. These are two or three
+``adc_clk`` edges through the synchroniser, one through the enable register,
+the first gated edge, three edges to the FIFO write and three to four core
+cycles to the pop. The times are core cycles from the slot
 start, with the symbol (``symbol_count``) at the result in parentheses.
 
 =============== ====== ========== ============ ============ =====================
@@ -656,8 +660,8 @@ which is the tracking start (reset value 48, and 0 counts as 1). A delimiter
 that ends on the deadline's symbol is taken, and that symbol without a match
 gives the start-of-frame timeout.
 
-At the delimiter the deframer takes a packet buffer: buffer 0 if it is free,
-else buffer 1 if it is free. With both full it takes none and the buffer
+At the delimiter the deframer takes buffer 0 if it is free, else buffer 1 if
+it is free. With both full it takes none and the buffer
 overrun counter increases. It then assembles bytes LSB first, in the order
 LEN, payload, CRC high byte and CRC low byte. A byte reaches the buffer's
 write port and the MAC stream 3 core cycles after the ``symbol_valid`` of its
@@ -810,9 +814,11 @@ longer than the destination period and by ``set_false_path -hold``.
 The AHB slave decodes transfers on ``fab_clk`` into register accesses and
 buffer reads. The register file holds the configuration, the fabric copies of
 the status and the interrupt logic. The packet reader drives port B of the
-two packet buffers. Buffer reads take one wait state, because the SRAM's
-clock-to-output is 5.32 ns at the slow corner and ``ahb_hrdata`` leaves with
-10 ns of output delay. The bus rules and the register map are specified in the
+two packet buffers. Buffer reads take one wait state. The address is
+registered at the end of the address phase and the SRAM is read at the next
+edge, so the 10 ns input delay of ``ahb_haddr`` and the SRAM's 5.32 ns
+clock-to-output fall in separate cycles. Each fits the 9.4 ns that the AHB
+budget leaves inside the block. The bus rules and the register map are specified in the
 interface document.
 
 5 Clocks, resets and modes
