@@ -329,7 +329,10 @@ module bbrx_tracking_phase_loop (
   // ----------------------------------------------------------------
 
   // Lock after lock_symbols preamble symbols in a row within 22.5 degrees,
-  // or at the start-of-frame, whichever comes first (0: start-of-frame only)
+  // or at the start-of-frame, whichever comes first (0: start-of-frame only).
+  // Only symbols measured after the first frequency aid reached the NCO
+  // count, so a small first rotation cannot lock the loop at the wrong
+  // frequency.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       locked   <= 1'b0;
@@ -340,7 +343,7 @@ module bbrx_tracking_phase_loop (
     end else if (frame_started) begin
       locked <= 1'b1;
     end else if ((step == STEP_IDLE) && angle_done && !locked) begin
-      if (!close) begin
+      if (!close || (aid_count < 2'd2)) begin
         lock_run <= '0;
       end else begin
         if (lock_run != 3'd7) begin
