@@ -168,11 +168,6 @@ module bbrx
   // Configuration and status crossings
   // ----------------------------------------------------------------
 
-  // LOOP_CFG reset value and defined fields, for the register file and
-  // the core copy
-  localparam logic [31:0] LOOP_CONFIG_RESET = 32'h0033_32A1;
-  localparam logic [31:0] LOOP_CONFIG_MASK  = 32'h0073_7FFF;
-
   logic        fab_command_arm;
   logic        fab_command_abort;
   logic        fab_command_request;

@@ -27,6 +27,10 @@ package bbrx_pkg;
   // Start-of-frame delimiter, bit i received i-th (bytes 0xD7, 0x46)
   localparam logic [15:0] SFD = 16'h46D7;
 
+  // Tracking loop settings after reset, and the writable LOOP_CFG bits
+  localparam logic [31:0] LOOP_CONFIG_RESET = 32'h0023_32A1;
+  localparam logic [31:0] LOOP_CONFIG_MASK  = 32'h0073_7FFF;
+
   localparam logic [15:0] CRC_POLYNOMIAL = 16'h1021;
   localparam logic [15:0] CRC_INITIAL    = 16'hFFFF;
 
