@@ -242,20 +242,25 @@ proc port_edge {name} {
 # Timing summary
 # ----------------------------------------------------------------
 
-# Worst and total negative setup slack of each clock's endpoints. Each search frees the
-# paths of the one before, so every slack is read before the next.
-proc report_clock_slack {} {
-  foreach clock [all_clocks] {
-    set name  [get_name $clock]
-    set worst [find_timing_paths -path_group $name -path_delay max -group_path_count 1]
-    set wns   [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
-    set failing [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 \
+# Worst and total negative setup slack of each path group: the clocks, then the
+# crossings' max delays and the asynchronous resets. Each search frees the paths
+# of the one before, so every slack is read before the next.
+proc report_group_slack {} {
+  foreach group [sta::path_group_names] {
+    if {$group in {unconstrained {gated clock}}} {
+      continue
+    }
+    set worst [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1]
+    set wns   [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+    set failing [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100000 \
                    -endpoint_path_count 1 -slack_max 0.0]
     set tns 0.0
     foreach path $failing {
       set tns [expr {$tns + [get_property $path slack]}]
     }
-    sta::report_line [format "%-10s period %7.3f ns  WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" \
-      $name [get_property $clock period] $wns $tns [llength $failing]]
+    set clock [get_clocks -quiet $group]
+    set period [expr {[llength $clock] ? [format "%7.3f ns" [get_property $clock period]] : "          "}]
+    sta::report_line [format "%-14s period %s  WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" \
+      $group $period $wns $tns [llength $failing]]
   }
 }

@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage $build_dir/3_pdn.odb
 read_sdc $sdc_file
+
+# Shift toggles scan_en, so the flow leaves it free: repair then buffers its
+# fanout to every clock gate, which case analysis would hide
+unset_case_analysis [get_ports scan_en]
+
 set_flow_parasitics
 apply_dont_use
 set_flow_routing_layers
@@ -58,7 +63,7 @@ estimate_parasitics -placement
 set report $report_dir/4_place.rpt
 tee -file $report          {report_design_area}
 tee -file $report -append  {report_cell_usage}
-tee -file $report -append  {report_clock_slack}
+tee -file $report -append  {report_group_slack}
 tee -file $report -append  {report_worst_slack -max -digits 3}
 tee -file $report -append  {report_tns -max -digits 3}
 tee -file $report -append  {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3}
