@@ -9,12 +9,18 @@
     "rtl/bbrx_sram_dual.sv",
     "rtl/bbrx_front_end.sv",
     "rtl/bbrx_stream_fifo.sv",
+    "rtl/bbrx_search_sequencer.sv",
     "rtl/bbrx_search.sv",
     "rtl/bbrx_search_capture.sv",
     "rtl/bbrx_correlator_array.sv",
     "rtl/bbrx_correlator.sv",
     "rtl/bbrx_energy_lane.sv",
     "rtl/bbrx_peak_picker.sv",
+    "rtl/bbrx_tracking_derotator.sv",
+    "rtl/bbrx_tracking_despreader.sv",
+    "rtl/bbrx_tracking_arctangent.sv",
+    "rtl/bbrx_tracking_phase_loop.sv",
+    "rtl/bbrx_tracking_dll.sv",
     "rtl/bbrx_tracking.sv",
     "rtl/bbrx_deframer.sv",
     "rtl/bbrx_crc16.sv",
