@@ -193,9 +193,7 @@ module bbrx
   logic [7:0]  cfg_threshold;
   logic [31:0] cfg_loop_config;
 
-  bbrx_config_sync #(
-    .LOOP_CONFIG_RESET (LOOP_CONFIG_RESET)
-  ) u_config_sync (
+  bbrx_config_sync u_config_sync (
     .fab_clock           (fab_clk),
     .fab_reset_n         (fab_rst_n),
     .fab_request         (fab_command_request),
@@ -632,10 +630,7 @@ module bbrx
     .sram1_read_data   (buffer1_read_data)
   );
 
-  bbrx_register_file #(
-    .LOOP_CONFIG_RESET (LOOP_CONFIG_RESET),
-    .LOOP_CONFIG_MASK  (LOOP_CONFIG_MASK)
-  ) u_register_file (
+  bbrx_register_file u_register_file (
     .clock             (fab_clk),
     .reset_n           (fab_rst_n),
     .access            (register_access),

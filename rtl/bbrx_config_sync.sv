@@ -2,9 +2,9 @@
 // bbrx_config_sync.sv  -  command and configuration, fabric to core
 // ----------------------------------------------------------------
 
-module bbrx_config_sync #(
-  parameter logic [31:0] LOOP_CONFIG_RESET = 32'h0000_0000
-) (
+module bbrx_config_sync
+  import bbrx_pkg::*;
+(
   // Fabric side
   input  logic        fab_clock,
   input  logic        fab_reset_n,

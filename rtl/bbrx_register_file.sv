@@ -4,10 +4,7 @@
 
 module bbrx_register_file
   import bbrx_pkg::*;
-#(
-  parameter logic [31:0] LOOP_CONFIG_RESET = 32'h0000_0000,
-  parameter logic [31:0] LOOP_CONFIG_MASK  = 32'hFFFF_FFFF
-) (
+(
   input  logic        clock,
   input  logic        reset_n,
 
