@@ -38,8 +38,9 @@ optimize_mirroring
 # Timing repair at the slow corner
 # ----------------------------------------------------------------
 
+# Setup reads about 0.6 ns worse at global route than here, so repair aims 0.3 ns past zero
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
 
 detailed_placement
 optimize_mirroring
