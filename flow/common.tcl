@@ -191,6 +191,10 @@ proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -15,15 +15,12 @@ proc role_size {role} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 # Flip-flops whose names fall under the given units
+set flop_types [flop_masters]
 proc unit_flops {patterns} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isSequential]} {
+    if {[lsearch -exact $::flop_types [[$inst getMaster] getName]] < 0} {
       continue
     }
     foreach pattern $patterns {
@@ -44,11 +41,11 @@ lassign [role_size packet_buffer0] buffer_width buffer_height
 # ----------------------------------------------------------------
 
 # North edge, pins facing south to the AHB slave; the gap between them is the AHB channel
-set buffer_y [expr {$core_uy - $buffer_height}]
+set buffer_y [snap [expr {$core_uy - $buffer_height}] 0.005]
 place_macro -macro_name [[dict get $roles packet_buffer0] getName] \
   -location [list $core_lx $buffer_y] -orientation R0 -exact
 place_macro -macro_name [[dict get $roles packet_buffer1] getName] \
-  -location [list [expr {$core_ux - $buffer_width}] $buffer_y] -orientation R0 -exact
+  -location [list [snap [expr {$core_ux - $buffer_width}] 0.005] $buffer_y] -orientation R0 -exact
 
 # ----------------------------------------------------------------
 # Search banks
@@ -68,7 +65,8 @@ set bank_gap    [expr {2 * $macro_halo}]
 set bank_width  [expr {2 * $sram_width + $bank_gap}]
 set bank_x      [snap [expr {$core_lx + $west_share * ($core_ux - $core_lx - $bank_width)}] 0.48]
 
-# The array between the banks gets the search's share of the cell area at 70% density
+# The array between the banks gets the search's share of the cell area at 70% density,
+# leaving at least 200 um above bank 1 for the AHB slave and the packet writer
 set search_flops [unit_flops {{^u_search[./]}}]
 set all_flops    [unit_flops {{.}}]
 set search_share [expr {$all_flops > 0 ? double($search_flops) / $all_flops : 0.5}]
@@ -77,7 +75,7 @@ set upper_height [expr {$core_uy - $core_ly - 2 * $sram_height - $buffer_height}
 set array_height [expr {min(max($array_height, 160.0), $upper_height - 200.0)}]
 
 set bank0_y     $core_ly
-set bank1_y     [snap [expr {$core_ly + $sram_height + $array_height}] 0.01]
+set bank1_y     [snap [expr {$core_ly + $sram_height + $array_height}] 0.005]
 
 puts [format "macros: west share %.2f, search share %.2f, array height %.1f um, bank x %.2f" \
   $west_share $search_share $array_height $bank_x]
@@ -85,9 +83,9 @@ puts [format "macros: west share %.2f, search share %.2f, array height %.1f um, 
 # Bank 0 mirrored so its pins face north; phases 0-3 under the low SRAM, 4-7 under the high
 foreach {role x y orient} [list \
     bank0_low  $bank_x                                 $bank0_y MX \
-    bank0_high [expr {$bank_x + $sram_width + $bank_gap}] $bank0_y MX \
+    bank0_high [snap [expr {$bank_x + $sram_width + $bank_gap}] 0.005] $bank0_y MX \
     bank1_low  $bank_x                                 $bank1_y R0 \
-    bank1_high [expr {$bank_x + $sram_width + $bank_gap}] $bank1_y R0] {
+    bank1_high [snap [expr {$bank_x + $sram_width + $bank_gap}] 0.005] $bank1_y R0] {
   place_macro -macro_name [[dict get $roles $role] getName] -location [list $x $y] -orientation $orient -exact
 }
 

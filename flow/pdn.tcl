@@ -26,7 +26,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps are the block's supply pins; TopMetal2 is left to the chip
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
-# Metal5 straps in the core would run beside the rails and block their via stacks, so they sit only over the SRAMs
+# Metal5 straps in the core would run along the rails and block their via stacks to
+# TopMetal1 (pdngen could not repair the rails beside them), so Metal5 straps sit over the SRAMs only
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_boundary
 

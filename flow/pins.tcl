@@ -16,7 +16,7 @@ proc role_box {role} {
 lassign [role_box bank0_low]      bank0_lx  -        -         bank0_uy
 lassign [role_box bank0_high]     -         -        bank0_ux  -
 lassign [role_box bank1_low]      -         bank1_ly -         -
-lassign [role_box packet_buffer0] -         buffer_ly buffer0_ux -
+lassign [role_box packet_buffer0] -         -        buffer0_ux -
 lassign [role_box packet_buffer1] buffer1_lx -       -         -
 
 # Ports of each edge, buses in bit order
@@ -44,6 +44,9 @@ proc centre_ports {names middle} {
   return [concat [lrange $rest 0 [expr {$half - 1}]] $centre [lrange $rest $half end]]
 }
 
+# Vertical layer on the north and south edges, horizontal on the west and east
+lassign $pin_layers vertical_layer horizontal_layer
+
 # Evenly from a centre, on the layer's tracks
 proc place_row {names edge centre pitch} {
   set count [llength $names]
@@ -52,10 +55,10 @@ proc place_row {names edge centre pitch} {
   foreach name $names {
     set along [expr {$first + $index * $pitch}]
     switch $edge {
-      west  { set layer Metal3; set xy [list 0 [snap $along 0.42]];             set size {1.0 0.2} }
-      east  { set layer Metal3; set xy [list $::die_ux [snap $along 0.42]];     set size {1.0 0.2} }
-      north { set layer Metal2; set xy [list [snap $along 0.48] $::die_uy];     set size {0.2 1.0} }
-      south { set layer Metal2; set xy [list [snap $along 0.48] 0];             set size {0.2 1.0} }
+      west  { set layer $::horizontal_layer; set xy [list 0 [snap $along 0.42]];         set size {1.0 0.2} }
+      east  { set layer $::horizontal_layer; set xy [list $::die_ux [snap $along 0.42]]; set size {1.0 0.2} }
+      north { set layer $::vertical_layer;   set xy [list [snap $along 0.48] $::die_uy]; set size {0.2 1.0} }
+      south { set layer $::vertical_layer;   set xy [list [snap $along 0.48] 0];         set size {0.2 1.0} }
     }
     place_pin -pin_name $name -layer $layer -location $xy -pin_size $size -force_to_die_boundary
     incr index
