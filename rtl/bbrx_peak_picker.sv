@@ -31,30 +31,30 @@ module bbrx_peak_picker
   localparam logic [5:0] LAST_OFFSET = 6'(CODE_LENGTH - 1);
 
   // ----------------------------------------------------------------
-  // Phase tree
+  // Phase and sum trees
   // ----------------------------------------------------------------
 
   // Each level keeps the left entry on a tie, so the lower phase wins
-  logic            pair_valid;
-  logic [5:0]      pair_offset;
-  logic [1:0]      pair_window;
+  logic             pair_valid;
+  logic [5:0]       pair_offset;
+  logic [1:0]       pair_window;
   logic [3:0][19:0] pair_energy;
-  logic [3:0]      pair_phase;
+  logic [3:0]       pair_phase;
   logic [3:0][20:0] pair_sum;
 
-  logic            quad_valid;
-  logic [5:0]      quad_offset;
-  logic [1:0]      quad_window;
+  logic             quad_valid;
+  logic [5:0]       quad_offset;
+  logic [1:0]       quad_window;
   logic [1:0][19:0] quad_energy;
-  logic [1:0][1:0] quad_phase;
+  logic [1:0][1:0]  quad_phase;
   logic [1:0][21:0] quad_sum;
 
-  logic            best_valid;
-  logic [5:0]      best_offset;
-  logic [1:0]      best_window;
-  logic [19:0]     best_energy;
-  logic [2:0]      best_phase;
-  logic [22:0]     best_sum;
+  logic             best_valid;
+  logic [5:0]       best_offset;
+  logic [1:0]       best_window;
+  logic [19:0]      best_energy;
+  logic [2:0]       best_phase;
+  logic [22:0]      best_sum;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
