@@ -109,4 +109,5 @@ foreach box [tee -q -s result.string select -list-mod =A:blackbox] {
   }
 }
 
-write_verilog -nohex -nodec $results/1_2_yosys.v
+# Without source attributes, the netlist is the same from any checkout
+write_verilog -noattr -nohex -nodec $results/1_2_yosys.v
