@@ -56,14 +56,26 @@ module bbrx_search_capture
   logic [7:0] capture_address;
   logic [1:0] windows_left;
 
-  logic capture_begin;
-  logic capture_write;
-  logic capture_last;
+  logic       restart;
+  logic       capture_ready;
+  logic       capture_target;
+  logic       capture_bank_free;
+  logic       capture_begin;
+  logic       capture_write;
+  logic       capture_last;
+  logic [7:0] capture_write_address;
 
-  assign capture_begin = capture_pending && chip_valid && (chip_index == 5'd0)
-                         && (bank_state[capture_bank] == BANK_FREE);
-  assign capture_write = capture_begin || (capture_active && chip_valid);
-  assign capture_last  = capture_active && chip_valid && (capture_address == LAST_ADDRESS);
+  // Slot control raises start in the cycle after it clears chip_index, so
+  // a chip in the start cycle is chip 0 and opens window 1 in bank 0
+  assign restart           = start && !stop;
+  assign capture_ready     = restart || (capture_pending && !stop);
+  assign capture_target    = restart ? 1'b0 : capture_bank;
+  assign capture_bank_free = restart || (bank_state[capture_bank] == BANK_FREE);
+
+  assign capture_begin         = capture_ready && chip_valid && (chip_index == 5'd0) && capture_bank_free;
+  assign capture_write         = capture_begin || (!clear && capture_active && chip_valid);
+  assign capture_last          = !clear && capture_active && chip_valid && (capture_address == LAST_ADDRESS);
+  assign capture_write_address = capture_begin ? 8'd0 : capture_address;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -73,18 +85,18 @@ module bbrx_search_capture
       capture_address <= '0;
       windows_left    <= '0;
     end else if (clear) begin
-      capture_pending <= start;
-      capture_active  <= 1'b0;
+      capture_pending <= restart && !capture_begin;
+      capture_active  <= capture_begin;
       capture_bank    <= 1'b0;
-      capture_address <= '0;
-      windows_left    <= start ? window_count : 2'd0;
+      capture_address <= capture_begin ? 8'd1 : 8'd0;
+      windows_left    <= restart ? window_count : 2'd0;
     end else begin
       if (capture_begin) begin
         capture_pending <= 1'b0;
         capture_active  <= 1'b1;
       end
       if (capture_write) begin
-        capture_address <= capture_address + 8'd1;
+        capture_address <= capture_write_address + 8'd1;
       end
       if (capture_last) begin
         capture_active  <= 1'b0;
@@ -163,6 +175,9 @@ module bbrx_search_capture
     end else if (clear) begin
       bank_state[0] <= BANK_FREE;
       bank_state[1] <= BANK_FREE;
+      if (capture_begin) begin
+        bank_state[0] <= BANK_CAPTURE;
+      end
     end else begin
       if (capture_begin) begin
         bank_state[capture_bank] <= BANK_CAPTURE;
@@ -194,16 +209,16 @@ module bbrx_search_capture
     logic replay_read;
     logic capture_into;
 
-    assign replay_read  = replay_active && (replay_bank == 1'(b));
-    assign capture_into = capture_write && (capture_bank == 1'(b));
+    assign replay_read  = !clear && replay_active && (replay_bank == 1'(b));
+    assign capture_into = capture_write && (capture_target == 1'(b));
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         bank_enable[b] <= 1'b0;
         bank_write[b]  <= 1'b0;
       end else begin
-        bank_enable[b] <= !clear && (replay_read || capture_into);
-        bank_write[b]  <= !clear && capture_into;
+        bank_enable[b] <= replay_read || capture_into;
+        bank_write[b]  <= capture_into;
       end
     end
 
@@ -211,7 +226,7 @@ module bbrx_search_capture
       if (replay_read) begin
         bank_address[b] <= replay_address;
       end else if (capture_into) begin
-        bank_address[b] <= capture_address;
+        bank_address[b] <= capture_write_address;
       end
     end
 
@@ -226,7 +241,7 @@ module bbrx_search_capture
   // A bank is searched only when full and written only when free, so its
   // single port never sees a read and a write in the same cycle
   assert property (@(posedge clock) disable iff (!reset_n)
-    !(replay_active && capture_write && (replay_bank == capture_bank)));
+    !(replay_active && !clear && capture_write && (replay_bank == capture_target)));
 
   // ----------------------------------------------------------------
   // Search banks
