@@ -493,11 +493,6 @@ module bbrx
   logic [1:0]  fab_buffer_full;
   logic [1:0]  fab_buffer_release;
   logic [1:0]  core_buffer_release;
-  logic [8:0]  fab_buffer0_bytes;
-  logic [8:0]  fab_buffer1_bytes;
-  logic [1:0]  fab_buffer_crc_good;
-  logic [3:0]  fab_buffer0_sequence;
-  logic [3:0]  fab_buffer1_sequence;
   logic [8:0]  core_buffer0_bytes;
   logic [8:0]  core_buffer1_bytes;
   logic [1:0]  core_buffer_crc_good;
@@ -537,13 +532,6 @@ module bbrx
     .data_in  (core_buffer_full),
     .data_out (fab_buffer_full)
   );
-
-  // Buffer descriptors are stable while their full flag is set
-  assign fab_buffer0_bytes    = core_buffer0_bytes;
-  assign fab_buffer1_bytes    = core_buffer1_bytes;
-  assign fab_buffer_crc_good  = core_buffer_crc_good;
-  assign fab_buffer0_sequence = core_buffer0_sequence;
-  assign fab_buffer1_sequence = core_buffer1_sequence;
 
   logic        read_enable;
   logic        read_select;
@@ -631,48 +619,48 @@ module bbrx
   );
 
   bbrx_register_file u_register_file (
-    .clock             (fab_clk),
-    .reset_n           (fab_rst_n),
-    .access            (register_access),
-    .write             (register_write),
-    .index             (register_index),
-    .write_data        (register_write_data),
-    .read_data         (register_read_data),
-    .command_request   (fab_command_request),
-    .command_arm       (fab_command_arm),
-    .command_abort     (fab_command_abort),
-    .command_busy      (fab_command_busy),
-    .slot_delay        (fab_slot_delay),
-    .slot_length       (fab_slot_length),
-    .windows           (fab_windows),
-    .latest_symbol     (fab_latest_symbol),
-    .sfd_deadline      (fab_sfd_deadline),
-    .threshold         (fab_threshold),
-    .loop_config       (fab_loop_config),
-    .core_ready        (fab_core_ready),
-    .state             (fab_state),
-    .result            (fab_result),
-    .slots_ended       (fab_slots_ended),
-    .slot_end          (fab_slot_end),
-    .peak_offset       (fab_peak_offset),
-    .peak_phase        (fab_peak_phase),
-    .peak_found        (fab_peak_found),
-    .peak_window       (fab_peak_window),
-    .peak_energy       (fab_peak_energy),
-    .search_cycles     (fab_search_cycles),
-    .search_passes     (fab_search_passes),
-    .stream_overflows  (fab_stream_overflows),
-    .buffer_overruns   (fab_buffer_overruns),
-    .converter_losses  (fab_converter_losses),
-    .buffer_full       (fab_buffer_full),
-    .buffer_release    (fab_buffer_release),
-    .buffer_owned      (fab_buffer_owned),
-    .buffer0_bytes     (fab_buffer0_bytes),
-    .buffer1_bytes     (fab_buffer1_bytes),
-    .buffer_crc_good   (fab_buffer_crc_good),
-    .buffer0_sequence  (fab_buffer0_sequence),
-    .buffer1_sequence  (fab_buffer1_sequence),
-    .irq               (irq)
+    .clock                 (fab_clk),
+    .reset_n               (fab_rst_n),
+    .access                (register_access),
+    .write                 (register_write),
+    .index                 (register_index),
+    .write_data            (register_write_data),
+    .read_data             (register_read_data),
+    .command_request       (fab_command_request),
+    .command_arm           (fab_command_arm),
+    .command_abort         (fab_command_abort),
+    .command_busy          (fab_command_busy),
+    .slot_delay            (fab_slot_delay),
+    .slot_length           (fab_slot_length),
+    .windows               (fab_windows),
+    .latest_symbol         (fab_latest_symbol),
+    .sfd_deadline          (fab_sfd_deadline),
+    .threshold             (fab_threshold),
+    .loop_config           (fab_loop_config),
+    .core_ready            (fab_core_ready),
+    .state                 (fab_state),
+    .result                (fab_result),
+    .slots_ended           (fab_slots_ended),
+    .slot_end              (fab_slot_end),
+    .peak_offset           (fab_peak_offset),
+    .peak_phase            (fab_peak_phase),
+    .peak_found            (fab_peak_found),
+    .peak_window           (fab_peak_window),
+    .peak_energy           (fab_peak_energy),
+    .search_cycles         (fab_search_cycles),
+    .search_passes         (fab_search_passes),
+    .stream_overflows      (fab_stream_overflows),
+    .buffer_overruns       (fab_buffer_overruns),
+    .converter_losses      (fab_converter_losses),
+    .buffer_full           (fab_buffer_full),
+    .buffer_release        (fab_buffer_release),
+    .buffer_owned          (fab_buffer_owned),
+    .core_buffer0_bytes    (core_buffer0_bytes),
+    .core_buffer1_bytes    (core_buffer1_bytes),
+    .core_buffer_crc_good  (core_buffer_crc_good),
+    .core_buffer0_sequence (core_buffer0_sequence),
+    .core_buffer1_sequence (core_buffer1_sequence),
+    .irq                   (irq)
   );
 
   // ----------------------------------------------------------------

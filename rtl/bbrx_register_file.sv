@@ -49,11 +49,13 @@ module bbrx_register_file
   input  logic [1:0]  buffer_full,
   output logic [1:0]  buffer_release,
   output logic [1:0]  buffer_owned,
-  input  logic [8:0]  buffer0_bytes,
-  input  logic [8:0]  buffer1_bytes,
-  input  logic [1:0]  buffer_crc_good,
-  input  logic [3:0]  buffer0_sequence,
-  input  logic [3:0]  buffer1_sequence,
+
+  // Buffer descriptors, core_clk
+  input  logic [8:0]  core_buffer0_bytes,
+  input  logic [8:0]  core_buffer1_bytes,
+  input  logic [1:0]  core_buffer_crc_good,
+  input  logic [3:0]  core_buffer0_sequence,
+  input  logic [3:0]  core_buffer1_sequence,
 
   output logic        irq
 );
@@ -197,6 +199,40 @@ module bbrx_register_file
   assign buffer_owned = full_shown & ~release_write;
 
   // ----------------------------------------------------------------
+  // Buffer descriptors
+  // ----------------------------------------------------------------
+
+  // The core's descriptors cross here, qualified by the synchronised full
+  // flag. They are copied while it is low and at the edge where it rises,
+  // one period after its first stage took the flag, then held while high.
+  logic [8:0] descriptor0_bytes;
+  logic [8:0] descriptor1_bytes;
+  logic [1:0] descriptor_crc_good;
+  logic [3:0] descriptor0_sequence;
+  logic [3:0] descriptor1_sequence;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      descriptor0_bytes    <= 9'd0;
+      descriptor1_bytes    <= 9'd0;
+      descriptor_crc_good  <= 2'b00;
+      descriptor0_sequence <= 4'd0;
+      descriptor1_sequence <= 4'd0;
+    end else begin
+      if (!buffer_full[0]) begin
+        descriptor0_bytes      <= core_buffer0_bytes;
+        descriptor_crc_good[0] <= core_buffer_crc_good[0];
+        descriptor0_sequence   <= core_buffer0_sequence;
+      end
+      if (!buffer_full[1]) begin
+        descriptor1_bytes      <= core_buffer1_bytes;
+        descriptor_crc_good[1] <= core_buffer_crc_good[1];
+        descriptor1_sequence   <= core_buffer1_sequence;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Interrupt
   // ----------------------------------------------------------------
 
@@ -227,9 +263,9 @@ module bbrx_register_file
   logic [31:0] buffer0_status;
   logic [31:0] buffer1_status;
 
-  // Descriptors are stable only while full is seen, so they read 0 else
-  assign buffer0_status = full_shown[0] ? {7'd0, buffer0_bytes, 8'd0, buffer0_sequence, 2'd0, buffer_crc_good[0], 1'b1} : 32'd0;
-  assign buffer1_status = full_shown[1] ? {7'd0, buffer1_bytes, 8'd0, buffer1_sequence, 2'd0, buffer_crc_good[1], 1'b1} : 32'd0;
+  // The copies are settled only while full is seen, so they read 0 else
+  assign buffer0_status = full_shown[0] ? {7'd0, descriptor0_bytes, 8'd0, descriptor0_sequence, 2'd0, descriptor_crc_good[0], 1'b1} : 32'd0;
+  assign buffer1_status = full_shown[1] ? {7'd0, descriptor1_bytes, 8'd0, descriptor1_sequence, 2'd0, descriptor_crc_good[1], 1'b1} : 32'd0;
 
   always_comb begin
     read_data = 32'd0;
