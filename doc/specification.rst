@@ -734,6 +734,13 @@ descriptor and the SRAM only while it shows the buffer as full (BUF0_STATUS
 in the interface document), so the two ports never meet on one buffer. A core reset clears the full flags and descriptors, and the fabric's
 release levels fall once it sees the flags low.
 
+The register file copies each descriptor into ``fab_clk`` registers while the
+synchronised full flag is low and at the edge where it rises. That edge comes
+one ``fab_clk`` period after the first synchroniser stage took the flag, so
+the descriptor set with it has settled. The copy is held while the flag stays
+high. BUFn_STATUS reads the copy, never the core's registers, and shows it
+from the same cycle as full.
+
 4.13 Crossings
 --------------
 
@@ -776,6 +783,11 @@ The clock-domain crossings are listed in the table below.
      - both ways
      - both ways
      - Levels, two-stage synchronisers
+   * - Buffer descriptors
+     - ``core_clk``
+     - ``fab_clk``
+     - Held in the core while full is set, copied on the synchronised full
+       flag
    * - Packet data
      - ``core_clk``
      - ``fab_clk``
@@ -973,7 +985,8 @@ beat and for one cycle after it empties.
 ``core_clk`` enters on the east edge. Slot control, the FIFO read side, the
 buffer ownership logic and the core side of the crossings are on the ungated
 branch. ``adc_clk`` enters on the west edge and ``fab_clk`` on the north edge.
-Nothing on ``fab_clk`` is gated. Clock nets use only the clock gate and
+``fab_clk`` has no trunk gate. Synthesis may gate register enables below the
+root, as on the other clocks. Clock nets use only the clock gate and
 buffers and inverters of drive 4 or more. The insertion delay of ``core_clk``
 is at most 2.7 ns at the slow corner, counted over every sink, SRAM clock pins
 included.
