@@ -184,7 +184,19 @@ module bbrx_search
   );
 
   assign result_window = {1'b0, picked_window};
-  assign passes        = 8'(PASSES);
+
+  // Passes read 0 until the first result
+  logic result_seen;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      result_seen <= 1'b0;
+    end else if (result_valid) begin
+      result_seen <= 1'b1;
+    end
+  end
+
+  assign passes = result_seen ? 8'(PASSES) : 8'd0;
 
   // ----------------------------------------------------------------
   // Search time

@@ -99,8 +99,10 @@ module bbrx_status_sync (
     .data_out (core_seen_ack)
   );
 
-  // A new snapshot leaves as soon as the previous handshake is over
-  assign core_launch = ~core_request & ~core_seen_ack;
+  // A new snapshot leaves as soon as the previous handshake is over. None
+  // leaves in the cycle after reset, so a reset in mid-capture never changes
+  // the snapshot that the fabric is taking.
+  assign core_launch = core_alive & ~core_request & ~core_seen_ack;
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
