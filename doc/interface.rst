@@ -780,7 +780,7 @@ first access after each reset ends.
        interrupt. A reset shorter than about two ``fab_clk`` cycles may pass
        without an ERROR window, while the receiver is still reset.
        Configuration registers work.
-     - Accesses to those registers get ERROR until core ready rises, two
+     - Accesses to those registers get ERROR until core ready rises, three
        ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after the release.
        An access in the first ``fab_clk`` cycle after the release therefore
        gets ERROR. STATUS then reads 0x0000_0100.

@@ -815,7 +815,7 @@ the command acknowledge. Its fabric side has no fabric reset, so a fabric
 reset leaves the status and the core-ready flag as they were. Core ready is
 the synchronised core-alive flag together with a snapshot taken after the
 core reset. It falls 3 to 4 ``fab_clk`` edges after ``core_rst_n`` falls, and
-rises 2 ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after it rises.
+rises 3 ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after it rises.
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` no
 longer than the destination period and by ``set_false_path -hold``.
