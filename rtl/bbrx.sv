@@ -172,6 +172,7 @@ module bbrx
   logic        fab_command_abort;
   logic        fab_command_request;
   logic        fab_command_busy;
+  logic        fab_core_ready;
   logic        fab_command_acknowledge;
   logic        core_command_acknowledge;
   logic [23:0] fab_slot_delay;
@@ -207,6 +208,7 @@ module bbrx
     .fab_threshold       (fab_threshold),
     .fab_loop_config     (fab_loop_config),
     .fab_acknowledge     (fab_command_acknowledge),
+    .fab_core_ready      (fab_core_ready),
     .fab_busy            (fab_command_busy),
     .core_clock          (core_clk),
     .core_reset_n        (core_reset_n),
@@ -239,7 +241,6 @@ module bbrx
   logic [7:0]  core_converter_losses;
 
   // Status snapshot, fabric side
-  logic        fab_core_ready;
   logic [2:0]  fab_state;
   logic [2:0]  fab_result;
   logic [3:0]  fab_slots_ended;

@@ -19,6 +19,7 @@ module bbrx_config_sync
   input  logic [7:0]  fab_threshold,
   input  logic [31:0] fab_loop_config,
   input  logic        fab_acknowledge,
+  input  logic        fab_core_ready,
   output logic        fab_busy,
 
   // Core side
@@ -43,7 +44,8 @@ module bbrx_config_sync
 
   // fab_acknowledge is the core's acknowledge as carried by the status
   // snapshot, so the handshake ends only once the fabric's copy of the
-  // state already shows the command's effect
+  // state already shows the command's effect. A core reset drops the
+  // request, so busy is 0 again by the time core ready returns.
   logic fab_request_level;
   logic fab_issue;
 
@@ -55,7 +57,7 @@ module bbrx_config_sync
       fab_request_level <= 1'b0;
     end else if (fab_issue) begin
       fab_request_level <= 1'b1;
-    end else if (fab_acknowledge) begin
+    end else if (fab_acknowledge | ~fab_core_ready) begin
       fab_request_level <= 1'b0;
     end
   end
