@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/checks.tcl
 
 read_libraries
 read_verilog $netlist_file
@@ -83,6 +84,8 @@ foreach inst [block_macros] {
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 close $report
+
+check_stage floorplan {macros}
 
 write_db $build_dir/2_floorplan.odb.tmp
 file rename -force $build_dir/2_floorplan.odb.tmp $build_dir/2_floorplan.odb

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/checks.tcl
 
 load_stage $build_dir/3_pdn.odb
-read_sdc $sdc_file
+check_stage constraints {sdc}
 
 # Shift toggles scan_en, so the flow leaves it free: repair then buffers its
 # fanout to every clock gate, which case analysis would hide
@@ -52,9 +53,9 @@ check_placement -verbose
 # ----------------------------------------------------------------
 
 global_connect
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $report_dir/4_place_$net.rpt
-}
+
+# Reports and checks take the functional SDC as written again
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------
 # Reports
@@ -73,5 +74,7 @@ tee -file $report -append  {check_placement -verbose}
 
 puts [format "place: %d s" [expr {[clock seconds] - $start_time}]]
 
+# A database that fails its checks stays behind as the .tmp file
 write_db $build_dir/4_place.odb.tmp
+check_stage place {macros supply_pins grid endpoints}
 file rename -force $build_dir/4_place.odb.tmp $build_dir/4_place.odb

@@ -12,7 +12,7 @@ FLOW_DONT_USE ?= build/cells/dont_use.txt
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_DONT_USE
 
 RUN_OPENROAD   = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
-FLOW_SCRIPTS   = flow/common.tcl
+FLOW_SCRIPTS   = flow/common.tcl flow/checks.tcl
 
 # ----------------------------------------------------------------
 # Input hashes
@@ -28,7 +28,7 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: floorplan pdn place check-floorplan check-floorplan-selftest picture FORCE
+.PHONY: floorplan pdn place check-floorplan check-floorplan-selftest flow-selftest picture FORCE
 FORCE:
 
 FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
@@ -108,3 +108,37 @@ check-floorplan-selftest: $(FLOW_BUILD)/4_place.odb
 	  done; \
 	  echo "PASS $$name: check_floorplan failed on $$(tr '\n' ' ' < $$case/expected_failures)"; \
 	done
+
+# ----------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------
+
+# The stages stop on an SDC query that matches nothing, an unconstrained endpoint,
+# an illegal macro or an unconnected supply (flow/checks.tcl). Each case faults the
+# placed database in memory or a copy of the SDC, runs the checks it names, and
+# passes only when every line of its expected file appears in the check's log.
+# The cases run side by side, one thread each.
+FLOW_CHECK_CASES = $(sort $(wildcard tests/cases/flow_*))
+
+flow-selftest: $(FLOW_BUILD)/4_place.odb
+	@test -n "$(FLOW_CHECK_CASES)" || { echo "no stage check cases"; exit 1; }
+	@for case in $(FLOW_CHECK_CASES); do \
+	  dir=$(FLOW_BUILD)/selftest/$$(basename $$case); rm -rf $$dir; mkdir -p $$dir; \
+	  { if FLOW_BUILD=$$dir FLOW_CHECK_CASE=$$case FLOW_CHECK_DB=$(FLOW_BUILD)/4_place.odb \
+	      $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_stages.tcl > $$dir/check.log 2>&1; \
+	    then echo 0; else echo $$?; fi > $$dir/status; } & \
+	done; wait
+	@for case in $(FLOW_CHECK_CASES); do \
+	  name=$$(basename $$case); log=$(FLOW_BUILD)/selftest/$$name/check.log; \
+	  test "$$(cat $(FLOW_BUILD)/selftest/$$name/status)" != 0 \
+	    || { echo "FAIL $$name: the checks exited 0 on a bad input, see $$log"; exit 1; }; \
+	  grep -q "^check_stage $$name: FAILED" $$log \
+	    || { echo "FAIL $$name: the checks did not fail, see $$log"; exit 1; }; \
+	  while read -r line; do \
+	    grep -q "^$$line " $$log || { echo "FAIL $$name: no '$$line' in $$log"; exit 1; }; \
+	  done < $$case/expected; \
+	  echo "PASS $$name: $$(paste -sd, $$case/expected | sed "s/,/, /g")"; \
+	done
+
+# CI runs the flow through placement with these checks in each stage
+ci: flow-selftest
