@@ -28,7 +28,7 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: floorplan pdn place check-floorplan check-floorplan-selftest flow-selftest picture FORCE
+.PHONY: floorplan pdn place check-floorplan check-floorplan-selftest flow-selftest ir-drop picture FORCE
 FORCE:
 
 FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
@@ -36,6 +36,7 @@ FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow
 PDN_INPUTS       = $(FLOW_SCRIPTS) flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 PLACE_INPUTS     = $(FLOW_SCRIPTS) flow/place.tcl $(FLOW_BUILD)/3_pdn.odb $(FLOW_SDC) $(FLOW_DONT_USE)
 PICTURE_INPUTS   = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(FLOW_BUILD)/4_place.odb
+IR_INPUTS        = $(FLOW_SCRIPTS) flow/ir_drop.tcl $(FLOW_BUILD)/4_place.odb $(FLOW_SDC)
 
 $(FLOW_BUILD)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	$(call inputs_hash,$(FLOORPLAN_INPUTS))
@@ -48,6 +49,9 @@ $(FLOW_BUILD)/4_place.inputs: $(PLACE_INPUTS) FORCE
 
 $(FLOW_BUILD)/reports/layout.inputs: $(PICTURE_INPUTS) FORCE
 	$(call inputs_hash,$(PICTURE_INPUTS))
+
+$(FLOW_BUILD)/reports/ir_drop.inputs: $(IR_INPUTS) FORCE
+	$(call inputs_hash,$(IR_INPUTS))
 
 # ----------------------------------------------------------------
 # Stages
@@ -69,10 +73,15 @@ $(FLOW_BUILD)/reports/layout.png: $(FLOW_BUILD)/reports/layout.inputs
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/picture.log flow/picture.tcl
 
+$(FLOW_BUILD)/reports/ir_drop.rpt: $(FLOW_BUILD)/reports/ir_drop.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/ir_drop.log flow/ir_drop.tcl
+
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn:       $(FLOW_BUILD)/3_pdn.odb
 place:     $(FLOW_BUILD)/4_place.odb
 picture:   $(FLOW_BUILD)/reports/layout.png
+ir-drop:   $(FLOW_BUILD)/reports/ir_drop.rpt
 
 # ----------------------------------------------------------------
 # Floorplan check
