@@ -92,6 +92,26 @@ bench:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/bbrx.toml --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
 
+# ------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------
+
+# The demonstration must pass, and must fail on a frame with one corrupted byte
+.PHONY: model
+model:
+	$(PYTHON) model/demo.py
+	@mkdir -p build/model
+	@if $(PYTHON) model/demo.py --corrupt-byte 3 > build/model/demo_corrupt.log 2>&1; then \
+	  echo "model: the demonstration passed a corrupted frame"; exit 1; fi
+	@grep -q "DEMO FAIL" build/model/demo_corrupt.log || { echo "model: no DEMO FAIL on a corrupted frame"; exit 1; }
+	@echo "model: the demonstration fails on a corrupted frame, as it must"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# The flow through placement with its stage checks, the early sign-off on the
+# placed database, the floorplan check, and the bench with its mutants
 .PHONY: ci
-ci: audit-selftest audit early check-floorplan
-	signoff run signoff/bbrx.toml --only lock,design,bench --out build/signoff/ci
+ci: model audit-selftest audit check-floorplan-selftest check-floorplan early
+	signoff run signoff/bbrx.toml --only lock,design,bench,mutants --out build/signoff/ci
