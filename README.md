@@ -22,8 +22,7 @@ at its chosen size, placed on the designed floorplan at the specification's
 clocks, with placed timing met at the slow corner. The clock tree, scan
 stitching, routing, GDS and the whole sign-off run are open, and every check
 that needs them is listed in [signoff/pending](signoff/pending). The mutation
-bar is not met yet (23 of 30 caught, 26 needed) and stands in
-[tb/pending](tb/pending).
+bar is not met yet (23 of 30 caught, 26 needed) and stands in the same list.
 
 | Item | State |
 |---|---|
@@ -96,7 +95,7 @@ and can be a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | self-checking bench; `tb/pending` lists its open items |
+| `tb/` | self-checking bench |
 | `model/` | Python reference model and the generator of the bench cases |
 | `tests/cases/` | bench cases (generated) and the bad inputs of the project's checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
