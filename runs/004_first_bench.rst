@@ -9,7 +9,7 @@ The bench (eleven runs, ``signoff run signoff/bbrx.toml --only
 lock,design,bench``) was first run on the complete RTL at commit 37f0974. All
 eleven runs passed in 29 s. The bench grew over the next commits, and three
 of its new checks failed on the RTL. Each was a design fault, listed in
-``tb/pending`` until it was mended, and each fix is in the RTL.
+the bench's list of open items until it was mended, and each fix is in the RTL.
 
 2 Failures and fixes
 ====================
@@ -51,4 +51,4 @@ search window             44,540 to 56,414 ns
 
 The mutation check was first run at commit a60ff68. It caught 23 of 30 mutants
 over all modules (the bar is 26) and 15 of 20 in control logic (the bar is 14).
-The survivors are listed in ``tb/pending`` with the tests that answer them.
+The survivors are listed in ``signoff/pending``.
