@@ -88,9 +88,12 @@ yet.
        slot-length timer ends the slot from any state, a result later than a
        programmed symbol is dropped, and the window count is capped for each
        size.
-     - Bench runs ``noise_only`` (no peak, gates closed), ``late_preamble``
-       (second window) and ``mac_backpressure`` (slot timeout in
-       mid-packet). The start-of-frame deadline has no run yet (open).
+     - Bench runs ``noise_only`` (no peak, and a noise peak at a low
+       threshold ended by the start-of-frame deadline), ``late_preamble``
+       (second window, deadlines before and after the delimiter, latest
+       symbol) and ``mac_backpressure`` (slot timeout in mid-packet). That
+       the trunk gates close is not visible at the ports; the idle-power
+       script will show it (planned).
    * - R6
      - high
      - Found phase 7 put the late tap at phase 9, which is phase 1 of the next
@@ -124,8 +127,9 @@ yet.
        against a pass-by-pass search with masking at every size, with peaks
        at offsets 0 and 30 and at the pass boundaries. Bench run
        ``noise_only``. Bench runs ``cfo_minus100``, ``cfo_plus100``,
-       ``phases`` and ``late_preamble`` compare the peak with the model, at
-       offsets 1 to 30. A bench peak at offset 0 is open.
+       ``phases`` and ``late_preamble`` compare the peak with the model, and
+       ``phases`` checks window-1 peaks at offsets 0, 3, 4 and 30 against the
+       bench's own search reference.
    * - R9
      - medium
      - The plan mirrored the packet buffers. Their pins, all on the bottom
@@ -144,8 +148,9 @@ yet.
        pins.
      - Fixed. The core is at least 1,490 um wide, and the height follows the
        52% rule.
-     - CI floorplan check of the core width. The run record of the first
-       synthesis (``runs/``) gives the measured cell area and the outline.
+     - CI floorplan check of the core width. Run records 001 (first
+       placement) and 002 (sizing) give the measured cell area and the
+       outline.
    * - R11
      - medium
      - At 48 correlators six passes take 1,488 cycles against a goal of
@@ -168,16 +173,15 @@ yet.
        placed cells are held by the sizing rule and the project's own count.
        The command's clock latency counts registers only, not the SRAM clock
        pins, so the project measures the cap over every sink.
-     - The run record of the first synthesis (``runs/``). The project's own
-       insertion-delay script (planned, open).
+     - Run record 002 (sizing). The project's own insertion-delay script
+       (planned, open).
 
 2 Open coverage
 ===============
 
 The items below have no covering test or script yet.
 
-* A bench run that reaches the start-of-frame deadline after a peak, with and
-  without a window left (R5).
-* A bench peak at offset 0 (R8). The window-1 peak at offset 0 depends on the
-  stale history of chip 0, so no case puts one there.
 * The insertion-delay script over every sink of ``core_clk`` (R12).
+* The idle-power script, which shows the trunk gates closed while a slot is
+  armed (R5).
+* The sign-off crossings check (R1), which needs the routed netlist.
