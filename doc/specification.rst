@@ -1285,11 +1285,10 @@ found phase 0 to 7 occurs.
 
 The items below are still open.
 
-* The reset value of LOOP_CFG is set with lock_symbols at 2 (0x002332A1),
-  which locks a symbol earlier when tracking starts late in the preamble. The
-  register file's reset constant must follow it.
 * The window schedule of section 4.8 rests on the model's estimates of the
-  lane latency and of the time to chip 0. The search cycles and passes are
-  confirmed by the ``workload`` run's figures.
+  lane latency and of the time to chip 0. The ``workload`` run measures 2,013
+  search cycles in 8 passes at 32 correlators, 18 cycles more than the
+  model's 1,995, so each window's result comes that much later than the
+  table gives.
 * The status round trip of section 4.13 is estimated from the synchroniser
   delays and has not been measured.
