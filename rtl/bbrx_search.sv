@@ -85,15 +85,15 @@ module bbrx_search
   // Row timing
   // ----------------------------------------------------------------
 
-  logic [ROWS-1:0] row_code;
-  logic [ROWS-1:0] row_restart;
-  logic [ROWS-1:0] lane_select;
-  logic            lane_square;
-  logic            lane_accumulate;
-  logic            lane_first;
-  logic            hypothesis_valid;
-  logic [5:0]      hypothesis_offset;
-  logic [1:0]      hypothesis_window;
+  logic [ROWS-1:0]             row_code;
+  logic [ROWS-1:0]             row_restart;
+  logic [PHASES-1:0][ROWS-1:0] lane_select;
+  logic                        lane_square;
+  logic                        lane_accumulate;
+  logic [PHASES-1:0]           lane_first;
+  logic                        hypothesis_valid;
+  logic [5:0]                  hypothesis_offset;
+  logic [1:0]                  hypothesis_window;
 
   bbrx_search_sequencer u_sequencer (
     .clock             (clock),
@@ -145,10 +145,10 @@ module bbrx_search
       .clock      (clock),
       .sum_i      (sum_i[p]),
       .sum_q      (sum_q[p]),
-      .select     (lane_select),
+      .select     (lane_select[p]),
       .square     (lane_square),
       .accumulate (lane_accumulate),
-      .first      (lane_first),
+      .first      (lane_first[p]),
       .energy     (energy[p])
     );
 

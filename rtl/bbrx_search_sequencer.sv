@@ -5,32 +5,32 @@
 module bbrx_search_sequencer
   import bbrx_pkg::*;
 (
-  input  logic            clock,
-  input  logic            reset_n,
-  input  logic            clear,
+  input  logic                        clock,
+  input  logic                        reset_n,
+  input  logic                        clear,
 
   // Replay position, pin-register stage
-  input  logic            pass_start,
-  input  logic [3:0]      pass,
-  input  logic [1:0]      window,
+  input  logic                        pass_start,
+  input  logic [3:0]                  pass,
+  input  logic [1:0]                  window,
 
   // Column stage
-  input  logic            column_valid,
-  output logic [ROWS-1:0] row_code,
+  input  logic                        column_valid,
+  output logic [ROWS-1:0]             row_code,
 
   // Correlator input stage
-  output logic [ROWS-1:0] row_restart,
+  output logic [ROWS-1:0]             row_restart,
 
   // Energy lanes
-  output logic [ROWS-1:0] lane_select,
-  output logic            lane_square,
-  output logic            lane_accumulate,
-  output logic            lane_first,
+  output logic [PHASES-1:0][ROWS-1:0] lane_select,
+  output logic                        lane_square,
+  output logic                        lane_accumulate,
+  output logic [PHASES-1:0]           lane_first,
 
   // Peak picker
-  output logic            hypothesis_valid,
-  output logic [5:0]      hypothesis_offset,
-  output logic [1:0]      hypothesis_window
+  output logic                        hypothesis_valid,
+  output logic [5:0]                  hypothesis_offset,
+  output logic [1:0]                  hypothesis_window
 );
 
   localparam int          SYMBOLS   = 7;
@@ -135,19 +135,16 @@ module bbrx_search_sequencer
 
   // The R rows end one symbol on consecutive cycles, a group. Groups are
   // 31 cycles apart, so one set of group registers serves every row.
-  logic       group_first;
   logic       group_last;
   logic [1:0] group_window;
   logic       symbol_end_input;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      group_first  <= 1'b0;
       group_last   <= 1'b0;
       group_pass   <= '0;
       group_window <= '0;
     end else if (symbol_end) begin
-      group_first  <= (symbols_ended == 3'd0);
       group_last   <= (symbols_ended == 3'(SYMBOLS - 1));
       group_pass   <= column_pass;
       group_window <= column_window;
@@ -158,15 +155,16 @@ module bbrx_search_sequencer
   // Lane control
   // ----------------------------------------------------------------
 
-  logic       square_valid;
-  logic [2:0] square_row;
-  logic [2:0] select_row;
-  logic [2:0] accumulate_row;
+  logic [ROWS-1:0] row_select;
+  logic            square_valid;
+  logic [2:0]      square_row;
+  logic [2:0]      select_row;
+  logic [2:0]      accumulate_row;
 
   always_comb begin
     select_row = '0;
     for (int r = 0; r < ROWS; r++) begin
-      if (lane_select[r]) begin
+      if (row_select[r]) begin
         select_row = 3'(r);
       end
     end
@@ -175,20 +173,20 @@ module bbrx_search_sequencer
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       symbol_end_input <= 1'b0;
-      lane_select      <= '0;
+      row_select       <= '0;
       square_valid     <= 1'b0;
       square_row       <= '0;
       lane_accumulate  <= 1'b0;
       accumulate_row   <= '0;
     end else if (clear) begin
       symbol_end_input <= 1'b0;
-      lane_select      <= '0;
+      row_select       <= '0;
       square_valid     <= 1'b0;
       lane_accumulate  <= 1'b0;
     end else begin
       symbol_end_input <= symbol_end;
-      lane_select      <= {lane_select[ROWS-2:0], symbol_end_input};
-      square_valid     <= |lane_select;
+      row_select       <= {row_select[ROWS-2:0], symbol_end_input};
+      square_valid     <= |row_select;
       square_row       <= select_row;
       lane_accumulate  <= square_valid;
       accumulate_row   <= square_row;
@@ -196,11 +194,45 @@ module bbrx_search_sequencer
   end
 
   assign lane_square = square_valid;
-  assign lane_first  = group_first;
 
   // One row a cycle reaches the lanes, the sharing that one lane a column rests on
   assert property (@(posedge clock) disable iff (!reset_n)
-    (lane_select & (lane_select - 1'b1)) == '0);
+    (row_select & (row_select - 1'b1)) == '0);
+
+  // ----------------------------------------------------------------
+  // Lane copies
+  // ----------------------------------------------------------------
+
+  for (genvar p = 0; p < PHASES; p++) begin : g_lane
+
+    logic [ROWS-1:0] select;
+    logic            first;
+
+    // One copy a lane, kept from merging, so no register drives all eight lanes
+    (* keep *)
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        select <= '0;
+      end else if (clear) begin
+        select <= '0;
+      end else begin
+        select <= {row_select[ROWS-2:0], symbol_end_input};
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        first <= 1'b0;
+      end else if (symbol_end) begin
+        first <= (symbols_ended == 3'd0);
+      end
+    end
+
+    assign lane_select[p] = select;
+    assign lane_first[p]  = first;
+
+  end
 
   // ----------------------------------------------------------------
   // Finished hypotheses
