@@ -56,7 +56,13 @@ CORRELATORS     Search unit synthesized   Whole design placed (estimate)
 The search goals hold at 32: the workload run measured 2,013 cycles for a
 full search in 8 passes (251.6 cycles a pass, against 2,800 and 256).
 
-5 Not checked
+5 Later count
+=============
+
+Run 005 (commit 96ccdca) added 35 register copies in the search sequencer and
+placed 30,688 standard cells in 543,331 um2, so the choice of 32 stands.
+
+6 Not checked
 =============
 
 The counts at 24, 40 and 48 are estimates from the search unit alone. The

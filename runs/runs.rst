@@ -58,3 +58,14 @@ the full design, kept in record 003 as the starting point of the crossing fix.
      - 
      - 
      - 004_first_bench.rst
+   * - 005
+     - placement
+     - 96ccdca
+     - +1.084 ns
+     - 0
+     - not run
+     - 0
+     - not run
+     - 30,688
+     - 543,331
+     - 005_lane_copies.rst

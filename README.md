@@ -9,7 +9,7 @@ packets with CRC-16, and delivers each packet into two packet buffers read
 over AHB-Lite and as a byte stream to the MAC. It is one flat block of about
 31,000 placed cells and six SRAMs.
 
-![Placed layout, run 001](runs/001_first_placement.png)
+![Placed layout, run 005](runs/005_lane_copies.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -47,17 +47,17 @@ clock tree is built yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) | WNS +0.605 ns placed, +0.048 ns after a trial global route | 001 | 6baaf20 |
-| Converter clock | 40 ns | WNS +20.41 ns placed | 001 | 6baaf20 |
-| Fabric clock | 20 ns | WNS +2.15 ns placed | 001 | 6baaf20 |
-| Crossing bounds | 7.518 ns | worst +5.50 ns placed | 001, 003 | 6baaf20 |
-| Full search | at most 2,800 cycles | 2,013 cycles | bench workload | a60ff68 |
-| Search pass | at most 256 cycles | 251.6 cycles (8 passes) | bench workload | a60ff68 |
-| Placed cells | about 31,000 | 30,791 standard cells | 001, 002 | 6baaf20 |
-| Starting utilisation | 52% | 51.97% | 001 | 6baaf20 |
-| Outline | aspect about 1.3, core at least 1,490 um wide | core 1,517.76 x 1,168.02 um (1.30) | 001 | 6baaf20 |
-| Instances outside the approved list | 0 | 0 in the synthesized netlist and the placed database (`make audit`) | 001 | 6baaf20 |
-| Static IR drop | at most 2% per rail | 0.31% VDD, 0.80% VSS (flow estimate, not sign-off) | 001 | 6baaf20 |
+| Core clock | 7.518 ns (133 MHz) | WNS +1.084 ns placed, +0.567 ns after a trial global route | 005 | 96ccdca |
+| Converter clock | 40 ns | WNS +20.41 ns placed | 005 | 96ccdca |
+| Fabric clock | 20 ns | WNS +2.26 ns placed | 005 | 96ccdca |
+| Crossing bounds | 7.518 ns | worst +5.75 ns placed | 005, 003 | 96ccdca |
+| Full search | at most 2,800 cycles | 2,013 cycles | bench workload | 96ccdca |
+| Search pass | at most 256 cycles | 251.6 cycles (8 passes) | bench workload | 96ccdca |
+| Placed cells | about 31,000 | 30,688 standard cells | 005, 002 | 96ccdca |
+| Starting utilisation | 52% | 52.01% | 005 | 96ccdca |
+| Outline | aspect about 1.3, core at least 1,490 um wide | core 1,519.20 x 1,168.02 um (1.30) | 005 | 96ccdca |
+| Instances outside the approved list | 0 | 0 in the synthesized netlist and every stage database (`make audit`) | 005 | 96ccdca |
+| Static IR drop | at most 2% per rail | 0.96% VDD, 0.60% VSS (flow estimate, not sign-off) | 005 | 96ccdca |
 | Idle standard-cell power | at most 15% of search power | not measured yet | | |
 | Core clock insertion delay | at most 2.7 ns | not measured yet (no clock tree) | | |
 | Hold buffers | under 8% of cell area | not measured yet (no hold repair) | | |
