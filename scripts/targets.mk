@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------
+# targets.mk  -  targets measured by the project's own scripts
+# ----------------------------------------------------------------
+
+TARGET_BUILD       ?= build/targets
+TARGET_THREADS     ?= 2
+FINAL_ODB          ?= $(FLOW_DIR)/7_final.odb
+FINAL_NETLIST      ?= $(FLOW_DIR)/7_final.v
+FINAL_SPEF_SLOW    ?= $(FLOW_DIR)/7_final_slow.spef
+FINAL_SPEF_TYPICAL ?= $(FLOW_DIR)/7_final_typ.spef
+
+TARGET_OPENROAD = openroad -threads $(TARGET_THREADS) -no_init -no_splash -exit
+
+# Starting utilisation is held by check-floorplan, which measures the cells and
+# SRAMs over the core of the floorplan database against 52 +-1
+TARGET_RULES = insertion-delay hold-buffer-area four-state idle-power check-floorplan
+SELFTEST_RULES = $(addprefix selftest-,insertion-delay hold-buffer-area four-state idle-power)
+
+.PHONY: targets targets-selftest $(TARGET_RULES) $(SELFTEST_RULES)
+
+# Every script runs, and the first miss fails the target at the end
+targets:
+	@status=0; for rule in $(TARGET_RULES); do $(MAKE) --no-print-directory $$rule || status=1; done; exit $$status
+
+targets-selftest:
+	@status=0; for rule in $(SELFTEST_RULES); do $(MAKE) --no-print-directory $$rule || status=1; done; exit $$status
+
+# ----------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------
+
+# Runs a script into its log and prints its result line, which must be there
+define measure
+	@mkdir -p $(TARGET_BUILD)
+	@status=0; $(2) > $(TARGET_BUILD)/$(1).log 2>&1 || status=$$?; \
+	grep "^$(1) " $(TARGET_BUILD)/$(1).log || { echo "$(1): no result line, see $(TARGET_BUILD)/$(1).log"; exit 1; }; \
+	exit $$status
+endef
+
+insertion-delay:
+	$(call measure,insertion_delay,TARGET_ODB=$(FINAL_ODB) TARGET_SPEF_SLOW=$(FINAL_SPEF_SLOW) \
+	  $(TARGET_OPENROAD) scripts/insertion_delay.tcl)
+
+hold-buffer-area:
+	$(call measure,hold_buffer_area,TARGET_ODB=$(FINAL_ODB) $(TARGET_OPENROAD) scripts/hold_buffer_area.tcl)
+
+four-state:
+	$(call measure,four_state,$(PYTHON) scripts/four_state.py --netlist $(FINAL_NETLIST) \
+	  --work $(TARGET_BUILD)/four_state)
+
+idle-power:
+	$(call measure,idle_power,$(PYTHON) scripts/idle_power.py --netlist $(FINAL_NETLIST) \
+	  --spef $(FINAL_SPEF_TYPICAL) --work $(TARGET_BUILD)/idle_power --threads $(TARGET_THREADS))
+
+# ----------------------------------------------------------------
+# Self-tests on bad inputs
+# ----------------------------------------------------------------
+
+# Each case's mutate.tcl makes a bad copy of the final database or netlist in
+# the self-test folder. The script must then exit 1 with a FAIL line that
+# carries a figure: a run that could not measure does not count.
+SELFTEST_BUILD = $(TARGET_BUILD)/selftest
+
+define expect_failure
+	@mkdir -p $(SELFTEST_BUILD)
+	@status=0; $(2) > $(SELFTEST_BUILD)/$(1).log 2>&1 || status=$$?; \
+	line=$$(grep "^$(1) " $(SELFTEST_BUILD)/$(1).log || true); echo "$$line"; \
+	if [ $$status -ne 1 ] || ! grep -q " FAIL " <<< "$$line" || grep -q "no figure" <<< "$$line"; then \
+	  echo "FAIL selftest $(1): exit $$status on the bad input, see $(SELFTEST_BUILD)/$(1).log"; exit 1; \
+	fi; \
+	echo "PASS selftest $(1): the script failed on tests/cases/target_$(1)"
+endef
+
+define mutate
+	@mkdir -p $(SELFTEST_BUILD)
+	$(2) $(TARGET_OPENROAD) tests/cases/target_$(1)/mutate.tcl > $(SELFTEST_BUILD)/$(1)_mutate.log 2>&1 \
+	  || { echo "FAIL selftest $(1): mutate.tcl failed, see $(SELFTEST_BUILD)/$(1)_mutate.log"; exit 1; }
+	@grep "^mutate:" $(SELFTEST_BUILD)/$(1)_mutate.log
+endef
+
+selftest-insertion-delay:
+	$(call mutate,insertion_delay,TARGET_ODB=$(FINAL_ODB) TARGET_CASE_ODB=$(SELFTEST_BUILD)/insertion_delay.odb \
+	  TARGET_CASE_SPEF=$(SELFTEST_BUILD)/insertion_delay.spef)
+	$(call expect_failure,insertion_delay,TARGET_ODB=$(SELFTEST_BUILD)/insertion_delay.odb \
+	  TARGET_SPEF_SLOW=$(SELFTEST_BUILD)/insertion_delay.spef $(TARGET_OPENROAD) scripts/insertion_delay.tcl)
+
+selftest-hold-buffer-area:
+	$(call mutate,hold_buffer_area,TARGET_ODB=$(FINAL_ODB) TARGET_CASE_ODB=$(SELFTEST_BUILD)/hold_buffer_area.odb)
+	$(call expect_failure,hold_buffer_area,TARGET_ODB=$(SELFTEST_BUILD)/hold_buffer_area.odb \
+	  $(TARGET_OPENROAD) scripts/hold_buffer_area.tcl)
+
+selftest-four-state:
+	$(call mutate,four_state,TARGET_NETLIST=$(FINAL_NETLIST) TARGET_CASE_NETLIST=$(SELFTEST_BUILD)/four_state.v)
+	$(call expect_failure,four_state,$(PYTHON) scripts/four_state.py --netlist $(SELFTEST_BUILD)/four_state.v \
+	  --work $(SELFTEST_BUILD)/four_state)
+
+selftest-idle-power:
+	$(call mutate,idle_power,TARGET_ODB=$(FINAL_ODB) TARGET_CASE_NETLIST=$(SELFTEST_BUILD)/idle_power.v \
+	  TARGET_CASE_SPEF=$(SELFTEST_BUILD)/idle_power.spef)
+	$(call expect_failure,idle_power,$(PYTHON) scripts/idle_power.py --netlist $(SELFTEST_BUILD)/idle_power.v \
+	  --spef $(SELFTEST_BUILD)/idle_power.spef --work $(SELFTEST_BUILD)/idle_power --threads $(TARGET_THREADS))
