@@ -56,11 +56,15 @@ if {$cell_count == 0 || $cell_area <= 0.0} {
   target_error $name $limit "no standard cell in $odb_file"
 }
 
+# With no delay cells every fast-corner hold fix is a buffer, so a database
+# without one has not been through hold repair, or the repair names its
+# buffers differently now; either way a zero would be no measurement
+if {$hold_count == 0} {
+  target_error $name $limit "no instance named holdN in $odb_file"
+}
+
 set share  [expr {100.0 * $hold_area / $cell_area}]
 set masters [join [lmap {master count} [dict get $hold_masters] {format "%d %s" $count $master}] ", "]
-if {$masters eq ""} {
-  set masters "none"
-}
 set detail [format "%d hold buffers, %.1f of %.1f um2 (%s), %s" \
   $hold_count $hold_area $cell_area $masters [file tail $odb_file]]
 target_result $name [format "%.2f%%" $share] $limit [expr {$share < $limit_pct}] $detail

@@ -73,7 +73,7 @@ endef
 
 define mutate
 	@mkdir -p $(SELFTEST_BUILD)
-	$(2) $(TARGET_OPENROAD) tests/cases/target_$(1)/mutate.tcl > $(SELFTEST_BUILD)/$(1)_mutate.log 2>&1 \
+	@$(2) $(TARGET_OPENROAD) tests/cases/target_$(1)/mutate.tcl > $(SELFTEST_BUILD)/$(1)_mutate.log 2>&1 \
 	  || { echo "FAIL selftest $(1): mutate.tcl failed, see $(SELFTEST_BUILD)/$(1)_mutate.log"; exit 1; }
 	@grep "^mutate:" $(SELFTEST_BUILD)/$(1)_mutate.log
 endef

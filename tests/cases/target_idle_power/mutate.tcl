@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# mutate.tcl  -  netlist with every trunk gate held open
+# mutate.tcl  -  netlist with the core_clk trunk gates held open
 # ----------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] .. .. .. flow common.tcl]
@@ -13,14 +13,30 @@ set trunk_pattern  {^u_[a-z]+_gate[./]u_gate$}
 load_stage $source_db
 set block [ord::get_db_block]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set ::clock_tree_built 1
+read_sdc $sdc_file
 
 # ----------------------------------------------------------------
-# Enable of each trunk gate tied high
+# Enable of each core_clk trunk gate tied high
 # ----------------------------------------------------------------
+
+# The front-end gate stays as it is: held open it moves the first chip word of
+# a slot, the workload then fails its alignment check and no power is measured
+proc on_core_clock {inst} {
+  foreach pin_clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+    if {[get_name $pin_clock] eq "core_clk"} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set held {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $gate_master || ![regexp $trunk_pattern [$inst getName]]} {
+    continue
+  }
+  if {![on_core_clock $inst]} {
     continue
   }
   set index [llength $held]
@@ -35,8 +51,8 @@ foreach inst [$block getInsts] {
   $enable connect $high
   lappend held [$inst getName]
 }
-if {[llength $held] != 5} {
-  error "found [llength $held] trunk gates ([join $held {, }]), expected 5"
+if {[llength $held] != 4} {
+  error "found [llength $held] core_clk trunk gates ([join $held {, }]), expected 4"
 }
 
 # ----------------------------------------------------------------
@@ -46,8 +62,6 @@ if {[llength $held] != 5} {
 write_verilog $output_netlist
 
 # The tie nets have no extracted parasitics, so the copy gets estimated ones throughout
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_flow_parasitics
 estimate_parasitics -placement -spef_file $output_spef
 puts "mutate: [join $held {, }] held open"
