@@ -43,6 +43,53 @@ stage  = "layout"
 reason = "scan chains are stitched by placement; the RTL drives scan_out low and leaves scan_in unread"
 
 # ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "adc_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through each domain's two-stage reset synchroniser"
+
+# In shift, scan_mode takes each reset port straight to its flops, and the tester holds it inactive
+[[crossing]]
+scheme = "other"
+from   = ["adc_rst_n"]
+to     = ["u_stream_fifo.u_write_alive_sync.sync_stage1_reg"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchroniser, and the tester holds adc_rst_n high through shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_buffer_owner.full_level[*]_reg", "u_register_file.buffer_release[*]_reg",
+          "u_config_sync.fab_request_level_reg", "u_status_sync.core_request_reg",
+          "u_status_sync.fab_seen_request_reg", "u_slot_control.fe_run_reg",
+          "u_stream_fifo.read_pointer_gray[*]_reg", "u_stream_fifo.write_pointer_gray[*]_reg",
+          "u_adc_reset_sync.reset_stage2_reg", "u_config_sync.core_settle[0]_reg"]
+reason = "levels and Gray pointers through two-stage synchronisers, specification section 4.13"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.snapshot_*"]
+reason = "command snapshot held stable while the request level is up; the core takes it after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_sync.core_snapshot[*]_reg"]
+reason = "status snapshot held stable while the request level is up; the fabric takes it after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_buffer_owner.buffer*_reg"]
+reason = "buffer descriptors held while full is set; the fabric copies them on the synchronised full flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_stream_fifo.storage[*][*]_reg"]
+reason = "stream FIFO words, read only behind the synchronised Gray write pointer"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
