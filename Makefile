@@ -84,6 +84,15 @@ audit-selftest: $(CELL_LISTS)
 # Sign-off
 # ------------------------------------------------------------------
 
+# Supply feed points for the sign-off drop analysis, from the grid stage
+POWER_SOURCES = $(FLOW_DIR)/reports/bbrx.sources.toml
+
+.PHONY: power-sources
+power-sources: $(POWER_SOURCES)
+
+$(POWER_SOURCES): $(FLOW_DIR)/3_pdn.odb flow/common.tcl flow/feeds.tcl scripts/power_sources.tcl
+	openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl > $(FLOW_DIR)/logs/power_sources.log
+
 .PHONY: bench
 bench:
 	signoff run signoff/bbrx.toml --only design,bench --out build/signoff/bench

@@ -40,42 +40,19 @@ tee -file $report {report_power}
 # Feed points
 # ----------------------------------------------------------------
 
-# The chip's TopMetal2 straps are taken at the platform grid's pitch and offset,
-# VSS first as pdngen lays them; each net is fed where its own straps cross its
-# TopMetal1 pins
-set chip_pitch  75.60
-set chip_offset 13.60
-set chip_width  2.20
+source $flow_dir/feeds.tcl
 
-set block   [ord::get_db_block]
-set die_ly  [microns [[$block getDieArea] yMin]]
-set die_uy  [microns [[$block getDieArea] yMax]]
-set feeds   [dict create]
-foreach {net first} [list VSS $chip_offset VDD [expr {$chip_offset + $chip_pitch / 2}]] {
-  set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
-  set file  $report_dir/ir_feeds_$net.csv
-  set count 0
+set feeds [dict create]
+foreach net {VSS VDD} {
+  set volts  [expr {$net eq "VDD" ? $supply_volts : 0.0}]
+  set points [supply_feed_points $net]
+  set file   $report_dir/ir_feeds_$net.csv
   set stream [open $file w]
-  foreach bterm [[$block findNet $net] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-          continue
-        }
-        set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
-        for {set y [expr {$die_ly + $first}]} {$y < $die_uy} {set y [expr {$y + $chip_pitch}]} {
-          if {$y >= [microns [$box yMin]] && $y <= [microns [$box yMax]]} {
-            puts $stream [format "%.3f,%.3f,%.2f,%.2f" $x $y $chip_width $volts]
-            incr count
-          }
-        }
-      }
-    }
+  foreach point $points {
+    puts $stream [format "%.3f,%.3f,%.2f,%.2f" {*}$point $chip_width $volts]
   }
   close $stream
-  if {$count == 0} {
-    error "no TopMetal1 pin of $net to feed"
-  }
+  set count [llength $points]
   dict set feeds $net $file
   puts "ir_drop: $net fed at $count points"
 }

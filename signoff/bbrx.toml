@@ -2,7 +2,7 @@
 # bbrx.toml  -  sign-off configuration of the bbrx block
 # ------------------------------------------------------------------
 
-include = "signoff/bbrx.limits.toml"
+include = ["signoff/bbrx.limits.toml", "signoff/bbrx.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -95,3 +95,12 @@ reason = "stream FIFO words, read only behind the synchronised Gray write pointe
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Generated files
+# ------------------------------------------------------------------
+
+# The feed points follow the grid stage, which places the TopMetal1 pins
+[[rebuilt]]
+committed = "signoff/bbrx.sources.toml"
+built     = "build/flow/reports/bbrx.sources.toml"
