@@ -9,7 +9,10 @@ The plan of the receiver was reviewed against the requirements before design
 work started. Every finding was shown with a concrete failing case, worked
 through the plan step by step. Findings R1 to R11 changed the plan, and the
 receiver specification describes the design as fixed. R12 led to no change,
-for the reason given.
+for the reason given. A second review worked the resets and the arming of a
+slot through the design and gave R13 to R18. R13, R15, R16 and R18 changed the
+design, R14 corrected a figure of the specification, and R17 led to no change
+because the design already holds.
 
 The findings are listed in the table below with the test or run that covers
 each. A bench run is named by its ``+test=`` argument. Items marked planned
@@ -175,6 +178,60 @@ yet.
        pins, so the project measures the cap over every sink.
      - Run record 002 (sizing). The project's own insertion-delay script
        (planned, open).
+   * - R13
+     - high
+     - A core reset in mid-packet withdrew the offered beat with no closing
+       beat. A MAC that was not reset with the block kept the packet open and
+       joined its bytes to the next packet.
+     - Fixed. Every core reset leaves one closing beat in the MAC stream FIFO.
+       ``mac_tvalid`` stays 0 until the reset synchroniser releases the logic,
+       and the MAC ignores a closing beat with no packet open.
+     - Bench run ``core_reset_mid_packet`` (planned).
+   * - R14
+     - medium
+     - The result of window 2 at 32 correlators was said to be always
+       rejected. It lands in symbol 32 and is accepted, since the test is
+       ``symbol_count`` at most the latest symbol. The specification's "at
+       least 8 symbols of preamble" was wrong, because it leaves about 7.4.
+     - The figure is corrected in the receiver specification, section 4.8. No
+       limit is eased.
+     - Bench runs ``window2_cfo_plus100`` and ``window2_cfo_minus100``, window
+       1 blanked (planned).
+   * - R15
+     - high
+     - A core reset shorter than about two ``fab_clk`` cycles passed without an
+       ERROR window, and one overlapped by a fabric reset left no trace.
+       Software could accept a packet read across the reset, or drop a new one
+       whose restarted sequence number matched its last.
+     - Fixed. A core-reset mark rides in every status snapshot and sets
+       IRQ_STATUS[3], which no fabric reset clears. Software checks it after a
+       packet's last word.
+     - Bench run ``core_reset_sticky`` (planned).
+   * - R16
+     - medium
+     - A data read of a buffer that was not shown full got OKAY with 0, so a
+       packet discarded by a core reset while it was read went on reading as
+       zeros.
+     - Fixed. Such a read gets the ERROR response, decided in the address
+       phase, and the SRAM is not read.
+     - Bench run ``core_reset_sticky`` (planned). Bench run ``ahb`` (reads of
+       buffers that are not full).
+   * - R17
+     - medium
+     - A fabric reset during an ARM handshake was said to let the core take
+       reset values or a mixture of two configurations.
+     - No change. The snapshot register has no reset and changes only at the
+       edge that ends a CTRL write, so the command runs completely with its
+       own snapshot or not at all.
+     - Bench run ``fab_reset_arm_sweep`` (planned).
+   * - R18
+     - medium
+     - A fabric reset after the ARM request had passed its synchroniser left
+       busy at 0 while the core was armed, so software sent a second ARM. The
+       core ignored it but took its configuration into the running slot.
+     - Fixed. An ARM that reaches the core while it is not idle is refused,
+       acknowledged and changes nothing. STATUS[9] shows the refusal.
+     - Bench run ``arm_refused`` (planned).
 
 2 Open coverage
 ===============
@@ -185,3 +242,4 @@ The items below have no covering test or script yet.
 * The idle-power script, which shows the trunk gates closed while a slot is
   armed (R5).
 * The sign-off crossings check (R1), which needs the routed netlist.
+* The bench runs of R13 to R18.

@@ -242,7 +242,7 @@ phases are given in the table below.
      - 0
      - ``ahb_hwdata`` taken in the first data-phase cycle. The register holds
        the new value from the next cycle
-   * - Buffer read
+   * - Buffer read, buffer shown full
      - 1
      - ``ahb_hreadyout`` 0 and ``ahb_hrdata`` 0 in the first cycle. The SRAM
        is read at the edge between the cycles, and ``ahb_hreadyout`` is 1 with
@@ -271,6 +271,8 @@ address phase, with the core-ready state of that cycle. The slave answers with
 ERROR in the cases below and in no other.
 
 * A write to a packet buffer (0x000 to 0x7FF).
+* A read of a packet buffer that is not shown as full (section 4.3), also
+  a read in the cycle its release is written. The SRAM is not read.
 * An access to an unmapped address (0x840 to 0xFFF).
 * A register write whose ``ahb_hsize`` is not 2 (word).
 * Any access to CTRL, STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME or STREAM_STATUS
@@ -286,8 +288,8 @@ The 4 KB window is divided as given in the table below.
 =============== =============== ============================================
 Offset          Content         Access
 =============== =============== ============================================
-0x000 to 0x3FF  Packet buffer 0 Read, one wait state
-0x400 to 0x7FF  Packet buffer 1 Read, one wait state
+0x000 to 0x3FF  Packet buffer 0 Read while full, one wait state
+0x400 to 0x7FF  Packet buffer 1 Read while full, one wait state
 0x800 to 0x83F  Registers       Section 5
 0x840 to 0xFFF  Unmapped        ERROR
 =============== =============== ============================================
@@ -296,9 +298,10 @@ Frame byte j of a buffer (j = 0 is LEN) is at buffer offset j, in lane
 j modulo 4 of the word at offset 4 (j / 4), little-endian. A frame fills
 LEN + 3 bytes from offset 0, and the bytes after it keep whatever the buffer
 held before. The SRAM is read only while the fabric owns the buffer, that is
-while its full flag is shown and no release of it is written in the same
-cycle. Any other buffer read gets OKAY with data 0, still with one wait state,
-and leaves the SRAM alone.
+while BUFn_STATUS shows it full and no release of it is written in the same
+cycle. Any other buffer read gets the ERROR response of section 4.2 and
+leaves the SRAM alone. A buffer is never shown full while the fabric side
+does not see the core out of reset.
 
 5 Registers
 ===========
@@ -322,7 +325,7 @@ Offset Name           Access  Reset value   Content
 0x814  THRESHOLD      RW      0x0000_0040   Peak over mean
 0x818  LOOP_CFG       RW      0x0023_32A1   Tracking gains
 0x81C  IRQ_ENABLE     RW      0x0000_0007   Interrupt enables
-0x820  IRQ_STATUS     R, W1C  0x0000_0000   Interrupt sources
+0x820  IRQ_STATUS     R, W1C  0x0000_0008   Interrupt sources
 0x824  BUF0_STATUS    R, W    0x0000_0000   Buffer 0 descriptor, release
 0x828  BUF1_STATUS    R, W    0x0000_0000   Buffer 1 descriptor, release
 0x82C  PEAK           R       0x0000_0000   Last search result
@@ -333,7 +336,9 @@ Offset Name           Access  Reset value   Content
 ====== ============== ======= ============= =========================================
 
 The configuration registers (SLOT_DELAY to IRQ_ENABLE), IRQ_STATUS[2], the
-release levels and a pending ABORT are cleared by the fabric reset. The core
+release levels and a pending ABORT are cleared by the fabric reset.
+IRQ_STATUS[3] is kept through the fabric reset, and its reset value of 1 comes
+from the core reset (section 5.7). The core
 keeps its own copy of the configuration for the slot, which the core reset
 returns to the same reset values. STATUS, BUF0_STATUS, BUF1_STATUS, PEAK,
 PEAK_ENERGY, SEARCH_TIME and STREAM_STATUS show core state and return to their
@@ -361,6 +366,10 @@ for the commands are the following.
 
 * ARM (bit 0 at 1, bit 1 at 0) is sent only if busy reads 0 in that data
   phase. Otherwise it is ignored with OKAY.
+* An ARM that reaches the core while a slot is armed or running is refused.
+  The slot keeps its own snapshot, the ARM is acknowledged so that busy
+  falls as usual, and STATUS[9] reads 1. It happens only after a fabric reset
+  in mid-handshake (section 10).
 * An ARM takes a snapshot of SLOT_DELAY, SLOT_LENGTH, SEARCH_CFG, THRESHOLD
   and LOOP_CFG as they stand before that edge. A write whose data phase ends
   later is not in it, even one issued directly after the ARM.
@@ -393,6 +402,8 @@ Bits   Field        Access Reset Description
 2:0    state        R      0     0 idle, 1 armed, 2 search, 3 track, 4 frame
 6:4    result       R      0     Result of the last slot that ended
 8      core ready   R      1     The fabric side sees the core out of reset
+9      arm refused  R      0     The last ARM that reached the core was
+                                 refused because a slot was armed or running
 19:16  slots ended  R      0     Slots ended since the core reset, modulo 16
 ====== ============ ====== ===== ================================================
 
@@ -400,7 +411,8 @@ The result values are listed in the receiver specification, section 3.2.
 
 A read of STATUS while the core is not seen out of reset gets ERROR, so the
 core-ready bit reads 1 on every read that completes. The state and the result
-change in the same status snapshot.
+change in the same status snapshot. The next accepted ARM and the core reset
+clear arm refused. An ABORT leaves it as it is.
 
 5.4 SLOT_DELAY and SLOT_LENGTH
 ------------------------------
@@ -467,6 +479,7 @@ Bit   Source         IRQ_STATUS   IRQ_ENABLE    Reset Description
 0     buffer 0 full  R            RW, reset 1   0     Level, BUF0_STATUS full
 1     buffer 1 full  R            RW, reset 1   0     Level, BUF1_STATUS full
 2     slot end       R, W1C       RW, reset 1   0     Set at every slot end
+3     core reset     R, W1C       RW, reset 0   1     Set by every core reset
 ===== ============== ============ ============= ===== ============================
 
 The Reset column gives the IRQ_STATUS bit. Bits 0 and 1 follow the full flags
@@ -475,6 +488,15 @@ snapshot whose slot count differs from the one before, so two slot ends within
 one snapshot round trip set it once. The return of the count to 0 at a core
 reset does not set it. Writing 1 to bit 2 clears it, and a slot end in the
 same cycle keeps it set.
+
+Bit 3 is set by every core reset, however short. The core sets a mark at its
+reset that rides in every status snapshot, and bit 3 is set for every
+snapshot that carries it. The core clears the mark once two status handshakes
+have completed after its reset. Bit 3 is also set while the fabric side does
+not see the core out of reset, so it reads 1 from power-on and through a long
+core reset. Writing 1 to bit 3 clears it, and a set in the same cycle keeps it
+set. Bit 3 has no fabric reset, so a fabric reset cannot hide a core reset.
+Its enable resets to 0, and IRQ_ENABLE still resets to 0x0000_0007.
 
 5.8 LOOP_CFG
 ------------
@@ -521,7 +543,7 @@ Bits   Field        Access Reset Description
 
 The full bit is shown while the synchronised full flag is 1, the core is seen
 out of reset and no release of the buffer is pending. While full is not shown
-every field reads 0. A write of 1 while full is shown raises the release, and
+every field reads 0, and a data read of the buffer gets ERROR (section 4.2). A write of 1 while full is shown raises the release, and
 full reads 0 from the next cycle. A write while full is not shown has no
 effect.
 
@@ -587,12 +609,15 @@ Bits   Field         Access Value        Description
 
 ``irq`` is a registered level on ``fab_clk``. It is 1 from the cycle after any
 IRQ_STATUS bit is 1 with its IRQ_ENABLE bit set. A buffer source stays 1 until
-the release is written, and the slot-end source until software clears it.
+the release is written, and the slot-end and core-reset sources until software
+clears them.
 
 7 Receiving a packet
 ====================
 
-Software receives packets with the sequence below.
+At start-up software writes 8 to IRQ_STATUS to clear the core-reset flag,
+which reads 1 after power-on. It then receives packets with the sequence
+below.
 
 1. Write SLOT_DELAY, SLOT_LENGTH, SEARCH_CFG, THRESHOLD and LOOP_CFG as
    needed, then write 1 to CTRL.ARM while CTRL.busy is 0.
@@ -600,10 +625,18 @@ Software receives packets with the sequence below.
    by writing 4 to IRQ_STATUS.
 3. For a buffer-full interrupt, read BUFn_STATUS for the byte count, the CRC
    result and the sequence number, then read the frame words from the buffer.
-4. Write 1 to BUFn_STATUS to release the buffer.
+4. After the last data word, read IRQ_STATUS. Accept the packet only if
+   bit 3 is 0.
+5. Write 1 to BUFn_STATUS to release the buffer.
 
 A buffer whose sequence number equals that of the frame read last from either
 buffer has been shown twice after a fabric reset and can be dropped.
+
+When IRQ_STATUS[3] is found set, a core reset has discarded the buffers'
+packets and restarted the sequence numbers. Software then forgets its last
+sequence number, discards any packet it has not finished reading, and writes
+8 to IRQ_STATUS to clear the flag. A data read that gets ERROR, or a
+BUFn_STATUS that no longer shows full, also means the packet is gone.
 
 8 MAC stream
 ============
@@ -617,7 +650,14 @@ and ``mac_tready`` are both 1. The stream rules are the following.
 * ``mac_tuser`` is 0 on every beat where ``mac_tlast`` is 0.
 * Once ``mac_tvalid`` is 1, it stays 1 and ``mac_tdata``, ``mac_tlast`` and
   ``mac_tuser`` hold their values until the beat is taken. Only the core reset
-  withdraws a beat, and it gives no closing beat.
+  withdraws a beat.
+* After every core reset the stream offers exactly one closing beat
+  (``mac_tlast`` 1, ``mac_tuser`` 0, ``mac_tdata`` 0) before any packet byte,
+  whether or not a packet was open, because the block cannot know which bytes
+  the MAC has taken. ``mac_tvalid`` is 0 while ``core_rst_n`` is low and rises
+  with the closing beat at the third ``core_clk`` edge after ``core_rst_n``
+  rises. The beat is then held until it is taken.
+* The MAC ignores a closing beat that arrives while no packet is open.
 * A packet that cannot complete is closed by one beat with ``mac_tlast`` 1,
   ``mac_tuser`` 0 and ``mac_tdata`` 0. This follows a converter reset, a slot
   end before the CRC low byte (slot timeout or abort) and an overflow of the
@@ -639,7 +679,8 @@ and ``mac_tready`` are both 1. The stream rules are the following.
   MAC has held ``mac_tready`` at 0 for about three bytes (2,000 core cycles).
 
 Every frame past its delimiter therefore ends on the stream with exactly one
-beat with ``mac_tlast`` 1, apart from a frame dropped whole. A frame that
+beat with ``mac_tlast`` 1, apart from a frame dropped whole. A frame cut by a
+core reset ends with the closing beat offered after the reset. A frame that
 found both packet buffers full is still streamed in full.
 
 9 Scan
@@ -676,11 +717,12 @@ resource.
    * - Software reads a full buffer
      - The data stays stable until the buffer is released. The core never
        writes a full buffer.
-   * - Software reads a buffer that is not full, also while the core writes it
-     - OKAY with data 0 and one wait state. The SRAM is not read, so the two
-       ports never meet on one buffer.
+   * - Software reads a buffer that is not shown full, also while the core
+       writes it
+     - ERROR, two cycles, decided in the address phase. The SRAM is not read,
+       so the two ports never meet on one buffer.
    * - A read of a buffer in the cycle its release is written
-     - The read already sees the buffer released and returns 0.
+     - The read already sees the buffer released and gets ERROR.
    * - Release written while the buffer is full
      - Full reads 0 from the next cycle. The core sees the release and clears
        its flag, the fabric drops the release once it sees the flag low, and
@@ -701,6 +743,14 @@ resource.
        next ARM.
    * - ARM while busy
      - Ignored, OKAY.
+   * - An ARM reaches the core while a slot is armed or running (a fabric
+       reset in mid-handshake let busy read 0 before STATUS showed the slot)
+     - The ARM is refused and changes nothing. The running slot keeps its
+       snapshot and ends once, with one slot end counted. The ARM is
+       acknowledged, so busy falls as usual, and STATUS[9] reads 1 until the
+       next accepted ARM or a core reset.
+   * - ABORT while a slot is armed or running, after a refused ARM
+     - Taken. An ABORT is never refused, and STATUS[9] is unchanged.
    * - ABORT while a command is in the crossing
      - Held and sent when the crossing is free. Busy reads 1 meanwhile.
    * - ABORT while idle
@@ -719,6 +769,9 @@ resource.
        packet is complete. An end decided earlier aborts the frame.
    * - Slot end sets IRQ_STATUS[2] in the cycle software clears it
      - The bit stays 1, so no slot end is lost.
+   * - A snapshot carrying the core-reset mark arrives in the cycle software
+       clears IRQ_STATUS[3]
+     - The bit stays 1, so no core reset is lost.
    * - MAC stream FIFO overflow
      - The byte and the rest of its frame are dropped and counted, and the
        packet is closed by a closing beat. The packet buffer still receives
@@ -731,7 +784,11 @@ resource.
        and ``ahb_hresp`` to 0.
    * - ``fab_rst_n`` asserted during the command handshake
      - The request falls. The command is either run completely with its own
-       snapshot or not at all.
+       snapshot or not at all. The snapshot register has no reset and changes
+       only at the edge that ends a CTRL write, so the core never takes reset
+       values or a mixture of two configurations. If the command was an ARM
+       that reached the core, busy can read 0 until STATUS shows the armed
+       slot, and a second ARM sent then is refused (STATUS[9]).
    * - ``fab_rst_n`` asserted while a release is in progress
      - The release level falls. If the core had not yet seen it, the buffer
        stays full, and after the reset it is shown again with the same
@@ -745,8 +802,20 @@ resource.
      - The command is lost, and it is never run twice. Busy reads 0 after the
        reset.
    * - ``core_rst_n`` asserted while a beat is offered
-     - ``mac_tvalid`` falls at once and the beat is withdrawn without a
-       closing beat. The MAC shares this reset.
+     - ``mac_tvalid`` falls at once and the beat is withdrawn. After the
+       release the stream offers one closing beat before any packet byte,
+       which closes the packet the MAC holds open.
+   * - ``core_rst_n`` asserted while no packet is open
+     - The closing beat is still offered after the release. The MAC ignores
+       it.
+   * - ``core_rst_n`` asserted while a buffer is full or being read
+     - The packet is discarded. Full reads 0 once the fabric sees the reset,
+       later data reads get ERROR and IRQ_STATUS[3] is set. A packet whose
+       reading spans the reset is caught by the read of IRQ_STATUS after its
+       last data word (section 7).
+   * - ``core_rst_n`` and ``fab_rst_n`` overlap
+     - IRQ_STATUS[3] is set and kept through the fabric reset, so software
+       still sees the core reset.
    * - ``adc_rst_n`` asserted during a slot
      - In search, tracking or a frame the slot ends with result 6,
        STREAM_STATUS[23:16] increases and an open MAC packet is closed by a
@@ -776,23 +845,27 @@ first access after each reset ends.
    * - ``core_rst_n``
      - ``mac_tvalid`` is 0. From 3 to 4 ``fab_clk`` edges after the reset
        falls, accesses to CTRL, STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME and
-       STREAM_STATUS get ERROR and both buffers read as empty with no
-       interrupt. A reset shorter than about two ``fab_clk`` cycles may pass
-       without an ERROR window, while the receiver is still reset.
-       Configuration registers work.
-     - Accesses to those registers get ERROR until core ready rises, three
-       ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after the release.
-       An access in the first ``fab_clk`` cycle after the release therefore
-       gets ERROR. STATUS then reads 0x0000_0100.
+       STREAM_STATUS get ERROR, both buffers are not shown full, their data
+       reads get ERROR and no buffer interrupt is raised. IRQ_STATUS[3] is
+       set. A reset shorter than about two ``fab_clk`` cycles may pass
+       without an ERROR window, while the receiver is still reset, but it
+       still sets IRQ_STATUS[3]. Configuration registers work.
+     - The closing beat is offered on the MAC stream from the third
+       ``core_clk`` edge after the release and held until it is taken.
+       Accesses to the core-side registers get ERROR until core ready rises,
+       three ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after the
+       release. An access in the first ``fab_clk`` cycle after the release
+       therefore gets ERROR. STATUS then reads 0x0000_0100.
    * - ``fab_rst_n``
      - ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``irq`` 0. The core
        continues its slot and the MAC stream runs.
      - A transfer in the first cycle after the release is accepted, also to a
        core-side register, because core ready is kept through a fabric reset.
-       ``irq`` rises for every full buffer once the full flags have been read
-       afresh.
+       IRQ_STATUS[3] keeps its value. ``irq`` rises for every full buffer once
+       the full flags have been read afresh.
 
 At power-on ``fab_clk`` must run for at least three cycles while
-``core_rst_n`` is low, so that the fabric's status copy settles. With the
+``core_rst_n`` is low, so that the fabric's status copy and IRQ_STATUS[3]
+settle. With the
 clocks running, every control output is at a known value before the resets
 are released.

@@ -249,6 +249,16 @@ core uses for the whole slot. A slot then runs through the steps below.
 6. The slot ends when the frame is complete. Slot control stores the result,
    closes the trunk gates and returns to idle.
 
+An ARM is taken only in the idle state. An ARM that reaches the core while a
+slot is armed or running is refused. It changes nothing, the slot keeps its
+own configuration, and the command is acknowledged as usual so that its
+handshake ends. STATUS[9] then reads 1 until the next accepted ARM or a core
+reset. This can happen only when a fabric reset cuts an ARM handshake after
+the request has passed its synchroniser. The core is then armed while the
+fabric's copy of the state shows idle for up to one status round trip, so
+CTRL.busy can read 0 and software can send a second ARM. An ABORT is never
+refused.
+
 The receiver states, read in STATUS, are given in the table below.
 
 ===== ======== ============================================================
@@ -555,9 +565,12 @@ chips, and at chips 589 (40) and 558 (48) after pauses of 93 and 62 chips.
 
 A result counts only if ``symbol_count`` at the result is at most the
 programmed latest symbol, 32 after reset. The preamble lasts 40 symbols
-(6,597 cycles), so the reset value leaves the loops at least 8 symbols of
-preamble when the preamble starts with the slot. At 32 correlators the result
-of window 2 lands in symbol 32 with about 137 cycles to spare. The number of
+(6,597 cycles), so a result accepted in symbol 32 leaves the loops about 7.4
+symbols of a preamble that starts with the slot. At 32 correlators the
+``workload`` run measures 2,013 search cycles (section 11), so with chip 0 at
+36 to 42 cycles the result of window 2 comes at about 5,380 cycles. It lands
+in symbol 32, about 100 cycles before the symbol ends, and leaves 1,217
+cycles of preamble. The number of
 windows searched in a slot is the programmed count, capped at ``WINDOW_CAP``
 in the package (24: 1, 32: 2, 40: 2, 48: 3). A programmed count of 0 searches
 one window. The cap drops every window whose result would leave less than one
@@ -697,8 +710,18 @@ for the closing beat, are given in the interface document.
 The FIFO's gate is open while the deframer's gate is open, in the cycle after
 it closes and while the FIFO holds a beat. It therefore covers the cycle in
 which the deframer's last byte or closing beat enters the FIFO, and a held
-beat never sits under a stopped clock. The core reset clears the FIFO at once
-and gives no closing beat.
+beat never sits under a stopped clock.
+
+The core reset leaves a closing beat in entry 0 and clears the other entries.
+The block cannot know which bytes the MAC has taken, so the beat is left
+after every core reset, with or without an open packet. An output register
+that the core reset clears masks ``mac_tvalid`` until the reset synchroniser
+has released the logic. It is set at the first edge after the release, the
+third ``core_clk`` edge after ``core_rst_n`` rises, and the closing beat is
+offered from then on under the usual valid and ready rules. The gate enable
+of the MAC stream resets to 1 for that edge and then stays on while the beat
+is held. Bytes enter behind the closing beat, so no packet byte can come
+before it.
 
 4.12 Packet buffers and ownership
 ---------------------------------
@@ -721,18 +744,28 @@ The steps are the following.
 
 The fabric side ignores the full flags while it does not see the core out of
 reset. After a fabric reset it reads the synchronised full flags afresh and
-raises the interrupt for every full buffer. A reset of either side alone
-therefore neither invents nor loses a packet, and the two ports never use one
-buffer at once. A packet shown twice after a fabric reset carries the same
-sequence number, so software can drop it.
+raises the interrupt for every full buffer. A fabric reset therefore neither
+invents nor loses a packet, and the two ports never use one buffer at once. A
+packet shown twice after a fabric reset carries the same sequence number, so
+software can drop it.
+
+A core reset discards the packets held in both buffers, since their full
+flags fall, and restarts the sequence numbers. It also sets the core-reset
+flag IRQ_STATUS[3] on the fabric side (section 4.13), which no fabric reset
+clears. Software that finds the flag set drops what it has not finished
+reading and forgets its last sequence number.
 
 The core sets full in the cycle the frame completes, together with the byte
 count, the CRC result and the sequence number, which stay stable while full is
 set. It clears full in the cycle after it sees the release, and a buffer is
 free while full is clear and the release is seen low. The fabric reads the
 descriptor and the SRAM only while it shows the buffer as full (BUF0_STATUS
-in the interface document), so the two ports never meet on one buffer. A core reset clears the full flags and descriptors, and the fabric's
-release levels fall once it sees the flags low.
+in the interface document), so the two ports never meet on one buffer. A
+data read of a buffer that is not shown as full, also one in the cycle its
+release is written, gets the ERROR response and leaves the SRAM alone. The
+slave decides it in the address phase, like every other ERROR. A core reset
+clears the full flags and descriptors, and the fabric's release levels fall
+once it sees the flags low.
 
 The register file copies each descriptor into ``fab_clk`` registers while the
 synchronised full flag is low and at the edge where it rises. That edge comes
@@ -771,7 +804,7 @@ The clock-domain crossings are listed in the table below.
      - ``core_clk``
      - Request level through a two-stage synchroniser, with a snapshot
        register held stable while the request is up
-   * - Status and acknowledge
+   * - Status, acknowledge, core-reset mark, refused ARM
      - ``core_clk``
      - ``fab_clk``
      - Four-phase handshake of a snapshot, running continuously
@@ -800,8 +833,10 @@ request but never changes values the core may be taking. A command caught by
 a fabric reset is therefore run completely with its own snapshot or not at
 all. On the core side the request synchroniser and the acknowledge both reset
 to 1, so a command still in flight at a core reset counts as acknowledged and
-is dropped, never run twice. The acknowledge returns to the fabric inside the
-status snapshot. The snapshot that ends the handshake is taken after the
+is dropped, never run twice. The core takes an ARM, with its configuration,
+only in the idle state. It acknowledges a refused ARM like any other command
+and records the refusal for STATUS[9] (section 3.1). The acknowledge returns
+to the fabric inside the status snapshot. The snapshot that ends the handshake is taken after the
 state has changed, so the fabric's busy flag falls only when STATUS already
 shows the command's effect. The acknowledge is hidden for the first two core
 cycles after a core reset and whenever the request is not seen.
@@ -811,8 +846,23 @@ handshake. From the synchroniser delays a round trip takes 0.1 to 0.2 us, and
 a change in the core is seen by the fabric within about 0.3 us. These times
 are estimates. The snapshot holds the state, the result, the slot count, the
 PEAK fields, the peak energy, the search time, the three loss counters and
-the command acknowledge. Its fabric side has no fabric reset, so a fabric
-reset leaves the status and the core-ready flag as they were. Core ready is
+the command acknowledge, the refused-ARM flag and the core-reset mark. Its
+fabric side has no fabric reset, so a fabric reset leaves the status and the
+core-ready flag as they were.
+
+The core-reset mark is a core register that the core reset sets. It rides in
+every snapshot, and the fabric sets IRQ_STATUS[3] for every snapshot it takes
+that carries the mark. The core clears the mark at the end of the second
+completed handshake after the reset, not the first. A handshake under way at a
+short core reset can leave the fabric's seen-request level high, and the
+first handshake after the reset can end on that old level with no snapshot
+taken. The second handshake starts only after the core has seen that level
+low, so its acknowledge can only come from a snapshot that the fabric took
+after the first launch, and that snapshot already carried the mark. IRQ_STATUS[3] is kept with the status copy, outside the
+fabric reset. The fabric side also sets it while it sees the core in reset,
+which gives it a known value, 1, from power-on. A software clear in the cycle
+of a set loses. Every core reset, however short, therefore sets the flag, and
+no fabric reset can hide one. Core ready is
 the synchronised core-alive flag together with a snapshot taken after the
 core reset. It falls 3 to 4 ``fab_clk`` edges after ``core_rst_n`` falls, and
 rises 3 ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after it rises.
@@ -923,19 +973,24 @@ A reset of one domain alone has the effects given in the table below.
      - Clears the receiver, slot control, the core's copy of the
        configuration, the stream FIFO's read side, the MAC stream FIFO and
        both buffers' full flags, byte counts and sequence numbers. Words left
-       in the stream FIFO are dropped. ``mac_tvalid`` falls at once, with no
-       closing beat. ``fe_run`` falls, so the front-end gate closes. The frames
-       held in the buffers are lost, and a command in flight is lost. While
+       in the stream FIFO are dropped. ``mac_tvalid`` falls at once and stays
+       0 until the reset synchroniser has released the logic. From the third
+       ``core_clk`` edge after the release of ``core_rst_n`` the MAC stream
+       offers one closing beat, after every core reset. ``fe_run`` falls, so
+       the front-end gate closes. The frames held in the buffers are
+       discarded, a command in flight is lost and STATUS[9] is cleared. The
+       core-reset mark is set, and the fabric side sets IRQ_STATUS[3]. While
        the fabric side does not see the core out of reset, an access to CTRL,
        STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME or STREAM_STATUS gets an ERROR
-       response with no effect, and both buffers read as empty with no
-       interrupt. The configuration registers keep their values, and CTRL
-       busy reads 0 once the core is seen again.
+       response with no effect, both buffers are not shown full and a data
+       read of either gets ERROR, and no buffer interrupt is raised. The
+       configuration registers keep their values, and CTRL busy reads 0 once
+       the core is seen again.
    * - ``fab_rst_n``
      - Clears the AHB slave and the register file. The configuration registers
        return to their reset values, the slot-end flag, a pending ABORT and
-       both release levels are cleared. The status crossing's fabric side and
-       the core-ready flag are kept. A slot in progress continues with its
+       both release levels are cleared. The status crossing's fabric side,
+       the core-ready flag and the core-reset flag IRQ_STATUS[3] are kept. A slot in progress continues with its
        snapshot, and a reception in progress completes into the buffer it
        owns. After the release the fabric side reads each buffer's full flag
        afresh and raises ``irq`` for every full buffer. A command caught in
