@@ -183,8 +183,10 @@ module bbrx
   logic [7:0]  fab_threshold;
   logic [31:0] fab_loop_config;
 
+  logic        core_idle;
   logic        command_valid;
   logic        command_arm;
+  logic        command_arm_refused;
   logic        command_abort;
   logic [23:0] cfg_slot_delay;
   logic [23:0] cfg_slot_length;
@@ -212,9 +214,11 @@ module bbrx
     .fab_busy            (fab_command_busy),
     .core_clock          (core_clk),
     .core_reset_n        (core_reset_n),
+    .core_idle           (core_idle),
     .core_acknowledge    (core_command_acknowledge),
     .core_command_valid  (command_valid),
     .core_arm            (command_arm),
+    .core_arm_refused    (command_arm_refused),
     .core_abort          (command_abort),
     .core_slot_delay     (cfg_slot_delay),
     .core_slot_length    (cfg_slot_length),
@@ -229,6 +233,7 @@ module bbrx
   logic [2:0]  core_state;
   logic [2:0]  core_result;
   logic [3:0]  core_slots_ended;
+  logic        core_arm_refused;
   logic [4:0]  core_peak_offset;
   logic [2:0]  core_peak_phase;
   logic        core_peak_found;
@@ -244,7 +249,10 @@ module bbrx
   logic [2:0]  fab_state;
   logic [2:0]  fab_result;
   logic [3:0]  fab_slots_ended;
+  logic        fab_arm_refused;
   logic        fab_slot_end;
+  logic        fab_core_reset;
+  logic        fab_core_reset_clear;
   logic [4:0]  fab_peak_offset;
   logic [2:0]  fab_peak_phase;
   logic        fab_peak_found;
@@ -262,6 +270,7 @@ module bbrx
     .core_state             (core_state),
     .core_result            (core_result),
     .core_slots_ended       (core_slots_ended),
+    .core_arm_refused       (core_arm_refused),
     .core_peak_offset       (core_peak_offset),
     .core_peak_phase        (core_peak_phase),
     .core_peak_found        (core_peak_found),
@@ -279,7 +288,10 @@ module bbrx
     .fab_state              (fab_state),
     .fab_result             (fab_result),
     .fab_slots_ended        (fab_slots_ended),
+    .fab_arm_refused        (fab_arm_refused),
     .fab_slot_end           (fab_slot_end),
+    .fab_core_reset         (fab_core_reset),
+    .fab_core_reset_clear   (fab_core_reset_clear),
     .fab_peak_offset        (fab_peak_offset),
     .fab_peak_phase         (fab_peak_phase),
     .fab_peak_found         (fab_peak_found),
@@ -327,6 +339,7 @@ module bbrx
     .reset_n              (core_reset_n),
     .command_valid        (command_valid),
     .command_arm          (command_arm),
+    .command_arm_refused  (command_arm_refused),
     .command_abort        (command_abort),
     .slot_delay           (cfg_slot_delay),
     .slot_length          (cfg_slot_length),
@@ -361,9 +374,12 @@ module bbrx
     .state                (core_state),
     .result               (core_result),
     .slots_ended          (core_slots_ended),
+    .arm_refused          (core_arm_refused),
     .peak_window          (core_peak_window),
     .converter_losses     (core_converter_losses)
   );
+
+  assign core_idle = (core_state == STATE_IDLE);
 
   // The search holds its last result, which the status snapshot reads
   assign core_peak_offset   = search_result_offset;
@@ -593,6 +609,7 @@ module bbrx
     .hrdata                (ahb_hrdata),
     .hresp                 (ahb_hresp),
     .core_ready            (fab_core_ready),
+    .buffer_owned          (fab_buffer_owned),
     .register_access       (register_access),
     .register_write        (register_write),
     .register_index        (register_index),
@@ -610,7 +627,6 @@ module bbrx
     .access            (buffer_access),
     .select            (buffer_access_select),
     .address           (buffer_access_address),
-    .owned             (fab_buffer_owned),
     .read_data         (buffer_access_data),
     .sram_read_enable  (read_enable),
     .sram_select       (read_select),
@@ -642,7 +658,10 @@ module bbrx
     .state                 (fab_state),
     .result                (fab_result),
     .slots_ended           (fab_slots_ended),
+    .arm_refused           (fab_arm_refused),
     .slot_end              (fab_slot_end),
+    .core_reset            (fab_core_reset),
+    .core_reset_clear      (fab_core_reset_clear),
     .peak_offset           (fab_peak_offset),
     .peak_phase            (fab_peak_phase),
     .peak_found            (fab_peak_found),

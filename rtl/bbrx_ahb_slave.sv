@@ -18,8 +18,9 @@ module bbrx_ahb_slave (
   output logic [31:0] hrdata,
   output logic        hresp,
 
-  // Core seen out of reset
+  // Core seen out of reset, buffers shown full
   input  logic        core_ready,
+  input  logic [1:0]  buffer_owned,
 
   // Register file, data phase
   output logic        register_access,
@@ -60,12 +61,15 @@ module bbrx_ahb_slave (
   // CTRL, STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME and STREAM_STATUS
   assign core_side = (index == 6'h00) | (index == 6'h01) | ((index >= 6'h0B) & (index <= 6'h0E));
 
+  // A buffer the fabric does not own is never read, so the two ports never
+  // meet on one buffer
   assign error = (to_buffer & hwrite)
+               | (to_buffer & ~buffer_owned[haddr[10]])
                | (to_register & ~mapped)
                | (to_register & hwrite & (hsize != SIZE_WORD))
                | (to_register & core_side & ~core_ready);
 
-  assign buffer_access  = transfer & to_buffer & ~hwrite;
+  assign buffer_access  = transfer & to_buffer & ~error;
   assign buffer_select  = haddr[10];
   assign buffer_address = haddr[9:2];
 

@@ -25,9 +25,11 @@ module bbrx_config_sync
   // Core side
   input  logic        core_clock,
   input  logic        core_reset_n,
+  input  logic        core_idle,
   output logic        core_acknowledge,
   output logic        core_command_valid,
   output logic        core_arm,
+  output logic        core_arm_refused,
   output logic        core_abort,
   output logic [23:0] core_slot_delay,
   output logic [23:0] core_slot_length,
@@ -97,6 +99,7 @@ module bbrx_config_sync
   // dropped rather than run a second time after the reset
   logic       core_request;
   logic       core_accept;
+  logic       core_arm_taken;
   logic       core_acknowledge_level;
   logic [1:0] core_settle;
 
@@ -112,18 +115,25 @@ module bbrx_config_sync
 
   assign core_accept = core_request & ~core_acknowledge_level;
 
+  // An ARM is taken only while idle. One that arrives while a slot is armed
+  // or running is refused and acknowledged, and its configuration is not
+  // loaded, so the running slot keeps its own.
+  assign core_arm_taken = core_accept & snapshot_arm & core_idle;
+
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_settle            <= 2'b00;
       core_acknowledge_level <= 1'b1;
       core_command_valid     <= 1'b0;
       core_arm               <= 1'b0;
+      core_arm_refused       <= 1'b0;
       core_abort             <= 1'b0;
     end else begin
       core_settle            <= {core_settle[0], 1'b1};
       core_acknowledge_level <= core_request;
       core_command_valid     <= core_accept;
-      core_arm               <= core_accept & snapshot_arm;
+      core_arm               <= core_arm_taken;
+      core_arm_refused       <= core_accept & snapshot_arm & ~core_idle;
       core_abort             <= core_accept & snapshot_abort;
     end
   end
@@ -143,7 +153,7 @@ module bbrx_config_sync
       core_sfd_deadline  <= 8'd48;
       core_threshold     <= 8'd64;
       core_loop_config   <= LOOP_CONFIG_RESET;
-    end else if (core_accept && snapshot_arm) begin
+    end else if (core_arm_taken) begin
       core_slot_delay    <= snapshot_slot_delay;
       core_slot_length   <= snapshot_slot_length;
       core_windows       <= snapshot_windows;

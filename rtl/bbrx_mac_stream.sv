@@ -73,21 +73,24 @@ module bbrx_mac_stream (
   // Entries
   // ----------------------------------------------------------------
 
+  logic             port_open;
   logic             pop;
   logic [DEPTH-1:0] occupied_after_pop;
   logic [DEPTH-1:0] push_slot;
 
-  assign pop                = occupied[0] & mac_tready;
+  assign pop                = mac_tvalid & mac_tready;
   assign occupied_after_pop = pop ? {1'b0, occupied[DEPTH-1:1]} : occupied;
   assign push_slot          = push ? (~occupied_after_pop & {occupied_after_pop[DEPTH-2:0], 1'b1}) : '0;
 
+  // The core reset leaves a closing beat in entry 0, because the MAC may
+  // hold a packet open whose bytes it has taken
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      occupied <= '0;
+      occupied <= DEPTH'(1);
       for (int i = 0; i < DEPTH; i++) begin
         entry_data[i] <= 8'h00;
       end
-      entry_last <= '0;
+      entry_last <= DEPTH'(1);
       entry_user <= '0;
     end else begin
       occupied <= occupied_after_pop | push_slot;
@@ -105,7 +108,16 @@ module bbrx_mac_stream (
     end
   end
 
-  assign mac_tvalid = occupied[0];
+  // Port closed until the first edge after the reset is released
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= 1'b1;
+    end
+  end
+
+  assign mac_tvalid = occupied[0] & port_open;
   assign mac_tdata  = entry_data[0];
   assign mac_tlast  = entry_last[0];
   assign mac_tuser  = entry_user[0];

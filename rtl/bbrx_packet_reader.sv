@@ -8,7 +8,6 @@ module bbrx_packet_reader (
   input  logic        access,
   input  logic        select,
   input  logic [7:0]  address,
-  input  logic [1:0]  owned,
   output logic [31:0] read_data,
   output logic        sram_read_enable,
   output logic        sram_select,
@@ -17,8 +16,7 @@ module bbrx_packet_reader (
   input  logic [31:0] sram1_read_data
 );
 
-  // A buffer the fabric does not own is never read, so the two ports
-  // never meet on one buffer; such a read returns 0
+  // SRAM data valid in the second cycle
   logic data_valid;
   logic data_select;
 
@@ -30,7 +28,7 @@ module bbrx_packet_reader (
       data_valid       <= 1'b0;
       data_select      <= 1'b0;
     end else begin
-      sram_read_enable <= access & owned[select];
+      sram_read_enable <= access;
       if (access) begin
         sram_select  <= select;
         sram_address <= address;

@@ -33,7 +33,10 @@ module bbrx_register_file
   input  logic [2:0]  state,
   input  logic [2:0]  result,
   input  logic [3:0]  slots_ended,
+  input  logic        arm_refused,
   input  logic        slot_end,
+  input  logic        core_reset,
+  output logic        core_reset_clear,
   input  logic [4:0]  peak_offset,
   input  logic [2:0]  peak_phase,
   input  logic        peak_found,
@@ -97,7 +100,7 @@ module bbrx_register_file
   // Configuration
   // ----------------------------------------------------------------
 
-  logic [2:0] irq_enable;
+  logic [3:0] irq_enable;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -108,7 +111,7 @@ module bbrx_register_file
       sfd_deadline  <= 8'd48;
       threshold     <= 8'd64;
       loop_config   <= LOOP_CONFIG_RESET;
-      irq_enable    <= 3'b111;
+      irq_enable    <= 4'b0111;
     end else if (access && write) begin
       case (index)
         INDEX_SLOT_DELAY: begin
@@ -129,7 +132,7 @@ module bbrx_register_file
           loop_config <= write_data & LOOP_CONFIG_MASK;
         end
         INDEX_IRQ_ENABLE: begin
-          irq_enable <= write_data[2:0];
+          irq_enable <= write_data[3:0];
         end
         default: begin
         end
@@ -236,11 +239,13 @@ module bbrx_register_file
   // Interrupt
   // ----------------------------------------------------------------
 
-  // A slot end arriving with a clearing write stays set
+  // A slot end arriving with a clearing write stays set. The core-reset
+  // flag is kept with the status copy, outside the fabric reset.
   logic       slot_end_flag;
-  logic [2:0] irq_status;
+  logic [3:0] irq_status;
 
-  assign irq_status = {slot_end_flag, full_shown};
+  assign irq_status       = {core_reset, slot_end_flag, full_shown};
+  assign core_reset_clear = write_irq_status & write_data[3];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -271,14 +276,14 @@ module bbrx_register_file
     read_data = 32'd0;
     case (index)
       INDEX_CTRL:          read_data = {31'd0, busy};
-      INDEX_STATUS:        read_data = {12'd0, slots_ended, 7'd0, core_ready, 1'b0, result, 1'b0, state};
+      INDEX_STATUS:        read_data = {12'd0, slots_ended, 6'd0, arm_refused, core_ready, 1'b0, result, 1'b0, state};
       INDEX_SLOT_DELAY:    read_data = {8'd0, slot_delay};
       INDEX_SLOT_LENGTH:   read_data = {8'd0, slot_length};
       INDEX_SEARCH_CFG:    read_data = {8'd0, sfd_deadline, 2'd0, latest_symbol, 5'd0, windows};
       INDEX_THRESHOLD:     read_data = {24'd0, threshold};
       INDEX_LOOP_CFG:      read_data = loop_config;
-      INDEX_IRQ_ENABLE:    read_data = {29'd0, irq_enable};
-      INDEX_IRQ_STATUS:    read_data = {29'd0, irq_status};
+      INDEX_IRQ_ENABLE:    read_data = {28'd0, irq_enable};
+      INDEX_IRQ_STATUS:    read_data = {28'd0, irq_status};
       INDEX_BUF0_STATUS:   read_data = buffer0_status;
       INDEX_BUF1_STATUS:   read_data = buffer1_status;
       INDEX_PEAK:          read_data = {9'd0, peak_window, 3'd0, peak_found, 5'd0, peak_phase, 3'd0, peak_offset};

@@ -11,6 +11,7 @@ module bbrx_slot_control
   // Command and slot configuration
   input  logic        command_valid,
   input  logic        command_arm,
+  input  logic        command_arm_refused,
   input  logic        command_abort,
   input  logic [23:0] slot_delay,
   input  logic [23:0] slot_length,
@@ -59,6 +60,7 @@ module bbrx_slot_control
   output logic [2:0]  state,
   output logic [2:0]  result,
   output logic [3:0]  slots_ended,
+  output logic        arm_refused,
   output logic [2:0]  peak_window,
   output logic [7:0]  converter_losses
 );
@@ -127,7 +129,8 @@ module bbrx_slot_control
   logic [2:0] end_cause_next;
   logic [2:0] end_cause;
 
-  assign arm_request   = command_valid & command_arm & in_idle;
+  // The crossing passes an ARM only while idle and refuses any other
+  assign arm_request   = command_valid & command_arm;
   assign abort_request = command_valid & command_abort & ~in_idle;
 
   assign end_packet  = in_frame & frame_done;
@@ -198,6 +201,17 @@ module bbrx_slot_control
       end else if (search_again) begin
         state_next = STATE_SEARCH;
       end
+    end
+  end
+
+  // Last ARM that reached the core refused
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      arm_refused <= 1'b0;
+    end else if (arm_request) begin
+      arm_refused <= 1'b0;
+    end else if (command_arm_refused) begin
+      arm_refused <= 1'b1;
     end
   end
 
@@ -341,14 +355,16 @@ module bbrx_slot_control
   assign deframe_enable_next = track_run_next | track_stop_next | deframe_stop;
 
   // The stream gate also covers the cycle after the deframer's gate
-  // closes, when its last beat or closing beat enters the FIFO
+  // closes, when its last beat or closing beat enters the FIFO. It resets
+  // open, so the edge after the release opens the port for the closing beat
+  // that the reset leaves in the FIFO.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fe_run              <= 1'b0;
       search_gate_enable  <= 1'b0;
       track_gate_enable   <= 1'b0;
       deframe_gate_enable <= 1'b0;
-      stream_gate_enable  <= 1'b0;
+      stream_gate_enable  <= 1'b1;
     end else begin
       fe_run              <= search_run_next | track_run_next;
       search_gate_enable  <= search_run_next | search_stop_next | search_stop;

@@ -9,6 +9,7 @@ module bbrx_status_sync (
   input  logic [2:0]  core_state,
   input  logic [2:0]  core_result,
   input  logic [3:0]  core_slots_ended,
+  input  logic        core_arm_refused,
   input  logic [4:0]  core_peak_offset,
   input  logic [2:0]  core_peak_phase,
   input  logic        core_peak_found,
@@ -28,7 +29,10 @@ module bbrx_status_sync (
   output logic [2:0]  fab_state,
   output logic [2:0]  fab_result,
   output logic [3:0]  fab_slots_ended,
+  output logic        fab_arm_refused,
   output logic        fab_slot_end,
+  output logic        fab_core_reset,
+  input  logic        fab_core_reset_clear,
   output logic [4:0]  fab_peak_offset,
   output logic [2:0]  fab_peak_phase,
   output logic        fab_peak_found,
@@ -43,6 +47,8 @@ module bbrx_status_sync (
 );
 
   typedef struct packed {
+    logic        reset_mark;
+    logic        arm_refused;
     logic        acknowledge;
     logic [2:0]  state;
     logic [2:0]  result;
@@ -63,6 +69,8 @@ module bbrx_status_sync (
   logic core_request;
   logic core_seen_ack;
   logic core_launch;
+  logic core_reset_mark;
+  logic core_mark_first;
   logic fab_request;
   logic fab_alive;
   logic fab_seen_request;
@@ -77,6 +85,8 @@ module bbrx_status_sync (
   // Core side
   // ----------------------------------------------------------------
 
+  assign core_fields.reset_mark       = core_reset_mark;
+  assign core_fields.arm_refused      = core_arm_refused;
   assign core_fields.acknowledge      = core_acknowledge;
   assign core_fields.state            = core_state;
   assign core_fields.result           = core_result;
@@ -114,6 +124,21 @@ module bbrx_status_sync (
         core_request <= 1'b1;
       end else if (core_seen_ack) begin
         core_request <= 1'b0;
+      end
+    end
+  end
+
+  // The core-reset mark is cleared at the end of the second handshake after
+  // the reset. The first can end on a seen-request level left over from
+  // before a short reset, with no snapshot taken.
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_reset_mark <= 1'b1;
+      core_mark_first <= 1'b0;
+    end else if (core_request && core_seen_ack) begin
+      core_mark_first <= 1'b1;
+      if (core_mark_first) begin
+        core_reset_mark <= 1'b0;
       end
     end
   end
@@ -169,6 +194,7 @@ module bbrx_status_sync (
   assign fab_state            = fab_snapshot.state;
   assign fab_result           = fab_snapshot.result;
   assign fab_slots_ended      = fab_snapshot.slots_ended;
+  assign fab_arm_refused      = fab_snapshot.arm_refused;
   assign fab_peak_offset      = fab_snapshot.peak_offset;
   assign fab_peak_phase       = fab_snapshot.peak_phase;
   assign fab_peak_found       = fab_snapshot.peak_found;
@@ -179,6 +205,22 @@ module bbrx_status_sync (
   assign fab_stream_overflows = fab_snapshot.stream_overflows;
   assign fab_buffer_overruns  = fab_snapshot.buffer_overruns;
   assign fab_converter_losses = fab_snapshot.converter_losses;
+
+  // ----------------------------------------------------------------
+  // Core reset flag
+  // ----------------------------------------------------------------
+
+  // Set by every snapshot that carries the mark, and while the core is seen
+  // in reset, which also settles it at power-on. It has no fabric reset, so
+  // a fabric reset never hides a core reset. A clear in the cycle of a set
+  // loses.
+  always_ff @(posedge fab_clock) begin
+    if (!fab_alive || (fab_capture && core_snapshot.reset_mark)) begin
+      fab_core_reset <= 1'b1;
+    end else if (fab_core_reset_clear) begin
+      fab_core_reset <= 1'b0;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Slot end
