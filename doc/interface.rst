@@ -161,13 +161,15 @@ The ports are listed in the table below. Resets are active low.
      - 1
      - ``core_clk``
      - East
-     - A beat is offered. 0 in reset
+     - A beat is offered. 0 in reset and until the third ``core_clk`` edge
+       after the release (section 8)
    * - ``mac_tlast``
      - out
      - 1
      - ``core_clk``
      - East
-     - Last beat of a packet
+     - Last beat of a packet. 1 in reset, with the closing beat held behind
+       ``mac_tvalid``
    * - ``mac_tuser``
      - out
      - 1
