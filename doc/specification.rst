@@ -1030,7 +1030,8 @@ about one insertion delay before the registers' clocks. The gates are
    * - MAC stream
      - ``core_clk``
      - The deframer's gate is open, in the cycle after it closes, and while
-       the MAC stream FIFO holds a beat
+       the MAC stream FIFO holds a beat. Open in the core reset, for the
+       closing beat it leaves
 
 Each core gate also stays open in the cycle of its unit's stop and the cycle
 after, so the unit sees the stop and clears its output pulses. While the
