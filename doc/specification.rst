@@ -1348,3 +1348,10 @@ The items below are still open.
   table gives.
 * The status round trip of section 4.13 is estimated from the synchroniser
   delays and has not been measured.
+* A core reset shorter than about 30 ns that cuts a status handshake can let
+  the fabric take the old snapshot while the core loads its first one after
+  the reset. One status copy can then mix old and new fields, and the
+  slot-end flag can be set once, until the next round trip. The core-reset
+  mark is not affected, because it is 1 in every snapshot that the core
+  loads before it clears it (section 4.13). This rests on reasoning about the
+  synchroniser timing and has not been simulated.
