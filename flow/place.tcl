@@ -24,6 +24,9 @@ set start_time [clock seconds]
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Chains by location, before repair buffers their nets
+source $flow_dir/scan_stitch.tcl
+
 # ----------------------------------------------------------------
 # Electrical repair and legalisation
 # ----------------------------------------------------------------
