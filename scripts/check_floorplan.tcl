@@ -422,46 +422,218 @@ foreach inst [$block getInsts] {
 }
 expect {[llength $flops] > 0 && $plain == 0} scan_flops "$plain of [llength $flops] flip-flops without scan"
 
-# A chain exists once scan data pins are driven by other flops or by scan_in
-set stitched 0
+# ----------------------------------------------------------------
+# Scan chains, traced back from each scan_out
+# ----------------------------------------------------------------
+
+set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 adc_clk 7 fab_clk}
+set core_chains  {0 1 2 3 4 5}
+set chain_limit  0.10
+
+# Driver of a net past buffers and inverters: an output pin, an input port or nothing
+proc net_source {net} {
+  if {$net eq "NULL"} {
+    return [list none "an open pin"]
+  }
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return [list none "[llength $drivers] drivers on [$net getName]"]
+    }
+    set driver [lindex $drivers 0]
+    set inst   [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1 && ![[$inst getMaster] isSequential]} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return [list pin $driver]
+    }
+  }
+  return [list none "no source within 64 cells"]
+}
+
+set scan_flops {}
 foreach inst $flops {
-  set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {$pin_name ni {SCD SI TI}} {
-      continue
+  if {[is_scan_master [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+
+# Clock port of every scan flop
+set flop_clock [dict create]
+set unclocked  0
+foreach inst $scan_flops {
+  lassign [net_source [[$inst findITerm CLK] getNet]] kind source
+  if {$kind eq "port"} {
+    dict set flop_clock [$inst getName] $source
+  } else {
+    dict set flop_clock [$inst getName] none
+    incr unclocked
+  }
+}
+expect {$unclocked == 0} chain_clocks "$unclocked scan flops whose clock traces to no port"
+
+# Each chain from its scan_out back to a scan_in, one flop at a time
+set chain_members [dict create]
+set chain_count   0
+dict for {chain clock} $chain_clocks {
+  set members {}
+  set start   "nothing"
+  set port    [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    result FAIL chains "scan_out\[$chain\] is missing or unconnected"
+    dict set chain_members $chain {}
+    continue
+  }
+  set source [net_source [$port getNet]]
+  set seen [dict create]
+  while {[lindex $source 0] eq "pin"} {
+    set inst [[lindex $source 1] getInst]
+    if {[[[lindex $source 1] getMTerm] getName] ne "Q" || ![dict exists $flop_clock [$inst getName]]} {
+      set start "[$inst getName]/[[[lindex $source 1] getMTerm] getName]"
+      break
     }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
+    if {[dict exists $seen [$inst getName]]} {
+      set start "a loop at [$inst getName]"
+      break
     }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [lsearch -exact $flop_types [[[$driver getInst] getMaster] getName]] >= 0} {
-        incr stitched
-      }
+    dict set seen [$inst getName] 1
+    set members [linsert $members 0 $inst]
+    set source [net_source [[$inst findITerm SCD] getNet]]
+  }
+  if {[lindex $source 0] ne "pin"} {
+    set start [lindex $source 1]
+  }
+  dict set chain_members $chain $members
+  if {$start eq "scan_in\[$chain\]" && [llength $members] > 0} {
+    incr chain_count
+    result PASS chains "chain $chain runs from scan_in\[$chain\] through [llength $members] flops to scan_out\[$chain\]"
+  } else {
+    result FAIL chains "chain $chain: scan_out\[$chain\] traces back through [llength $members] flops to $start"
+  }
+
+  set foreign {}
+  foreach inst $members {
+    if {[dict get $flop_clock [$inst getName]] ne $clock} {
+      lappend foreign "[$inst getName] ([dict get $flop_clock [$inst getName]])"
     }
-    foreach port [$net getBTerms] {
-      if {[string match scan_in* [$port getName]]} {
-        incr stitched
-      }
+  }
+  expect {[llength $foreign] == 0} chain_clocks \
+    "chain $chain: [llength $foreign] flops off $clock [lrange $foreign 0 2]"
+}
+expect {$chain_count == 8} chains "$chain_count of 8 chains from their scan_in to their scan_out"
+
+# Every scan flop in exactly one chain, every scan enable on scan_en
+set times [dict create]
+dict for {chain members} $chain_members {
+  foreach inst $members {
+    dict incr times [$inst getName]
+  }
+}
+set missing 0
+set repeated 0
+set off_enable 0
+foreach inst $scan_flops {
+  set name [$inst getName]
+  if {![dict exists $times $name]} {
+    if {[incr missing] <= 5} {
+      puts "     $name is in no chain"
+    }
+  } elseif {[dict get $times $name] > 1} {
+    incr repeated
+    puts "     $name is in [dict get $times $name] chains"
+  }
+  set enable [net_source [[$inst findITerm SCE] getNet]]
+  if {$enable ne [list port scan_en]} {
+    if {[incr off_enable] <= 5} {
+      puts "     $name has its scan enable from [lindex $enable 1]"
     }
   }
 }
-if {$stitched == 0} {
-  result SKIP chains "no scan chain stitched yet; chains are stitched after placement, so they are not judged here"
-} else {
-  set chain_outputs 0
-  foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      foreach driver [[$bterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && ![string match *tie* [[[$driver getInst] getMaster] getName]]} {
-          incr chain_outputs
-        }
+expect {[llength $scan_flops] > 0 && $missing == 0 && $repeated == 0} chain_coverage \
+  "$missing of [llength $scan_flops] scan flops in no chain, $repeated in more than one"
+expect {$off_enable == 0} scan_enable "$off_enable of [llength $scan_flops] scan flops with SCE off scan_en"
+
+# A synchroniser's first stage (sync_stage1 of bbrx_sync, reset_stage1 of
+# bbrx_reset_sync) feeds its second stage alone, past any buffers, so the
+# second stage is also next in its chain
+proc net_sinks {net} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    lappend sinks "port [$bterm getName]"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst    [$iterm getInst]
+    set outputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend outputs $other
       }
     }
+    set inputs 0
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {$inputs == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isSequential] && [[lindex $outputs 0] getNet] ne "NULL"} {
+      lappend sinks {*}[net_sinks [[lindex $outputs 0] getNet]]
+    } else {
+      lappend sinks "[$inst getName] [[$iterm getMTerm] getName]"
+    }
   }
-  expect {$chain_outputs == 8} chains "$stitched stitched scan inputs, $chain_outputs of 8 scan outputs driven by logic"
+  return $sinks
 }
+
+set first_stage_pattern {\.(sync|reset)_stage1(\\?\[\d+\\?\])?_reg$}
+set first_stages 0
+foreach inst $scan_flops {
+  set name [$inst getName]
+  if {![regexp $first_stage_pattern $name]} {
+    continue
+  }
+  incr first_stages
+  set sinks [lsort [net_sinks [[$inst findITerm Q] getNet]]]
+  set held [expr {[llength $sinks] == 2 && [lindex $sinks 0 0] eq [lindex $sinks 1 0] \
+                  && [lsort [list [lindex $sinks 0 1] [lindex $sinks 1 1]]] eq {D SCD}}]
+  expect {$held} chain_synchronisers "$name feeds [join $sinks {, }]"
+}
+expect {$first_stages > 0} chain_synchronisers "$first_stages synchroniser first stages found by name"
+dict for {chain members} $chain_members {
+  if {[llength $members] == 0} {
+    continue
+  }
+  set last [[lindex $members end] getName]
+  expect {![regexp $first_stage_pattern $last]} chain_synchronisers \
+    "chain $chain ends on $last"
+}
+
+# Core chains within 10% of each other
+set lengths [lmap chain $core_chains {llength [dict get $chain_members $chain]}]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+expect {$shortest > 0 && $longest - $shortest <= $chain_limit * $shortest} chain_balance \
+  "core chains of $lengths flops (longest at most 10% above the shortest)"
 
 # ----------------------------------------------------------------
 # Verdict
