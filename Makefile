@@ -81,6 +81,41 @@ audit-selftest: $(CELL_LISTS)
 	@echo "audit-selftest: the audit failed on $(AUDIT_CASE) as expected"
 
 # ------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------
+
+SCAN_OUT     = build/scan_shift
+SCAN_CHAINS  = $(FLOW_DIR)/reports/scan_chains.txt
+SCAN_NETLIST = $(if $(wildcard $(FLOW_DIR)/7_final.v),$(FLOW_DIR)/7_final.v,$(FLOW_DIR)/4_place.v)
+SCAN_SHIFT   = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+# Until the final netlist exists, the chains are flushed on the placed database's netlist
+$(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb scripts/write_netlist.tcl
+	$(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/write_netlist.tcl > $(FLOW_DIR)/logs/write_netlist.log
+
+.PHONY: scan-shift scan-shift-selftest check-shift
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --out $(SCAN_OUT)
+
+# Chain 3 broken in a copy of the netlist must fail, and the other chains still shift
+scan-shift-selftest: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_OUT)/selftest; status=0; $(SCAN_SHIFT) --out $(SCAN_OUT)/selftest --break-chain 3 > $(SCAN_OUT)/selftest.log 2>&1 || status=$$?; \
+	cat $(SCAN_OUT)/selftest.log; \
+	if [ $$status -ne 1 ]; then echo "scan-shift-selftest: exit $$status on a broken chain, expected 1"; exit 1; fi; \
+	grep -q "^SCAN CHAIN 3 FAIL " $(SCAN_OUT)/selftest.log || { echo "scan-shift-selftest: chain 3 not failed"; exit 1; }; \
+	for chain in 0 1 2 4 5 6 7; do \
+	  grep -q "^SCAN CHAIN $$chain PASS " $(SCAN_OUT)/selftest.log || { echo "scan-shift-selftest: chain $$chain did not pass"; exit 1; }; \
+	done
+	@echo "scan-shift-selftest: the simulation failed on the broken chain 3 alone, as it must"
+
+# CI flushes the placed chains, breaks one, and reads the shift constraints
+ci: scan-shift scan-shift-selftest check-shift
+
+# The shift constraints after stitching: no query that matches nothing, no untimed endpoint
+check-shift: $(FLOW_DIR)/4_place.odb
+	$(RUN_OPENROAD) scripts/check_shift.tcl
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
