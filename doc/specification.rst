@@ -996,19 +996,42 @@ included.
 
 Every flip-flop has an asynchronous reset or none, and all become scan
 flip-flops in the flow. There are eight chains. Chains stay within one clock
-domain because the approved list has no lockup latch. The chains are given in
-the table below.
+domain because the approved list has no lockup latch. The chains and their
+lengths are given in the table below. The lengths are from the placement of
+commit ac03d29 (``make place``, two threads), which has 4,975 scan flip-flops.
 
-========= ============ ===============================
-Chains    Clock        Ports
-========= ============ ===============================
-0 to 5    ``core_clk`` ``scan_in[5:0]``, ``scan_out[5:0]``
-6         ``adc_clk``  ``scan_in[6]``, ``scan_out[6]``
-7         ``fab_clk``  ``scan_in[7]``, ``scan_out[7]``
-========= ============ ===============================
+========= ============ =================================== ======================
+Chains    Clock        Ports                               Flip-flops per chain
+========= ============ =================================== ======================
+0 to 5    ``core_clk`` ``scan_in[5:0]``, ``scan_out[5:0]`` 648 or 649 (3,890)
+6         ``adc_clk``  ``scan_in[6]``, ``scan_out[6]``     743
+7         ``fab_clk``  ``scan_in[7]``, ``scan_out[7]``     342
+========= ============ =================================== ======================
 
-The RTL drives ``scan_out`` to 0, and the flow stitches the chains after
-placement.
+The RTL drives ``scan_out`` to 0. The flow stitches the chains right after
+global placement, so that repair buffers their nets with the rest of the
+design, and removes the ties. A flip-flop's domain is found by tracing its
+clock pin through clock gates and buffers to the clock port. The ``core_clk``
+flip-flops are split into six bands of equal count from south to north, one a
+chain, and the six core chains must stay within 10% of each other. Each band, and each of the other two domains, is ordered as a
+serpentine of columns from west to east, so a chain enters from its scan input
+west of search bank 0 and leaves on the south side towards its scan output
+east of it. Every ``SCE`` pin is on ``scan_en``.
+
+A synchroniser's first stage (``sync_stage1`` in ``bbrx_sync``,
+``reset_stage1`` in ``bbrx_reset_sync``) is followed in its chain by its own
+second stage. Its output then feeds only that stage, and no chain ends on a
+first stage. The 20 first stages are found by name and their second stages by
+connection.
+
+The placed design is held to these rules by the floorplan check in CI. The
+shift simulation (``make scan-shift``) flushes a pseudo-random pattern 97 bits
+longer than the longest chain through every chain at the 40 ns shift period,
+with ``scan_mode`` and ``scan_en`` at 1 and the resets inactive. It runs on the
+final netlist, or on the placed netlist until the final one exists. On the
+placed netlist of the same commit all eight chains shift the 840-bit pattern
+without a mismatch. The shift constraints match every object and leave no
+endpoint untimed on the stitched placement (``make check-shift``).
 
 6 Memories
 ==========
