@@ -18,7 +18,7 @@ set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ----------------------------------------------------------------
-# Clock source of a pin, through gates and buffers
+# Clock port of a net, through gates and buffers
 # ----------------------------------------------------------------
 
 proc clock_source {net} {
@@ -55,7 +55,7 @@ proc clock_source {net} {
     } elseif {[llength $inputs] == 1} {
       set net [[lindex $inputs 0] getNet]
     } else {
-      error "clock net [$driver getNet] is driven by [$inst getName] ([[$inst getMaster] getName])"
+      error "clock net [[$driver getNet] getName] is driven by [$inst getName] ([[$inst getMaster] getName])"
     }
   }
   error "clock trace ends on an open pin"
@@ -97,10 +97,9 @@ puts "scan_stitch: [llength $scan_flops] scan flops, by clock $domain_count"
 # Synchronisers
 # ----------------------------------------------------------------
 
-# The wrappers name their first stages sync_stage1 (bbrx_sync) and reset_stage1
-# (bbrx_reset_sync); synthesis names the second stage after the wrapper's output,
-# so it is found as the only load of the first. A first stage travels with its
-# second, so in the chain its Q feeds that stage alone and no chain ends on it.
+# Synthesis names a second stage after the wrapper's output, so it is found as the
+# only load of a first stage (sync_stage1 of bbrx_sync, reset_stage1 of
+# bbrx_reset_sync). Each pair stays together, so no chain ends on a first stage.
 set second_stage [dict create]
 set is_second    [dict create]
 foreach inst $scan_flops {
