@@ -53,7 +53,7 @@ def payload_bytes(length, salt):
 
 class SlotPlan:
     def __init__(self, payload_length=None, lead=LEAD, fraction=0.5, slot_delay=SLOT_DELAY,
-                 carrier_phase=0.0, late=False, corrupt=False, target_phase=None):
+                 carrier_phase=0.0, late=False, corrupt=False, target_phase=None, blank=False):
         self.payload_length = payload_length
         self.lead = lead
         self.fraction = fraction
@@ -62,6 +62,7 @@ class SlotPlan:
         self.late = late
         self.corrupt = corrupt
         self.target_phase = target_phase
+        self.blank = blank
 
 
 class CasePlan:
@@ -75,6 +76,11 @@ class CasePlan:
         self.seed = seed
         self.chip_shape = chip_shape
         self.expect_crossing = expect_crossing
+
+
+def blank_slot(fraction, carrier_phase):
+    # Preamble from chip 0, with window 1's words zeroed
+    return SlotPlan(payload_length=4, lead=0, fraction=fraction, carrier_phase=carrier_phase, blank=True)
 
 
 def phase_slot(p):
@@ -105,6 +111,10 @@ CASE_PLANS = [
                        SlotPlan(0, fraction=3.5, carrier_phase=3.1),
                        SlotPlan(8, fraction=2.5, carrier_phase=4.4, corrupt=True)],
              snr_db=20.0, seed=1108),
+    CasePlan("window2_cfo_plus100", [blank_slot(0.5, 2.5)],
+             cfo_hz=100.0e3, ppm=-50.0, seed=1109),
+    CasePlan("window2_cfo_minus100", [blank_slot(0.5, 1.0)],
+             cfo_hz=-100.0e3, ppm=50.0, seed=1110),
 ]
 
 
@@ -129,8 +139,11 @@ def build_case(plan):
         slot.arm_word = arm_word
         slot.slot_delay = slot_plan.slot_delay
         slot.chip0_nominal = expected_chip0(arm_word, slot_plan.slot_delay)
-        slot.chip0_first = slot.chip0_nominal - CHIP0_MARGIN
-        slot.chip0_last = slot.chip0_nominal + CHIP0_MARGIN
+        # A blanked window only means something at one chip 0, where the
+        # bench places it
+        margin = 0 if slot_plan.blank else CHIP0_MARGIN
+        slot.chip0_first = slot.chip0_nominal - margin
+        slot.chip0_last = slot.chip0_nominal + margin
         slot.frame = None
         slot.burst = None
 
@@ -160,6 +173,13 @@ def build_case(plan):
     words = slots[-1].end_word + TAIL_WORDS
     sample_i, sample_q = model.converter_samples(words, bursts, plan.ppm, plan.snr_db, plan.seed)
     converter_words = model.pack_converter_words(sample_i, sample_q)
+
+    # Window 1 blanked, signal and noise, while the preamble runs on
+    for slot in slots:
+        if slot.plan.blank:
+            for w in range(slot.chip0_nominal, slot.chip0_nominal + model.WINDOW_CHIPS):
+                converter_words[w] = 0
+
     chip_i, chip_q = model.front_end(converter_words)
     return slots, converter_words, chip_i, chip_q
 
@@ -212,7 +232,7 @@ def expected_result(slot):
 def expected_window(slot):
     if slot.frame is None:
         return 0
-    return 2 if slot.plan.late else 1
+    return 2 if slot.plan.late or slot.plan.blank else 1
 
 
 def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
@@ -221,13 +241,19 @@ def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
 
     # Search rows
     for w, window_index, search in rows:
-        if window_index == 1 and not chip0_invariant(converter_words, chip_i, chip_q, w, search):
+
+        # In a blanked window chip 0's history is the only energy. The bench
+        # plays such a slot first after power-on, from a history of 0
+        if window_index == 1 and slot.plan.blank:
+            if search.energy_sum != 0:
+                failures.append("%s w %d: blanked window 1 has energy" % (label, w))
+        elif window_index == 1 and not chip0_invariant(converter_words, chip_i, chip_q, w, search):
             failures.append("%s w %d: window-1 row depends on chip 0" % (label, w))
         wanted = window_index >= window and window != 0
         if search.found != wanted:
             failures.append("%s w %d window %d: found %d" % (label, w, window_index, int(search.found)))
         if window != 0 and window_index == window:
-            lead = slot.preamble_word - w - (model.WINDOW_CHIPS if slot.plan.late else 0)
+            lead = (slot.preamble_word - w) % model.CODE_LENGTH
             if search.offset != lead % model.CODE_LENGTH and search.offset != (lead + 1) % model.CODE_LENGTH \
                     and search.offset != (lead - 1) % model.CODE_LENGTH:
                 failures.append("%s w %d: offset %d for lead %d" % (label, w, search.offset, lead))
@@ -239,7 +265,7 @@ def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
     trials += [(slot.chip0_first, 32), (slot.chip0_last, 32)]
     summary = None
     for w, correlators in trials:
-        if slot.plan.late and model.WINDOW_CAP[correlators] < 2:
+        if expected_window(slot) == 2 and model.WINDOW_CAP[correlators] < 2:
             continue
         result = model.receive_slot(chip_i, chip_q, w, correlators=correlators)
         wanted = expected_result(slot)
@@ -269,6 +295,7 @@ def model_lines(summary):
         return []
     moves = sum(1 for record in summary.tracker.history if record["chip_move"] != 0)
     return [
+        "model_result_symbol %d" % summary.accepted[0]["result_symbol"],
         "model_tracking_start_chip %d" % summary.tracking_start,
         "model_sfd_symbol %d" % summary.deframer.sfd_symbol,
         "model_chip_moves %d" % moves,
