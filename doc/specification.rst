@@ -1030,7 +1030,8 @@ about one insertion delay before the registers' clocks. The gates are
    * - MAC stream
      - ``core_clk``
      - The deframer's gate is open, in the cycle after it closes, and while
-       the MAC stream FIFO holds a beat
+       the MAC stream FIFO holds a beat. Open in the core reset, for the
+       closing beat it leaves
 
 Each core gate also stays open in the cycle of its unit's stop and the cycle
 after, so the unit sees the stop and clears its output pulses. While the
@@ -1347,3 +1348,10 @@ The items below are still open.
   table gives.
 * The status round trip of section 4.13 is estimated from the synchroniser
   delays and has not been measured.
+* A core reset shorter than about 30 ns that cuts a status handshake can let
+  the fabric take the old snapshot while the core loads its first one after
+  the reset. One status copy can then mix old and new fields, and the
+  slot-end flag can be set once, until the next round trip. The core-reset
+  mark is not affected, because it is 1 in every snapshot that the core
+  loads before it clears it (section 4.13). This rests on reasoning about the
+  synchroniser timing and has not been simulated.
