@@ -94,12 +94,7 @@
       "+test=mac_backpressure",
       "+test=ahb",
       "+test=slot_phases",
-      "+test=core_reset_mid_packet",
-      "+test=window2_cfo_plus100",
-      "+test=window2_cfo_minus100",
-      "+test=core_reset_sticky",
-      "+test=fab_reset_arm_sweep",
-      "+test=arm_refused"
+      "+test=window2_cfo_plus100,core_reset_mid_packet,window2_cfo_minus100,core_reset_sticky,fab_reset_arm_sweep,arm_refused"
     ]
   },
   "spec": "doc/specification.rst",
