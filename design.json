@@ -93,7 +93,8 @@
       "+test=resets",
       "+test=mac_backpressure",
       "+test=ahb",
-      "+test=slot_phases"
+      "+test=slot_phases",
+      "+test=window2_cfo_plus100,core_reset_mid_packet,window2_cfo_minus100,core_reset_sticky,fab_reset_arm_sweep,arm_refused"
     ]
   },
   "spec": "doc/specification.rst",
