@@ -327,10 +327,12 @@ module bbrx_tracking
   assert property (code_index_follows_step)
     else $error("code index did not move with the chip boundary step");
 
-  // The derotator issues three taps, so chips must be three cycles apart
+  // The derotator issues three taps, so chips must be three cycles apart. The
+  // gated clock stops between slots, so the two edges after a start still hold
+  // the last slot's values in $past
   property chip_spacing;
     @(posedge clock) disable iff (!reset_n)
-      chip_valid |-> !$past(chip_valid) && !$past(chip_valid, 2);
+      chip_valid && !start && !$past(start) && !$past(start, 2) |-> !$past(chip_valid) && !$past(chip_valid, 2);
   endproperty
 
   assert property (chip_spacing)
