@@ -267,6 +267,21 @@ foreach chain [lsort -integer [dict keys $chain_units]] {
     error "chain $chain ([dict get $chain_clocks $chain]) has no flop"
   }
 
+  # A flop whose output is already a port can't end a chain: the nearest unit
+  # before it that can end one moves to the end
+  set last [expr {[llength $units] - 1}]
+  while {$last >= 0} {
+    set output_net [[[lindex [lindex $units $last] 2 end] findITerm Q] getNet]
+    if {$output_net eq "NULL" || [llength [$output_net getBTerms]] == 0} {
+      break
+    }
+    incr last -1
+  }
+  if {$last < 0} {
+    error "chain $chain has no flop that can drive scan_out\[$chain\]"
+  }
+  set units [concat [lreplace $units $last $last] [list [lindex $units $last]]]
+
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
