@@ -52,14 +52,6 @@ from   = ["core_rst_n", "adc_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously, released through each domain's two-stage reset synchroniser"
 
-# In shift, scan_mode takes each reset port straight to its flops, and the tester holds it inactive
-[[crossing]]
-scheme = "other"
-from   = ["adc_rst_n"]
-to     = ["u_stream_fifo.u_write_alive_sync.sync_stage1_reg"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchroniser, and the tester holds adc_rst_n high through shift and capture"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_buffer_owner.full_level[*]_reg", "u_register_file.buffer_release[*]_reg",
