@@ -186,7 +186,7 @@ yet.
      - Fixed. Every core reset leaves one closing beat in the MAC stream FIFO.
        ``mac_tvalid`` stays 0 until the reset synchroniser releases the logic,
        and the MAC ignores a closing beat with no packet open.
-     - Bench run ``core_reset_mid_packet`` (planned).
+     - Bench run ``core_reset_mid_packet``.
    * - R14
      - medium
      - The result of window 2 at 32 correlators was said to be always
@@ -196,7 +196,7 @@ yet.
      - The figure is corrected in the receiver specification, section 4.8. No
        limit is eased.
      - Bench runs ``window2_cfo_plus100`` and ``window2_cfo_minus100``, window
-       1 blanked (planned).
+       1 blanked.
    * - R15
      - high
      - A core reset shorter than about two ``fab_clk`` cycles passed without an
@@ -206,7 +206,7 @@ yet.
      - Fixed. A core-reset mark rides in every status snapshot and sets
        IRQ_STATUS[3], which no fabric reset clears. Software checks it after a
        packet's last word.
-     - Bench run ``core_reset_sticky`` (planned).
+     - Bench run ``core_reset_sticky``.
    * - R16
      - medium
      - A data read of a buffer that was not shown full got OKAY with 0, so a
@@ -214,7 +214,7 @@ yet.
        zeros.
      - Fixed. Such a read gets the ERROR response, decided in the address
        phase, and the SRAM is not read.
-     - Bench run ``core_reset_sticky`` (planned). Bench run ``ahb`` (reads of
+     - Bench run ``core_reset_sticky``. Bench run ``ahb`` (reads of
        buffers that are not full).
    * - R17
      - medium
@@ -223,7 +223,7 @@ yet.
      - No change. The snapshot register has no reset and changes only at the
        edge that ends a CTRL write, so the command runs completely with its
        own snapshot or not at all.
-     - Bench run ``fab_reset_arm_sweep`` (planned).
+     - Bench run ``fab_reset_arm_sweep``.
    * - R18
      - medium
      - A fabric reset after the ARM request had passed its synchroniser left
@@ -231,7 +231,7 @@ yet.
        core ignored it but took its configuration into the running slot.
      - Fixed. An ARM that reaches the core while it is not idle is refused,
        acknowledged and changes nothing. STATUS[9] shows the refusal.
-     - Bench run ``arm_refused`` (planned).
+     - Bench run ``arm_refused``.
 
 2 Open coverage
 ===============
@@ -241,5 +241,5 @@ The items below have no covering test or script yet.
 * The insertion-delay script over every sink of ``core_clk`` (R12).
 * The idle-power script, which shows the trunk gates closed while a slot is
   armed (R5).
-* The sign-off crossings check (R1), which needs the routed netlist.
-* The bench runs of R13 to R18.
+* The sign-off crossings check (R1) on the routed netlist. It passes on the
+  stitched placement of the current RTL.
