@@ -2,7 +2,7 @@
 # bbrx.toml  -  sign-off configuration of the bbrx block
 # ------------------------------------------------------------------
 
-include = "signoff/bbrx.limits.toml"
+include = ["signoff/bbrx.limits.toml", "signoff/bbrx.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -43,8 +43,81 @@ stage  = "layout"
 reason = "scan chains are stitched by placement; the RTL drives scan_out low and leaves scan_in unread"
 
 # ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "adc_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through each domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_buffer_owner.full_level[*]_reg", "u_register_file.buffer_release[*]_reg",
+          "u_config_sync.fab_request_level_reg", "u_status_sync.core_request_reg",
+          "u_status_sync.fab_seen_request_reg", "u_slot_control.fe_run_reg",
+          "u_stream_fifo.read_pointer_gray[*]_reg", "u_stream_fifo.write_pointer_gray[*]_reg",
+          "u_adc_reset_sync.reset_stage2_reg", "u_config_sync.core_settle[0]_reg"]
+reason = "levels and Gray pointers through two-stage synchronisers, specification section 4.13"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.snapshot_*"]
+reason = "command snapshot held stable while the request level is up; the core takes it after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_sync.core_snapshot[*]_reg"]
+reason = "status snapshot held stable while the request level is up; the fabric takes it after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_buffer_owner.buffer*_reg"]
+reason = "buffer descriptors held while full is set; the fabric copies them on the synchronised full flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_stream_fifo.storage[*][*]_reg"]
+reason = "stream FIFO words, read only behind the synchronised Gray write pointer"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Generated files
+# ------------------------------------------------------------------
+
+# The feed points follow the grid stage, which places the TopMetal1 pins
+[[rebuilt]]
+committed = "signoff/bbrx.sources.toml"
+built     = "build/flow/reports/bbrx.sources.toml"
+
+# ------------------------------------------------------------------
+# Scan port budgets in the functional mode
+# ------------------------------------------------------------------
+
+# The specification gives scan ports budgets only in shift; in func they carry no data,
+# and keep the budgets of constraints/bbrx_func.sdc: 40% of the chain clock's period
+[[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]",
+             "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_in[6]", "scan_out[6]"]
+modes     = ["func"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
