@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import glob
 import hashlib
 import json
 import os
@@ -92,9 +93,11 @@ def build_bench(netlist, work, threads):
     for source in sources:
         require(source)
 
-    # The build takes minutes, so it is kept while its sources stay the same
+    # The build takes minutes, so it is kept while its sources and the
+    # bench's included files stay the same
+    includes = sorted(glob.glob(os.path.join(ROOT, "tb", "*.svh")))
     digest = hashlib.sha256()
-    for source in sources:
+    for source in sources + includes:
         with open(source, "rb") as handle:
             digest.update(handle.read())
     stamp = os.path.join(work, "bench.sha256")
