@@ -93,7 +93,8 @@
       "+test=resets",
       "+test=mac_backpressure",
       "+test=ahb",
-      "+test=slot_phases"
+      "+test=slot_phases",
+      "+test=tracking"
     ]
   },
   "spec": "doc/specification.rst",

@@ -608,8 +608,10 @@ FIFO gives five or more. The NCO has a 16-bit phase, 2^16 for one turn, and
 adds a signed 16-bit frequency word at each chip. One step of the frequency
 word is 25 MHz / 65,536 = 381.5 Hz, so 100 kHz is 262 steps. The derotator
 works in 64 steps a turn, from a quarter-wave table of the 16 values
-31 sin((k + 0.5) x 5.625 degrees), and gives 6-bit signed I and Q. The
-despreader keeps three complex sums of 11 bits.
+31 sin((k + 0.5) x 5.625 degrees), and gives 6-bit signed I and Q, rounded
+half up. A zero sample therefore stays zero, and a silent converter gives
+symbol sums of 0 and decisions (0, 0). The despreader keeps three complex
+sums of 11 bits.
 
 At the end of each symbol the bits are decided, b0 = 1 when the prompt I sum
 is negative and b1 = 1 when the prompt Q sum is negative. The deframer gets
@@ -1314,6 +1316,12 @@ run ends in BENCH PASS. The runs are listed in the table below.
      - Preamble missed in window 1 and found in window 2
    * - ``noise_only``
      - No signal, result no peak, gates closed at the slot end
+   * - ``tracking``
+     - A frame whose transmission stops after 6 bytes, so that the rest
+       decodes as 0, with its bytes 124 chips apart and a latest symbol of 24.
+       The same slot is then ended by the slot length at each of the last
+       cycles of an arctangent, each time followed by a slot that starts
+       12 symbols into its preamble.
    * - ``resets``
      - Each reset alone in mid-traffic, an access in the first cycle after each
        reset ends, and the buffer cases of section 4.12
@@ -1335,6 +1343,14 @@ the peak always falls on an odd phase, because an odd phase whose outer taps
 reach into the neighbouring chip collects more energy. The ``phases`` case
 therefore uses triangular chips with their apex on phase p, so that every
 found phase 0 to 7 occurs.
+
+The ``tracking`` case has no noise, so that the converter reads exactly 0
+once the first frame's transmission stops. Its chips are triangular with the
+apex on phase 7 in the first slot and phase 0 in the second, next to a chip
+boundary, where a step of the DLL would change the spacing of the bytes. The
+second slot leaves tracking 8 preamble symbols at 32 correlators. At 24 its
+window-1 result leaves 4, too few, and the run checks that there are at least
+32 correlators.
 
 11 Items to be confirmed
 ========================

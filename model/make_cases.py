@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------
 
 import argparse
+import math
 import os
 import sys
 
@@ -34,6 +35,15 @@ NOISE_ONLY_CHIPS   = 1536
 # window-1 offset lies between LEAD - 8 and LEAD + 8 and is never 0.
 LEAD               = 16
 
+# A slot that starts 12 symbols into the preamble. Window 1's result in
+# symbol 20 or earlier leaves tracking 8 or more preamble symbols, which
+# holds from 32 correlators up; at 24 the result in symbol 24 leaves 4.
+SHORT_PREAMBLE_SYMBOLS = 12
+SHORT_PREAMBLE_SIZES   = (32, 40, 48)
+
+# Noise far below one converter code, so that a silent converter reads 0
+SILENT_SNR_DB = 100.0
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 GENERATOR = "model/make_cases.py"
@@ -53,9 +63,13 @@ def payload_bytes(length, salt):
 
 class SlotPlan:
     def __init__(self, payload_length=None, lead=LEAD, fraction=0.5, slot_delay=SLOT_DELAY,
-                 carrier_phase=0.0, late=False, corrupt=False, target_phase=None):
+                 carrier_phase=0.0, late=False, corrupt=False, target_phase=None, gap_words=SLOT_GAP_WORDS,
+                 sent_bytes=None, sizes=None):
         self.payload_length = payload_length
+        self.sizes = sizes
+        self.sent_bytes = sent_bytes
         self.lead = lead
+        self.gap_words = gap_words
         self.fraction = fraction
         self.slot_delay = slot_delay
         self.carrier_phase = carrier_phase
@@ -105,6 +119,11 @@ CASE_PLANS = [
                        SlotPlan(0, fraction=3.5, carrier_phase=3.1),
                        SlotPlan(8, fraction=2.5, carrier_phase=4.4, corrupt=True)],
              snr_db=20.0, seed=1108),
+    CasePlan("tracking", [SlotPlan(8, lead=13, fraction=1.5, carrier_phase=0.6, sent_bytes=6),
+                          SlotPlan(0, lead=9 - SHORT_PREAMBLE_SYMBOLS * model.CODE_LENGTH, fraction=-2.0,
+                                   carrier_phase=0.6 + math.pi, target_phase=0, sizes=SHORT_PREAMBLE_SIZES,
+                                   gap_words=SLOT_GAP_WORDS + SHORT_PREAMBLE_SYMBOLS * model.CODE_LENGTH)],
+             snr_db=SILENT_SNR_DB, seed=1109, chip_shape="triangular"),
 ]
 
 
@@ -123,6 +142,8 @@ def build_case(plan):
     salt = 0
 
     for index, slot_plan in enumerate(plan.slots):
+        if index > 0:
+            arm_word = slots[-1].end_word + slot_plan.gap_words
         slot = Slot()
         slot.index = index
         slot.plan = slot_plan
@@ -146,8 +167,16 @@ def build_case(plan):
             if slot_plan.late:
                 start_chip += model.WINDOW_CHIPS
             start_sample = model.SAMPLES_PER_CHIP * start_chip + slot_plan.fraction
-            burst = model.Burst(model.transmit(model.air_bytes(frame)), start_sample,
-                                plan.cfo_hz, slot_plan.carrier_phase, plan.chip_shape)
+
+            # A transmission cut after its first frame bytes leaves the
+            # converter silent for the rest of the frame, and every later
+            # decision is (0, 0)
+            chips = model.transmit(model.air_bytes(frame))
+            if slot_plan.sent_bytes is not None:
+                silent = (len(frame) - slot_plan.sent_bytes) * 4 * model.CODE_LENGTH
+                chips[len(chips) - silent:] = 0
+                frame = frame[:slot_plan.sent_bytes] + [0x00] * (len(frame) - slot_plan.sent_bytes)
+            burst = model.Burst(chips, start_sample, plan.cfo_hz, slot_plan.carrier_phase, plan.chip_shape)
             slot.frame = frame
             slot.burst = burst
             slot.preamble_word = burst.first_word()
@@ -155,7 +184,6 @@ def build_case(plan):
             bursts.append(burst)
 
         slots.append(slot)
-        arm_word = slot.end_word + SLOT_GAP_WORDS
 
     words = slots[-1].end_word + TAIL_WORDS
     sample_i, sample_q = model.converter_samples(words, bursts, plan.ppm, plan.snr_db, plan.seed)
@@ -240,6 +268,8 @@ def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
     summary = None
     for w, correlators in trials:
         if slot.plan.late and model.WINDOW_CAP[correlators] < 2:
+            continue
+        if slot.plan.sizes is not None and correlators not in slot.plan.sizes:
             continue
         result = model.receive_slot(chip_i, chip_q, w, correlators=correlators)
         wanted = expected_result(slot)
