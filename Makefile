@@ -120,7 +120,8 @@ model:
 # ------------------------------------------------------------------
 
 # The flow through placement with its stage checks, the early sign-off on the
-# placed database, the floorplan check, and the bench with its mutants
+# placed database, the floorplan check, and the bench with its mutants and
+# coverage
 .PHONY: ci
 ci: model audit-selftest audit check-floorplan-selftest check-floorplan early
-	signoff run signoff/bbrx.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/bbrx.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

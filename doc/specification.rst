@@ -1352,6 +1352,50 @@ second slot leaves tracking 8 preamble symbols at 32 correlators. At 24 its
 window-1 result leaves 4, too few, and the run checks that there are at least
 32 correlators.
 
+The sign-off command's mutant and coverage checks run over all twelve runs.
+The figures below come from ``signoff run signoff/bbrx.toml --only mutants``
+and ``--only coverage`` at commit 267b585, on four cores. The mutant run took
+9 minutes 47 seconds.
+
+=================================== ====================== =====
+Check                               Result                 Bar
+=================================== ====================== =====
+Mutants drawn over all modules      26 of 30               26
+Mutants drawn in control logic      15 of 20               14
+Lines covered                       99.3% (1,536 of 1,547) 90%
+Branches covered                    98.3% (646 of 657)     90%
+=================================== ====================== =====
+
+No coverage exclusion is used. The four survivors of the draw over all
+modules change nothing that a port can show, for the reasons below.
+
+* Capture with ``!stop`` held at 1 takes the chip that opens a window in the
+  cycle of a stop and writes it to address 0 of a bank. The next start
+  writes address 0 of bank 0 with window 1 and address 0 of bank 1 with
+  window 2 before either bank is replayed, so the stray word is never read.
+* The correlator array's accumulate held at 1 adds in cycles without a
+  column word, which occur only between windows. The seventh symbol of every
+  hypothesis ends by address 246 and is read before the gap, and the next
+  window restarts every row.
+* Buffer 0's commit guard held at 1 drops the test of its full flag. The
+  deframer takes buffer 0 only when it is free, and nothing else sets the
+  flag before that frame commits.
+* Bank 1's search-time running flag held at 1 in its own next-state logic
+  only lets the result clear a flag that is already clear, so the flag never
+  changes. The tool's proof did not decide this within its time limit.
+
+The ``tracking`` run catches four mutants that the other runs leave: a bit
+of the current chip word, a despreader accumulator bit, the arctangent's busy
+flag in its done logic and bit 4 of the latest symbol taken at ARM. The
+arctangent case rests on the slot repeating to the core cycle, and on one of
+its four slot-length stops landing on the arctangent's last iteration. A
+change of the tracking or deframer pipeline by more than a cycle or two moves
+that point out of the four, and the run would still pass on the design.
+
+Among the 11 branches not reached is the DLL's step earlier across a chip
+boundary, which moves the code index forward. No case has the negative clock
+offset over a long frame that would drive it, so that path is not simulated.
+
 11 Items to be confirmed
 ========================
 
