@@ -94,7 +94,7 @@
       "+test=mac_backpressure",
       "+test=ahb",
       "+test=slot_phases",
-      "+test=tracking"
+      "+test=window2_cfo_plus100,core_reset_mid_packet,window2_cfo_minus100,core_reset_sticky,fab_reset_arm_sweep,arm_refused,tracking"
     ]
   },
   "spec": "doc/specification.rst",
