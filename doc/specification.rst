@@ -1375,18 +1375,18 @@ second slot leaves tracking 8 preamble symbols at 32 correlators. At 24 its
 window-1 result leaves 4, too few, and the run checks that there are at least
 32 correlators.
 
-The sign-off command's mutant and coverage checks run over all twelve runs.
-The figures below come from ``signoff run signoff/bbrx.toml --only mutants``
-and ``--only coverage`` at commit 267b585, on four cores. The mutant run took
-9 minutes 47 seconds.
+The sign-off command's mutant and coverage checks run over all twelve run
+entries. The figures below come from ``signoff run signoff/bbrx.toml --only
+lock,design,bench,mutants,coverage`` at commit edb9647, on four cores. Its
+mutant check took 676 seconds and the whole command 11 minutes 17 seconds.
 
 =================================== ====================== =====
 Check                               Result                 Bar
 =================================== ====================== =====
 Mutants drawn over all modules      26 of 30               26
-Mutants drawn in control logic      15 of 20               14
-Lines covered                       99.3% (1,536 of 1,547) 90%
-Branches covered                    98.3% (646 of 657)     90%
+Mutants drawn in control logic      16 of 20               14
+Lines covered                       99.5% (1,540 of 1,547) 90%
+Branches covered                    98.6% (648 of 657)     90%
 =================================== ====================== =====
 
 No coverage exclusion is used. The four survivors of the draw over all
@@ -1415,7 +1415,7 @@ its four slot-length stops landing on the arctangent's last iteration. A
 change of the tracking or deframer pipeline by more than a cycle or two moves
 that point out of the four, and the run would still pass on the design.
 
-Among the 11 branches not reached is the DLL's step earlier across a chip
+Among the 9 branches not reached is the DLL's step earlier across a chip
 boundary, which moves the code index forward. No case has the negative clock
 offset over a long frame that would drive it, so that path is not simulated.
 
