@@ -608,8 +608,10 @@ FIFO gives five or more. The NCO has a 16-bit phase, 2^16 for one turn, and
 adds a signed 16-bit frequency word at each chip. One step of the frequency
 word is 25 MHz / 65,536 = 381.5 Hz, so 100 kHz is 262 steps. The derotator
 works in 64 steps a turn, from a quarter-wave table of the 16 values
-31 sin((k + 0.5) x 5.625 degrees), and gives 6-bit signed I and Q. The
-despreader keeps three complex sums of 11 bits.
+31 sin((k + 0.5) x 5.625 degrees), and gives 6-bit signed I and Q, rounded
+half up. A zero sample therefore stays zero, and a silent converter gives
+symbol sums of 0 and decisions (0, 0). The despreader keeps three complex
+sums of 11 bits.
 
 At the end of each symbol the bits are decided, b0 = 1 when the prompt I sum
 is negative and b1 = 1 when the prompt Q sum is negative. The deframer gets
@@ -1337,6 +1339,12 @@ run ends in BENCH PASS. The runs are listed in the table below.
      - Preamble missed in window 1 and found in window 2
    * - ``noise_only``
      - No signal, result no peak, gates closed at the slot end
+   * - ``tracking``
+     - A frame whose transmission stops after 6 bytes, so that the rest
+       decodes as 0, with its bytes 124 chips apart and a latest symbol of 24.
+       The same slot is then ended by the slot length at each of the last
+       cycles of an arctangent, each time followed by a slot that starts
+       12 symbols into its preamble.
    * - ``resets``
      - Each reset alone in mid-traffic, an access in the first cycle after each
        reset ends, and the buffer cases of section 4.12
@@ -1358,6 +1366,58 @@ the peak always falls on an odd phase, because an odd phase whose outer taps
 reach into the neighbouring chip collects more energy. The ``phases`` case
 therefore uses triangular chips with their apex on phase p, so that every
 found phase 0 to 7 occurs.
+
+The ``tracking`` case has no noise, so that the converter reads exactly 0
+once the first frame's transmission stops. Its chips are triangular with the
+apex on phase 7 in the first slot and phase 0 in the second, next to a chip
+boundary, where a step of the DLL would change the spacing of the bytes. The
+second slot leaves tracking 8 preamble symbols at 32 correlators. At 24 its
+window-1 result leaves 4, too few, and the run checks that there are at least
+32 correlators.
+
+The sign-off command's mutant and coverage checks run over all twelve run
+entries. The figures below come from ``signoff run signoff/bbrx.toml --only
+lock,design,bench,mutants,coverage`` at commit edb9647, on four cores. Its
+mutant check took 676 seconds and the whole command 11 minutes 17 seconds.
+
+=================================== ====================== =====
+Check                               Result                 Bar
+=================================== ====================== =====
+Mutants drawn over all modules      26 of 30               26
+Mutants drawn in control logic      16 of 20               14
+Lines covered                       99.5% (1,540 of 1,547) 90%
+Branches covered                    98.6% (648 of 657)     90%
+=================================== ====================== =====
+
+No coverage exclusion is used. The four survivors of the draw over all
+modules change nothing that a port can show, for the reasons below.
+
+* Capture with ``!stop`` held at 1 takes the chip that opens a window in the
+  cycle of a stop and writes it to address 0 of a bank. The next start
+  writes address 0 of bank 0 with window 1 and address 0 of bank 1 with
+  window 2 before either bank is replayed, so the stray word is never read.
+* The correlator array's accumulate held at 1 adds in cycles without a
+  column word, which occur only between windows. The seventh symbol of every
+  hypothesis ends by address 246 and is read before the gap, and the next
+  window restarts every row.
+* Buffer 0's commit guard held at 1 drops the test of its full flag. The
+  deframer takes buffer 0 only when it is free, and nothing else sets the
+  flag before that frame commits.
+* Bank 1's search-time running flag held at 1 in its own next-state logic
+  only lets the result clear a flag that is already clear, so the flag never
+  changes. The tool's proof did not decide this within its time limit.
+
+The ``tracking`` run catches four mutants that the other runs leave: a bit
+of the current chip word, a despreader accumulator bit, the arctangent's busy
+flag in its done logic and bit 4 of the latest symbol taken at ARM. The
+arctangent case rests on the slot repeating to the core cycle, and on one of
+its four slot-length stops landing on the arctangent's last iteration. A
+change of the tracking or deframer pipeline by more than a cycle or two moves
+that point out of the four, and the run would still pass on the design.
+
+Among the 9 branches not reached is the DLL's step earlier across a chip
+boundary, which moves the code index forward. No case has the negative clock
+offset over a long frame that would drive it, so that path is not simulated.
 
 11 Items to be confirmed
 ========================
