@@ -231,3 +231,138 @@ proc check_grid {} {
     }
   }
 }
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+
+# Each trunk gate sits on its clock's port net within reach of the port
+set trunk_gate_reach 60.0
+
+proc check_trunk_gates {} {
+  set block  [ord::get_db_block]
+  set faults 0
+  foreach {role clock pattern} $::trunk_gates {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[clock_cell_kind [$inst getMaster]] eq "gate" && [regexp $pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      check_result FAIL trunk_gates "$role ($pattern) matches [llength $found] clock gates"
+      incr faults
+      continue
+    }
+    set gate    [lindex $found 0]
+    set network [clock_network $clock]
+    set gates   [lmap cell [dict get $network cells] {lindex $cell 0}]
+    if {$gate ni $gates} {
+      check_result FAIL trunk_gates "$role gate [$gate getName] is not on the $clock network"
+      incr faults
+      continue
+    }
+    set pin_box  [[$block findBTerm $clock] getBBox]
+    set gate_box [$gate getBBox]
+    set distance [microns [expr {abs(([$pin_box xMin] + [$pin_box xMax] - [$gate_box xMin] - [$gate_box xMax]) / 2) \
+                               + abs(([$pin_box yMin] + [$pin_box yMax] - [$gate_box yMin] - [$gate_box yMax]) / 2)}]]
+    if {$distance > $::trunk_gate_reach} {
+      check_result FAIL trunk_gates [format "%s gate %s lies %.1f um from its %s port, over %.0f um" \
+        $role [$gate getName] $distance $clock $::trunk_gate_reach]
+      incr faults
+    }
+  }
+  if {$faults == 0} {
+    check_result PASS trunk_gates "[expr {[llength $::trunk_gates] / 3}] trunk gates within $::trunk_gate_reach um of their clock ports"
+  }
+}
+
+# Clock nets carry only approved clock cells: no other buffer, inverter or logic
+proc check_clock_cells {} {
+  set allowed [clock_cells]
+  set faults  0
+  set cells   0
+  foreach clock $::clock_ports {
+    set network [clock_network $clock]
+    foreach cell [dict get $network cells] {
+      incr cells
+      set master [[lindex $cell 0] getMaster]
+      if {[$master getName] ni $allowed} {
+        incr faults
+        if {$faults <= 10} {
+          puts "     [[lindex $cell 0] getName] ([$master getName]) on the $clock tree"
+        }
+      }
+    }
+    foreach iterm [dict get $network logic] {
+      incr faults
+      if {$faults <= 10} {
+        puts "     [iterm_name $iterm] takes $clock as data or through logic"
+      }
+    }
+  }
+  if {$faults > 0} {
+    check_result FAIL clock_cells "$faults clock cells or pins outside the approved clock cells"
+  } else {
+    check_result PASS clock_cells "$cells clock cells, all approved clock cells"
+  }
+}
+
+# Liberty's fanout limit of 8 binds every clock net
+set clock_fanout_limit 8
+
+proc check_clock_fanout {} {
+  set faults 0
+  set nets   0
+  set worst  0
+  foreach clock $::clock_ports {
+    set network [clock_network $clock]
+    foreach entry [dict get $network nets] {
+      lassign $entry net loads
+      incr nets
+      set worst [expr {max($worst, $loads)}]
+      if {$loads > $::clock_fanout_limit} {
+        incr faults
+        if {$faults <= 10} {
+          puts "     [$net getName] on $clock drives $loads pins"
+        }
+      }
+    }
+  }
+  if {$faults > 0} {
+    check_result FAIL clock_fanout "$faults of $nets clock nets drive over $::clock_fanout_limit pins"
+  } else {
+    check_result PASS clock_fanout "$nets clock nets, at most $worst loads each"
+  }
+}
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+
+# The router's own report of its last iteration holds no violation
+proc check_route_drc {} {
+  set drc_report $::report_dir/6_route_drc.rpt
+  if {![file exists $drc_report]} {
+    check_result FAIL route_drc "$drc_report is missing"
+    return
+  }
+  set stream [open $drc_report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  if {$count > 0} {
+    check_result FAIL route_drc "$count router violations in $drc_report"
+  } else {
+    check_result PASS route_drc "no router violation in $drc_report"
+  }
+}
+
+# Named in the singular, since check_antennas is the tool's own command
+proc check_antenna {} {
+  set count [check_antennas]
+  if {$count > 0} {
+    check_result FAIL antenna "$count nets break an antenna ratio"
+  } else {
+    check_result PASS antenna "no net breaks an antenna ratio"
+  }
+}

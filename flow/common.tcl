@@ -40,6 +40,10 @@ set macro_halo          20.0
 set min_routing_layer   Metal2
 set max_routing_layer   Metal5
 set pin_layers          {Metal2 Metal3}
+set antenna_cell        sg13g2_antennanp
+
+# The platform's fill list less its decap cells
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2}
 
 set single_port_master  RM_IHPSG13_1P_256x32_c2_bm_bist
 set two_port_master     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -53,6 +57,18 @@ set macro_roles {
   bank1_low       RM_IHPSG13_1P_256x32_c2_bm_bist  {^u_search[./](.+[./])?u_bank1_low[./]u_macro$}
   bank1_high      RM_IHPSG13_1P_256x32_c2_bm_bist  {^u_search[./](.+[./])?u_bank1_high[./]u_macro$}
 }
+
+# Trunk clock gates by hierarchy name and root clock; each pattern must match
+# exactly one clock gate on that clock's port net
+set trunk_gates {
+  front_end  adc_clk   {^u_fe_gate[./]u_gate$}
+  search     core_clk  {^u_search_gate[./]u_gate$}
+  tracking   core_clk  {^u_track_gate[./]u_gate$}
+  deframer   core_clk  {^u_deframe_gate[./]u_gate$}
+  mac_stream core_clk  {^u_stream_gate[./]u_gate$}
+}
+
+set clock_ports {core_clk adc_clk fab_clk}
 # ----------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------
@@ -80,6 +96,35 @@ proc load_stage {odb_file} {
   read_db $odb_file
 }
 
+# Clock tree and later stages time hold at the fast corner too
+set fast_libs   [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $sram_dir/lib/${single_port_master}_fast_1p32V_m55C.lib \
+                      $sram_dir/lib/${two_port_master}_fast_1p32V_m55C.lib]
+
+proc load_stage_corners {odb_file} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $odb_file
+}
+
+# Clocks are propagated from the tree on, and port budgets then count from the
+# registers' mean arrival. The flow leaves scan_en free, as placement does.
+proc read_built_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The approved cell list is the library minus the names in this file
 proc apply_dont_use {} {
   if {![file exists $::dont_use_file]} {
@@ -99,6 +144,32 @@ proc apply_dont_use {} {
   }
   set_dont_use $names
   puts "dont_use: [llength $names] cells from $::dont_use_file"
+}
+
+# Clock nets may carry only the cells of this list
+set clock_cells_file [flow_setting FLOW_CLOCK_CELLS $root_dir/build/cells/clock_cells.txt]
+
+proc read_name_list {file_name} {
+  if {![file exists $file_name]} {
+    error "$file_name is missing (make cells)"
+  }
+  set names {}
+  set stream [open $file_name]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line ne ""} {
+      lappend names {*}$line
+    }
+  }
+  close $stream
+  if {[llength $names] == 0} {
+    error "$file_name names no cell"
+  }
+  return $names
+}
+
+proc clock_cells {} {
+  return [read_name_list $::clock_cells_file]
 }
 
 # ----------------------------------------------------------------
@@ -217,6 +288,164 @@ proc macro_area_um2 {} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return $area
+}
+
+# ----------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------
+
+proc lib_cell_of {master_name} {
+  return [lindex [get_lib_cells -quiet */$master_name] 0]
+}
+
+# Buffer, inverter, clock gate or anything else that a clock passes through
+proc clock_cell_kind {master} {
+  if {[$master isBlock]} {
+    return sink
+  }
+  set lib_cell [lib_cell_of [$master getName]]
+  if {$lib_cell eq ""} {
+    return unknown
+  }
+  if {[$lib_cell is_buffer]} {
+    return buffer
+  }
+  if {[$lib_cell is_inverter]} {
+    return inverter
+  }
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return gate
+  }
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    if {[$arc_set role] eq "Reg Clk to Q"} {
+      return sink
+    }
+  }
+  return logic
+}
+
+# Walks from a clock port through buffers, inverters and clock gates. Returns a
+# dict of nets (each with its load count), cells (by kind) and sink pins.
+proc clock_network {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock port $port_name has no net"
+  }
+  set network [dict create nets {} cells {} sinks {} logic {}]
+  set queue [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set kind [clock_cell_kind [$inst getMaster]]
+      switch $kind {
+        buffer - inverter {
+          dict lappend network cells [list $inst $kind]
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend queue [$out getNet]
+            }
+          }
+        }
+        gate {
+          if {[[$iterm getMTerm] getName] ne "CLK"} {
+            dict lappend network logic $iterm
+            continue
+          }
+          dict lappend network cells [list $inst $kind]
+          set out [$inst findITerm GCLK]
+          if {[$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+        sink {
+          dict lappend network sinks $iterm
+        }
+        default {
+          dict lappend network logic $iterm
+        }
+      }
+    }
+    dict lappend network nets [list $net $loads]
+  }
+  return $network
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival of the rising clock at each sink pin, in ns, at the corner given
+proc sink_arrivals {sinks corner_name} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm $sinks {
+    # odb escapes bus indices in names, STA's own lookup takes them plain
+    set pin [sta::find_pin [string map {\\ ""} [iterm_name $iterm]]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no timing pin for [iterm_name $iterm]"
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set worst ""
+    # Every sink takes the rising edge; a path tag reads "index corner ^max clock ^ ..."
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag  [$path tag]
+      if {[lindex $tag 1] ne $corner_name || [lindex $tag 4] ne "^"} {
+        continue
+      }
+      set time [$path arrival]
+      if {$worst eq "" || $time > $worst} {
+        set worst $time
+      }
+    }
+    $paths finish
+    if {$worst ne ""} {
+      lappend arrivals [list [iterm_name $iterm] [expr {$worst * 1e9}]]
+    }
+  }
+  return $arrivals
+}
+
+# Insertion delay over every sink of a clock, macro clock pins included
+proc report_clock_insertion {clock corner_name} {
+  set network  [clock_network $clock]
+  set arrivals [lsort -real -index 1 [sink_arrivals [dict get $network sinks] $corner_name]]
+  if {[llength $arrivals] == 0} {
+    sta::report_line "$clock: no sink with an arrival at the $corner_name corner"
+    return
+  }
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + [lindex $arrival 1]}]
+  }
+  lassign [lindex $arrivals 0]   first_pin first
+  lassign [lindex $arrivals end] last_pin last
+  sta::report_line [format "%s insertion at %s: %d sinks, %d clock cells, %d nets" $clock $corner_name \
+    [llength $arrivals] [llength [dict get $network cells]] [llength [dict get $network nets]]]
+  sta::report_line [format "  latest   %6.3f ns  %s" $last $last_pin]
+  sta::report_line [format "  earliest %6.3f ns  %s" $first $first_pin]
+  sta::report_line [format "  mean     %6.3f ns  spread %.3f ns" [expr {$total / [llength $arrivals]}] [expr {$last - $first}]]
+  foreach inst [block_macros] {
+    foreach arrival $arrivals {
+      if {[string match "[$inst getName]/*" [lindex $arrival 0]]} {
+        sta::report_line [format "  macro    %6.3f ns  %s" [lindex $arrival 1] [lindex $arrival 0]]
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------

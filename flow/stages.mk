@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# stages.mk  -  floorplan, grid and placement stages
+# stages.mk  -  flow stages from floorplan to final layout
 # ----------------------------------------------------------------
 
 FLOW_BUILD    ?= build/flow
@@ -8,8 +8,9 @@ FLOW_THREADS  ?= 4
 FLOW_NETLIST  ?= $(FLOW_BUILD)/1_synth.v
 FLOW_SDC      ?= constraints/bbrx_func.sdc
 FLOW_DONT_USE ?= build/cells/dont_use.txt
+FLOW_CLOCK_CELLS ?= build/cells/clock_cells.txt
 
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_DONT_USE
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_DONT_USE FLOW_CLOCK_CELLS
 
 RUN_OPENROAD   = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 FLOW_SCRIPTS   = flow/common.tcl flow/checks.tcl
@@ -28,13 +29,21 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: floorplan pdn place check-floorplan check-floorplan-selftest flow-selftest ir-drop picture FORCE
+.PHONY: floorplan pdn place cts grt route final check-floorplan check-floorplan-selftest flow-selftest ir-drop picture FORCE
 FORCE:
 
 FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
                    $(FLOW_NETLIST) $(FLOW_DONT_USE)
 PDN_INPUTS       = $(FLOW_SCRIPTS) flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 PLACE_INPUTS     = $(FLOW_SCRIPTS) flow/place.tcl $(FLOW_BUILD)/3_pdn.odb $(FLOW_SDC) $(FLOW_DONT_USE)
+CTS_INPUTS       = $(FLOW_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/4_place.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+                   $(FLOW_CLOCK_CELLS)
+GRT_INPUTS       = $(FLOW_SCRIPTS) flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+                   $(FLOW_CLOCK_CELLS)
+ROUTE_INPUTS     = $(FLOW_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/6_grt.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+                   $(FLOW_CLOCK_CELLS)
+FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) \
+                   $(FLOW_CLOCK_CELLS)
 PICTURE_INPUTS   = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(FLOW_BUILD)/4_place.odb
 IR_INPUTS        = $(FLOW_SCRIPTS) flow/ir_drop.tcl $(FLOW_BUILD)/4_place.odb $(FLOW_SDC)
 
@@ -46,6 +55,18 @@ $(FLOW_BUILD)/3_pdn.inputs: $(PDN_INPUTS) FORCE
 
 $(FLOW_BUILD)/4_place.inputs: $(PLACE_INPUTS) FORCE
 	$(call inputs_hash,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/5_cts.inputs: $(CTS_INPUTS) FORCE
+	$(call inputs_hash,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/6_grt.inputs: $(GRT_INPUTS) FORCE
+	$(call inputs_hash,$(GRT_INPUTS))
+
+$(FLOW_BUILD)/6_route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call inputs_hash,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/7_final.inputs: $(FINAL_INPUTS) FORCE
+	$(call inputs_hash,$(FINAL_INPUTS))
 
 $(FLOW_BUILD)/reports/layout.inputs: $(PICTURE_INPUTS) FORCE
 	$(call inputs_hash,$(PICTURE_INPUTS))
@@ -69,6 +90,23 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.inputs
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/4_place.log flow/place.tcl
 
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/6_grt.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/6_grt.log flow/global_route.tcl
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/6_route.log flow/route.tcl
+
+# The GDS is streamed in the same session as the database it comes from
+$(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.gds &: $(FLOW_BUILD)/7_final.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/7_final.log flow/final.tcl
+
 $(FLOW_BUILD)/reports/layout.png: $(FLOW_BUILD)/reports/layout.inputs
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/picture.log flow/picture.tcl
@@ -80,6 +118,10 @@ $(FLOW_BUILD)/reports/ir_drop.rpt: $(FLOW_BUILD)/reports/ir_drop.inputs
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn:       $(FLOW_BUILD)/3_pdn.odb
 place:     $(FLOW_BUILD)/4_place.odb
+cts:       $(FLOW_BUILD)/5_cts.odb
+grt:       $(FLOW_BUILD)/6_grt.odb
+route:     $(FLOW_BUILD)/6_route.odb
+final:     $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.gds
 picture:   $(FLOW_BUILD)/reports/layout.png
 ir-drop:   $(FLOW_BUILD)/reports/ir_drop.rpt
 
@@ -151,3 +193,31 @@ flow-selftest: $(FLOW_BUILD)/4_place.odb
 
 # CI runs the flow through placement with these checks in each stage
 ci: flow-selftest
+
+# ----------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------
+
+VIEWS_DIR     ?= build/views
+VIEW_CORNERS   = slow fast
+VIEW_INPUTS    = $(FLOW_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/7_final.odb $(FLOW_SDC)
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(corner).lib) $(VIEWS_DIR)/bbrx.gds
+
+$(VIEWS_DIR)/views.inputs: $(VIEW_INPUTS) FORCE
+	$(call inputs_hash,$(VIEW_INPUTS))
+
+# The abstract comes with the slow model
+$(VIEWS_DIR)/bbrx_slow.lib $(VIEWS_DIR)/bbrx.lef &: $(VIEWS_DIR)/views.inputs
+	FLOW_VIEW_CORNER=slow FLOW_VIEWS=$(VIEWS_DIR) $(RUN_OPENROAD) -log $(VIEWS_DIR)/views_slow.log flow/views.tcl
+
+$(VIEWS_DIR)/bbrx_fast.lib: $(VIEWS_DIR)/views.inputs
+	FLOW_VIEW_CORNER=fast FLOW_VIEWS=$(VIEWS_DIR) $(RUN_OPENROAD) -log $(VIEWS_DIR)/views_fast.log flow/views.tcl
+
+# Netlist, parasitics, constraints and layout as routed
+$(VIEWS_DIR)/bbrx.gds: $(FLOW_BUILD)/7_final.gds $(VIEWS_DIR)/bbrx_slow.lib $(VIEWS_DIR)/bbrx_fast.lib
+	cp $(FLOW_BUILD)/7_final.v $(VIEWS_DIR)/bbrx.v
+	$(foreach corner,$(VIEW_CORNERS),cp $(FLOW_BUILD)/7_final_$(corner).spef $(VIEWS_DIR)/bbrx_$(corner).spef;)
+	cp constraints/bbrx_func.sdc constraints/bbrx_shift.sdc $(VIEWS_DIR)/
+	cp $(FLOW_BUILD)/7_final.gds $@
