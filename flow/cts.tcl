@@ -254,6 +254,9 @@ detailed_placement
 read_built_sdc
 estimate_parasitics -placement
 
+source $flow_dir/clock_trim.tcl
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70
 
 set before_hold [dict create]

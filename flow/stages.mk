@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow
                    $(FLOW_NETLIST) $(FLOW_DONT_USE)
 PDN_INPUTS       = $(FLOW_SCRIPTS) flow/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 PLACE_INPUTS     = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/3_pdn.odb $(FLOW_SDC) $(FLOW_DONT_USE)
-CTS_INPUTS       = $(FLOW_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/4_place.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+CTS_INPUTS       = $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trim.tcl $(FLOW_BUILD)/4_place.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
                    $(FLOW_CLOCK_CELLS)
 GRT_INPUTS       = $(FLOW_SCRIPTS) flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
                    $(FLOW_CLOCK_CELLS)
