@@ -33,12 +33,10 @@ write_verilog $build_dir/7_final.v
 # ----------------------------------------------------------------
 
 # The platform's rules hold one process corner, so both corners take its values
-set rcx_rules $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/7_final_$corner.spef
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_final_slow.spef
+file copy -force $build_dir/7_final_slow.spef $build_dir/7_final_fast.spef
 
 # ----------------------------------------------------------------
 # Reports on extracted parasitics

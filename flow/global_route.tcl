@@ -88,25 +88,24 @@ tee -file $report -append  {report_worst_slack -min -digits 3}
 # Timing repair on global route parasitics
 # ----------------------------------------------------------------
 
-# Repair runs only where global route leaves setup or hold failing, since each
-# round costs a detailed placement and an incremental route
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
-  global_connect
-  estimate_parasitics -global_routing
-}
+# Slew and capacitance first, since the routed wires load some nets more than
+# placement estimated, then setup and hold
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------
 # Antenna repair
 # ----------------------------------------------------------------
 
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# picture.py  -  layout picture of a placed DEF
+# picture.py  -  layout picture of a placed or routed DEF
 # ----------------------------------------------------------------
 
 import sys
@@ -45,9 +45,10 @@ label_layer = picture.layer(7, 0)
 
 canvas.shapes(die_layer).insert(top.bbox())
 macros = ("RM_IHPSG13",)
+fillers = ("sg13g2_fill_", "sg13g2_decap_")
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA"):
+    if name.startswith("VIA") or name.startswith(fillers):
         continue
     if name.startswith(macros):
         canvas.shapes(macro_layer).insert(instance.bbox())

@@ -27,8 +27,6 @@ if {![grt::have_routes]} {
 set drc_report $report_dir/6_route_drc.rpt
 set route_options [list \
   -output_drc           $drc_report \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
   -drc_report_iter_step 10 \
   -verbose              1]
 

@@ -44,7 +44,7 @@ ROUTE_INPUTS     = $(FLOW_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/6_grt.odb $(FLOW
                    $(FLOW_CLOCK_CELLS)
 FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) \
                    $(FLOW_CLOCK_CELLS)
-PICTURE_INPUTS   = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(FLOW_BUILD)/4_place.odb
+PICTURE_INPUTS   = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(FLOW_BUILD)/7_final.odb
 IR_INPUTS        = $(FLOW_SCRIPTS) flow/ir_drop.tcl $(FLOW_BUILD)/4_place.odb $(FLOW_SDC)
 
 $(FLOW_BUILD)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
