@@ -32,11 +32,12 @@ write_verilog $build_dir/7_final.v
 # Extraction, one SPEF a corner
 # ----------------------------------------------------------------
 
-# The platform's rules hold one process corner, so both corners take its values
+# The platform's rules hold one process corner, so every corner takes its values
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_final_slow.spef
 file copy -force $build_dir/7_final_slow.spef $build_dir/7_final_fast.spef
+file copy -force $build_dir/7_final_slow.spef $build_dir/7_final_typ.spef
 
 # ----------------------------------------------------------------
 # Reports on extracted parasitics
