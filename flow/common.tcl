@@ -347,8 +347,14 @@ proc clock_network {port_name} {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      incr loads
       set inst [$iterm getInst]
+
+      # Antenna diodes hang on the wire but are no cell of the tree, and sign-off
+      # leaves them out of the fanout limit too
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      incr loads
       set kind [clock_cell_kind [$inst getMaster]]
       switch $kind {
         buffer - inverter {
