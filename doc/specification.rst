@@ -1142,9 +1142,24 @@ scan netlist's cell area plus the SRAMs' area over the core area.
 The plan's estimate of 520,000 um2 of cells gives a core area of
 1,750,900 um2 and a core of about 1,510 x 1,160 um. The width must be at least
 1,490 um (section 7.2). Below about 497,600 um2 of cells the width stays at
-1,490 um and the height follows the 52% rule. The outline is fixed at RTL
-freeze from the cell area measured at the first synthesis, and that figure is
-kept in the run record of the first synthesis.
+1,490 um and the height follows the 52% rule.
+
+The RTL is frozen at commit bbdeee7, and the outline with it. The table below
+gives the outline from the floorplan of that RTL (run record 008). Later RTL
+changes need a reason from a report, a review or a failing test, and keep this
+outline.
+
+=============================  ==========================
+Item                           Frozen value
+=============================  ==========================
+Die                            1,537.92 x 1,190.70 um
+Die area                       1,831,201 um2
+Core                           1,518.72 x 1,168.02 um
+Core area                      1,773,895 um2
+Core aspect ratio              1.300
+Cells and SRAMs over the core  51.99% at the floorplan
+=============================  ==========================
+
 
 7.2 North edge
 --------------
