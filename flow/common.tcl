@@ -202,6 +202,15 @@ proc set_flow_parasitics {} {
   source $::platform_dir/setRC.tcl
 }
 
+# The platform's clock wire estimate made long tree branches 0.5 ns slower
+# than they routed, and the tree builder then padded the short branches to
+# match. Clock wires are estimated as Metal4 from the tree on.
+set clock_estimate_layer Metal4
+
+proc set_clock_parasitics {} {
+  set_wire_rc -clock -layer $::clock_estimate_layer
+}
+
 # ----------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------

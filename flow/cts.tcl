@@ -9,11 +9,21 @@ load_stage_corners $build_dir/4_place.odb
 check_stage constraints {sdc}
 
 set_flow_parasitics
+set_clock_parasitics
 apply_dont_use
 set_flow_routing_layers
 
 set start_time [clock seconds]
 set block      [ord::get_db_block]
+
+# ----------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------
+
+# Every port that switches meets a buffer first. buffer_ports skips inputs
+# under case analysis, so the mode ports are freed for it.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------
 # Trunk gates at the clock roots
@@ -186,6 +196,10 @@ set cluster_size      8
 set cluster_diameter  100
 set buffer_distance   200
 
+# Clock gates and SRAM clock pins are clustered apart from registers, and
+# by default a cluster may span the whole die
+set macro_diameter    150
+
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list                     $tree_buffers \
@@ -194,6 +208,8 @@ clock_tree_synthesis \
   -sink_clustering_size         $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers     $buffer_distance \
+  -macro_clustering_size        4 \
+  -macro_clustering_max_diameter $macro_diameter \
   -repair_clock_nets
 
 # Short branches of the tree can leave a buffer driving more than Liberty's
@@ -263,6 +279,9 @@ foreach inst [$block getInsts] {
 
 # Sign-off reads hold at the fast corner with extracted wires, so repair keeps a margin
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -max_utilization 70
+
+# A drive-1 hold buffer far from an SRAM pin can break the pin's slew limit
+repair_design -slew_margin 25 -cap_margin 25
 
 detailed_placement
 optimize_mirroring

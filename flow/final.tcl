@@ -32,11 +32,15 @@ write_verilog $build_dir/7_final.v
 # Extraction, one SPEF a corner
 # ----------------------------------------------------------------
 
-# The platform's rules hold one process corner, so both corners take its values
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_final_slow.spef
-file copy -force $build_dir/7_final_slow.spef $build_dir/7_final_fast.spef
+# The platform's rules are nominal only, so the slow corner takes 12% more
+# capacitance and the fast corner 12% less, as sign-off reads them
+set corner_capacitance {slow 1.12 fast 0.88}
+foreach {corner factor} $corner_capacitance {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $build_dir/7_final_$corner.spef
+}
 
 # ----------------------------------------------------------------
 # Reports on extracted parasitics

@@ -11,6 +11,7 @@ check_stage constraints {sdc}
 unset_case_analysis [get_ports scan_en]
 
 set_flow_parasitics
+set_clock_parasitics
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_route_adjustments
@@ -88,12 +89,15 @@ tee -file $report -append  {report_worst_slack -min -digits 3}
 # Timing repair on global route parasitics
 # ----------------------------------------------------------------
 
-# Slew and capacitance first, since the routed wires load some nets more than
-# placement estimated, then setup and hold
+# Slew and capacitance first, then setup and hold. The margins cover what
+# extraction adds to global route's estimate on SRAM pins and long nets.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -max_utilization 70
+
+# A drive-1 hold buffer far from an SRAM pin can break the pin's slew limit
+repair_design -slew_margin 25 -cap_margin 25
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 check_stage constraints {sdc}
 
 set_flow_parasitics
+set_clock_parasitics
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
