@@ -14,7 +14,7 @@ puts $stream "  srcs: net:selftest_a"
 puts $stream "  bbox = ( 200.0, 200.0 ) - ( 200.2, 200.4 ) on Layer Metal3"
 close $stream
 
-# 1,000 um of Metal2 from one flip-flop's D pin, with no diode
+# 1,000 um of Metal1 from one flip-flop's D pin, on the pin's own layer and with no diode
 foreach inst [$block getInsts] {
   if {[clock_cell_kind [$inst getMaster]] eq "sink" && ![[$inst getMaster] isBlock]} {
     set pin [$inst findITerm D]
@@ -30,9 +30,9 @@ set y   [expr {([$box yMin] + [$box yMax]) / 2}]
 set wire    [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
-$encoder newPath [[ord::get_db_tech] findLayer Metal2] ROUTED
+$encoder newPath [[ord::get_db_tech] findLayer Metal1] ROUTED
 $encoder addPoint $x $y
 $encoder addITerm $pin
 $encoder addPoint $x [expr {$y + [dbu 1000.0]}]
 $encoder end
-puts "Metal2 wire of 1,000 um on [$net getName] from [iterm_name $pin]"
+puts "Metal1 wire of 1,000 um on [$net getName] from [iterm_name $pin]"
