@@ -32,6 +32,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode makes scan flip-flops take SCD and holds every clock gate open
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset port inactive through shift, so no reset edge is timed here
+set_case_analysis 1 [get_ports {core_rst_n adc_rst_n fab_rst_n}]
+
 # ------------------------------------------------------------------
 # Port drive, load and derates
 # ------------------------------------------------------------------
