@@ -43,6 +43,17 @@ stage  = "layout"
 reason = "scan chains are stitched by placement; the RTL drives scan_out low and leaves scan_in unread"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a whole word, so haddr[1:0] is ignored; BUSY is taken as IDLE, so htrans[1] alone marks a transfer; no register has a writable bit above 23 (interface sections 4 and 5)"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 
