@@ -91,7 +91,6 @@ tee -file $report -append  {report_worst_slack -min -digits 3}
 
 # Slew and capacitance first, then setup and hold. The margins cover what
 # extraction adds to global route's estimate on SRAM pins and long nets.
-global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -max_utilization 70
@@ -103,7 +102,11 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -max_utilization 70
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+
+# An incremental route after repair runs no congestion iterations of its own,
+# and on the frozen netlist it ended with congestion around the repair buffers
+# (GRT-0116), so the repaired design is routed afresh
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
 
