@@ -1049,6 +1049,13 @@ buffers and inverters of drive 4 or more. The insertion delay of ``core_clk``
 is at most 2.7 ns at the slow corner, counted over every sink, SRAM clock pins
 included.
 
+The tree is built by the tool between the trunk gates and the registers.
+The port drives the trunk gates and one buffer for the ungated branch
+directly, and a strong buffer beside each trunk gate drives its tree. Each
+gate below a trunk stands beside the root of its own tree, and the delay
+buffers that the tool adds to balance the branches are trimmed to the latest
+unpadded branch (run record 007).
+
 5.5 Scan
 --------
 
@@ -1289,6 +1296,16 @@ Hold buffers                                          under 8% of cell area
 Instances outside the approved list                   zero
 Starting utilisation                                  52%
 ===================================================== ==========================
+
+Idle power is taken from the bench's workload on the final netlist with
+extracted parasitics at the typical corner, over the windows that the
+workload prints (slot armed, and search), for standard cells only. Insertion
+delay is the latest clock arrival over every ``core_clk`` sink at the slow
+corner. Hold buffers are the cells that hold repair inserted. The scripts are
+``make insertion-delay``, ``hold-buffer-area``, ``idle-power``, ``audit`` and
+``check-floorplan``, together with ``four-state`` and ``scan-shift``, and each
+is seen to fail on a bad input by ``make targets-selftest`` and the scan and
+audit self-tests.
 
 9 Sizing
 ========

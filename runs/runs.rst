@@ -3,12 +3,14 @@ Run table
 ==========
 
 Each run that decided something is listed below, with its record. Timing is
-setup at the slow corner (1.08 V, 125 C) with 5% OCV and ideal clocks. No run
-has reached the clock tree yet, so hold is not given, and no run has reached
-detailed routing, so there is no DRC count. Overflow is that of a trial
-global route. Cells are standard cells after placement and repair, without
-fill or tap cells, and area is their area. Run 000 is the first placement of
-the full design, kept in record 003 as the starting point of the crossing fix.
+setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
+clocks are ideal and overflow is that of a trial global route. From run 007
+on the clock tree is built, hold is the worst over the three corners, and
+runs 008 and 009 give the sign-off command's figures on extracted
+parasitics, with DRC counted by the kit's decks. Cells are standard cells
+after repair, without fill, diodes or tap cells, and area is their area. Run
+000 is the first placement of the full design, kept in record 003 as the
+starting point of the crossing fix.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,47 @@ the full design, kept in record 003 as the starting point of the crossing fix.
      - 30,688
      - 543,331
      - 005_lane_copies.rst
+   * - 006
+     - placement, scan chains
+     - 8f9b0db
+     - +0.900 ns
+     - 0
+     - not run
+     - 0
+     - not run
+     - 31,600
+     - 550,244
+     - 006_scan_chains.rst
+   * - 007
+     - clock tree
+     - 9e1857c
+     - +0.358 ns
+     - 0
+     - not run
+     - 
+     - not run
+     - 
+     - 
+     - 007_clock_trim.rst
+   * - 008
+     - GDS, whole sign-off
+     - 8db4d52
+     - +0.461 ns
+     - 0
+     - -0.125 ns
+     - 0
+     - 0
+     - 34,806
+     - 631,491
+     - 008_first_signoff.rst
+   * - 009
+     - GDS, sign-off without DRC
+     - cf07557
+     - +0.496 ns
+     - 0
+     - -0.015 ns
+     - 0
+     - not run
+     - 35,203
+     - 635,633
+     - 009_hold_and_slew.rst
