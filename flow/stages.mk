@@ -198,26 +198,178 @@ ci: flow-selftest
 # Hand-off views
 # ----------------------------------------------------------------
 
+# Every view is taken from the final database as it stands (make final builds
+# it). The final files enter each view's input hash but are no prerequisites,
+# so that a copy of a final database in another FLOW_BUILD serves as well.
 VIEWS_DIR     ?= build/views
-VIEW_CORNERS   = slow fast
-VIEW_INPUTS    = $(FLOW_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/7_final.odb $(FLOW_SDC)
+VIEW_THREADS  ?= 3
+VIEW_CORNERS   = slow typ fast
+VIEW_MODES     = func shift
+FINAL_DB       = $(FLOW_BUILD)/7_final.odb
+FINAL_SPEF     = $(FLOW_BUILD)/7_final_$(1).spef
+RUN_VIEW       = FLOW_VIEWS=$(VIEWS_DIR) $(OPENROAD) -threads $(VIEW_THREADS) -no_init -no_splash -exit
 
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(corner).lib) $(VIEWS_DIR)/bbrx.gds
+VIEW_NETLISTS  = $(VIEWS_DIR)/bbrx.v $(VIEWS_DIR)/bbrx_power.v
+VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(corner).spef)
+VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(mode)_$(corner).sdc))
+VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(corner).lib)
 
-$(VIEWS_DIR)/views.inputs: $(VIEW_INPUTS) FORCE
-	$(call inputs_hash,$(VIEW_INPUTS))
+.PHONY: views views-gds views-netlist views-spef views-sdc views-lef views-liberty views-selftest
+views: views-gds views-netlist views-spef views-sdc views-lef views-liberty
 
-# The abstract comes with the slow model
-$(VIEWS_DIR)/bbrx_slow.lib $(VIEWS_DIR)/bbrx.lef &: $(VIEWS_DIR)/views.inputs
-	FLOW_VIEW_CORNER=slow FLOW_VIEWS=$(VIEWS_DIR) $(RUN_OPENROAD) -log $(VIEWS_DIR)/views_slow.log flow/views.tcl
+views-gds:     $(VIEWS_DIR)/bbrx.gds
+views-netlist: $(VIEW_NETLISTS)
+views-spef:    $(VIEW_SPEFS)
+views-sdc:     $(VIEW_SDCS)
+views-lef:     $(VIEWS_DIR)/bbrx.lef
+views-liberty: $(VIEW_LIBERTY)
 
-$(VIEWS_DIR)/bbrx_fast.lib: $(VIEWS_DIR)/views.inputs
-	FLOW_VIEW_CORNER=fast FLOW_VIEWS=$(VIEWS_DIR) $(RUN_OPENROAD) -log $(VIEWS_DIR)/views_fast.log flow/views.tcl
+# Layout and parasitics as the final stage wrote them
+$(VIEWS_DIR)/gds.inputs: FORCE
+	$(call inputs_hash,$(FLOW_BUILD)/7_final.gds)
 
-# Netlist, parasitics, constraints and layout as routed
-$(VIEWS_DIR)/bbrx.gds: $(FLOW_BUILD)/7_final.gds $(VIEWS_DIR)/bbrx_slow.lib $(VIEWS_DIR)/bbrx_fast.lib
-	cp $(FLOW_BUILD)/7_final.v $(VIEWS_DIR)/bbrx.v
-	$(foreach corner,$(VIEW_CORNERS),cp $(FLOW_BUILD)/7_final_$(corner).spef $(VIEWS_DIR)/bbrx_$(corner).spef;)
-	cp constraints/bbrx_func.sdc constraints/bbrx_shift.sdc $(VIEWS_DIR)/
+$(VIEWS_DIR)/bbrx.gds: $(VIEWS_DIR)/gds.inputs
 	cp $(FLOW_BUILD)/7_final.gds $@
+
+$(VIEWS_DIR)/spef_%.inputs: FORCE
+	$(call inputs_hash,$(call FINAL_SPEF,$*))
+
+$(VIEWS_DIR)/bbrx_%.spef: $(VIEWS_DIR)/spef_%.inputs
+	cp $(call FINAL_SPEF,$*) $@
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef_$(corner).inputs)
+
+# Routed netlist, with and without supply pins
+NETLIST_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_netlist.tcl
+
+$(VIEWS_DIR)/netlist.inputs: $(NETLIST_VIEW_SCRIPTS) FORCE
+	$(call inputs_hash,$(NETLIST_VIEW_SCRIPTS) $(FINAL_DB))
+
+$(VIEW_NETLISTS) &: $(VIEWS_DIR)/netlist.inputs
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(RUN_VIEW) -log $(VIEWS_DIR)/logs/netlist.log flow/view_netlist.tcl
+
+# Stand-alone SDC of each mode and corner, re-read against the original slacks
+SDC_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_sdc.tcl scripts/check_sdc.tcl
+
+define sdc_view
+$(VIEWS_DIR)/sdc/bbrx_$(1)_$(2).inputs: $(SDC_VIEW_SCRIPTS) constraints/bbrx_$(1).sdc FORCE
+	$$(call inputs_hash,$(SDC_VIEW_SCRIPTS) constraints/bbrx_$(1).sdc $(FINAL_DB) $(call FINAL_SPEF,$(2)))
+
+$(VIEWS_DIR)/bbrx_$(1)_$(2).sdc: $(VIEWS_DIR)/sdc/bbrx_$(1)_$(2).inputs
+	@mkdir -p $(VIEWS_DIR)/logs
+	FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$(2) $$(RUN_VIEW) -log $(VIEWS_DIR)/logs/sdc_$(1)_$(2).log flow/view_sdc.tcl
+	FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$(2) $$(RUN_VIEW) -log $(VIEWS_DIR)/logs/check_sdc_$(1)_$(2).log scripts/check_sdc.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(mode),$(corner)))))
+
+# Abstract, read back against the layout. The rule writes the first line,
+# which the committed copy carries too.
+LEF_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_abstract.tcl scripts/check_abstract.tcl
+
+$(VIEWS_DIR)/abstract.inputs: $(LEF_VIEW_SCRIPTS) FORCE
+	$(call inputs_hash,$(LEF_VIEW_SCRIPTS) $(FINAL_DB))
+
+$(VIEWS_DIR)/bbrx.lef: $(VIEWS_DIR)/abstract.inputs
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(RUN_VIEW) -log $(VIEWS_DIR)/logs/abstract.log flow/view_abstract.tcl
+	{ echo "# bbrx.lef, written by make views-lef from the final database"; cat $(VIEWS_DIR)/abstract/bbrx.lef; } > $@
+	CHECK_ABSTRACT=$@ $(RUN_VIEW) -log $(VIEWS_DIR)/logs/check_abstract.log scripts/check_abstract.tcl
+
+# Timing model of each corner, one corner a session. It takes the input slews
+# that the functional SDC view of its corner records.
+LIBERTY_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_liberty.tcl $(FLOW_SDC)
+
+define liberty_view
+$(VIEWS_DIR)/liberty/bbrx_$(1).inputs: $(LIBERTY_VIEW_SCRIPTS) $(VIEWS_DIR)/bbrx_func_$(1).sdc FORCE
+	$$(call inputs_hash,$(LIBERTY_VIEW_SCRIPTS) $(VIEWS_DIR)/bbrx_func_$(1).sdc $(FINAL_DB) $(call FINAL_SPEF,$(1)))
+
+$(VIEWS_DIR)/bbrx_$(1).lib: $(VIEWS_DIR)/liberty/bbrx_$(1).inputs
+	@mkdir -p $(VIEWS_DIR)/logs
+	FLOW_VIEW_CORNER=$(1) $$(RUN_VIEW) -log $(VIEWS_DIR)/logs/liberty_$(1).log flow/view_liberty.tcl
+	{ echo "/* bbrx_$(1).lib, written by make views-liberty from the final database */"; \
+	  cat $(VIEWS_DIR)/liberty/bbrx_$(1).lib; } > $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(corner))))
+
+# ----------------------------------------------------------------
+# Timing model check
+# ----------------------------------------------------------------
+
+# The block's own port figures at each corner, then the model of that corner
+# around a test top, compared arc by arc. Every corner runs, and any miss
+# fails the target at the end.
+CHECK_MODEL_DIR     = $(VIEWS_DIR)/check_model
+CHECK_MODEL_SCRIPTS = $(FLOW_SCRIPTS) scripts/check_model.tcl $(FLOW_SDC)
+CHECK_MODEL_BLOCK   = $(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/block_$(corner).txt)
+
+define model_block
+$(CHECK_MODEL_DIR)/block_$(1).inputs: $(CHECK_MODEL_SCRIPTS) FORCE
+	$$(call inputs_hash,$(CHECK_MODEL_SCRIPTS) $(FINAL_DB) $(call FINAL_SPEF,$(1)))
+
+$(CHECK_MODEL_DIR)/block_$(1).txt: $(CHECK_MODEL_DIR)/block_$(1).inputs
+	CHECK_SIDE=block CHECK_CORNER=$(1) $$(RUN_VIEW) -log $(CHECK_MODEL_DIR)/block_$(1).log scripts/check_model.tcl
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_block,$(corner))))
+
+# Prints the check's own lines of one corner's log, which must end in a verdict
+define model_lines
+{ grep -v '^\[' $(1); grep -q '^check_model [a-z]*: [A-Z]*' $(1) || { echo "check_model: no verdict in $(1)"; false; }; }
+endef
+
+.PHONY: check-model check-model-selftest
+check-model: $(VIEW_LIBERTY) $(VIEWS_DIR)/bbrx.lef $(CHECK_MODEL_BLOCK)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  log=$(CHECK_MODEL_DIR)/model_$$corner.log; \
+	  CHECK_CORNER=$$corner $(RUN_VIEW) scripts/check_model.tcl > $$log 2>&1 || status=1; \
+	  $(call model_lines,$$log) || status=1; \
+	done; exit $$status
+
+# A fast model written with the slow corner loaded as well must fail the check
+MODEL_CASE = tests/cases/model_fast_with_slow
+
+check-model-selftest: $(VIEWS_DIR)/bbrx.lef $(VIEWS_DIR)/bbrx_fast.lib $(CHECK_MODEL_DIR)/block_fast.txt
+	@mkdir -p $(CHECK_MODEL_DIR)/selftest
+	CHECK_CASE_LIB=$(CHECK_MODEL_DIR)/selftest/bbrx_fast.lib $(RUN_VIEW) \
+	  -log $(CHECK_MODEL_DIR)/selftest/write_model.log $(MODEL_CASE)/write_model.tcl
+	@log=$(CHECK_MODEL_DIR)/selftest/check.log; status=0; \
+	CHECK_CORNER=fast CHECK_MODEL_LIB=$(CHECK_MODEL_DIR)/selftest/bbrx_fast.lib \
+	  $(RUN_VIEW) scripts/check_model.tcl > $$log 2>&1 || status=$$?; \
+	$(call model_lines,$$log); \
+	if [ $$status -ne 1 ]; then echo "check-model-selftest: exit $$status on $(MODEL_CASE), expected 1"; exit 1; fi; \
+	while read -r line; do \
+	  grep -qF "$$line" $$log || { echo "check-model-selftest: no '$$line' in $$log"; exit 1; }; \
+	done < $(MODEL_CASE)/expected; \
+	echo "check-model-selftest: the check failed on $(MODEL_CASE), as it must"
+
+# ----------------------------------------------------------------
+# View checks on bad inputs
+# ----------------------------------------------------------------
+
+# Each case's mutate.tcl writes a bad copy of a built view to FLOW_CASE_OUT.
+# The view's check must then exit 1 and print every line of the case's
+# expected file.
+VIEW_SELFTEST = $(VIEWS_DIR)/selftest
+
+define expect_view_failure
+	@mkdir -p $(VIEW_SELFTEST)
+	@FLOW_CASE_OUT=$(VIEW_SELFTEST)/$(1).$(2) $(RUN_VIEW) tests/cases/$(1)/mutate.tcl > $(VIEW_SELFTEST)/$(1).mutate.log 2>&1 \
+	  || { echo "FAIL $(1): mutate.tcl failed, see $(VIEW_SELFTEST)/$(1).mutate.log"; exit 1; }
+	@log=$(VIEW_SELFTEST)/$(1).log; status=0; \
+	$(3) $(RUN_VIEW) $(4) > $$log 2>&1 || status=$$?; \
+	grep -v '^\[' $$log; \
+	if [ $$status -ne 1 ]; then echo "FAIL $(1): exit $$status on a bad view, see $$log"; exit 1; fi; \
+	while read -r line; do \
+	  grep -qF "$$line" $$log || { echo "FAIL $(1): no '$$line' in $$log"; exit 1; }; \
+	done < tests/cases/$(1)/expected; \
+	echo "PASS $(1): the check failed on the bad view, as it must"
+endef
+
+.PHONY: views-selftest-abstract views-selftest-sdc
+views-selftest: views-selftest-abstract views-selftest-sdc
+
+views-selftest-abstract: $(VIEWS_DIR)/bbrx.lef
+	$(call expect_view_failure,views_abstract,lef,CHECK_ABSTRACT=$(VIEW_SELFTEST)/views_abstract.lef,scripts/check_abstract.tcl)
+
+views-selftest-sdc: $(VIEWS_DIR)/bbrx_func_slow.sdc
+	$(call expect_view_failure,views_sdc,sdc,FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=slow CHECK_SDC=$(VIEW_SELFTEST)/views_sdc.sdc,scripts/check_sdc.tcl)
