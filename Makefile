@@ -129,18 +129,22 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FLOW_DIR)/3_pdn.odb flow/common.tcl flow/feeds.tcl scripts/power_sources.tcl
 	openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl > $(FLOW_DIR)/logs/power_sources.log
 
-# The whole sign-off: every stage rebuilt to GDS from the checkout, the command with
-# every check in both modes and at every corner, its figures recorded in runs/, then
-# the project's own target scripts, the scan shift simulation and the cell audit.
-# Every part runs even when one before it fails, and the target fails if any did.
+# The whole sign-off: every stage rebuilt to GDS from the checkout, the hand-off
+# views from the final database, the command with every check in both modes and at
+# every corner, its figures recorded in runs/, then the project's own target scripts,
+# the timing model check, the scan shift simulation and the cell audit. Every part
+# runs even when one before it fails, and the target fails if any did. The command
+# compares the views it finds under build/views with the committed ones.
 SIGNOFF_OUT   = build/signoff/bbrx
 SIGNOFF_CORES = 12
 
 .PHONY: signoff
 signoff: cells final power-sources
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/bbrx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory check-model || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory audit || status=1; \
 	exit $$status

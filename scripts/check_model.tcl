@@ -26,13 +26,13 @@ proc stop {text} {
 # ----------------------------------------------------------------
 
 # Every figure counts from the clock's edge at the block's clock port, driven
-# by sg13g2_buf_4 as the specification gives it, with no clock uncertainty.
-# Input setup is the delay from the port to the register less the capture
-# clock's delay plus the setup time, as write_timing_model forms it, input
-# hold the earliest allowed arrival at the port, and clock to output the late
-# or early arrival at the port. select names the paths through the port in
-# the block or in the test top.
-proc port_figure {kind pin select clock} {
+# by sg13g2_buf_4 as the specification gives it. Input setup is the delay from
+# the port to the register less the capture clock's delay plus the setup time,
+# as write_timing_model forms it, and input hold the capture clock's delay plus
+# the hold time less the data delay. Clock to output is the late or early
+# arrival at the port. select names the paths through the port, in the block
+# or in the test top.
+proc port_figure {kind pin select} {
   set pin_name [get_full_name $pin]
   set delay [expr {$kind in {setup late} ? "max" : "min"}]
   set worst ""
@@ -52,10 +52,13 @@ proc port_figure {kind pin select clock} {
       if {$arrival eq ""} {
         continue
       }
-      set slack [get_property $path slack]
+      # The path's own methods give seconds, its properties ns
+      set data  [expr {[$path data_arrival_time] * 1e9 - $arrival}]
+      set clock [expr {[$path target_clk_delay] * 1e9}]
+      set check [expr {[$path margin] * 1e9}]
       switch $kind {
-        setup { set value [expr {([$path data_arrival_time] - [$path target_clk_delay] + [$path margin]) * 1e9 - $arrival}] }
-        hold  { set value [expr {$arrival - $slack}] }
+        setup { set value [expr {$data - $clock + $check}] }
+        hold  { set value [expr {$clock + $check - $data}] }
         late  -
         early { set value $arrival }
       }
@@ -84,10 +87,6 @@ if {$side eq "block"} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
 
-  # Arcs of a model carry no clock uncertainty
-  set_clock_uncertainty -setup 0.0 [all_clocks]
-  set_clock_uncertainty -hold  0.0 [all_clocks]
-
   # With the derates of the constraints first, for the OCV that the model
   # leaves out, then nominal, as write_timing_model times the block
   set stream [open $block_figures.tmp w]
@@ -112,7 +111,7 @@ if {$side eq "block"} {
           continue
         }
         foreach kind $figure_kinds {
-          set value [port_figure $kind $port $select $clock]
+          set value [port_figure $kind $port $select]
           if {$value ne ""} {
             puts $stream [list $name $clock $kind $condition $value]
           }
@@ -208,8 +207,8 @@ if {[dict size $model_arcs] == 0} {
 # One register of the top on each side of every timed port, on the port's
 # clock. The block's clock pins have a top port each to themselves, so that
 # the driver sees the same load as at the block's own port. The top's
-# registers are clocked from other ports, one for each budget and side, whose
-# source latency carries the budget.
+# registers are clocked from other ports, one for each budget of the
+# functional constraints and side, whose source latency carries the budget.
 set register sg13g2_dfrbp_1
 set periods  {core_clk 7.518 adc_clk 40.0 fab_clk 20.0}
 set budgets {
@@ -368,7 +367,7 @@ foreach key [lsort [dict keys $model_arcs]] {
     set capture [get_pins [lindex [dict get $connections $port] 3]/D]
     set select [list -EDGE_to $capture -from [get_clocks $clock]]
   }
-  set model_value [port_figure $kind $pin $select $clock]
+  set model_value [port_figure $kind $pin $select]
   if {$model_value eq "" || $model_value eq "bounded"} {
     stop "no path through the model's $kind arc of $port on $clock in the test top"
   }

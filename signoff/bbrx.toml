@@ -108,6 +108,15 @@ workload = "test=workload"
 committed = "signoff/bbrx.sources.toml"
 built     = "build/flow/reports/bbrx.sources.toml"
 
+# Abstract and timing models of the chip's view, from the final database (make views)
+[[rebuilt]]
+committed = "views/bbrx.lef"
+built     = "build/views/bbrx.lef"
+
+[[rebuilt]]
+committed = "views/bbrx_*.lib"
+built     = "build/views/bbrx_*.lib"
+
 # ------------------------------------------------------------------
 # Scan port budgets in the functional mode
 # ------------------------------------------------------------------
