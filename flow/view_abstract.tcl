@@ -15,9 +15,10 @@ write_abstract_lef -bloat_occupied_layers $abstract.written
 # Obstructions inside the outline
 # ----------------------------------------------------------------
 
-# The bloat of shapes at the die edge carries the layer obstructions past the
-# outline (1.87 um below it on the first build), where they would block the
-# chip's wires beside the block. Each obstruction is clipped to the outline.
+# The bloat of shapes at the die edge can carry the layer obstructions past
+# the outline (1.87 um below it on the grid stage's database), where they
+# would block the chip's wires beside the block. Each obstruction is clipped
+# to the outline.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set width  [microns [expr {[$die xMax] - [$die xMin]}]]

@@ -41,9 +41,10 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 
 # Without its driver a port would switch in no time, and the first buffer of
-# each clock tree would be timed early, by 55 ps on core_clk at the slow
-# corner of a test build. Each input takes the slew that sg13g2_buf_4 gives
-# it under the functional constraints, as view_sdc.tcl records it.
+# each clock tree would be timed early (by 55 ps on core_clk at the slow
+# corner, on the clock tree stage's database). Each input takes the slew that
+# sg13g2_buf_4 gives it under the functional constraints, as view_sdc.tcl
+# records it.
 set slews $views_dir/sdc/bbrx_func_$corner.slews
 set stream [open $slews]
 set count 0

@@ -13,7 +13,9 @@ set work_dir  [flow_setting CHECK_WORK $views_dir/check_model]
 set block_figures $work_dir/block_$corner.txt
 file mkdir $work_dir
 
-# Largest difference allowed between an arc of the model and the block
+# Largest difference allowed between an arc of the model and the block: under
+# half the specification's 50 ps hold uncertainty, so that an error of the
+# model cannot take up the chip's hold margin
 set tolerance_ns 0.020
 
 proc stop {text} {
