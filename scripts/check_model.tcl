@@ -27,15 +27,16 @@ proc stop {text} {
 # Port quantities
 # ----------------------------------------------------------------
 
-# Every figure counts from the clock's edge at the block's clock port, driven
-# by sg13g2_buf_4 as the specification gives it. Input setup is the delay from
-# the port to the register less the capture clock's delay plus the setup time,
-# as write_timing_model forms it, and input hold the capture clock's delay plus
+# Every figure counts from the clock's edge at the block's clock port, and
+# every input port is driven by sg13g2_buf_4 as the specification gives it.
+# Input setup is the data delay from the port, its driver included, to the
+# register less the capture clock's delay plus the setup time, as
+# write_timing_model forms it, and input hold the capture clock's delay plus
 # the hold time less the data delay. Clock to output is the late or early
 # arrival at the port. select names the paths through the port, in the block
-# or in the test top.
-proc port_figure {kind pin select} {
-  set pin_name [get_full_name $pin]
+# or in the test top, and pin_name the point where the data delay starts or
+# the arrival is read.
+proc port_figure {kind pin_name select} {
   set delay [expr {$kind in {setup late} ? "max" : "min"}]
   set worst ""
   foreach edge {rise fall} {
@@ -113,7 +114,7 @@ if {$side eq "block"} {
           continue
         }
         foreach kind $figure_kinds {
-          set value [port_figure $kind $port $select]
+          set value [port_figure $kind [get_name $port] $select]
           if {$value ne ""} {
             puts $stream [list $name $clock $kind $condition $value]
           }
@@ -206,11 +207,12 @@ if {[dict size $model_arcs] == 0} {
 # Test top
 # ----------------------------------------------------------------
 
-# One register of the top on each side of every timed port, on the port's
-# clock. The block's clock pins have a top port each to themselves, so that
-# the driver sees the same load as at the block's own port. The top's
-# registers are clocked from other ports, one for each budget of the
-# functional constraints and side, whose source latency carries the budget.
+# The block's inputs are ports of the top, driven by sg13g2_buf_4 as the
+# block's constraints drive them, so that both count the driver alike. Each
+# timed output ends at a register of the top on the output's clock. The
+# block's clock pins have a top port each to themselves, so that their driver
+# sees the load of the block's own port, and the registers take their clock
+# from other ports, one for each budget, whose source latency carries it.
 set register sg13g2_dfrbp_1
 set periods  {core_clk 7.518 adc_clk 40.0 fab_clk 20.0}
 set budgets {
@@ -222,62 +224,68 @@ set budgets {
   {^scan_(in|out)\[7\]$}         fab_clk   8.0
 }
 
-set connections {}
-set registers 0
-set clock_sources {}
+proc port_budget {port clock} {
+  foreach {pattern budget_clock budget} $::budgets {
+    if {[regexp $pattern $port] && $budget_clock eq $clock} {
+      return $budget
+    }
+  }
+  return 0.0
+}
+
+set inputs    {}
+set registers {}
+set sources   {}
 foreach key [lsort [dict keys $model_arcs]] {
   lassign $key port clock
-  if {[dict exists $connections $port]} {
-    continue
+  set budget [port_budget $port $clock]
+  if {[get_property [lindex [get_lib_pins */$top_module/$port] 0] direction] eq "input"} {
+    dict set inputs $port [list $clock $budget]
+  } elseif {![dict exists $registers $port]} {
+    set source ${clock}_capture[string map {. _} $budget]
+    dict set sources $source [list $clock $budget]
+    dict set registers $port [list $source r_[dict size $registers]]
   }
-  set lib_port [lindex [get_lib_pins */$top_module/$port] 0]
-  set direction [get_property $lib_port direction]
-  set source ${clock}_free
-  set budget 0.0
-  set index 0
-  foreach {pattern budget_clock port_budget} $budgets {
-    if {[regexp $pattern $port] && $budget_clock eq $clock} {
-      set source [expr {$direction eq "input" ? "budget${index}_launch" : "budget${index}_capture"}]
-      set budget $port_budget
-    }
-    incr index
-  }
-  dict set clock_sources $source [list $clock $budget]
-  dict set connections $port [list $clock $source [expr {$direction eq "input" ? "Q" : "D"}] r_$registers]
-  incr registers
 }
 
-set buses   [dict create]
-set scalars {}
+# Ports of the model by name, with the range of a bus
+set signals [dict create]
 foreach lib_port [get_lib_pins */$top_module/*] {
   set name [get_name $lib_port]
+  set direction [expr {[get_property $lib_port direction] eq "input" ? "input" : "wire"}]
   if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
-    dict lappend buses $bus $bit
+    set width [expr {$bit + 1}]
+    if {[dict exists $signals $bus]} {
+      set width [expr {max($width, [lindex [dict get $signals $bus] 1])}]
+    }
+    dict set signals $bus [list $direction $width]
   } elseif {$name ni $clock_ports} {
-    lappend scalars $name
+    dict set signals $name [list $direction 0]
   }
 }
 
-set top_ports [concat $clock_ports [dict keys $clock_sources]]
 set verilog $work_dir/model_top_$corner.v
 set stream [open $verilog w]
+set top_ports [concat $clock_ports [dict keys $sources]]
+dict for {name setting} $signals {
+  if {[lindex $setting 0] eq "input"} {
+    lappend top_ports $name
+  }
+}
 puts $stream "module model_top ([join $top_ports {, }]);"
-foreach port $top_ports {
+foreach port [concat $clock_ports [dict keys $sources]] {
   puts $stream "  input $port;"
 }
-dict for {bus bits} $buses {
-  puts $stream "  wire \[[tcl::mathfunc::max {*}$bits]:0\] $bus;"
+dict for {name setting} $signals {
+  lassign $setting direction width
+  set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+  puts $stream "  $direction $range$name;"
 }
-foreach name $scalars {
-  puts $stream "  wire $name;"
-}
-set pins [concat [lmap clock $clock_ports {string cat ".$clock\($clock\)"}] \
-                 [lmap bus [dict keys $buses] {string cat ".$bus\($bus\)"}] \
-                 [lmap name $scalars {string cat ".$name\($name\)"}]]
+set pins [lmap name [concat $clock_ports [dict keys $signals]] {string cat ".$name\($name\)"}]
 puts $stream "  $top_module u_block ([join $pins {, }]);"
-dict for {port connection} $connections {
-  lassign $connection clock source register_pin register_name
-  puts $stream "  $register $register_name (.CLK($source), .$register_pin\($port\));"
+dict for {port setting} $registers {
+  lassign $setting source register_name
+  puts $stream "  $register $register_name (.CLK($source), .D($port));"
 }
 puts $stream "endmodule"
 close $stream
@@ -291,27 +299,30 @@ link_design model_top
 
 # Clocks of the specification, driven as the block's constraints drive them
 foreach clock $clock_ports {
-  set sources [list $clock]
-  dict for {source setting} $clock_sources {
+  set clock_sources [list $clock]
+  dict for {source setting} $sources {
     if {[lindex $setting 0] eq $clock} {
-      lappend sources $source
+      lappend clock_sources $source
     }
   }
-  create_clock -name $clock -period [dict get $periods $clock] [get_ports $sources]
+  create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock_sources]
 }
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-# The top's registers are clocked at the block's mean register arrival, as
-# the chip's tree would be balanced, with the budget late at launch and early
-# at capture, and none the other way
-dict for {source setting} $clock_sources {
+# Budgets count from the block's mean register arrival, as the chip's tree is
+# balanced to it: late at launch and early at capture, none the other way
+dict for {port setting} $inputs {
   lassign $setting clock budget
   set mean [dict get $mean_arrival $clock]
-  set late  [expr {[string match *_launch $source]  ? $mean + $budget : $mean}]
-  set early [expr {[string match *_capture $source] ? $mean - $budget : $mean}]
-  set_clock_latency -source -late  $late  [get_ports $source]
-  set_clock_latency -source -early $early [get_ports $source]
+  set_input_delay -clock $clock -max [expr {$mean + $budget}] [get_ports $port]
+  set_input_delay -clock $clock -min $mean [get_ports $port]
+}
+dict for {source setting} $sources {
+  lassign $setting clock budget
+  set mean [dict get $mean_arrival $clock]
+  set_clock_latency -source -late  $mean [get_ports $source]
+  set_clock_latency -source -early [expr {$mean - $budget}] [get_ports $source]
 }
 
 # No derates: write_timing_model leaves them out, so the model's delays are
@@ -319,16 +330,13 @@ dict for {source setting} $clock_sources {
 
 # Outputs see the block's 20 fF, the register pin included
 set register_pin_cap [get_property [lindex [get_lib_pins */$register/D] 0] capacitance]
-dict for {port connection} $connections {
-  if {[lindex $connection 2] eq "D"} {
-    set_load [expr {0.020 - $register_pin_cap}] [get_nets $port]
-  }
+foreach port [dict keys $registers] {
+  set_load [expr {0.020 - $register_pin_cap}] [get_nets $port]
 }
 
 # ----------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------
-
 
 # Port groups, in the order of the table
 set groups {
@@ -360,16 +368,17 @@ set ocv_gap   {setup {0.0 none} hold {0.0 none}}
 set early_gap {0.0 none}
 foreach key [lsort [dict keys $model_arcs]] {
   lassign $key port clock kind
-  set pin [get_pins u_block/$port]
   if {$kind in {setup hold}} {
-    set select [list -EDGE_to $pin -from [get_clocks $clock]]
+    set select [list -EDGE_to [get_pins u_block/$port] -from [get_clocks $clock]]
+    set start  $port
   } else {
     # After a query with -to, OpenSTA finds no path by -through, so the
     # output's own register is named as the end
-    set capture [get_pins [lindex [dict get $connections $port] 3]/D]
-    set select [list -EDGE_to $capture -from [get_clocks $clock]]
+    set register_name [lindex [dict get $registers $port] 1]
+    set select [list -EDGE_to [get_pins $register_name/D] -from [get_clocks $clock]]
+    set start  u_block/$port
   }
-  set model_value [port_figure $kind $pin $select]
+  set model_value [port_figure $kind $start $select]
   if {$model_value eq "" || $model_value eq "bounded"} {
     stop "no path through the model's $kind arc of $port on $clock in the test top"
   }
@@ -437,9 +446,9 @@ foreach item $unmatched {
 lassign [dict get $ocv_gap setup] setup_gap setup_port
 lassign [dict get $ocv_gap hold]  hold_gap  hold_port
 lassign $early_gap early_value early_port
-puts [format "not in the model: 5%% OCV adds up to %.0f ps to setup (%s) and %.0f ps to hold (%s)" \
+puts [format "not in the model: 5%% OCV, up to %.0f ps more setup (%s) and %.0f ps more hold (%s)" \
   [expr {$setup_gap * 1000}] $setup_port [expr {$hold_gap * 1000}] $hold_port]
-puts [format "not in the model: earliest clock to output up to %.3f ns below the model's one table (%s)" \
+puts [format "not in the model: early clock to output, up to %.3f ns below the one table an edge (%s)" \
   $early_value $early_port]
 puts [format "test top at the budgets, registers at the mean arrival: worst setup slack %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
