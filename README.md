@@ -113,6 +113,21 @@ Other targets: `make cells`, `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `targets-selftest`. A stage is rebuilt when the content of its inputs
 changes. `build/` holds every result and can be a link to a cache folder.
 
+    make views
+
+writes the hand-off views of the final database into `build/views`: the GDS,
+the routed netlist with and without supply pins, the SPEF and a stand-alone
+SDC of each mode at the slow, typical and fast corners, the abstract LEF and
+a Liberty timing model of each corner. Each is a target of its own
+(`views-gds`, `views-netlist`, `views-spef`, `views-sdc`, `views-lef`,
+`views-liberty`). The SDC is re-read against the slacks of the constraints
+and the abstract against the layout as they are written, and `make
+views-selftest` shows both checks failing on bad copies. `make check-model`
+times each model in a test top and compares its arcs with the block's own
+timing at that corner, and `make check-model-selftest` shows it failing on a
+fast model with slow delays. The abstract and the models are committed under
+`views/`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -125,5 +140,6 @@ changes. `build/` holds every result and can be a link to a cache folder.
 | `flow/` | synthesis script and the OpenROAD stages to GDS |
 | `scripts/` | approved cell list, audit, floorplan, stage and target scripts |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `views/` | abstract LEF and Liberty timing models for the chip (generated) |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and a record of each run that decided something |
