@@ -36,6 +36,12 @@ set site_name           CoreSite
 set start_utilisation   0.52
 set core_aspect         1.3
 set core_min_width      1490.0
+
+# The outline frozen with the RTL (specification, section 7.1): the die and the
+# core inside it, in um, as {x0 y0 x1 y1}. The core sits 20 sites in from each
+# side and three rows in from top and bottom.
+set frozen_die          {0.0 0.0 1537.92 1190.70}
+set frozen_core         {9.60 11.34 1528.32 1179.36}
 set macro_halo          20.0
 set min_routing_layer   Metal2
 set max_routing_layer   Metal5

@@ -22,36 +22,23 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 
 # ----------------------------------------------------------------
-# Core from the starting utilisation
+# Frozen outline
 # ----------------------------------------------------------------
 
-# Counted on the scan netlist: cells plus SRAMs over the core
+# The die and core are the frozen numbers of the specification (section 7.1),
+# not recomputed from the cell area; the starting utilisation is reported, and
+# the floorplan check holds it at 52% +/- 1
 set cell_area   [cell_area_um2]
 set macro_area  [macro_area_um2]
-set core_area   [expr {($cell_area + $macro_area) / $start_utilisation}]
 
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $site_name] ne "NULL"} {
-    set site [$lib findSite $site_name]
-  }
-}
-set site_width   [microns [$site getWidth]]
-set row_height   [microns [$site getHeight]]
+lassign $frozen_die  die_x0 die_y0 die_x1 die_y1
+lassign $frozen_core core_x0 core_y0 core_x1 core_y1
+set die_width   [expr {$die_x1 - $die_x0}]
+set die_height  [expr {$die_y1 - $die_y0}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
-# Width at least the north edge's need, height from the area
-set core_width   [expr {max($core_min_width, sqrt($core_area * $core_aspect))}]
-set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height  [expr {round($core_area / $core_width / $row_height) * $row_height}]
-
-# Margins on the site and row grids, which also hold the tracks
-set margin_x     [expr {20 * $site_width}]
-set margin_y     [expr {3 * $row_height}]
-set die_width    [expr {$core_width + 2 * $margin_x}]
-set die_height   [expr {$core_height + 2 * $margin_y}]
-
-initialize_floorplan -site $site_name \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site_name -die_area $frozen_die -core_area $frozen_core
 
 set start_util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, aspect %.3f, utilisation %.2f%%" \

@@ -105,6 +105,25 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+# The outline frozen in the specification (section 7.1), in the floorplan and the placed database
+proc rect_um {rect dbu} {
+  return [lmap v [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {format %.2f [expr {double($v) / $dbu}]}]
+}
+proc same_outline {got want} {
+  foreach g $got w $want {
+    if {abs($g - $w) > 0.001} { return 0 }
+  }
+  return 1
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach {what db_die db_core db_units} [list floorplan [$fp_block getDieArea] [$fp_block getCoreArea] $fp_dbu \
+                                              placed $die $core $dbu] {
+  set got_die  [rect_um $db_die $db_units]
+  set got_core [rect_um $db_core $db_units]
+  expect {[same_outline $got_die $frozen_die]} outline "$what die {$got_die} um (frozen {$frozen_die})"
+  expect {[same_outline $got_core $frozen_core]} outline "$what core {$got_core} um (frozen {$frozen_core})"
+}
+
 if {[catch {set roles [find_macro_roles]} message]} {
   result FAIL macros $message
   set roles {}
