@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/checks.tcl
 
-load_stage_corners $build_dir/6_route.odb
+load_stage_corners $build_dir/6_eco.odb
 set ::clock_tree_built 1
 check_stage constraints {sdc}
 

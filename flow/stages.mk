@@ -4,7 +4,7 @@
 
 FLOW_BUILD    ?= build/flow
 OPENROAD      ?= openroad
-FLOW_THREADS  ?= 4
+FLOW_THREADS  ?= 8
 FLOW_NETLIST  ?= $(FLOW_BUILD)/1_synth.v
 FLOW_SDC      ?= constraints/bbrx_func.sdc
 FLOW_DONT_USE ?= build/cells/dont_use.txt
@@ -29,7 +29,7 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: floorplan pdn place cts grt route final check-floorplan check-floorplan-selftest flow-selftest ir-drop picture FORCE
+.PHONY: floorplan pdn place cts grt route eco final check-floorplan check-floorplan-selftest flow-selftest ir-drop picture FORCE
 FORCE:
 
 FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
@@ -42,7 +42,9 @@ GRT_INPUTS       = $(FLOW_SCRIPTS) flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb
                    $(FLOW_CLOCK_CELLS)
 ROUTE_INPUTS     = $(FLOW_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/6_grt.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
                    $(FLOW_CLOCK_CELLS)
-FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) \
+ECO_INPUTS       = $(FLOW_SCRIPTS) flow/extract.tcl flow/eco.tcl $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+                   $(FLOW_CLOCK_CELLS)
+FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(FLOW_BUILD)/6_eco.odb $(FLOW_SDC) \
                    $(FLOW_CLOCK_CELLS)
 PICTURE_INPUTS   = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(FLOW_BUILD)/7_final.odb
 IR_INPUTS        = $(FLOW_SCRIPTS) flow/ir_drop.tcl $(FLOW_BUILD)/4_place.odb $(FLOW_SDC)
@@ -64,6 +66,9 @@ $(FLOW_BUILD)/6_grt.inputs: $(GRT_INPUTS) FORCE
 
 $(FLOW_BUILD)/6_route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call inputs_hash,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/6_eco.inputs: $(ECO_INPUTS) FORCE
+	$(call inputs_hash,$(ECO_INPUTS))
 
 $(FLOW_BUILD)/7_final.inputs: $(FINAL_INPUTS) FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))
@@ -102,6 +107,12 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.inputs
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/6_route.log flow/route.tcl
 
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	FLOW_EXTRACT_DB=$(FLOW_BUILD)/6_route.odb FLOW_EXTRACT_SPEF=$(FLOW_BUILD)/eco/6_route \
+	  $(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco_extract.log flow/extract.tcl
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
+
 # The GDS is streamed in the same session as the database it comes from
 $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.gds &: $(FLOW_BUILD)/7_final.inputs
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -121,6 +132,7 @@ place:     $(FLOW_BUILD)/4_place.odb
 cts:       $(FLOW_BUILD)/5_cts.odb
 grt:       $(FLOW_BUILD)/6_grt.odb
 route:     $(FLOW_BUILD)/6_route.odb
+eco:       $(FLOW_BUILD)/6_eco.odb
 final:     $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.gds
 picture:   $(FLOW_BUILD)/reports/layout.png
 ir-drop:   $(FLOW_BUILD)/reports/ir_drop.rpt

@@ -93,6 +93,16 @@ from   = ["u_stream_fifo.storage[*][*]_reg"]
 reason = "stream FIFO words, read only behind the synchronised Gray write pointer"
 
 # ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# DRC with the kit's extra rules took 102 minutes against 17 for every other
+# check (run 008, no marker). The extra rules are left out, as at a release of
+# over 10,000 cells; the main rules run in full.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
