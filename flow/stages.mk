@@ -337,7 +337,8 @@ check-model: $(VIEW_LIBERTY) $(VIEWS_DIR)/bbrx.lef $(CHECK_MODEL_BLOCK)
 	  $(call model_lines,$$log) || status=1; \
 	done; exit $$status
 
-# A fast model written with the slow corner loaded as well must fail the check
+# A fast model with the slow corner's delays, written from the slow scene of a
+# session with both corners loaded, must fail the check
 MODEL_CASE = tests/cases/model_fast_with_slow
 
 check-model-selftest: $(VIEWS_DIR)/bbrx.lef $(VIEWS_DIR)/bbrx_fast.lib $(CHECK_MODEL_DIR)/block_fast.txt

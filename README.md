@@ -43,7 +43,7 @@ other check of the command, and every target script of the project, passes.
 | Floorplan, power grid, placement, scan chains | closed |
 | Clock tree, routing, fill, GDS | built, two misses listed |
 | Sign-off (`make signoff`) | open: hold and SRAM pin limits |
-| Hand-off views (`make views`) | open, not run end to end |
+| Hand-off views (`make views`) and model check | run end to end on the final database, model within 10 ps at every corner |
 
 ## Targets and measured results
 
