@@ -107,33 +107,6 @@ set fast_libs   [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                       $sram_dir/lib/${single_port_master}_fast_1p32V_m55C.lib \
                       $sram_dir/lib/${two_port_master}_fast_1p32V_m55C.lib]
 
-# Typical corner, for the hand-off views and idle power
-set typ_libs    [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                      $sram_dir/lib/${single_port_master}_typ_1p20V_25C.lib \
-                      $sram_dir/lib/${two_port_master}_typ_1p20V_25C.lib]
-
-proc corner_libs {corner} {
-  switch $corner {
-    slow    { return $::slow_libs }
-    typ     { return $::typ_libs }
-    fast    { return $::fast_libs }
-    default { error "no libraries for corner $corner (slow, typ or fast)" }
-  }
-}
-
-# One corner alone in the session, as sign-off reads it
-proc load_corner {odb_file corner} {
-  read_lef $::tech_lef
-  read_lef $::cell_lef
-  foreach lef $::macro_lefs {
-    read_lef $lef
-  }
-  foreach lib [corner_libs $corner] {
-    read_liberty $lib
-  }
-  read_db $odb_file
-}
-
 proc load_stage_corners {odb_file} {
   define_corners slow fast
   read_lef $::tech_lef
@@ -544,35 +517,4 @@ proc report_group_slack {} {
     sta::report_line [format "%-14s period %s  WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" \
       $group $period $wns $tns [llength $failing]]
   }
-}
-
-# ----------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------
-
-# Worst setup and hold slack of each path group and of each port, in ns, as a
-# flat list of keys and values; "none" where nothing is timed
-proc sdc_slacks {} {
-  set figures {}
-  foreach group [lsort [sta::path_group_names]] {
-    foreach {side delay} {setup max hold min} {
-      set worst [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
-      set value none
-      if {[llength $worst]} {
-        set value [format %.4f [get_property [lindex $worst 0] slack]]
-      }
-      lappend figures "$side:group:$group" $value
-    }
-  }
-  foreach port [lsort -command {apply {{a b} {string compare [get_name $a] [get_name $b]}}} [get_ports *]] {
-    foreach {side delay} {setup max hold min} {
-      set slack [get_property $port slack_$delay]
-      set value none
-      if {[string is double -strict $slack] && abs($slack) < 1e6} {
-        set value [format %.4f $slack]
-      }
-      lappend figures "$side:port:[get_name $port]" $value
-    }
-  }
-  return $figures
 }

@@ -252,7 +252,7 @@ $(VIEWS_DIR)/bbrx_%.spef: $(VIEWS_DIR)/spef_%.inputs
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef_$(corner).inputs)
 
 # Routed netlist, with and without supply pins
-NETLIST_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_netlist.tcl
+NETLIST_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl flow/view_netlist.tcl
 
 $(VIEWS_DIR)/netlist.inputs: $(NETLIST_VIEW_SCRIPTS) FORCE
 	$(call inputs_hash,$(NETLIST_VIEW_SCRIPTS) $(FINAL_DB))
@@ -262,7 +262,7 @@ $(VIEW_NETLISTS) &: $(VIEWS_DIR)/netlist.inputs
 	$(RUN_VIEW) -log $(VIEWS_DIR)/logs/netlist.log flow/view_netlist.tcl
 
 # Stand-alone SDC of each mode and corner, re-read against the original slacks
-SDC_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_sdc.tcl scripts/check_sdc.tcl
+SDC_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl flow/view_sdc.tcl scripts/check_sdc.tcl
 
 define sdc_view
 $(VIEWS_DIR)/sdc/bbrx_$(1)_$(2).inputs: $(SDC_VIEW_SCRIPTS) constraints/bbrx_$(1).sdc FORCE
@@ -277,7 +277,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_
 
 # Abstract, read back against the layout. The rule writes the first line,
 # which the committed copy carries too.
-LEF_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_abstract.tcl scripts/check_abstract.tcl
+LEF_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl flow/view_abstract.tcl scripts/check_abstract.tcl
 
 $(VIEWS_DIR)/abstract.inputs: $(LEF_VIEW_SCRIPTS) FORCE
 	$(call inputs_hash,$(LEF_VIEW_SCRIPTS) $(FINAL_DB))
@@ -290,7 +290,7 @@ $(VIEWS_DIR)/bbrx.lef: $(VIEWS_DIR)/abstract.inputs
 
 # Timing model of each corner, one corner a session. It takes the input slews
 # that the functional SDC view of its corner records.
-LIBERTY_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/view_liberty.tcl $(FLOW_SDC)
+LIBERTY_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl flow/view_liberty.tcl $(FLOW_SDC)
 
 define liberty_view
 $(VIEWS_DIR)/liberty/bbrx_$(1).inputs: $(LIBERTY_VIEW_SCRIPTS) $(VIEWS_DIR)/bbrx_func_$(1).sdc FORCE
@@ -312,7 +312,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(corner))))
 # around a test top, compared arc by arc. Every corner runs, and any miss
 # fails the target at the end.
 CHECK_MODEL_DIR     = $(VIEWS_DIR)/check_model
-CHECK_MODEL_SCRIPTS = $(FLOW_SCRIPTS) scripts/check_model.tcl $(FLOW_SDC)
+CHECK_MODEL_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl scripts/check_model.tcl $(FLOW_SDC)
 CHECK_MODEL_BLOCK   = $(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/block_$(corner).txt)
 
 define model_block

@@ -2,7 +2,7 @@
 # view_abstract.tcl  -  abstract LEF of the routed block
 # ----------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views_common.tcl]
 
 set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]
 set abstract  $views_dir/abstract/$top_module.lef

@@ -2,7 +2,7 @@
 # view_liberty.tcl  -  timing model of one corner
 # ----------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views_common.tcl]
 
 set corner    [flow_setting FLOW_VIEW_CORNER slow]
 set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]

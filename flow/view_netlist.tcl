@@ -2,7 +2,7 @@
 # view_netlist.tcl  -  routed netlist with and without supplies
 # ----------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views_common.tcl]
 
 set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]
 file mkdir $views_dir

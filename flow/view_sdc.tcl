@@ -2,7 +2,7 @@
 # view_sdc.tcl  -  stand-alone SDC of one mode and corner
 # ----------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views_common.tcl]
 
 set mode      [flow_setting FLOW_VIEW_MODE func]
 set corner    [flow_setting FLOW_VIEW_CORNER slow]

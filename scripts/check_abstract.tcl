@@ -2,7 +2,7 @@
 # check_abstract.tcl  -  abstract LEF read back against the layout
 # ----------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow views_common.tcl]
 
 set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]
 set abstract  [flow_setting CHECK_ABSTRACT $views_dir/$top_module.lef]

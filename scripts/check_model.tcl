@@ -2,7 +2,7 @@
 # check_model.tcl  -  timing model arcs against the routed block
 # ----------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow views_common.tcl]
 
 set corner    [flow_setting CHECK_CORNER slow]
 set side      [flow_setting CHECK_SIDE model]

@@ -2,7 +2,7 @@
 # check_sdc.tcl  -  stand-alone SDC against the original slacks
 # ----------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow views_common.tcl]
 
 set mode      [flow_setting FLOW_VIEW_MODE func]
 set corner    [flow_setting FLOW_VIEW_CORNER slow]

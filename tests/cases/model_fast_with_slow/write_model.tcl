@@ -2,7 +2,7 @@
 # write_model.tcl  -  fast model with the slow corner's delays
 # ----------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. .. .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. .. .. flow views_common.tcl]
 
 # Both corners in one session, as the flow's later stages load them. The tool
 # then asks for a scene, and the slow one gives the fast model its delays.

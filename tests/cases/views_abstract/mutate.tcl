@@ -2,7 +2,7 @@
 # mutate.tcl  -  abstract with three faults
 # ----------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. .. .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. .. .. flow views_common.tcl]
 
 set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]
 set stream [open $views_dir/bbrx.lef]

@@ -2,7 +2,7 @@
 # mutate.tcl  -  stand-alone SDC with one port delay 50 ps late
 # ----------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] .. .. .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. .. .. flow views_common.tcl]
 
 set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]
 set stream [open $views_dir/bbrx_func_slow.sdc]
