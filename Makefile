@@ -154,6 +154,35 @@ early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/bbrx.toml --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
 
 # ------------------------------------------------------------------
+# Pin tables of the integration notes
+# ------------------------------------------------------------------
+
+PIN_TABLE_LEF    ?= $(VIEWS_DIR)/bbrx.lef
+PIN_TABLE_SCRIPT  = $(PYTHON) scripts/pin_table.py
+PIN_TABLE_CASES   = $(sort $(wildcard tests/cases/pin_table_*))
+
+# Reads the abstract that 'make views' writes, and does not build it
+.PHONY: pin-table pin-table-selftest
+pin-table:
+	$(PIN_TABLE_SCRIPT) --lef $(PIN_TABLE_LEF) --pins doc/pins.inc --supply doc/supply_pins.inc
+
+# Each case is a bad abstract; the generator must exit 1 with the case's line
+pin-table-selftest:
+	@test -n "$(PIN_TABLE_CASES)" || { echo "no pin table cases"; exit 1; }
+	@for case in $(PIN_TABLE_CASES); do \
+	  name=$$(basename $$case); dir=build/pin_table/$$name; mkdir -p $$dir; status=0; \
+	  $(PIN_TABLE_SCRIPT) --lef $$case/bbrx.lef --pins $$dir/pins.inc --supply $$dir/supply_pins.inc \
+	    > $$dir/pin_table.log 2>&1 || status=$$?; \
+	  cat $$dir/pin_table.log; \
+	  if [ $$status -ne 1 ]; then echo "FAIL $$name: exit $$status on a bad abstract, expected 1"; exit 1; fi; \
+	  grep -qxF "$$(cat $$case/expected)" $$dir/pin_table.log \
+	    || { echo "FAIL $$name: no '$$(cat $$case/expected)' in $$dir/pin_table.log"; exit 1; }; \
+	  echo "PASS $$name: the generator failed as expected"; \
+	done
+
+ci: pin-table-selftest
+
+# ------------------------------------------------------------------
 # Reference model
 # ------------------------------------------------------------------
 
