@@ -13,8 +13,9 @@ pins on TopMetal1.
 ![Routed layout, run 009](runs/009_hold_and_slew.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-design review table is [doc/design_review.rst](doc/design_review.rst). The
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
+design review table is [doc/design_review.rst](doc/design_review.rst), and
+the integration notes are [doc/integration.rst](doc/integration.rst). The
 runs that decided something are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
@@ -108,9 +109,9 @@ hours in run 008 on eight flow threads and ten sign-off cores, DRC alone 102
 minutes.
 
 Other targets: `make cells`, `synth`, `floorplan`, `pdn`, `place`, `cts`,
-`grt`, `route`, `final`, `picture`, `views`, `ir-drop`, `audit`, `bench`,
-`early`, `model`, `check-floorplan`, `scan-shift`, `targets` and
-`targets-selftest`. A stage is rebuilt when the content of its inputs
+`grt`, `route`, `final`, `picture`, `views`, `pin-table`, `ir-drop`,
+`audit`, `bench`, `early`, `model`, `check-floorplan`, `scan-shift`,
+`targets` and `targets-selftest`. A stage is rebuilt when the content of its inputs
 changes. `build/` holds every result and can be a link to a cache folder.
 
 ## Layout of the repository
@@ -125,5 +126,5 @@ changes. `build/` holds every result and can be a link to a cache folder.
 | `flow/` | synthesis script and the OpenROAD stages to GDS |
 | `scripts/` | approved cell list, audit, floorplan, stage and target scripts |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and a record of each run that decided something |
