@@ -367,7 +367,7 @@ complement that the flow marks as not to be used, under ``build/cells/``.
 ``make audit`` runs ``scripts/audit_cells.py`` on the synthesized netlist and
 every stage database built. It fails on an instance outside the approved list
 and on a clock-net cell outside the clock-net list, which it finds by tracing
-each clock port through buffers, inverters and clock gates. ``make
+each clock port through the cells it drives up to the registers. ``make
 audit-selftest`` shows it failing on a netlist with banned cells. The results
 are given in the table below.
 
