@@ -141,12 +141,13 @@ SIGNOFF_CORES = 12
 .PHONY: signoff
 signoff: cells final power-sources
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -j 3 views || status=1; \
 	signoff run signoff/bbrx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
-	$(MAKE) --no-print-directory check-model || status=1; \
+	$(MAKE) --no-print-directory -j 3 check-model || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory audit || status=1; \
+	$(MAKE) --no-print-directory picture || status=1; \
 	exit $$status
 
 .PHONY: bench
