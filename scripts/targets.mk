@@ -13,8 +13,8 @@ TARGET_OPENROAD = openroad -threads $(TARGET_THREADS) -no_init -no_splash -exit
 
 # Starting utilisation is held by check-floorplan, which measures the cells and
 # SRAMs over the core of the floorplan database against 52 +-1
-TARGET_RULES = insertion-delay hold-buffer-area four-state idle-power check-floorplan
-SELFTEST_RULES = $(addprefix selftest-,insertion-delay hold-buffer-area four-state idle-power)
+TARGET_RULES = insertion-delay hold-buffer-area clock-gating four-state idle-power check-floorplan
+SELFTEST_RULES = $(addprefix selftest-,insertion-delay hold-buffer-area clock-gating four-state idle-power)
 
 .PHONY: targets targets-selftest $(TARGET_RULES) $(SELFTEST_RULES)
 
@@ -43,6 +43,9 @@ insertion-delay:
 
 hold-buffer-area:
 	$(call measure,hold_buffer_area,TARGET_ODB=$(FINAL_ODB) $(TARGET_OPENROAD) scripts/hold_buffer_area.tcl)
+
+clock-gating:
+	$(call measure,clock_gating,TARGET_ODB=$(FINAL_ODB) $(TARGET_OPENROAD) scripts/clock_gating.tcl)
 
 four-state:
 	$(call measure,four_state,$(PYTHON) scripts/four_state.py --netlist $(FINAL_NETLIST) \
@@ -88,6 +91,11 @@ selftest-hold-buffer-area:
 	$(call mutate,hold_buffer_area,TARGET_ODB=$(FINAL_ODB) TARGET_CASE_ODB=$(SELFTEST_BUILD)/hold_buffer_area.odb)
 	$(call expect_failure,hold_buffer_area,TARGET_ODB=$(SELFTEST_BUILD)/hold_buffer_area.odb \
 	  $(TARGET_OPENROAD) scripts/hold_buffer_area.tcl)
+
+selftest-clock-gating:
+	$(call mutate,clock_gating,TARGET_ODB=$(FINAL_ODB) TARGET_CASE_ODB=$(SELFTEST_BUILD)/clock_gating.odb)
+	$(call expect_failure,clock_gating,TARGET_ODB=$(SELFTEST_BUILD)/clock_gating.odb \
+	  $(TARGET_OPENROAD) scripts/clock_gating.tcl)
 
 selftest-four-state:
 	$(call mutate,four_state,TARGET_NETLIST=$(FINAL_NETLIST) TARGET_CASE_NETLIST=$(SELFTEST_BUILD)/four_state.v)
