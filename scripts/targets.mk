@@ -55,6 +55,17 @@ idle-power:
 	$(call measure,idle_power,$(PYTHON) scripts/idle_power.py --netlist $(FINAL_NETLIST) \
 	  --spef $(FINAL_SPEF_TYPICAL) --work $(TARGET_BUILD)/idle_power --threads $(TARGET_THREADS))
 
+# Worst setup at the slow corner and hold at the fast corner through each
+# interface's ports, for the run records; a report, with no limit of its own
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(TARGET_BUILD)
+	@for corner in slow fast; do \
+	  PORT_CORNER=$$corner $(TARGET_OPENROAD) scripts/port_slack.tcl > $(TARGET_BUILD)/port_slack_$$corner.log 2>&1 \
+	    || { echo "port-slack: failed at the $$corner corner, see $(TARGET_BUILD)/port_slack_$$corner.log"; exit 1; }; \
+	  echo "$$corner corner:"; grep -E "^(interface|adc|ahb|mac|scan) " $(TARGET_BUILD)/port_slack_$$corner.log; \
+	done
+
 # ----------------------------------------------------------------
 # Self-tests on bad inputs
 # ----------------------------------------------------------------
