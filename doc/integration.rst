@@ -8,11 +8,10 @@ converter words on its west edge, delivers packets to software over an
 AHB-Lite slave on its north edge and to the MAC as a byte stream on its east
 edge, with scan ports on its south edge. Its core clock runs at 133 MHz.
 
-The block is not signed off. Run 009 leaves hold at the fast corner
-0.015 ns short on four address pins of packet buffer 1, and three SRAM pins
-over their Liberty slew or load limits. Every figure below names the run
-that gave it. Run 008 is the last whole sign-off run, and run 009 the last
-flow run, signed off again without DRC, bench, coverage and mutants.
+The block is signed off. Run 010 rebuilt it from a clean checkout to GDS
+and passed every check of the sign-off command, and the views of section 11
+come from its final database. Every figure below names the run that gave
+it.
 
 1 Outline and pins
 ==================
@@ -95,21 +94,20 @@ specification, section 7.5). The measured drop is given in the table below.
 Sign-off computes it at the power of the bench's workload, at the typical
 corner.
 
-==============================  ==========  ==========  =======
-Figure                          Run 008     Run 009     Limit
-==============================  ==========  ==========  =======
-Static drop, VDD                0.06%       not split   2%
-Static drop, VSS                0.09%       not split   2%
-Static drop, worst rail         0.09%       0.09%       2%
-Power at which it is computed   11.45 mW    11.54 mW
-==============================  ==========  ==========  =======
+==============================  ==========  =======
+Figure                          Run 010     Limit
+==============================  ==========  =======
+Static drop, VDD                0.060%      2%
+Static drop, VSS                0.093%      2%
+Power at which it is computed   11.55 mW
+==============================  ==========  =======
 
-The block uses 0.09 points of its 2%. A chip that holds the whole die to a
-total drop per rail may give its own grid and supply that total less 0.09%,
-for example 1.91% of a 2% total. The standard cells alone draw 30.54 mW in
-the search interval of run 009, 2.6 times the workload's average (section
-10), so the drop while searching is larger than the figure above. It has not
-been analysed.
+The block uses under 0.1 points of its 2%. A chip that holds the whole die
+to a total drop per rail may give its own grid and supply that total less
+0.093%, for example 1.9% of a 2% total. The standard cells alone draw
+30.56 mW in the search interval of run 010, 2.6 times the workload's average
+(section 10), so the drop while searching is larger than the figure above.
+It has not been analysed.
 
 3 Clock insertion delay
 =======================
@@ -119,41 +117,25 @@ registers (section 4). The chip balances ``core_clk`` with the MAC by
 delivering the edge to the block's ``core_clk`` pin earlier than to the MAC's
 registers by the block's mean insertion delay. The specification limits the
 latest ``core_clk`` arrival to 2.7 ns at the slow corner, SRAM clock pins
-included (bbrx receiver specification, section 8.4). The figures that the run
-records hold are given in the table below.
+included (bbrx receiver specification, section 8.4). The mean arrivals at
+the registers, as the sign-off command reports them for run 010, are given in
+the table below, in ns from the edge at the clock pin.
 
-==========  ======  ========================================  ========  =====
-Clock       Corner  Figure                                    Value     Run
-==========  ======  ========================================  ========  =====
-core_clk    slow    Latest of 3,903 sinks, extracted          2.241 ns  009
-core_clk    slow    Latest of every sink, extracted           2.358 ns  008
-core_clk    slow    Latest sink, clock tree stage, estimated  2.430 ns  007
-core_clk    slow    Mean, clock tree stage, estimated         2.269 ns  007
-core_clk    slow    Spread, clock tree stage, estimated       0.527 ns  007
-adc_clk     slow    Latest sink, clock tree stage, estimated  1.614 ns  007
-core_clk    typ     none in a run record
-core_clk    fast    none in a run record
-adc_clk     typ     none in a run record
-adc_clk     fast    none in a run record
-fab_clk     any     none in a run record
-==========  ======  ========================================  ========  =====
+==========  ========  ========  ========
+Clock       Slow      Typical   Fast
+==========  ========  ========  ========
+core_clk    1.952     1.258     0.861
+adc_clk     1.439     0.923     0.624
+fab_clk     1.123     0.719     0.487
+==========  ========  ========  ========
 
-The mean ``core_clk`` arrival on the routed block, and every figure at the
-typical and fast corners, are not in a run record. ``make final`` writes the
-latest, earliest and mean arrival of each clock at the slow corner into its
-report. No script of the project reports the other corners.
-
-Sign-off also records a spread of register arrivals, given in the table
-below. The record of run 008 gives one mean clock latency and does not name
-the clock.
-
-========================================  ========  ========
-Figure                                    Run 008   Run 009
-========================================  ========  ========
-Mean clock latency                        1.937 ns  not given
-Clock skew                                0.761 ns  0.573 ns
-Port skew, registers on port paths        0.439 ns  0.186 ns
-========================================  ========  ========
+The latest ``core_clk`` arrival over its 3,903 sinks, the six SRAM clock
+pins among them, is 2.241 ns at the slow corner (``make insertion-delay``,
+run 010). Sign-off reports a clock skew of 0.577 ns over all registers, and
+a spread of 0.187 ns at most among the registers on port paths of one clock
+(run 010). The latest and earliest arrivals of ``adc_clk`` and ``fab_clk``,
+and of any clock at the typical and fast corners, are in no run record.
+The timing models of section 11 carry the port timing of each corner.
 
 4 Port budgets
 ==============
@@ -261,7 +243,7 @@ converter side is still in reset ends at once with result 6.
 
 Every flip-flop is a scan flip-flop, and the chains stay within one clock
 domain because the approved list has no lockup latch. The eight chains of run
-008 are given in the table below. The SRAM arrays are in no chain.
+010 are given in the table below. The SRAM arrays are in no chain.
 
 ======  ============  ==================  ===================  ==============
 Chain   Clock         Input               Output               Flip-flops
@@ -291,7 +273,7 @@ modes ``func`` and ``shift``, and the repository holds no simulation of
 capture. In ``func`` each ``scan_out`` follows the last flip-flop of its
 chain, so it toggles and carries no data. ``make scan-shift`` flushes a
 pattern 97 bits longer than the longest chain through every chain. On the
-final netlist of run 009 all eight chains shifted it with no mismatch. The
+final netlist of run 010 all eight chains shifted it with no mismatch. The
 repository holds no test patterns beyond that flush.
 
 7 SRAM delay and BIST pins
@@ -341,7 +323,7 @@ routing to Metal5 and its supply pins to TopMetal1.
 The final stage fills the empty row sites with the filler cells
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` and draws no metal or active fill.
 Sign-off runs the kit's DRC decks without their density rules, so no layer's
-density is checked at the block level (run 008). Fill is therefore the
+density is checked at the block level (run 010, which also leaves out the kit's extra rules, as a release does). Fill is therefore the
 chip's. The chip's fill step must cover the block's area and check density
 over the whole die. Fill that the chip draws inside the outline is not in the
 block's extracted parasitics.
@@ -371,11 +353,12 @@ each clock port through the cells it drives up to the registers. ``make
 audit-selftest`` shows it failing on a netlist with banned cells. The results
 are given in the table below.
 
-=========================================  =======  =======
-Figure                                     Run 008  Run 009
-=========================================  =======  =======
-Instances outside the approved list        0        0
-=========================================  =======  =======
+=========================================  =======
+Figure                                     Run 010
+=========================================  =======
+Instances outside the approved list        0
+Clock-net cells outside the clock list     0
+=========================================  =======
 
 10 Power
 ========
@@ -387,57 +370,110 @@ project's own, for standard cells only, without the SRAMs' own power. Idle is
 a slot armed with the clocks running, and search the interval of a window
 search.
 
-========================================  ===========  ===========  ==========
-Figure                                    Run 008      Run 009      Limit
-========================================  ===========  ===========  ==========
-Power over the workload                   11.45 mW     11.54 mW
-Of it, clock                              6.82 mW      not given
-Idle, standard cells                      3.573 mW     3.727 mW
-Search, standard cells                    29.660 mW    30.540 mW
-Idle over search                          12.05%       12.20%       15%
-========================================  ===========  ===========  ==========
+========================================  ===========  ==========
+Figure                                    Run 010      Limit
+========================================  ===========  ==========
+Power over the workload                   11.55 mW
+Of it, clock                              6.92 mW
+Of it, leakage                            0.010 mW
+Idle, standard cells                      3.727 mW
+Search, standard cells                    30.555 mW
+Idle over search                          12.20%       15%
+========================================  ===========  ==========
 
-In run 008 the workload's idle interval runs from 6,233 to 33,580 ns and its
-search from 45,900 to 57,774 ns. At 1.2 V the search interval draws about
-25 mA of standard-cell current on each rail (run 009). Leakage at the slow
-corner is not in a run record.
+The workload's idle interval runs from 6,233 to 33,580 ns and its search
+from 45,900 to 57,774 ns. At 1.2 V the search interval draws about 25 mA of
+standard-cell current on each rail. Leakage at the slow corner is not in a
+run record.
 
 11 Views
 ========
 
-``make views`` writes the hand-off views from the routed database of ``make
-final``, into ``build/views/``. The files are given in the table below. No
-run record yet covers ``make views`` end to end.
+``make views`` writes the hand-off views from the final database into
+``build/views/``, each under a target of its own. The files are given in the
+table below. Run 010 built every one of them from a clean checkout. The
+abstract and the three timing models are also committed under ``views/``,
+and sign-off holds them equal to the ones just built.
 
-=====================  ====================================================
-File                   Content
-=====================  ====================================================
-``bbrx.gds``           Layout, with the kit's cells and SRAMs
-``bbrx.v``             Routed netlist without supply pins
-``bbrx_power.v``       Routed netlist with ``VDD`` and ``VSS``
-``bbrx_slow.spef``     Parasitics, 1.12 times the extracted capacitance
-``bbrx_typ.spef``      Parasitics, the extracted capacitance
-``bbrx_fast.spef``     Parasitics, 0.88 times the extracted capacitance
-``bbrx_func.sdc``      Constraints of mode ``func``
-``bbrx_shift.sdc``     Constraints of mode ``shift``
-``bbrx.lef``           Abstract, with pins, supply straps and obstructions
-``bbrx_slow.lib``      Timing model, slow corner
-``bbrx_typ.lib``       Timing model, typical corner
-``bbrx_fast.lib``      Timing model, fast corner
-=====================  ====================================================
+=============================  ======================  ==================================================
+File                           Target                  Content
+=============================  ======================  ==================================================
+``bbrx.gds``                   ``views-gds``           Layout, with the kit's cells and SRAMs
+``bbrx.v``                     ``views-netlist``       Routed netlist without supply pins
+``bbrx_power.v``               ``views-netlist``       Routed netlist with ``VDD`` and ``VSS``
+``bbrx_slow.spef``             ``views-spef``          Parasitics, 1.12 times the extracted capacitance
+``bbrx_typ.spef``              ``views-spef``          Parasitics, the extracted capacitance
+``bbrx_fast.spef``             ``views-spef``          Parasitics, 0.88 times the extracted capacitance
+``bbrx_func_CORNER.sdc``       ``views-sdc``           Constraints of mode ``func``, one file a corner
+``bbrx_shift_CORNER.sdc``      ``views-sdc``           Constraints of mode ``shift``, one file a corner
+``bbrx.lef``                   ``views-lef``           Abstract, with pins, supply straps and obstructions
+``bbrx_slow.lib``              ``views-liberty``       Timing model, slow corner
+``bbrx_typ.lib``               ``views-liberty``       Timing model, typical corner
+``bbrx_fast.lib``              ``views-liberty``       Timing model, fast corner
+=============================  ======================  ==================================================
+
+The constraints stand alone. Each port delay that the block's own SDC gives
+from the mean register arrival is written as a number for the built tree,
+and that number differs by corner, hence one file a mode and corner. Each
+file is read back as it is written and must give the original slacks within
+0.5 ps.
 
 Each timing model is written in a session with only its own corner loaded,
 since with several corners loaded the fast model takes the slow corner's
-clock-to-output and hides hold misses at the chip level. The models carry no
-input driver of the constraints, since the chip drives the ports itself.
-``make pin-table`` writes the tables of sections 1.2 and 2.1 from the
-abstract, once ``make views`` has written it.
+clock-to-output and hides hold misses at the chip level. The models are
+written without the constraints' input driver and output load, which the
+writer would count into every arc, since the chip drives and loads the ports
+itself. ``make pin-table`` writes the tables of sections 1.2 and 2.1 from the
+abstract.
 
 11.1 Timing-model check
 -----------------------
 
-``make check-model`` times each arc of the three timing models against the
-routed block at the same corner, for every port group: input setup and hold,
-and clock to output. Its table gives the model's figure, the block's figure
-and their difference for each arc. No run record holds it yet. It is filled
-from the closing run.
+``make check-model`` places each model in a test top whose own registers
+drive and take the block's ports at the specification's budgets, and
+compares each arc with the routed block's own timing at the same corner,
+for every port group: input setup and hold, and clock to output. It fails
+when any arc differs by more than 20 ps, under half the hold uncertainty.
+The slow corner of run 010 is given in the table below, in ns from the edge
+at the clock port, without OCV.
+
+=========  ========  ===============  =======  =======  =======  ==================
+Group      Clock     Arc              Model    Block    Diff.    Worst port
+=========  ========  ===============  =======  =======  =======  ==================
+adc_data   adc_clk   setup            -0.780   -0.778   -0.002   ``adc_data[60]``
+adc_data   adc_clk   hold             0.890    0.888    +0.002   ``adc_data[60]``
+ahb_in     fab_clk   setup            1.410    1.420    -0.010   ``ahb_hwdata[1]``
+ahb_in     fab_clk   hold             0.426    0.416    +0.010   ``ahb_hwdata[1]``
+fab_rst_n  fab_clk   setup            1.108    1.115    -0.007   ``fab_rst_n``
+fab_rst_n  fab_clk   hold             0.409    0.402    +0.007   ``fab_rst_n``
+ahb_out    fab_clk   clock to output  7.877    7.867    +0.010   ``ahb_hrdata[22]``
+mac_in     core_clk  setup            0.888    0.889    -0.002   ``mac_tready``
+mac_in     core_clk  hold             0.958    0.956    +0.002   ``mac_tready``
+mac_out    core_clk  clock to output  3.044    3.042    +0.002   ``mac_tlast``
+=========  ========  ===============  =======  =======  =======  ==================
+
+The scan ports agree as closely. The worst difference per corner is given in
+the table below.
+
+==========  ==============================  ========
+Corner      Worst difference, 284 arcs      Result
+==========  ==============================  ========
+Slow        10.1 ps                         passes
+Typical     9.8 ps                          passes
+Fast        8.0 ps                          passes
+==========  ==============================  ========
+
+The model leaves out three things that the chip's timing must allow for.
+
+* OCV. ``write_timing_model`` ignores the derates, so every arc is nominal.
+  Under the block's 5% OCV the setup arcs grow by up to 224 ps and the hold
+  arcs by up to 147 ps at the slow corner (90 and 60 ps at the fast corner),
+  both at ``mac_tready``.
+* The early clock-to-output. Each output has one table an edge, from its
+  latest path. The earliest clock-to-output of ``ahb_hrdata[1]`` is up to
+  5.836 ns below the model at the slow corner and 2.038 ns at the fast
+  corner, so a hold check at the chip on the AHB read data is optimistic by
+  that much.
+* The resets. ``core_rst_n`` and ``adc_rst_n`` are bounded by a maximum
+  delay inside the block (section 4), and the models carry no setup arc for
+  them.

@@ -938,8 +938,10 @@ Mode       ``scan_mode`` ``scan_en`` Use
 capture    1             0           Scan capture, timed with the functional constraints
 ========== ============= =========== ===================================================
 
-Capture is checked in simulation. In ``scan_mode`` every reset port drives its
-flip-flops directly, bypassing the release synchronisers.
+Capture is neither simulated nor timed as a mode of its own. Its data paths
+are those of ``func``, and the scan shift simulation only flushes the chains.
+In ``scan_mode`` every reset port drives its flip-flops directly, bypassing
+the release synchronisers.
 
 5.3 Resets
 ----------
@@ -1062,15 +1064,15 @@ unpadded branch (run record 007).
 Every flip-flop has an asynchronous reset or none, and all become scan
 flip-flops in the flow. There are eight chains. Chains stay within one clock
 domain because the approved list has no lockup latch. The chains and their
-lengths are given in the table below. The lengths are from the placement of
-commit ac03d29 (``make place``, two threads), which has 4,975 scan flip-flops.
+lengths are given in the table below. The lengths are from the frozen RTL's
+placement in run 010, which has 4,985 scan flip-flops.
 
 ========= ============ =================================== ======================
 Chains    Clock        Ports                               Flip-flops per chain
 ========= ============ =================================== ======================
-0 to 5    ``core_clk`` ``scan_in[5:0]``, ``scan_out[5:0]`` 648 or 649 (3,890)
+0 to 5    ``core_clk`` ``scan_in[5:0]``, ``scan_out[5:0]`` 649 or 650 (3,897)
 6         ``adc_clk``  ``scan_in[6]``, ``scan_out[6]``     743
-7         ``fab_clk``  ``scan_in[7]``, ``scan_out[7]``     342
+7         ``fab_clk``  ``scan_in[7]``, ``scan_out[7]``     345
 ========= ============ =================================== ======================
 
 The RTL drives ``scan_out`` to 0. The flow stitches the chains right after
@@ -1455,6 +1457,9 @@ offset over a long frame that would drive it, so that path is not simulated.
 ========================
 
 The items below are still open.
+
+* Scan capture (section 5.2) has no simulation and no test patterns. Only
+  the shift through every chain is simulated.
 
 * The window schedule of section 4.8 rests on the model's estimates of the
   lane latency and of the time to chip 0. The ``workload`` run measures 2,013

@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 and 009 give the sign-off command's figures on extracted
+runs 008 to 011 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -115,3 +115,14 @@ starting point of the crossing fix.
      - 35,203
      - 635,633
      - 009_hold_and_slew.rst
+   * - 010
+     - GDS after ECO, whole sign-off, SIGNOFF PASS
+     - b0010f5
+     - +0.497 ns
+     - 0
+     - +0.037 ns
+     - 0
+     - 0
+     - 35,269
+     - 636,131
+     - 010_closure.rst

@@ -5,17 +5,17 @@ bbrx,bench_search_cycles,2013
 bbrx,bench_search_end_ns,57774
 bbrx,bench_search_passes,8
 bbrx,bench_search_start_ns,45900
-bbrx,cell_area_um2,643629
+bbrx,cell_area_um2,644137
 bbrx,core_area_um2,1.7739e+06
 bbrx,die_area_um2,1.8312e+06
 bbrx,excepted_endpoints,1170
 bbrx,exceptions,23
-bbrx,hold_slack_ns,-0.014789
+bbrx,hold_slack_ns,0.037157
 bbrx,max_delays_ns,47.518
 bbrx,period_ns,7.518
-bbrx,power_mw,11.5446
+bbrx,power_mw,11.5457
 bbrx,search_pass_cycles,251.625
-bbrx,setup_slack_ns,0.496128
+bbrx,setup_slack_ns,0.496928
 bbrx,synth_cells,26653
 bbrx,timed_endpoints,22629
-bbrx,wire_length_um,1.62107e+06
+bbrx,wire_length_um,1.62397e+06
