@@ -92,3 +92,162 @@ Hold repair found 48 endpoints within its margin (worst -0.037 ns, TNS
 ``A_WEN`` of bank 1's two SRAMs (drive 2). The incremental route rerouted
 128 nets and needed no antenna round. Setup stayed at +0.497 ns, and the
 latest ``core_clk`` sink at 2.241 ns.
+
+4 Closing run
+=============
+
+``make signoff`` ran on a clean checkout of commit b0010f5, with an empty
+build folder and an empty HOME, on eight flow threads and twelve sign-off
+cores. It rebuilt every stage from synthesis to GDS, the ECO stage included,
+built the hand-off views, ran ``signoff run signoff/bbrx.toml --record`` with
+every check in modes ``func`` and ``shift`` at the slow, typical and fast
+corners, and then the target scripts, the timing-model check, the scan shift
+simulation, the audit and the layout picture. The routed database of the
+development build and of this run were byte for byte the same, so the ECO
+figures of section 3 are this run's too. The tool's closing lines:
+
+::
+
+   PASS  drc          3 of 3 items passed, 715 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bbrx: 30 passed; not applicable: frozen, levels, faults, record
+
+The times of the stages and checks are given in the table below.
+
+=============================================  ==========
+Step                                           Time
+=============================================  ==========
+Synthesis, floorplan and grid                  65 s
+Placement and scan stitching                   167 s
+Clock tree                                     304 s
+Global route and repair                        393 s
+Detailed route, one antenna round              934 s
+ECO extraction and ECO stage                   555 s
+Fill, extraction and GDS                       124 s
+Views, three at a time                         103 s
+Sign-off command, DRC the longest check        715 s
+=============================================  ==========
+
+5 Before and after
+==================
+
+The before column is run 009 (commit cf07557).
+
+=============================================  ==============  ==============
+Item                                           Run 009         Run 010
+=============================================  ==============  ==============
+Verdict                                        FAIL (partial)  SIGNOFF PASS
+Setup slack, func, slow corner                 +0.496 ns       +0.497 ns
+Hold slack, slow corner                        +0.138 ns       +0.185 ns
+Hold slack, typical corner                     +0.069 ns       +0.110 ns
+Hold slack, fast corner                        -0.015 ns       +0.037 ns
+Hold endpoints missed at the fast corner       4               0
+Worst SRAM input slew (limit 0.595 ns)         0.617 ns        0.523 ns
+Worst SRAM output load (limit 64 fF)           67.0 fF         59.1 fF
+Standard cells, without fill and diodes        35,203          35,269
+Antenna diodes                                 1,469           1,471
+Cell area, without fill and diodes             635,633 um2     636,131 um2
+Clock skew, port skew                          0.573, 0.186    0.577, 0.187
+Power with the workload's activity             11.54 mW        11.55 mW
+Static IR drop, VDD and VSS                    0.09% worst     0.060%, 0.093%
+DRC, main rules                                not run         0
+core_clk insertion delay (own script)          2.241 ns        2.241 ns
+Hold buffer area (own script)                  1.96%           2.03%
+Idle over search power (own script)            12.20%          12.20%
+=============================================  ==============  ==============
+
+Bench (17 runs), coverage, mutants (26 of 30 and 16 of 20, the survivors of
+run 008), gate simulation on both netlists, equivalence, the RTL
+comparison, crossings, structure, placement, macros, grid, routing,
+antennas, power, IR drop, LVS, DRC, parasitics, corners, clocks, the
+constraint checks, the three goals and the five rebuilt views passed.
+
+6 Worst paths
+=============
+
+The worst path of each clock, setup at the slow corner and hold at the fast
+corner, is given in the table below from the tool's reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``). In ``shift`` every clock
+runs at 40 ns.
+
+=====  ======  ============  =========  ==================================================================
+Mode   Check   Clock         Slack      Start and end
+=====  ======  ============  =========  ==================================================================
+func   setup   core_clk      +0.497 ns  ``u_search.u_picker.test_step[2]_reg`` to ``test_upper[17]_reg``
+func   setup   adc_clk       +19.751    ``adc_data[27]`` to ``u_front_end.input_word[27]_reg``
+func   setup   fab_clk       +1.522     ``u_packet_buffer0.u_macro`` (read) to ``ahb_hrdata[1]``
+func   hold    core_clk      +0.037     ``u_status_sync.core_snapshot[27]_reg`` to ``u_search.result_seen_reg``
+func   hold    adc_clk       +0.072     ``adc_data[55]`` to ``u_front_end.input_word[55]_reg``
+func   hold    fab_clk       +0.061     ``u_packet_reader.sram_select_reg`` to ``u_packet_buffer0.u_macro``
+shift  setup   core_clk      +19.637    ``mac_tready`` to ``u_mac_stream.entry_data[13]_reg``
+shift  setup   adc_clk       +21.751    ``adc_data[27]`` to ``u_front_end.input_word[27]_reg``
+shift  setup   fab_clk       +14.922    ``u_packet_buffer0.u_macro`` (read) to ``ahb_hrdata[1]``
+shift  hold    core_clk      +0.037     ``u_status_sync.core_snapshot[27]_reg`` to ``u_search.result_seen_reg``
+shift  hold    adc_clk       +0.072     ``adc_data[55]`` to ``u_front_end.input_word[55]_reg``
+shift  hold    fab_clk       +0.061     ``u_packet_reader.sram_select_reg`` to ``u_packet_buffer0.u_macro``
+=====  ======  ============  =========  ==================================================================
+
+The reset and stream FIFO exceptions have the groups ``asynchronous``
+(recovery +2.682 ns, removal +0.159 ns) and ``path delay`` (+5.373 ns).
+
+The worst ``core_clk`` path runs inside the peak picker, from its test step
+register to a bit of its upper test bound: 25 cells and 5.33 ns of logic
+after the register's 0.43 ns clock-to-output. What limits it is skew against
+the path. The launching register hangs under the search
+trunk on a branch that the tree builder padded with eight balancing buffers
+to 2.206 ns, to match the SRAM clock pins, while the capturing register sits
+behind a local clock gate on a short branch at 1.503 ns. The 0.70 ns that the
+capture clock arrives early costs more than the path's remaining slack of
+0.497 ns.
+
+7 Port paths
+============
+
+The port budgets are those of the specification, as the tool's sdc check
+holds them: 18 ns into ``adc_data`` on ``adc_clk``, 10 ns in and out of the
+AHB ports on ``fab_clk`` and 3.0 ns in and out of the MAC ports on
+``core_clk``. ``make port-slack`` on this run's final
+database reports the worst path through each interface's ports, setup at the
+slow corner and hold at the fast corner, in the table below.
+
+=========  ========  ==========  =========  ==========  =========
+Interface  Budget    Setup in    Hold in    Setup out   Hold out
+=========  ========  ==========  =========  ==========  =========
+ADC        18 ns     +19.751 ns  +0.069 ns
+AHB        10 ns     +5.822 ns   +0.105 ns  +1.522 ns   +0.217 ns
+MAC        3.0 ns    +1.129 ns   +0.186 ns  +2.647 ns   +0.279 ns
+=========  ========  ==========  =========  ==========  =========
+
+The AHB output path is the packet buffer read (``B_DOUT[1]`` to
+``ahb_hrdata[1]``), and the MAC input path is ``mac_tready`` into the stream
+entry registers.
+
+8 Views
+=======
+
+``make views`` built every view from the final database in 103 s. The six
+stand-alone SDC files each gave their 392 group and port slacks within
+0.5 ps of the original constraints when read back, the abstract passed its
+read-back against the layout, and sign-off's rebuilt check found the
+committed LEF and three Liberty files equal to the ones built. ``make
+check-model`` then passed at every corner:
+
+::
+
+   check_model slow: PASSED (worst difference 10.1 ps over 284 arcs, tolerance 20 ps)
+   check_model typ: PASSED (worst difference 9.8 ps over 284 arcs, tolerance 20 ps)
+   check_model fast: PASSED (worst difference 8.0 ps over 284 arcs, tolerance 20 ps)
+
+9 Not checked
+=============
+
+DRC ran the kit's main rules without the extra rules and without density.
+The timing-model check compares nominal arcs only, and the model carries no
+OCV and one clock-to-output table an edge (integration notes, section
+11.1). The drop while searching, at 2.6 times the workload's average power,
+was not analysed.

@@ -126,3 +126,14 @@ starting point of the crossing fix.
      - 35,269
      - 636,131
      - 010_closure.rst
+   * - 011
+     - release 1.0 (``--release``), SIGNOFF PASS
+     - b0010f5
+     - +0.497 ns
+     - 0
+     - +0.037 ns
+     - 0
+     - 0
+     - 35,269
+     - 636,131
+     - 011_release.rst
