@@ -25,8 +25,16 @@ floorplan stage.
   the nets on new cells lose their wires, and global and detailed route run
   incrementally, followed by antenna rounds.
 * The floorplan takes the frozen die and core of the specification (section
-  7.1) as numbers, and the floorplan check fails on any other outline (case
-  ``floorplan_outline``).
+  7.1) as numbers, and the floorplan check fails on any other outline or on
+  a starting utilisation outside 52% +/- 1. On the case
+  ``floorplan_outline``, a placed database with the die 10 um wider and the
+  core 10 um taller, it printed:
+
+  ::
+
+     FAIL outline                  placed die {0.00 0.00 1547.92 1190.70} um (frozen {0.0 0.0 1537.92 1190.70})
+     FAIL outline                  placed core {9.60 11.34 1528.32 1189.36} um (frozen {9.60 11.34 1528.32 1179.36})
+     check_floorplan: FAILED (macro_position, outline, pin_sides)
 * The flow is pinned at eight threads, so that a rebuild repeats exactly.
 * DRC runs the kit's main rules. The extra rules, which took 102 minutes in
   run 008 and found nothing, are left out as at a release of over 10,000
