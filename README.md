@@ -84,8 +84,8 @@ setup at the slow corner (1.08 V, 125 C) and hold at every corner.
 
 The placed count is above the plan's 31,000 by the scan enable tree, the
 clock tree, hold buffers and the port buffers, which the sizing of run 002
-left out. The locked limit allows 62,000. The figures that the command did
-not take from the ports are the project's own scripts, listed under Use.
+left out. The locked limit allows 62,000. Rows whose source is a make
+target come from the project's own scripts, listed under Use.
 
 ## Release notes
 
@@ -153,8 +153,8 @@ It runs the reference model's demonstration, the cell audits and their
 self-test, synthesis, the floorplan, power grid and placement stages with
 their checks and self-tests, the floorplan and scan chain check with its
 self-tests, the scan shift simulation on the placed netlist with its
-self-test, the shift constraint check, `signoff run --early` on the placed
-database, and `signoff run signoff/bbrx.toml --only
+self-test, the shift constraint check, the pin table generator's self-test,
+`signoff run --early` on the placed database, and `signoff run signoff/bbrx.toml --only
 lock,design,bench,mutants,coverage`. `.ci/run` installs what it needs and
 calls it.
 
