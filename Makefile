@@ -53,6 +53,7 @@ $(CELL_LISTS) &: $(CELLS_DIR)/cells.sha256
 include flow/synth.mk
 include flow/stages.mk
 include scripts/targets.mk
+include flow/eco1.mk
 
 # ------------------------------------------------------------------
 # Cell audit
