@@ -130,25 +130,34 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FLOW_DIR)/3_pdn.odb flow/common.tcl flow/feeds.tcl scripts/power_sources.tcl
 	openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl > $(FLOW_DIR)/logs/power_sources.log
 
-# The whole sign-off: every stage rebuilt to GDS from the checkout, the hand-off
-# views from the final database, the command with every check in both modes and at
-# every corner, its figures recorded in runs/, then the project's own target scripts,
-# the timing model check, the scan shift simulation and the cell audit. Every part
-# runs even when one before it fails, and the target fails if any did. The command
-# compares the views it finds under build/views with the committed ones.
-SIGNOFF_OUT   = build/signoff/bbrx
-SIGNOFF_CORES = 12
+# The whole sign-off of both releases. Release 1.0 is rebuilt to GDS from the
+# checkout, then the 1.1 ECO on its database. The hand-off views come from the
+# ECO's final database. The command runs with every check on each release in
+# turn and records its figures in runs/, while the project's own target
+# scripts run beside it on the same release. Then the timing model check, the
+# scan shift simulation, the cell audit and the layout pictures. Every part
+# runs even when one before it fails, and the target fails if any did.
+SIGNOFF_OUT      = build/signoff/bbrx
+ECO1_SIGNOFF_OUT = build/signoff/bbrx-eco1
+SIGNOFF_CORES    = 10
 
 .PHONY: signoff
-signoff: cells final power-sources
+signoff: cells final power-sources eco1
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 views || status=1; \
+	$(MAKE) --no-print-directory -j 3 views FLOW_BUILD=$(ECO1_FLOW) || status=1; \
+	{ $(MAKE) --no-print-directory targets > build/targets.log 2>&1; echo $$? > build/targets.status; } & \
 	signoff run signoff/bbrx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
-	$(MAKE) --no-print-directory -j 3 check-model || status=1; \
+	wait; cat build/targets.log; test "$$(cat build/targets.status)" = 0 || status=1; \
+	{ $(MAKE) --no-print-directory eco1-targets > $(ECO1_DIR)/targets.log 2>&1; echo $$? > $(ECO1_DIR)/targets.status; } & \
+	signoff run signoff/bbrx_eco1.toml -j $(SIGNOFF_CORES) --record --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	wait; cat $(ECO1_DIR)/targets.log; test "$$(cat $(ECO1_DIR)/targets.status)" = 0 || status=1; \
+	$(MAKE) --no-print-directory -j 3 check-model FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
 	$(MAKE) --no-print-directory audit || status=1; \
+	$(MAKE) --no-print-directory eco1-audit || status=1; \
 	$(MAKE) --no-print-directory picture || status=1; \
+	$(MAKE) --no-print-directory picture FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	exit $$status
 
 .PHONY: bench

@@ -57,3 +57,92 @@ $(ECO1_SYNTH): $(ECO1_FLOW)/synth.sha256
 	mkdir -p $(ECO1_FLOW)/logs
 	cp $(ECO1_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ECO1_ORFS_LOGS)/1_2_yosys.log $(ECO1_FLOW)/logs/1_synth.log
+
+# ----------------------------------------------------------------
+# Netlist difference
+# ----------------------------------------------------------------
+
+# Registers added, and register, clock-gate and macro pins whose function
+# changed, by random simulation of both netlists; the plan lists the cones to
+# copy into the layout
+SLOW_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO1_PLAN    = $(ECO1_FLOW)/eco1_plan.tcl
+
+$(ECO1_PLAN): $(FLOW_DIR)/1_synth.v $(ECO1_SYNTH) scripts/eco_diff.py
+	@mkdir -p $(ECO1_FLOW)/reports
+	$(PYTHON) scripts/eco_diff.py --old $(FLOW_DIR)/1_synth.v --new $(ECO1_SYNTH) --liberty $(SLOW_LIBERTY) \
+	  --plan $@ --report $(ECO1_FLOW)/reports/eco1_diff.rpt
+
+# ----------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------
+
+# The patch starts from the signed-off 1.0 database and its parasitics and
+# ends routed, repaired and checked; the 1.0 final stage then runs unchanged
+# on it in the ECO's own build folder
+ECO1_RUN          = FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_SYNTH) $(RUN_OPENROAD)
+ECO1_INPUTS       = $(FLOW_SCRIPTS) flow/eco1.tcl $(ECO1_PLAN) $(FLOW_DIR)/7_final.odb \
+                    $(FLOW_DIR)/7_final_slow.spef $(FLOW_DIR)/7_final_fast.spef $(FLOW_DIR)/reports/scan_chains.txt \
+                    $(FLOW_SDC) $(FLOW_DONT_USE)
+ECO1_FINAL_INPUTS = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(ECO1_FLOW)/6_eco.odb $(FLOW_SDC) $(FLOW_CLOCK_CELLS)
+
+.PHONY: eco1 eco1-patch
+eco1-patch: $(ECO1_FLOW)/6_eco.odb
+eco1:       $(ECO1_FLOW)/7_final.odb $(ECO1_FLOW)/7_final.gds
+
+# The placement stage writes the chain list, and the final stage the
+# parasitics, of the start database
+$(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/4_place.odb ;
+$(FLOW_DIR)/7_final_slow.spef $(FLOW_DIR)/7_final_fast.spef: $(FLOW_DIR)/7_final.odb ;
+
+$(ECO1_FLOW)/6_eco.inputs: $(ECO1_INPUTS) FORCE
+	$(call inputs_hash,$(ECO1_INPUTS))
+
+$(ECO1_FLOW)/7_final.inputs: $(ECO1_FINAL_INPUTS) FORCE
+	$(call inputs_hash,$(ECO1_FINAL_INPUTS))
+
+$(ECO1_FLOW)/6_eco.odb: $(ECO1_FLOW)/6_eco.inputs
+	@mkdir -p $(ECO1_FLOW)/logs
+	$(ECO1_RUN) -log $(ECO1_FLOW)/logs/6_eco.log flow/eco1.tcl
+
+$(ECO1_FLOW)/7_final.odb $(ECO1_FLOW)/7_final.gds &: $(ECO1_FLOW)/7_final.inputs
+	@mkdir -p $(ECO1_FLOW)/logs
+	$(ECO1_RUN) -log $(ECO1_FLOW)/logs/7_final.log flow/final.tcl
+
+# ----------------------------------------------------------------
+# Targets, scan and audit on the ECO's database
+# ----------------------------------------------------------------
+
+# The project's target scripts as on 1.0, pointed at the ECO's final files.
+# The floorplan check reads the chains and keep-outs of the final database
+# against the 1.0 floorplan, which the ECO keeps.
+ECO1_TARGET_FILES = FINAL_ODB=$(ECO1_FLOW)/7_final.odb FINAL_NETLIST=$(ECO1_FLOW)/7_final.v \
+                    FINAL_SPEF_SLOW=$(ECO1_FLOW)/7_final_slow.spef FINAL_SPEF_TYPICAL=$(ECO1_FLOW)/7_final_typ.spef \
+                    TARGET_BUILD=$(ECO1_DIR)/targets CHECK_PLACED_DB=$(ECO1_FLOW)/7_final.odb
+
+.PHONY: eco1-targets eco1-port-slack eco1-scan-shift eco1-audit
+eco1-targets:
+	$(MAKE) --no-print-directory targets $(ECO1_TARGET_FILES)
+
+eco1-port-slack:
+	$(MAKE) --no-print-directory port-slack $(ECO1_TARGET_FILES) FLOW_BUILD=$(ECO1_FLOW)
+
+eco1-scan-shift: $(ECO1_FLOW)/7_final.odb
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO1_FLOW)/7_final.v --chains $(ECO1_FLOW)/reports/scan_chains.txt \
+	  --out $(ECO1_DIR)/scan_shift
+
+eco1-audit: $(CELL_LISTS) $(ECO1_FLOW)/7_final.odb
+	$(AUDIT) $(ECO1_SYNTH) $(sort $(wildcard $(ECO1_FLOW)/[2-7]_*.odb))
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+# The ECO's patched sources through the lock, design and bench checks
+.PHONY: eco1-bench
+eco1-bench: $(ECO1_DESIGN)
+	signoff run signoff/bbrx_eco1.toml --only lock,design,bench --out build/signoff/eco1-bench
+
+ci: eco1-bench
