@@ -497,7 +497,10 @@ snapshot that carries it. The core clears the mark once two status handshakes
 have completed after its reset. Bit 3 is also set while the fabric side does
 not see the core out of reset, so it reads 1 from power-on and through a long
 core reset. Writing 1 to bit 3 clears it, and a set in the same cycle keeps it
-set. Bit 3 has no fabric reset, so a fabric reset cannot hide a core reset.
+set. A clear written before the second snapshot after the reset, about
+0.1 to 0.2 us after core ready rises, is undone by that snapshot, so the
+reset is then reported twice. Bit 3 has no fabric reset, so a fabric reset
+cannot hide a core reset.
 Its enable resets to 0, and IRQ_ENABLE still resets to 0x0000_0007.
 
 5.8 LOOP_CFG
@@ -849,14 +852,15 @@ first access after each reset ends.
        falls, accesses to CTRL, STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME and
        STREAM_STATUS get ERROR, both buffers are not shown full, their data
        reads get ERROR and no buffer interrupt is raised. IRQ_STATUS[3] is
-       set. A reset shorter than about two ``fab_clk`` cycles may pass
-       without an ERROR window, while the receiver is still reset, but it
-       still sets IRQ_STATUS[3]. Configuration registers work.
+       set. Every core reset, however short, opens this window, because the
+       core holds its alive level low for 16 ``core_clk`` cycles after the
+       release. Configuration registers work.
      - The closing beat is offered on the MAC stream from the third
        ``core_clk`` edge after the release and held until it is taken.
        Accesses to the core-side registers get ERROR until core ready rises,
-       three ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after the
-       release. An access in the first ``fab_clk`` cycle after the release
+       19 ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after the
+       release, about 0.2 us. CTRL busy then reads 0, also when the reset
+       cut a command. An access in the first ``fab_clk`` cycle after the release
        therefore gets ERROR. STATUS then reads 0x0000_0100.
    * - ``fab_rst_n``
      - ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``irq`` 0. The core

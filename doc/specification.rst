@@ -813,7 +813,7 @@ The clock-domain crossings are listed in the table below.
    * - Core alive
      - ``core_clk``
      - ``fab_clk``
-     - Level, 1 after the core reset, two-stage synchroniser
+     - Level, 1 from 16 cycles after the core reset, two-stage synchroniser
    * - Buffer full and release
      - both ways
      - both ways
@@ -866,8 +866,49 @@ which gives it a known value, 1, from power-on. A software clear in the cycle
 of a set loses. Every core reset, however short, therefore sets the flag, and
 no fabric reset can hide one. Core ready is
 the synchronised core-alive flag together with a snapshot taken after the
-core reset. It falls 3 to 4 ``fab_clk`` edges after ``core_rst_n`` falls, and
-rises 3 ``core_clk`` edges and then 3 to 4 ``fab_clk`` edges after it rises.
+core reset.
+
+After a core reset the core holds its alive level low, and launches no
+snapshot, for 16 ``core_clk`` cycles (release 1.1). The reset synchroniser
+releases the core at the second ``core_clk`` edge after ``core_rst_n`` rises,
+alive rises at the 18th and the first snapshot leaves at the 19th, at least
+135.3 ns after ``core_rst_n`` rose. The hold bound is derived from the
+periods and the crossing bound of section 8.3 (7.518 ns) in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Event after ``core_rst_n`` falls
+     - Latest
+     - Derivation
+   * - Fabric capture of a request level from before the reset
+     - 47.5 ns
+     - Two ``fab_clk`` periods and the crossing bound
+   * - Seen-request level of that capture low again at the core's
+       synchroniser output
+     - 90.1 ns
+     - The capture, one ``fab_clk`` period, the crossing bound and two
+       ``core_clk`` periods
+   * - Core ready seen low by the fabric, which drops a command's request
+       level
+     - 87.5 ns
+     - Four ``fab_clk`` edges and the crossing bound
+   * - That request level seen low by the core, whose acknowledge falls
+     - 110.1 ns
+     - The above, the crossing bound and two ``core_clk`` periods
+
+Every row lies before the first launch at 135.3 ns or later, so the snapshot
+never changes within a ``fab_clk`` period of a capture that an old request
+causes, and the first snapshot after the reset carries no acknowledge of a
+command that the reset cut. Alive is low for at least 127.8 ns, more than six
+``fab_clk`` periods, so the fabric sees every core reset, however short. Core
+ready falls 3 to 4 ``fab_clk`` edges after ``core_rst_n`` falls, and rises 3
+to 4 ``fab_clk`` edges after the first launch, about 0.2 us after
+``core_rst_n`` rises. In release 1.0 the first snapshot left at the fourth
+``core_clk`` edge after the rise, which let a reset shorter than about 35 ns
+change the snapshot while the fabric took it and hid a reset shorter than
+about one ``fab_clk`` period from core ready.
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` no
 longer than the destination period and by ``set_false_path -hold``.
@@ -988,8 +1029,10 @@ A reset of one domain alone has the effects given in the table below.
        STATUS, PEAK, PEAK_ENERGY, SEARCH_TIME or STREAM_STATUS gets an ERROR
        response with no effect, both buffers are not shown full and a data
        read of either gets ERROR, and no buffer interrupt is raised. The
-       configuration registers keep their values, and CTRL busy reads 0 once
-       the core is seen again.
+       fabric side sees every core reset, however short, because the core
+       holds its alive level low for at least 16 ``core_clk`` cycles after
+       the release (section 4.13). The configuration registers keep their
+       values, and CTRL busy reads 0 once the core is seen again.
    * - ``fab_rst_n``
      - Clears the AHB slave and the register file. The configuration registers
        return to their reset values, the slot-end flag, a pending ABORT and
@@ -1281,7 +1324,9 @@ carry only wire and fan-out (section 4.4).
 -------------
 
 Every crossing of section 4.13 has a ``set_max_delay -ignore_clock_latency``
-bound no longer than the destination period and a ``set_false_path -hold``.
+bound of one ``core_clk`` period, 7.518 ns, in both directions, and a
+``set_false_path -hold``. The core reset's launch hold of section 4.13 rests
+on this bound.
 Every other timing exception has a written reason in the constraints.
 
 8.4 Targets measured by the project
@@ -1468,10 +1513,9 @@ The items below are still open.
   table gives.
 * The status round trip of section 4.13 is estimated from the synchroniser
   delays and has not been measured.
-* A core reset shorter than about 30 ns that cuts a status handshake can let
-  the fabric take the old snapshot while the core loads its first one after
-  the reset. One status copy can then mix old and new fields, and the
-  slot-end flag can be set once, until the next round trip. The core-reset
-  mark is not affected, because it is 1 in every snapshot that the core
-  loads before it clears it (section 4.13). This rests on reasoning about the
-  synchroniser timing and has not been simulated.
+* The status crossing's timing after a short core reset (section 4.13) is
+  tested in RTL by the ``core_reset_sweep`` run and by the crossing
+  stability check, which watches the snapshot registers, and in the ECO
+  netlist by the same run without that check. The delays of the routed
+  crossing wires are bounded by the constraints of section 8.3 and were not
+  simulated.

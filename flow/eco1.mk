@@ -146,3 +146,29 @@ eco1-bench: $(ECO1_DESIGN)
 	signoff run signoff/bbrx_eco1.toml --only lock,design,bench --out build/signoff/eco1-bench
 
 ci: eco1-bench
+
+# ----------------------------------------------------------------
+# Netlist difference on known inputs
+# ----------------------------------------------------------------
+
+# The frozen netlist against itself gives an empty plan, and a patched
+# netlist with one register moved to another clock must stop the difference
+ECO_DIFF_CASE = tests/cases/eco_diff_clock_change
+
+.PHONY: eco-diff-selftest
+eco-diff-selftest: $(FLOW_DIR)/1_synth.v $(ECO1_SYNTH)
+	@mkdir -p $(ECO1_DIR)/selftest
+	$(PYTHON) scripts/eco_diff.py --old $(FLOW_DIR)/1_synth.v --new $(FLOW_DIR)/1_synth.v --liberty $(SLOW_LIBERTY) \
+	  --plan $(ECO1_DIR)/selftest/same_plan.tcl --report $(ECO1_DIR)/selftest/same.rpt
+	@grep -q ", 0 changed, 0 registers added, 0 gates copied" $(ECO1_DIR)/selftest/same.rpt \
+	  || { echo "eco-diff-selftest: the frozen netlist against itself gave a difference"; exit 1; }
+	$(PYTHON) $(ECO_DIFF_CASE)/mutate.py $(ECO1_SYNTH) $(ECO1_DIR)/selftest/clock_change.v
+	@status=0; $(PYTHON) scripts/eco_diff.py --old $(FLOW_DIR)/1_synth.v --new $(ECO1_DIR)/selftest/clock_change.v \
+	  --liberty $(SLOW_LIBERTY) --plan $(ECO1_DIR)/selftest/clock_plan.tcl --report $(ECO1_DIR)/selftest/clock.rpt \
+	  > $(ECO1_DIR)/selftest/clock.log 2>&1 || status=$$?; cat $(ECO1_DIR)/selftest/clock.log; \
+	if [ $$status -eq 0 ]; then echo "eco-diff-selftest: a changed clock passed"; exit 1; fi; \
+	grep -qxF "$$(cat $(ECO_DIFF_CASE)/expected)" $(ECO1_DIR)/selftest/clock.log \
+	  || { echo "eco-diff-selftest: no '$$(cat $(ECO_DIFF_CASE)/expected)'"; exit 1; }
+	@echo "eco-diff-selftest: an empty difference on the same netlist, and a stop on a changed clock"
+
+ci: eco-diff-selftest

@@ -188,5 +188,5 @@ output_ns = [0.0, 8.0]
 # core_clk edge after core_rst_n rises. The core reset sweep must fail.
 [[fault]]
 name   = "eco1_launch_hold_removed"
-build  = "sed -i \"s/core_alive <= core_alive | (core_hold_count == 3'd7);/core_alive <= 1'b1;/\" build/eco1/src/rtl/bbrx_status_sync.sv && grep -q \"core_alive <= 1'b1;\" build/eco1/src/rtl/bbrx_status_sync.sv"
+build  = "sed -i \"s/core_alive <= core_alive | (core_hold_count == 4'd15);/core_alive <= 1'b1;/\" build/eco1/src/rtl/bbrx_status_sync.sv && grep -q \"core_alive <= 1'b1;\" build/eco1/src/rtl/bbrx_status_sync.sv"
 fails  = "bench"
