@@ -155,6 +155,8 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+global_route -start_incremental
+
 # ----------------------------------------------------------------
 # New registers and gates
 # ----------------------------------------------------------------
@@ -436,11 +438,10 @@ legalise_new_cells
 # Hold and electrical repair
 # ----------------------------------------------------------------
 
-# As in the 1.0 repair stage, on extracted parasitics. Nets that the patch
-# made carry pin loads only. The repair runs before the router's incremental
-# session, since repair_design there builds its trees from global routes,
-# and the routes kept for an SRAM-side net beside bank 0 could not rebuild
-# (RSZ-0074).
+# As in the 1.0 repair stage, on extracted parasitics, with the nets that
+# the patch made estimated from their global routes. repair_design runs only
+# on a violation: on this database it stopped with RSZ-0074 on an SRAM-side
+# net beside bank 0 whose kept routes it could not rebuild.
 set report $report_dir/eco1.rpt
 tee -file $report          {sta::report_line "patched and placed, on the start database's parasitics, before repair"}
 tee -file $report -append  {report_worst_slack -max -digits 3}
@@ -448,8 +449,12 @@ tee -file $report -append  {report_worst_slack -min -digits 3}
 tee -file $report -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4}
 
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10 -max_utilization 70
-repair_design -slew_margin 5 -cap_margin 5
 legalise_new_cells
+tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[string match "*VIOLATED*" $electrical]} {
+  repair_design -slew_margin 5 -cap_margin 5
+  legalise_new_cells
+}
 global_connect
 check_placement -verbose
 
@@ -481,10 +486,7 @@ if {$moved > 0} {
 # ----------------------------------------------------------------
 
 # Every net on a new or resized cell or a changed pin loses its wires and is
-# routed again. The router's incremental session starts only now, so each
-# such net is marked for it by taking one pin off and putting it back.
-global_route -start_incremental
-
+# routed again
 set touched_nets [dict create]
 foreach inst [concat $created $resized $predecessor $successor] {
   foreach iterm [$inst getITerms] {
@@ -511,13 +513,6 @@ dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set mterm [$iterm getMTerm]
-    $iterm disconnect
-    [$inst findITerm [$mterm getName]] connect $net
   }
 }
 puts "eco1: [llength $created] cells added, [llength $removed] removed, [dict size $touched_nets] nets routed again"

@@ -516,8 +516,8 @@ def main():
             elif pin == "CLK":
                 pin_refs.append((pin, "clock " + tcl_word(clock_sibling(new, name, old_registers))))
             elif pin in ("RESET_B", "SET_B"):
-                sibling = pin_sibling(new, name, pin, old_registers)
-                pin_refs.append((pin, f"existing {tcl_word(sibling)} {pin}"))
+                siblings = pin_sibling(new, name, pin, old_registers)
+                pin_refs.append((pin, f"sibling {tcl_word(siblings)} {pin}"))
             else:
                 pin_refs.append((pin, net_reference(bits[0])))
         register_cells.append((name, master, pin_refs))
@@ -583,7 +583,7 @@ def pin_sibling(design, name, pin, old_registers):
     candidates.sort(key=lambda load: (not load.startswith(prefix), load))
     if not candidates:
         raise SystemExit(f"eco_diff: no register of the frozen design shares {pin} of {name}")
-    return candidates[0]
+    return " ".join(candidates[:40])
 
 
 if __name__ == "__main__":
