@@ -89,7 +89,7 @@
       "+test=phases",
       "+test=drift",
       "+test=late_preamble",
-      "+test=noise_only",
+      "+test=noise_only,command_snapshot",
       "+test=resets",
       "+test=mac_backpressure",
       "+test=ahb",
