@@ -54,6 +54,7 @@ include flow/synth.mk
 include flow/stages.mk
 include scripts/targets.mk
 include flow/eco1.mk
+include tb/crossing_check.mk
 
 # ------------------------------------------------------------------
 # Cell audit
