@@ -412,7 +412,9 @@ Bits   Field        Access Reset Description
 The result values are listed in the receiver specification, section 3.2.
 
 A read of STATUS while the core is not seen out of reset gets ERROR, so the
-core-ready bit reads 1 on every read that completes. The state and the result
+core-ready bit reads 1 on a read that completes, except where core ready falls
+between the read's address and data phases. That read completes with
+core ready 0, and the next access to a core-side register gets ERROR. The state and the result
 change in the same status snapshot. The next accepted ARM and the core reset
 clear arm refused. An ABORT leaves it as it is.
 
