@@ -1394,7 +1394,9 @@ converter words (``adc.hex``, one 64-bit word a line as driven on
 search results (``search.txt``).
 
 The testbench ``bbrx_tb`` runs one case a run, chosen by ``+test=NAME``. Each
-run ends in BENCH PASS. The runs are listed in the table below.
+run ends in BENCH PASS. Release 1.1's bench is the release 1.0 bench with the
+patch ``eco/eco1_bench.patch``, which adds the runs marked release 1.1 below.
+The runs are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1434,6 +1436,18 @@ run ends in BENCH PASS. The runs are listed in the table below.
      - ERROR and wait-state cases, both buffers full, register access rules
    * - ``slot_phases``
      - Slot starts at many phases of ``adc_clk``, every packet good
+   * - ``command_snapshot``
+     - Configuration writes in every cycle of an ARM's handshake, and fabric
+       resets behind ARMs placed against the ``core_clk`` edges. Every slot
+       that runs shows the configuration of its own CTRL write (run in the
+       ``noise_only`` entry).
+   * - ``core_reset_sweep``
+     - Release 1.1 only. 676 core resets of 0.6 to 99.3 ns, with starts
+       stepped 0.37 ns apart over 207 ns of idle, across a slot end and across
+       a window result, with STATUS read in every ``fab_clk`` cycle. Each read
+       is the reset value or a whole value from before the reset,
+       IRQ_STATUS[3] is set after every reset and IRQ_STATUS[2] only for a
+       slot that ended (run in the ``cfo_plus100`` entry of the ECO's bench).
 
 Tracking in the model is behavioural, with loop gains of its own, so the
 testbench compares decoded packets and peaks with the model and not the loop
