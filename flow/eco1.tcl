@@ -244,7 +244,7 @@ foreach row $eco_rewires {
   set old_net [$iterm getNet]
   $iterm disconnect
   $iterm connect [reference_net $reference]
-  lappend rewired [list [$inst getName] [$old_net getName]]
+  lappend rewired [list [$inst getName] [$old_net getName] $pin]
   puts "eco1: [$inst getName]/$pin from [$old_net getName] to [[$iterm getNet] getName]"
 }
 
@@ -539,26 +539,79 @@ puts "antenna rounds after the patch: $antenna_rounds"
 # Report
 # ----------------------------------------------------------------
 
-tee -file $report -append  {sta::report_line "after repair, before the incremental route"}
+tee -file $report -append  {sta::report_line "after repair and the incremental route, on the start database's parasitics"}
 tee -file $report -append  {report_worst_slack -max -digits 3}
 tee -file $report -append  {report_worst_slack -min -digits 3}
 tee -file $report -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4}
+
+# Added cells by kind, from the plan and the repair's names
+proc cell_kind {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[is_scan_master $master]} {
+    return "register"
+  } elseif {[string match "eco1_cell*" $name]} {
+    return "patch gate"
+  } elseif {[string match "hold*" $name]} {
+    return "hold buffer"
+  } elseif {$master eq $::antenna_cell} {
+    return "antenna diode"
+  }
+  return "repair buffer"
+}
+
+# Nets routed again by kind: clock leaves, reset and scan nets of the new
+# registers, nets that the patch made, and the rest of the logic
+proc net_kind {net} {
+  if {[$net getSigType] eq "CLOCK" || [string match "clknet*" [$net getName]]} {
+    return "clock leaf"
+  }
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[lsearch -exact $::created [$iterm getInst]] >= 0 && $pin in {RESET_B SCE SCD}} {
+      return "reset or scan"
+    }
+  }
+  if {[dict exists $::created_nets [$net getName]]} {
+    return "made by the patch"
+  }
+  return "logic"
+}
+set created_nets [dict create]
+dict for {name net} $new_nets {
+  dict set created_nets [$net getName] 1
+}
+
 set stream [open $report a]
 puts $stream "start database    $start_db"
 puts $stream "cells added       [llength $created]"
-puts $stream "cells resized     [llength $resized]"
+set kinds [dict create]
 foreach inst $created {
-  puts $stream [format "  %-48s %-18s %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+  dict lappend kinds [cell_kind $inst] $inst
 }
+dict for {kind insts} $kinds {
+  puts $stream [format "  %-16s %3d" $kind [llength $insts]]
+  foreach inst $insts {
+    puts $stream [format "    %-46s %-18s %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+puts $stream "cells resized     [llength $resized]"
 puts $stream "cells removed     [llength $removed]"
 foreach name $removed {
   puts $stream "  $name"
 }
 puts $stream "pins rewired      [llength $rewired]"
+foreach row $rewired {
+  puts $stream "  [lindex $row 0]/[lindex $row 2] (was [lindex $row 1])"
+}
 puts $stream "scan chain        $join_chain, after $join_name"
 puts $stream "nets routed again [dict size $touched_nets]"
+set kinds [dict create]
 dict for {name net} $touched_nets {
-  puts $stream "  $name"
+  dict lappend kinds [net_kind $net] $name
+}
+dict for {kind names} $kinds {
+  puts $stream [format "  %-18s %3d  %s" $kind [llength $names] [join $names " "]]
 }
 close $stream
 puts [format "eco1: %d s" [expr {[clock seconds] - $start_time}]]
