@@ -14,6 +14,17 @@ slot through the design and gave R13 to R18. R13, R15, R16 and R18 changed the
 design, R14 corrected a figure of the specification, and R17 led to no change
 because the design already holds.
 
+Release 1.1 changes the status crossing as a functional ECO (specification
+section 4.13). R19 is the fault that the ECO fixes. Before the RTL patch, the
+proposed change and specification sections 4.13 and 5.3 were given to a
+reviewer who had no part in the fix, who worked core resets of 0.1 to 100 ns
+at every phase and point of the round trip, a fabric reset at the same time,
+power-on in six orders, a command in flight and a second core reset during
+the recovery, in simulations of the patched module with a metastability
+model. That review gave R20 to R23. R20 and R21 changed the fix from an
+8-cycle to a 16-cycle hold, and R22 and R23 changed the documents and the
+code comment.
+
 The findings are listed in the table below with the test or run that covers
 each. A bench run is named by its ``+test=`` argument.
 
@@ -230,6 +241,52 @@ each. A bench run is named by its ``+test=`` argument.
      - Fixed. An ARM that reaches the core while it is not idle is refused,
        acknowledged and changes nothing. STATUS[9] shows the refusal.
      - Bench run ``arm_refused``.
+   * - R19
+     - medium
+     - A core reset shorter than about 35 ns that cut a status handshake let
+       the core load its first snapshot, at the fourth ``core_clk`` edge after
+       the release, while the fabric was still taking the old one, so one
+       status copy could mix fields. A reset shorter than about one
+       ``fab_clk`` period could pass the core-alive synchroniser unseen, and
+       the first snapshot's slot count of 0 then set the slot-end flag with
+       no slot ended.
+     - Fixed in release 1.1. The core holds alive low and launches no
+       snapshot for 16 ``core_clk`` cycles after the reset (section 4.13).
+     - Bench run ``core_reset_sweep`` (fails on the 1.0 RTL), and
+       ``make crossing-check``, which asserts the snapshot's stability
+       window in RTL.
+   * - R20
+     - medium
+     - A command in flight at a short core reset left CTRL busy at 1 for six
+       ``fab_clk`` cycles after core ready returned, because the first
+       snapshot after the reset still carried the acknowledge of the cut
+       command. An ARM written then was ignored. With the 8-cycle hold it
+       happened in about one reset in 20, as in 1.0.
+     - Fixed. The hold is 16 cycles, so the fabric has dropped the request
+       and the core has seen it low before the first snapshot leaves.
+     - Bench run ``core_reset_command`` (fails on the 1.0 RTL and on the 8-cycle hold).
+   * - R21
+     - low
+     - The 8-cycle hold relied on the request and seen-request wires taking
+       less than about 20 ns together, while section 8.3 allowed each
+       crossing up to its destination period. With 16.5 ns and 7.5 ns wires
+       a 0.5 ns reset slipped the handshake by one and gave unsafe captures.
+     - Fixed. Section 8.3 gives the constraints' bound of one ``core_clk``
+       period in both directions, the hold rests on it with margin, and the
+       16-cycle hold also passed with 19.9 ns wires in the review's model.
+     - Sign-off checks slack and crossings on the routed netlist.
+   * - R22
+     - low
+     - The documents gave 1.0's core-ready timing and said that a short core
+       reset could pass without an ERROR window.
+     - Fixed in specification 4.13, 5.3, 8.3 and 11 and interface 5.7 and 11.
+     - Bench run ``core_reset_ready``.
+   * - R23
+     - low
+     - The patch's comment derived the bound in five sentences.
+     - Fixed. The comment gives the action and the reason, and the
+       derivation is a table in section 4.13.
+     - None, style is not tested.
 
 2 Open coverage
 ===============
