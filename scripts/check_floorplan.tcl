@@ -387,7 +387,7 @@ foreach net [$block getNets] {
   if {!$supply && $wire ne "NULL"} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 13} {
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         incr high_signal
