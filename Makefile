@@ -158,7 +158,7 @@ signoff: cells final power-sources eco1
 	$(MAKE) --no-print-directory audit || status=1; \
 	$(MAKE) --no-print-directory eco1-audit || status=1; \
 	$(MAKE) --no-print-directory picture || status=1; \
-	$(MAKE) --no-print-directory picture FLOW_BUILD=$(ECO1_FLOW) || status=1; \
+	$(MAKE) --no-print-directory eco1-picture || status=1; \
 	exit $$status
 
 .PHONY: bench

@@ -122,7 +122,7 @@ ECO1_TARGET_FILES = FINAL_ODB=$(ECO1_FLOW)/7_final.odb FINAL_NETLIST=$(ECO1_FLOW
                     FINAL_SPEF_SLOW=$(ECO1_FLOW)/7_final_slow.spef FINAL_SPEF_TYPICAL=$(ECO1_FLOW)/7_final_typ.spef \
                     TARGET_BUILD=$(ECO1_DIR)/targets CHECK_PLACED_DB=$(ECO1_FLOW)/7_final.odb
 
-.PHONY: eco1-targets eco1-port-slack eco1-scan-shift eco1-audit
+.PHONY: eco1-targets eco1-port-slack eco1-scan-shift eco1-audit eco1-picture
 eco1-targets:
 	$(MAKE) --no-print-directory targets $(ECO1_TARGET_FILES)
 
@@ -135,6 +135,20 @@ eco1-scan-shift: $(ECO1_FLOW)/7_final.odb
 
 eco1-audit: $(CELL_LISTS) $(ECO1_FLOW)/7_final.odb
 	$(AUDIT) $(ECO1_SYNTH) $(sort $(wildcard $(ECO1_FLOW)/[2-7]_*.odb))
+
+# The picture of the ECO's final database. FLOW_BUILD is set for the script
+# alone: on make's command line it would point the 1.0 stage rules at the
+# ECO's folder and run the whole flow there.
+ECO1_PICTURE_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(ECO1_FLOW)/7_final.odb
+
+$(ECO1_FLOW)/reports/layout.inputs: $(ECO1_PICTURE_INPUTS) FORCE
+	$(call inputs_hash,$(ECO1_PICTURE_INPUTS))
+
+$(ECO1_FLOW)/reports/layout.png: $(ECO1_FLOW)/reports/layout.inputs
+	@mkdir -p $(ECO1_FLOW)/logs
+	FLOW_BUILD=$(ECO1_FLOW) $(RUN_OPENROAD) -log $(ECO1_FLOW)/logs/picture.log flow/picture.tcl
+
+eco1-picture: $(ECO1_FLOW)/reports/layout.png
 
 # ----------------------------------------------------------------
 # Continuous integration
