@@ -8,10 +8,13 @@ converter words on its west edge, delivers packets to software over an
 AHB-Lite slave on its north edge and to the MAC as a byte stream on its east
 edge, with scan ports on its south edge. Its core clock runs at 133 MHz.
 
-The block is signed off. Run 010 rebuilt it from a clean checkout to GDS
-and passed every check of the sign-off command, and the views of section 11
-come from its final database. Every figure below names the run that gave
-it.
+These notes describe release 1.1, a functional ECO of release 1.0 that
+changes the status crossing's recovery from a core reset (section 5). Both
+releases are signed off. Run 012 rebuilt 1.0 from a clean checkout to GDS,
+then the ECO on its database, and passed every check of the sign-off command
+on both, and the views of section 11 come from the ECO's final database.
+Every figure below names the run that gave it. The outline, pins, supply
+pins, grid and constraints are those of 1.0.
 
 1 Outline and pins
 ==================
@@ -95,17 +98,17 @@ Sign-off computes it at the power of the bench's workload, at the typical
 corner.
 
 ==============================  ==========  =======
-Figure                          Run 010     Limit
+Figure                          Run 012     Limit
 ==============================  ==========  =======
-Static drop, VDD                0.060%      2%
+Static drop, VDD                0.064%      2%
 Static drop, VSS                0.093%      2%
-Power at which it is computed   11.55 mW
+Power at which it is computed   11.62 mW
 ==============================  ==========  =======
 
 The block uses under 0.1 points of its 2%. A chip that holds the whole die
 to a total drop per rail may give its own grid and supply that total less
 0.093%, for example 1.9% of a 2% total. The standard cells alone draw
-30.56 mW in the search interval of run 010, 2.6 times the workload's average
+30.64 mW in the search interval of run 012, 2.6 times the workload's average
 (section 10), so the drop while searching is larger than the figure above.
 It has not been analysed.
 
@@ -118,22 +121,25 @@ delivering the edge to the block's ``core_clk`` pin earlier than to the MAC's
 registers by the block's mean insertion delay. The specification limits the
 latest ``core_clk`` arrival to 2.7 ns at the slow corner, SRAM clock pins
 included (bbrx receiver specification, section 8.4). The mean arrivals at
-the registers, as the sign-off command reports them for run 010, are given in
-the table below, in ns from the edge at the clock pin.
+the registers, as the sign-off command reports them for run 012, are given in
+the table below, in ns from the edge at the clock pin. Release 1.0 differed
+by 1 ps at most.
 
 ==========  ========  ========  ========
 Clock       Slow      Typical   Fast
 ==========  ========  ========  ========
-core_clk    1.952     1.258     0.861
-adc_clk     1.439     0.923     0.624
-fab_clk     1.123     0.719     0.487
+core_clk    1.951     1.258     0.861
+adc_clk     1.438     0.922     0.623
+fab_clk     1.124     0.719     0.487
 ==========  ========  ========  ========
 
-The latest ``core_clk`` arrival over its 3,903 sinks, the six SRAM clock
+The latest ``core_clk`` arrival over its 3,908 sinks, the six SRAM clock
 pins among them, is 2.241 ns at the slow corner (``make insertion-delay``,
-run 010). Sign-off reports a clock skew of 0.577 ns over all registers, and
+run 012). Sign-off reports a clock skew of 0.577 ns over all registers, and
 a spread of 0.187 ns at most among the registers on port paths of one clock
-(run 010). The latest and earliest arrivals of ``adc_clk`` and ``fab_clk``,
+(run 012). The ECO's five new registers hang on existing leaf nets, and the
+worst clock slew at a register, 105.6 ps at the typical corner against a
+limit of 150 ps, is at one of them (1.0: 59.1 ps). The latest and earliest arrivals of ``adc_clk`` and ``fab_clk``,
 and of any clock at the typical and fast corners, are in no run record.
 The timing models of section 11 carry the port timing of each corner.
 
@@ -201,8 +207,9 @@ Reset             Release                          Alone
 ================  ===============================  ==========================================
 ``core_rst_n``    Two-stage synchroniser on        Clears the receiver and the MAC stream.
                   ``core_clk``.                    Drops the packets in both buffers and sets
-                                                   IRQ_STATUS[3]. Core-side registers answer
-                                                   ERROR until core ready.
+                                                   IRQ_STATUS[3], however short. Core-side
+                                                   registers answer ERROR until core ready,
+                                                   about 0.2 us after the release.
 ``adc_rst_n``     Two-stage synchroniser on        Clears the front end and the FIFO write
                   ``adc_clk``. The first word      side. A slot in search, tracking or a frame
                   taken is the one at the third    ends with result 6, and an open MAC packet
@@ -228,10 +235,11 @@ should use the sequence below, which gives software a quiet start.
    status copy and IRQ_STATUS[3] settle (bbrx interface reference, section
    11), and for at least one ``core_clk`` cycle.
 3. Release ``adc_rst_n`` and ``core_rst_n``.
-4. Release ``fab_rst_n`` on a ``fab_clk`` edge at least three ``core_clk``
-   cycles and four ``fab_clk`` cycles later. Core ready rises within that
+4. Release ``fab_rst_n`` on a ``fab_clk`` edge at least 19 ``core_clk``
+   cycles and five ``fab_clk`` cycles later. Core ready rises within that
    time (bbrx interface reference, section 11), so the first AHB access to a
-   core-side register is answered normally.
+   core-side register is answered normally. In release 1.0 three
+   ``core_clk`` cycles took the place of the 19.
 
 Software can confirm the start by reading STATUS until it is answered
 without ERROR and core ready (STATUS[8]) is 1. The first slot must start
@@ -242,21 +250,24 @@ converter side is still in reset ends at once with result 6.
 ======
 
 Every flip-flop is a scan flip-flop, and the chains stay within one clock
-domain because the approved list has no lockup latch. The eight chains of run
-010 are given in the table below. The SRAM arrays are in no chain.
+domain because the approved list has no lockup latch. The eight chains of
+release 1.1 are given in the table below. The ECO put its five new
+flip-flops into chain 5, after ``u_status_sync.core_request_reg``, which had
+649 in release 1.0. The SRAM arrays are in no chain.
 
 ======  ============  ==================  ===================  ==============
 Chain   Clock         Input               Output               Flip-flops
 ======  ============  ==================  ===================  ==============
 0 to 5  ``core_clk``  ``scan_in[5:0]``    ``scan_out[5:0]``    650, 649, 650,
-                                                               649, 650, 649
+                                                               649, 650, 654
 6       ``adc_clk``   ``scan_in[6]``      ``scan_out[6]``      743
 7       ``fab_clk``   ``scan_in[7]``      ``scan_out[7]``      345
 ======  ============  ==================  ===================  ==============
 
 The longest chain needs 743 shift cycles, 29.72 us at the shift period. The
 flow writes the order of every chain into
-``build/flow/reports/scan_chains.txt``. In shift the chip must do the
+``build/flow/reports/scan_chains.txt``, and the ECO into
+``build/eco1/flow/reports/scan_chains.txt``. In shift the chip must do the
 following.
 
 * Hold ``scan_mode`` and ``scan_en`` at 1. ``scan_en`` also holds every clock
@@ -273,7 +284,7 @@ modes ``func`` and ``shift``, and the repository holds no simulation of
 capture. In ``func`` each ``scan_out`` follows the last flip-flop of its
 chain, so it toggles and carries no data. ``make scan-shift`` flushes a
 pattern 97 bits longer than the longest chain through every chain. On the
-final netlist of run 010 all eight chains shifted it with no mismatch. The
+final netlists of runs 010 and 012 all eight chains shifted it with no mismatch. The
 repository holds no test patterns beyond that flush.
 
 7 SRAM delay and BIST pins
@@ -323,7 +334,7 @@ routing to Metal5 and its supply pins to TopMetal1.
 The final stage fills the empty row sites with the filler cells
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` and draws no metal or active fill.
 Sign-off runs the kit's DRC decks without their density rules, so no layer's
-density is checked at the block level (run 010, which also leaves out the kit's extra rules, as a release does). Fill is therefore the
+density is checked at the block level (runs 010 and 012, which also leave out the kit's extra rules, as a release does). Fill is therefore the
 chip's. The chip's fill step must cover the block's area and check density
 over the whole die. Fill that the chip draws inside the outline is not in the
 block's extracted parasitics.
@@ -354,7 +365,7 @@ audit-selftest`` shows it failing on a netlist with banned cells. The results
 are given in the table below.
 
 =========================================  =======
-Figure                                     Run 010
+Figure                                     Run 012
 =========================================  =======
 Instances outside the approved list        0
 Clock-net cells outside the clock list     0
@@ -371,27 +382,30 @@ a slot armed with the clocks running, and search the interval of a window
 search.
 
 ========================================  ===========  ==========
-Figure                                    Run 010      Limit
+Figure                                    Run 012      Limit
 ========================================  ===========  ==========
-Power over the workload                   11.55 mW
-Of it, clock                              6.92 mW
+Power over the workload                   11.62 mW
+Of it, clock                              6.97 mW
 Of it, leakage                            0.010 mW
-Idle, standard cells                      3.727 mW
-Search, standard cells                    30.555 mW
-Idle over search                          12.20%       15%
+Idle, standard cells                      3.810 mW
+Search, standard cells                    30.638 mW
+Idle over search                          12.44%       15%
 ========================================  ===========  ==========
 
-The workload's idle interval runs from 6,233 to 33,580 ns and its search
-from 45,900 to 57,774 ns. At 1.2 V the search interval draws about 25 mA of
+The workload's idle interval runs from 6,393 to 33,738 ns and its search
+from 46,060 to 57,934 ns, 160 ns later than in 1.0 because core ready
+returns later after the bench's core reset. At 1.2 V the search interval draws about 25 mA of
 standard-cell current on each rail. Leakage at the slow corner is not in a
 run record.
 
 11 Views
 ========
 
-``make views`` writes the hand-off views from the final database into
-``build/views/``, each under a target of its own. The files are given in the
-table below. Run 010 built every one of them from a clean checkout. The
+``make views`` writes the hand-off views from a final database into
+``build/views/``, each under a target of its own, and ``make signoff`` takes
+them from the ECO's (``FLOW_BUILD=build/eco1/flow``). The files are given in
+the table below. Run 012 built every one of them from a clean checkout. The
+abstract is the same as release 1.0's. The
 abstract and the three timing models are also committed under ``views/``,
 and sign-off holds them equal to the ones just built.
 
@@ -434,22 +448,22 @@ drive and take the block's ports at the specification's budgets, and
 compares each arc with the routed block's own timing at the same corner,
 for every port group: input setup and hold, and clock to output. It fails
 when any arc differs by more than 20 ps, under half the hold uncertainty.
-The slow corner of run 010 is given in the table below, in ns from the edge
+The slow corner of run 012 is given in the table below, in ns from the edge
 at the clock port, without OCV.
 
 =========  ========  ===============  =======  =======  =======  ==================
 Group      Clock     Arc              Model    Block    Diff.    Worst port
 =========  ========  ===============  =======  =======  =======  ==================
-adc_data   adc_clk   setup            -0.780   -0.778   -0.002   ``adc_data[60]``
-adc_data   adc_clk   hold             0.890    0.888    +0.002   ``adc_data[60]``
-ahb_in     fab_clk   setup            1.410    1.420    -0.010   ``ahb_hwdata[1]``
-ahb_in     fab_clk   hold             0.426    0.416    +0.010   ``ahb_hwdata[1]``
-fab_rst_n  fab_clk   setup            1.108    1.115    -0.007   ``fab_rst_n``
+adc_data   adc_clk   setup            -0.779   -0.778   -0.002   ``adc_data[60]``
+adc_data   adc_clk   hold             0.889    0.887    +0.002   ``adc_data[60]``
+ahb_in     fab_clk   setup            1.411    1.421    -0.010   ``ahb_hwdata[1]``
+ahb_in     fab_clk   hold             0.425    0.415    +0.010   ``ahb_hwdata[1]``
+fab_rst_n  fab_clk   setup            1.129    1.136    -0.007   ``fab_rst_n``
 fab_rst_n  fab_clk   hold             0.409    0.402    +0.007   ``fab_rst_n``
-ahb_out    fab_clk   clock to output  7.877    7.867    +0.010   ``ahb_hrdata[22]``
-mac_in     core_clk  setup            0.888    0.889    -0.002   ``mac_tready``
-mac_in     core_clk  hold             0.958    0.956    +0.002   ``mac_tready``
-mac_out    core_clk  clock to output  3.044    3.042    +0.002   ``mac_tlast``
+ahb_out    fab_clk   clock to output  7.878    7.867    +0.010   ``ahb_hrdata[22]``
+mac_in     core_clk  setup            0.882    0.884    -0.002   ``mac_tready``
+mac_in     core_clk  hold             0.961    0.959    +0.002   ``mac_tready``
+mac_out    core_clk  clock to output  3.036    3.034    +0.002   ``mac_tlast``
 =========  ========  ===============  =======  =======  =======  ==================
 
 The scan ports agree as closely. The worst difference per corner is given in

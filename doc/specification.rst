@@ -1108,12 +1108,13 @@ Every flip-flop has an asynchronous reset or none, and all become scan
 flip-flops in the flow. There are eight chains. Chains stay within one clock
 domain because the approved list has no lockup latch. The chains and their
 lengths are given in the table below. The lengths are from the frozen RTL's
-placement in run 010, which has 4,985 scan flip-flops.
+placement in run 010, which has 4,985 scan flip-flops, with the release 1.1
+ECO's five new flip-flops in chain 5 (run 012, 654 flip-flops).
 
 ========= ============ =================================== ======================
 Chains    Clock        Ports                               Flip-flops per chain
 ========= ============ =================================== ======================
-0 to 5    ``core_clk`` ``scan_in[5:0]``, ``scan_out[5:0]`` 649 or 650 (3,897)
+0 to 5    ``core_clk`` ``scan_in[5:0]``, ``scan_out[5:0]`` 649 to 654 (3,902)
 6         ``adc_clk``  ``scan_in[6]``, ``scan_out[6]``     743
 7         ``fab_clk``  ``scan_in[7]``, ``scan_out[7]``     345
 ========= ============ =================================== ======================
@@ -1469,18 +1470,25 @@ window-1 result leaves 4, too few, and the run checks that there are at least
 32 correlators.
 
 The sign-off command's mutant and coverage checks run over all twelve run
-entries. The figures below come from ``signoff run signoff/bbrx.toml --only
-lock,design,bench,mutants,coverage`` at commit edb9647, on four cores. Its
-mutant check took 676 seconds and the whole command 11 minutes 17 seconds.
+entries. The figures below come from the whole sign-off of run 012, on
+``signoff/bbrx.toml`` (release 1.0's RTL and the main bench) and on
+``signoff/bbrx_eco1.toml`` (the patched RTL and bench), on ten cores. The
+mutant check took 921 seconds on the ECO's configuration.
 
-=================================== ====================== =====
-Check                               Result                 Bar
-=================================== ====================== =====
-Mutants drawn over all modules      26 of 30               26
-Mutants drawn in control logic      16 of 20               14
-Lines covered                       99.5% (1,540 of 1,547) 90%
-Branches covered                    98.6% (648 of 657)     90%
-=================================== ====================== =====
+=================================== ====================== ====================== =====
+Check                               Release 1.0            Release 1.1            Bar
+=================================== ====================== ====================== =====
+Mutants drawn over all modules      26 of 30               26 of 30               26
+Mutants drawn in control logic      17 of 20               17 of 20               14
+Lines covered                       99.5% (1,540 of 1,547) 99.5% (1,543 of 1,550) 90%
+Branches covered                    98.6% (648 of 657)     98.6% (650 of 659)     90%
+=================================== ====================== ====================== =====
+
+Mutant 92 of the control draw, which reloads the SFD deadline snapshot in
+every ``fab_clk`` cycle, survived until the run ``command_snapshot`` was
+added. It changes the slot only when a fabric reset falls between the
+core's first edge after an ARM and the next fabric edge, which that run
+places.
 
 No coverage exclusion is used. The four survivors of the draw over all
 modules change nothing that a port can show, for the reasons below.

@@ -19,3 +19,23 @@ bbrx,setup_slack_ns,0.496928
 bbrx,synth_cells,26653
 bbrx,timed_endpoints,22629
 bbrx,wire_length_um,1.62397e+06
+bbrx-eco1,bench_idle_end_ns,33738
+bbrx-eco1,bench_idle_start_ns,6393
+bbrx-eco1,bench_search_cycles,2013
+bbrx-eco1,bench_search_end_ns,57934
+bbrx-eco1,bench_search_passes,8
+bbrx-eco1,bench_search_start_ns,46060
+bbrx-eco1,cell_area_um2,644569
+bbrx-eco1,core_area_um2,1.7739e+06
+bbrx-eco1,die_area_um2,1.8312e+06
+bbrx-eco1,excepted_endpoints,1170
+bbrx-eco1,exceptions,23
+bbrx-eco1,hold_slack_ns,0.045326
+bbrx-eco1,max_delays_ns,47.518
+bbrx-eco1,period_ns,7.518
+bbrx-eco1,power_mw,11.6196
+bbrx-eco1,search_pass_cycles,251.625
+bbrx-eco1,setup_slack_ns,0.497771
+bbrx-eco1,synth_cells,26585
+bbrx-eco1,timed_endpoints,22654
+bbrx-eco1,wire_length_um,1.62735e+06

@@ -10,7 +10,7 @@ over AHB-Lite and as a byte stream to the MAC. It is one flat block of about
 35,000 placed cells and six SRAMs, routed on Metal1 to Metal5 with its supply
 pins on TopMetal1.
 
-![Routed layout of run 010, units shaded along the data flow](runs/010_closure.png)
+![Routed layout of release 1.1 (run 012), units shaded along the data flow](runs/012_eco1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -20,117 +20,151 @@ that decided something are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-The design is **signed off** at level `bbrx`. `make signoff` from a clean
-checkout of commit b0010f5 rebuilt every stage to GDS, ECO included, and
-`signoff run signoff/bbrx.toml` gave SIGNOFF PASS with every check in modes
-`func` and `shift` at the slow, typical and fast corners, DRC and LVS
-included (run 010). Every target script of the project, the timing-model
-check, the scan shift simulation and the cell audit passed on the same
-database. `signoff/pending` holds no row. The figures below are those of run
-010 and of `runs/signoff.csv`.
+This is **release 1.1** of the block, a functional ECO of release 1.0 on its
+signed-off layout. After a core reset the status crossing now holds its first
+snapshot for 16 `core_clk` cycles, so that a short core reset can no longer
+let the fabric take a snapshot that is changing, or pass unseen
+(specification section 4.13, design review R19 to R23). The 1.0 RTL, bench
+and flow scripts are unchanged: the RTL and bench changes are patches in
+`eco/`, and a scripted ECO stage applies the difference to the 1.0 routed
+database.
 
-This is **release 1.0** of the block. After the run above,
-`signoff run signoff/bbrx.toml --release` on the same clean checkout and
-build passed with nothing open (run 011). The commits after b0010f5 add the
-clock gating script to `make targets` and the `make port-slack` report, both
-run on run 010's database, and change documents and run records. No flow
-script, constraint or RTL file changed after b0010f5.
+| Release | Configuration | State |
+|---|---|---|
+| 1.0 | `signoff/bbrx.toml`, level `bbrx` | **signed off**: SIGNOFF PASS in runs 010 and 012, released in run 011 |
+| 1.1 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1` | **signed off**: SIGNOFF PASS in run 012, released in run 013 (`--release`, nothing open) |
+
+In run 012 `make signoff` ran on a clean clone of commit 273b00c with an
+empty build folder and HOME. It rebuilt 1.0 to GDS, byte for byte the
+database of runs 010 and 011, then the ECO on it, built the views from the
+ECO's database, and gave SIGNOFF PASS for `bbrx` (30 checks) and for
+`bbrx-eco1` (32 checks, `frozen` and the planted fault included). The target
+scripts, the timing-model check, the scan shift simulation and the audit
+passed on both, except two steps that stopped on faults of the project's own
+scripts: the floorplan check hung on the ECO's routed database (its wire
+loop waited for the wrong end code) and the ECO's picture rule started the
+1.0 flow in the ECO's folder. Both were fixed (commits 0479074 and 71f59a9)
+and then ran on the same clone and build. Run 013 is `signoff run
+signoff/bbrx_eco1.toml --release` on that build. `signoff/pending` holds no
+row. The figures below are those of run 012 and of `runs/signoff.csv`.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review (R1 to R18) | closed |
+| Specification, interface, design review (R1 to R23) | closed |
 | Reference model and bench cases | closed |
-| RTL, `CORRELATORS` = 32 | frozen at bbdeee7 |
-| Bench, 12 run entries (17 runs) | closed, all pass |
-| Coverage (90% of lines and branches) | passes, 99.5% and 98.6% |
-| Mutants | pass, 26 of 30 over all modules, 16 of 20 in control logic |
-| Constraints for `func` and `shift` | closed |
+| RTL 1.0, `CORRELATORS` = 32 | frozen at bbdeee7 |
+| RTL 1.1 | `eco/eco1_rtl.patch` on the frozen RTL |
+| Bench, 12 run entries | 1.0: 18 runs, 1.1 (`eco/eco1_bench.patch`): 21 runs, all pass |
+| Coverage (90% of lines and branches) | passes, 99.5% and 98.6% on both releases |
+| Mutants | pass, 26 of 30 over all modules, 17 of 20 in control logic on both |
+| Crossing stability checker (`make crossing-check`) | passes on 1.1 RTL, fails on 1.0 RTL as it must |
+| Constraints for `func` and `shift` | closed, unchanged by the ECO |
 | Approved cell list and audit | closed |
-| Floorplan on the frozen outline, power grid, placement, scan chains | closed |
+| Floorplan, power grid, placement, scan chains | closed, unchanged by the ECO but for chain 5 |
 | Clock tree, routing, post-route ECO, fill, GDS | closed |
-| Sign-off (`make signoff`) | SIGNOFF PASS, run 010 |
-| Hand-off views (`make views`) and timing-model check | closed, run 010 |
-| Integration notes | closed |
+| Release 1.1 ECO stage (`make eco1`) | closed, 19 cells added, 3 removed, none moved |
+| Sign-off (`make signoff`) | SIGNOFF PASS for both, run 012 |
+| Hand-off views (`make views`) and timing-model check | closed, release 1.1, run 012 |
+| Integration notes | closed, release 1.1 |
 
 ## Targets and measured results
 
-Every figure comes from run 010 (commit b0010f5), unless its row names
-another source. Timing is signed off with extracted parasitics and 5% OCV,
-setup at the slow corner (1.08 V, 125 C) and hold at every corner.
+Every figure is release 1.1's, from run 012 (commit 273b00c, ECO database),
+unless its row names another source. Timing is signed off with extracted
+parasitics and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at
+every corner. Release 1.0's figures are those of run 010.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` setup, `func` | 7.518 ns (133 MHz), 3% uncertainty | +0.497 ns | signoff, slow |
-| `adc_clk` setup, `func` | 40 ns (25 MHz) | +19.751 ns | signoff, slow |
+| `core_clk` setup, `func` | 7.518 ns (133 MHz), 3% uncertainty | +0.498 ns | signoff, slow |
+| `adc_clk` setup, `func` | 40 ns (25 MHz) | +19.752 ns | signoff, slow |
 | `fab_clk` setup, `func` | 20 ns (50 MHz) | +1.522 ns | signoff, slow |
-| Shift clocks setup, `shift` | 40 ns (25 MHz) | `core_clk` +19.637, `adc_clk` +21.751, `fab_clk` +14.922 ns | signoff, slow |
-| Hold, both modes | 0 ns, 50 ps uncertainty | slow +0.185, typical +0.110, fast +0.037 ns | signoff |
-| ADC word input | 18 ns on `adc_clk` | constrained at 18 ns; port paths setup +19.751 ns, hold +0.069 ns | signoff sdc, `make port-slack` |
-| AHB-Lite inputs and outputs | 10 ns on `fab_clk` | constrained at 10 ns; setup +5.822 ns in, +1.522 ns out (SRAM read to `ahb_hrdata`); hold +0.105 ns in, +0.217 ns out | signoff sdc, `make port-slack` |
-| MAC stream inputs and outputs | 3.0 ns on `core_clk` | constrained at 3.0 ns; setup +1.129 ns in, +2.647 ns out; hold +0.186 ns in, +0.279 ns out | signoff sdc, `make port-slack` |
-| Full scan | every flip-flop on a chain | 8 chains, 4,985 of 4,985 flip-flops | `make check-floorplan`, `make scan-shift` |
-| Clock gating | gates throughout | 4,854 of 4,985 flip-flops behind a gate (97.4%) | `make clock-gating` on run 010's database |
-| Idle standard-cell power | at most 15% of search power | 12.20% (3.727 of 30.555 mW) | `make idle-power` |
-| Core clock insertion delay | at most 2.7 ns | 2.241 ns over 3,903 sinks, SRAM clock pins included | `make insertion-delay` |
-| Hold buffers | under 8% of cell area | 2.03% (1,752 buffers) | `make hold-buffer-area` |
-| Instances outside the approved list | 0 | 0 | `make audit` |
-| Static IR drop | at most 2% per rail | VDD 0.060%, VSS 0.093% | signoff ir |
-| Starting utilisation | 52% | 51.99% | `make check-floorplan` |
-| Outline | frozen, aspect about 1.3 | die 1,537.92 x 1,190.70 um (1,831,201 um2), core 1,518.72 x 1,168.02 um (1.300) | signoff goals, `make check-floorplan` |
+| Shift clocks setup, `shift` | 40 ns (25 MHz) | `core_clk` +19.643, `adc_clk` +21.752, `fab_clk` +14.922 ns | signoff, slow |
+| Hold, both modes | 0 ns, 50 ps uncertainty | slow +0.186, typical +0.108, fast +0.045 ns | signoff |
+| ADC word input | 18 ns on `adc_clk` | constrained at 18 ns; port paths PORTADC | signoff sdc, `make eco1-port-slack` |
+| AHB-Lite inputs and outputs | 10 ns on `fab_clk` | constrained at 10 ns; PORTAHB | signoff sdc, `make eco1-port-slack` |
+| MAC stream inputs and outputs | 3.0 ns on `core_clk` | constrained at 3.0 ns; PORTMAC | signoff sdc, `make eco1-port-slack` |
+| Full scan | every flip-flop on a chain | 8 chains, 4,990 of 4,990 flip-flops | `make check-floorplan`, `make eco1-scan-shift` |
+| Clock gating | gates throughout | 4,854 of 4,990 flip-flops behind a gate (97.3%) | `make clock-gating` |
+| Idle standard-cell power | at most 15% of search power | 12.44% (3.810 of 30.638 mW) | `make idle-power` |
+| Core clock insertion delay | at most 2.7 ns | 2.241 ns over 3,908 sinks, SRAM clock pins included | `make insertion-delay` |
+| Hold buffers | under 8% of cell area | 2.03% (1,753 buffers) | `make hold-buffer-area` |
+| Instances outside the approved list | 0 | 0 | `make eco1-audit` |
+| Static IR drop | at most 2% per rail | VDD 0.064%, VSS 0.093% | signoff ir |
+| Starting utilisation | 52% | 51.99% (1.0 floorplan, kept) | `make check-floorplan` |
+| Outline | frozen, aspect about 1.3 | die 1,537.92 x 1,190.70 um (1,831,201 um2), core 1,518.72 x 1,168.02 um (1.300), unchanged | signoff goals and frozen |
 | DRC and LVS | clean | DRC 0 (main rules), LVS clean | signoff decks |
-| Placed cells | about 31,000 | 35,269 standard cells and 1,471 antenna diodes | signoff placement |
+| Placed cells | about 31,000 | 35,285 standard cells and 1,472 antenna diodes | signoff placement, database count |
+| ECO size | own goals | 19 cells added (at most 40), 0 moved (at most 0), 254 nets rerouted (at most 500) | signoff frozen, goals |
 | Full search | at most 2,800 cycles | 2,013 cycles | bench workload |
 | Search pass | at most 256 cycles | 251.6 cycles (8 passes) | bench workload |
 
 The placed count is above the plan's 31,000 by the scan enable tree, the
 clock tree, hold buffers and the port buffers, which the sizing of run 002
 left out. The locked limit allows 62,000. Rows whose source is a make
-target come from the project's own scripts, listed under Use.
+target come from the project's own scripts, listed under Use, run on the
+ECO's database by `make eco1-targets`.
 
 ## Release notes
 
-Release 1.0 hands over the routed, filled and streamed block of run 010 with
-its views (`make views`): GDS, routed netlist with and without supply pins,
-SPEF and stand-alone SDC of each mode at the three corners, the abstract LEF
-and a Liberty timing model of each corner. The LEF and the three models are
-committed under `views/`. The integration notes give the pins, supply feed,
-clock insertion, port budgets, reset order, scan, SRAM ties, layers, cell
-list and power.
+Release 1.1 hands over the ECO's routed, filled and streamed block of run
+012 with its views (`make views`, now built from the ECO's database). The
+abstract LEF is unchanged from 1.0. The three Liberty models are rebuilt,
+and a few AHB input constraints moved by up to 4 ps. The integration notes
+give the release 1.1 figures.
 
-Closed since run 009:
+Changed in 1.1:
 
-- Fast-corner hold on four address pins of packet buffer 1, by hold repair
-  on extracted parasitics in a post-route ECO stage (run 010).
-- The slew and load limits of three SRAM pins, by a driver beside each pin;
-  every SRAM pin now keeps at least 7% margin to its Liberty limit.
-- The outline is fixed in the floorplan stage and held by its check.
-- The hand-off views are built and checked; the timing models agree with
-  the routed block within 10.1 ps at every corner.
+- After a core reset the core holds alive low and launches no status
+  snapshot for 16 `core_clk` cycles. The first snapshot leaves at the 19th
+  `core_clk` edge after `core_rst_n` rises, and core ready returns about
+  0.2 us after the release (1.0: about 0.1 us). Every core reset, however
+  short, now opens the ERROR window and sets IRQ_STATUS[3]. No STATUS copy can
+  mix fields, the slot-end flag is no longer set by a core reset, and CTRL
+  busy reads 0 when core ready returns, also after a reset that cut a
+  command.
+- Five flip-flops and 13 gates were added by the ECO stage on the 1.0
+  layout, with one hold buffer. The five flip-flops join scan chain 5, which
+  grows from 649 to 654.
+- The chip should release `fab_rst_n` at least 19 `core_clk` and five
+  `fab_clk` cycles after `core_rst_n` (integration notes, section 5).
+
+Closed since 1.0:
+
+- The open item of specification section 11 on short core resets, by the
+  fix above and the runs `core_reset_sweep`, `core_reset_command` and
+  `core_reset_ready`, which fail on the 1.0 RTL.
+- Mutant 92 of the control draw (the SFD deadline snapshot reloaded in every
+  `fab_clk` cycle) is caught by the new main-bench run `command_snapshot`.
 
 Known and left:
 
-- Mutant survivors 2, 13, 14 and 21 of the draw over all modules, and 92,
-  96, 97 and 112 of the control draw, change nothing that a port can show, for
+- Mutant survivors 2, 13, 14 and 21 of the draw over all modules, and 96,
+  97 and 112 of the control draw, change nothing that a port can show, for
   the reasons in specification section 10. The run that catches mutant 27
   rests on exact cycle alignment and is fragile.
 - Open items of specification section 11: scan capture is neither simulated
-  nor covered by patterns, the window schedule and the status round trip
-  rest on estimates, and a core reset shorter than about 30 ns that cuts a
-  status handshake can let the fabric take a mixed status snapshot
-  (untested).
+  nor covered by patterns, and the window schedule and the status round trip
+  rest on estimates. The status crossing's behaviour after a short core reset
+  is tested in RTL, and in the ECO's netlist without the stability checker;
+  the routed crossing wires were not simulated with their delays.
 - Estimates: the kit's extraction rules are nominal only, so the slow and
   fast corners take the extracted capacitance times 1.12 and 0.88. The IR
   drop assumes the chip's TopMetal2 straps of integration notes section 2.2
   and the workload's average power; the drop while searching was not
   analysed.
 - DRC ran the kit's main rules without the extra rules, as at a release of
-  this size, and without density; the extra rules last ran in run 008 with
-  no marker. Metal fill is the chip's.
+  this size, and without density. Metal fill is the chip's.
 - The timing models carry no OCV and one clock-to-output table an edge, so
   the chip's hold check on `ahb_hrdata` is optimistic (integration notes,
   section 11.1). The SRAM arrays have no BIST or scan access from the ports.
-- Placed standard cells are 35,269 against the plan's 31,000 (limit 62,000),
-  and the clock network takes 6.92 of the workload's 11.55 mW.
+- The ECO's worst recovery path of the core reset fell from +2.682 to
+  +1.345 ns, through the reset branches that took the new flip-flops.
+- Placed standard cells are 35,285 against the plan's 31,000 (limit 62,000),
+  and the clock network takes 6.97 of the workload's 11.62 mW.
+
+Release 1.0 (run 010, commit b0010f5) stays buildable: `make signoff`
+rebuilds it first and signs it off with `signoff/bbrx.toml`.
 
 ## Tools
 
@@ -154,35 +188,57 @@ self-test, synthesis, the floorplan, power grid and placement stages with
 their checks and self-tests, the floorplan and scan chain check with its
 self-tests, the scan shift simulation on the placed netlist with its
 self-test, the shift constraint check, the pin table generator's self-test,
-`signoff run --early` on the placed database, and `signoff run signoff/bbrx.toml --only
-lock,design,bench,mutants,coverage`. `.ci/run` installs what it needs and
-calls it.
+`signoff run --early` on the placed database, `signoff run signoff/bbrx.toml --only
+lock,design,bench,mutants,coverage`, the release 1.1 source copy and its
+synthesis with the netlist difference's self-test, `signoff run
+signoff/bbrx_eco1.toml --only lock,design,bench`, and the crossing stability
+checker on the 1.1 RTL and, where it must fail, on the 1.0 RTL. `.ci/run`
+installs what it needs and calls it. A dry run on a clean clone with an empty
+HOME took 20.5 minutes (commit 273b00c).
 
     make signoff
 
-rebuilds every stage from the checkout to GDS, the post-route ECO stage
-included, builds the views, runs `signoff run signoff/bbrx.toml` with every
-check and `--record` into `runs/signoff.csv`, then the project's own target
-scripts (`make targets`), the timing-model check, the scan shift simulation
-on the final netlist, the cell audit and the layout picture. Every part runs
-even when one before it fails, and the target fails if any did. In run 010
-the flow took 42 minutes on eight threads and the sign-off command 12 minutes
-on twelve cores.
+rebuilds every stage of release 1.0 from the checkout to GDS, the post-route
+ECO stage included, then the release 1.1 ECO on its database (`make eco1`),
+builds the views from the ECO's database, and runs `signoff run` with every
+check and `--record` into `runs/signoff.csv` on `signoff/bbrx.toml` and then
+on `signoff/bbrx_eco1.toml`. Beside each it runs the project's own target
+scripts on the same release (`make targets`, `make eco1-targets`). Then come
+the timing-model check, the scan shift simulation on both final netlists,
+the cell audit of both and the layout pictures. Every part runs even when
+one before it fails, and the target fails if any did. In run 012 the 1.0
+flow took 51 minutes on eight threads (beside a CI run for its first 20),
+the ECO 16 minutes, and each sign-off command about 17 minutes on ten
+cores.
+
+The ECO is built by `make eco1-src` (the frozen sources copied and patched
+with `eco/eco1_rtl.patch` and `eco/eco1_bench.patch`), `make eco1-synth`
+(the flow's synthesis of the copy), the netlist difference
+`scripts/eco_diff.py`, `make eco1-patch` (`flow/eco1.tcl` on 1.0's final
+database) and `make eco1` (the 1.0 final stage on the result, in
+`build/eco1/flow`). `make eco-diff-selftest` shows the difference empty on
+one netlist and stopping on a changed clock. `make crossing-check` and
+`make crossing-check-1v0` run the bench with the crossing stability checker
+bound into both snapshot registers.
 
 The project's own target scripts are `make insertion-delay`,
 `hold-buffer-area`, `clock-gating`, `four-state`, `idle-power` and
 `check-floorplan`, run together by `make targets`; `make targets-selftest`
 shows each of the first five failing on a bad copy of the database or
 netlist. `make port-slack` reports the worst path through each interface's
-ports. Other targets: `make cells`, `synth`, `floorplan`, `pdn`, `place`,
-`cts`, `grt`, `route`, `eco`, `final`, `picture`, `views`, `pin-table`,
-`ir-drop`, `audit`, `bench`, `early`, `model`, `scan-shift`. A stage is
+ports. The same scripts run on the ECO's database as `make eco1-targets`,
+`eco1-port-slack`, `eco1-scan-shift`, `eco1-audit` and `eco1-picture`. Other
+targets: `make cells`, `synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
+`route`, `eco`, `final`, `picture`, `views`, `pin-table`, `ir-drop`, `audit`,
+`bench`, `eco1-bench`, `early`, `model`, `scan-shift`. A stage is
 rebuilt when the content of its inputs changes. `build/` holds every result
 and can be a link to a cache folder.
 
-    make views
+    make views FLOW_BUILD=build/eco1/flow
 
-writes the hand-off views of the final database into `build/views`: the GDS,
+writes the hand-off views of release 1.1's final database into
+`build/views` (`make signoff` does this; without the setting the views come
+from release 1.0's database): the GDS,
 the routed netlist with and without supply pins, the SPEF and a stand-alone
 SDC of each mode at the slow, typical and fast corners, the abstract LEF and
 a Liberty timing model of each corner. Each is a target of its own
@@ -206,7 +262,8 @@ fast model with slow delays. The abstract and the models are committed under
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis script and the OpenROAD stages to GDS |
 | `scripts/` | approved cell list, audit, floorplan, stage and target scripts |
-| `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `signoff/` | sign-off configurations of both releases, locked limits, feed points and open items |
+| `eco/` | the release 1.1 patches of the RTL and the bench |
 | `views/` | abstract LEF and Liberty timing models for the chip (generated) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and a record of each run that decided something |
