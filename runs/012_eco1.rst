@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 012: functional ECO of the status crossing, release 1.1
-==========================================================
+===========================================================
 
 1 Change
 ========
@@ -241,8 +241,29 @@ the first leaf net with room in name order, not the nearest one. Both stay insid
 (recovery slack positive, clock slew under 150 ps) but are the ECO's cost.
 Idle power rose with the bench's idle interval, which starts 160 ns later.
 
-6 Not checked
-=============
+6 Port paths
+============
+
+``make eco1-port-slack`` on the ECO's final database reports the worst path
+through each interface's ports, setup at the slow corner and hold at the
+fast corner, in the table below. Against run 010 only the AHB setup input
+(+5.822 ns) and the MAC setup input (+1.129 ns) moved, by under 10 ps.
+
+=========  ========  ==========  =========  ==========  =========
+Interface  Budget    Setup in    Hold in    Setup out   Hold out
+=========  ========  ==========  =========  ==========  =========
+ADC        18 ns     +19.752 ns  +0.069 ns
+AHB        10 ns     +5.814 ns   +0.105 ns  +1.522 ns   +0.217 ns
+MAC        3.0 ns    +1.135 ns   +0.186 ns  +2.647 ns   +0.279 ns
+=========  ========  ==========  =========  ==========  =========
+
+``make views`` built the views from the ECO's database. The abstract equals
+release 1.0's, the six stand-alone SDC files read back within 0.5 ps, and
+``make check-model`` passed with a worst difference of 10.1, 9.8 and 8.0 ps
+at the slow, typical and fast corners, as in run 010.
+
+7 Not checked
+==============
 
 The crossing checker runs on RTL only; on the ECO netlist the three new runs
 pass under the sign-off command's gate simulation without it. Zero-delay

@@ -149,7 +149,7 @@ starting point of the crossing fix.
      - 636,557
      - 012_eco1.rst
    * - 013
-     - release 1.1 (``--release`` on ``bbrx_eco1.toml``)
+     - release 1.1 (``--release`` on ``bbrx_eco1.toml``), SIGNOFF PASS
      - 71f59a9
      - +0.498 ns
      - 0

@@ -44,8 +44,11 @@ passed on both, except two steps that stopped on faults of the project's own
 scripts: the floorplan check hung on the ECO's routed database (its wire
 loop waited for the wrong end code) and the ECO's picture rule started the
 1.0 flow in the ECO's folder. Both were fixed (commits 0479074 and 71f59a9)
-and then ran on the same clone and build. Run 013 is `signoff run
-signoff/bbrx_eco1.toml --release` on that build. `signoff/pending` holds no
+and then ran on the same clone and build. Run 013, `signoff run
+signoff/bbrx_eco1.toml --release` on that build at commit 71f59a9, gave
+SIGNOFF PASS with 33 checks and nothing open. No clean-clone `make signoff`
+was run at a commit after 273b00c; the commits since then change the two
+scripts above, documents and records. `signoff/pending` holds no
 row. The figures below are those of run 012 and of `runs/signoff.csv`.
 
 | Item | State |
@@ -81,9 +84,9 @@ every corner. Release 1.0's figures are those of run 010.
 | `fab_clk` setup, `func` | 20 ns (50 MHz) | +1.522 ns | signoff, slow |
 | Shift clocks setup, `shift` | 40 ns (25 MHz) | `core_clk` +19.643, `adc_clk` +21.752, `fab_clk` +14.922 ns | signoff, slow |
 | Hold, both modes | 0 ns, 50 ps uncertainty | slow +0.186, typical +0.108, fast +0.045 ns | signoff |
-| ADC word input | 18 ns on `adc_clk` | constrained at 18 ns; port paths PORTADC | signoff sdc, `make eco1-port-slack` |
-| AHB-Lite inputs and outputs | 10 ns on `fab_clk` | constrained at 10 ns; PORTAHB | signoff sdc, `make eco1-port-slack` |
-| MAC stream inputs and outputs | 3.0 ns on `core_clk` | constrained at 3.0 ns; PORTMAC | signoff sdc, `make eco1-port-slack` |
+| ADC word input | 18 ns on `adc_clk` | constrained at 18 ns; port paths setup +19.752 ns, hold +0.069 ns | signoff sdc, `make eco1-port-slack` |
+| AHB-Lite inputs and outputs | 10 ns on `fab_clk` | constrained at 10 ns; setup +5.814 ns in, +1.522 ns out (SRAM read to `ahb_hrdata`); hold +0.105 ns in, +0.217 ns out | signoff sdc, `make eco1-port-slack` |
+| MAC stream inputs and outputs | 3.0 ns on `core_clk` | constrained at 3.0 ns; setup +1.135 ns in, +2.647 ns out; hold +0.186 ns in, +0.279 ns out | signoff sdc, `make eco1-port-slack` |
 | Full scan | every flip-flop on a chain | 8 chains, 4,990 of 4,990 flip-flops | `make check-floorplan`, `make eco1-scan-shift` |
 | Clock gating | gates throughout | 4,854 of 4,990 flip-flops behind a gate (97.3%) | `make clock-gating` |
 | Idle standard-cell power | at most 15% of search power | 12.44% (3.810 of 30.638 mW) | `make idle-power` |
@@ -193,8 +196,9 @@ lock,design,bench,mutants,coverage`, the release 1.1 source copy and its
 synthesis with the netlist difference's self-test, `signoff run
 signoff/bbrx_eco1.toml --only lock,design,bench`, and the crossing stability
 checker on the 1.1 RTL and, where it must fail, on the 1.0 RTL. `.ci/run`
-installs what it needs and calls it. A dry run on a clean clone with an empty
-HOME took 20.5 minutes (commit 273b00c).
+installs what it needs and calls it. Dry runs on a clean clone with an empty
+HOME passed in 20.5 minutes (commit 273b00c) and in 42 minutes on a machine
+busy with a sign-off run (commit 0479074).
 
     make signoff
 
