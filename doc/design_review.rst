@@ -16,12 +16,12 @@ because the design already holds.
 
 Release 1.1 changes the status crossing as a functional ECO (specification
 section 4.13). R19 is the fault that the ECO fixes. Before the RTL patch, the
-proposed change and specification sections 4.13 and 5.3 were given to a
-reviewer who had no part in the fix, who worked core resets of 0.1 to 100 ns
-at every phase and point of the round trip, a fabric reset at the same time,
-power-on in six orders, a command in flight and a second core reset during
-the recovery, in simulations of the patched module with a metastability
-model. That review gave R20 to R23. R20 and R21 changed the fix from an
+proposed change was reviewed against specification sections 4.13 and 5.3
+alone, independently of its design. Core resets of 0.1 to 100 ns at every
+phase and point of the round trip, a fabric reset at the same time, power-on
+in six orders, a command in flight and a second core reset during the
+recovery were worked in simulations of the patched module with a
+metastability model. That review gave R20 to R23. R20 and R21 changed the fix from an
 8-cycle to a 16-cycle hold, and R22 and R23 changed the documents and the
 code comment.
 

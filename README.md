@@ -57,7 +57,7 @@ row. The figures below are those of run 012 and of `runs/signoff.csv`.
 | Reference model and bench cases | closed |
 | RTL 1.0, `CORRELATORS` = 32 | frozen at bbdeee7 |
 | RTL 1.1 | `eco/eco1_rtl.patch` on the frozen RTL |
-| Bench, 12 run entries | 1.0: 18 runs, 1.1 (`eco/eco1_bench.patch`): 21 runs, all pass |
+| Bench, 12 run entries | 1.0: 19 runs, 1.1 (`eco/eco1_bench.patch`): 22 runs, all pass |
 | Coverage (90% of lines and branches) | passes, 99.5% and 98.6% on both releases |
 | Mutants | pass, 26 of 30 over all modules, 17 of 20 in control logic on both |
 | Crossing stability checker (`make crossing-check`) | passes on 1.1 RTL, fails on 1.0 RTL as it must |
