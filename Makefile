@@ -135,9 +135,11 @@ $(POWER_SOURCES): $(FLOW_DIR)/3_pdn.odb flow/common.tcl flow/feeds.tcl scripts/p
 # checkout, then the 1.1 ECO on its database. The hand-off views come from the
 # ECO's final database. The command runs with every check on each release in
 # turn and records its figures in runs/, while the project's own target
-# scripts run beside it on the same release. Then the timing model check, the
-# scan shift simulation, the cell audit and the layout pictures. Every part
-# runs even when one before it fails, and the target fails if any did.
+# scripts run beside it on the same release. Then the timing model check in
+# both modes at every corner, with its failures on a bad reading and on
+# release 1.1's models, the scan shift simulation, the cell audit and the
+# layout pictures. Every part runs even when one before it fails, and the
+# target fails if any did.
 SIGNOFF_OUT      = build/signoff/bbrx
 ECO1_SIGNOFF_OUT = build/signoff/bbrx-eco1
 SIGNOFF_CORES    = 10
@@ -153,6 +155,7 @@ signoff: cells final power-sources eco1
 	signoff run signoff/bbrx_eco1.toml -j $(SIGNOFF_CORES) --record --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	wait; cat $(ECO1_DIR)/targets.log; test "$$(cat $(ECO1_DIR)/targets.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory -j 3 check-model FLOW_BUILD=$(ECO1_FLOW) || status=1; \
+	$(MAKE) --no-print-directory check-model-selftest check-model-1v1 FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
 	$(MAKE) --no-print-directory audit || status=1; \

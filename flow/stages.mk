@@ -224,7 +224,7 @@ RUN_VIEW       = FLOW_VIEWS=$(VIEWS_DIR) $(OPENROAD) -threads $(VIEW_THREADS) -n
 VIEW_NETLISTS  = $(VIEWS_DIR)/bbrx.v $(VIEWS_DIR)/bbrx_power.v
 VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(corner).spef)
 VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(mode)_$(corner).sdc))
-VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bbrx_$(corner).lib)
+VIEW_LIBERTY   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(VIEWS_DIR)/bbrx_$(mode)_$(corner)_$(side).lib)))
 
 .PHONY: views views-gds views-netlist views-spef views-sdc views-lef views-liberty views-selftest
 views: views-gds views-netlist views-spef views-sdc views-lef views-liberty
@@ -288,72 +288,95 @@ $(VIEWS_DIR)/bbrx.lef: $(VIEWS_DIR)/abstract.inputs
 	{ echo "# bbrx.lef, written by make views-lef from the final database"; cat $(VIEWS_DIR)/abstract/bbrx.lef; } > $@
 	CHECK_ABSTRACT=$@ $(RUN_VIEW) -log $(VIEWS_DIR)/logs/check_abstract.log scripts/check_abstract.tcl
 
-# Timing model of each corner, one corner a session. It takes the input slews
-# that the functional SDC view of its corner records.
-LIBERTY_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl flow/view_liberty.tcl $(FLOW_SDC)
+# Early and late timing models of each mode and corner, one corner a
+# session. They take the input slews that the functional SDC view of their
+# corner records.
+LIBERTY_VIEW_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl flow/view_liberty.tcl
 
 define liberty_view
-$(VIEWS_DIR)/liberty/bbrx_$(1).inputs: $(LIBERTY_VIEW_SCRIPTS) $(VIEWS_DIR)/bbrx_func_$(1).sdc FORCE
-	$$(call inputs_hash,$(LIBERTY_VIEW_SCRIPTS) $(VIEWS_DIR)/bbrx_func_$(1).sdc $(FINAL_DB) $(call FINAL_SPEF,$(1)))
+$(VIEWS_DIR)/liberty/bbrx_$(1)_$(2).inputs: $(LIBERTY_VIEW_SCRIPTS) constraints/bbrx_$(1).sdc $(VIEWS_DIR)/bbrx_func_$(2).sdc FORCE
+	$$(call inputs_hash,$(LIBERTY_VIEW_SCRIPTS) constraints/bbrx_$(1).sdc $(VIEWS_DIR)/sdc/bbrx_func_$(2).slews $(FINAL_DB) $(call FINAL_SPEF,$(2)))
 
-$(VIEWS_DIR)/bbrx_$(1).lib: $(VIEWS_DIR)/liberty/bbrx_$(1).inputs
+$(VIEWS_DIR)/bbrx_$(1)_$(2)_early.lib $(VIEWS_DIR)/bbrx_$(1)_$(2)_late.lib &: $(VIEWS_DIR)/liberty/bbrx_$(1)_$(2).inputs
 	@mkdir -p $(VIEWS_DIR)/logs
-	FLOW_VIEW_CORNER=$(1) $$(RUN_VIEW) -log $(VIEWS_DIR)/logs/liberty_$(1).log flow/view_liberty.tcl
-	{ echo "/* bbrx_$(1).lib, written by make views-liberty from the final database */"; \
-	  cat $(VIEWS_DIR)/liberty/bbrx_$(1).lib; } > $$@
+	FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$(2) $$(RUN_VIEW) -log $(VIEWS_DIR)/logs/liberty_$(1)_$(2).log flow/view_liberty.tcl
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(corner))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------
 # Timing model check
 # ----------------------------------------------------------------
 
-# The block's own port figures at each corner, then the model of that corner
-# around a test top, compared arc by arc. Every corner runs, and any miss
-# fails the target at the end.
+# A test top times the block's ports flat, with the routed netlist and its
+# parasitics, in each mode and corner. The same top around the models, read
+# as the integration notes give it, must be no more than 20 ps optimistic on
+# any check. Every mode and corner runs, and any miss fails the target at
+# the end.
 CHECK_MODEL_DIR     = $(VIEWS_DIR)/check_model
-CHECK_MODEL_SCRIPTS = $(FLOW_SCRIPTS) flow/views_common.tcl scripts/check_model.tcl $(FLOW_SDC)
-CHECK_MODEL_BLOCK   = $(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/block_$(corner).txt)
+CHECK_MODEL_SCRIPTS = flow/common.tcl flow/views_common.tcl scripts/check_model.tcl
+CHECK_MODEL_FLAT    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/flat_$(mode)_$(corner).txt))
+RUN_CHECK_MODEL     = FLOW_VIEWS=$(VIEWS_DIR) sta -threads $(VIEW_THREADS) -no_init -exit scripts/check_model.tcl
 
-define model_block
-$(CHECK_MODEL_DIR)/block_$(1).inputs: $(CHECK_MODEL_SCRIPTS) FORCE
-	$$(call inputs_hash,$(CHECK_MODEL_SCRIPTS) $(FINAL_DB) $(call FINAL_SPEF,$(1)))
-
-$(CHECK_MODEL_DIR)/block_$(1).txt: $(CHECK_MODEL_DIR)/block_$(1).inputs
-	CHECK_SIDE=block CHECK_CORNER=$(1) $$(RUN_VIEW) -log $(CHECK_MODEL_DIR)/block_$(1).log scripts/check_model.tcl
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_block,$(corner))))
-
-# Prints the check's own lines of one corner's log, which must end in a verdict
+# Prints the check's own lines of a log, which must hold a verdict
 define model_lines
-{ grep -v '^\[' $(1); grep -q '^check_model [a-z]*: [A-Z]*' $(1) || { echo "check_model: no verdict in $(1)"; false; }; }
+{ awk '/^Models /{shown = 1} shown || /^(check_model|Error)/' $(1); \
+  grep -q '^check_model [a-z]* [a-z]*: [A-Z]*' $(1) || { echo "check_model: no verdict in $(1)"; false; }; }
 endef
 
-.PHONY: check-model check-model-selftest
-check-model: $(VIEW_LIBERTY) $(VIEWS_DIR)/bbrx.lef $(CHECK_MODEL_BLOCK)
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	  log=$(CHECK_MODEL_DIR)/model_$$corner.log; \
-	  CHECK_CORNER=$$corner $(RUN_VIEW) scripts/check_model.tcl > $$log 2>&1 || status=1; \
+define model_flat
+$(CHECK_MODEL_DIR)/flat_$(1)_$(2).inputs: $(CHECK_MODEL_SCRIPTS) $(VIEWS_DIR)/bbrx.v $(VIEWS_DIR)/bbrx_$(2).spef FORCE
+	$$(call inputs_hash,$(CHECK_MODEL_SCRIPTS) $(VIEWS_DIR)/bbrx.v $(VIEWS_DIR)/bbrx_$(2).spef)
+
+$(CHECK_MODEL_DIR)/flat_$(1)_$(2).txt: $(CHECK_MODEL_DIR)/flat_$(1)_$(2).inputs
+	CHECK_SIDE=flat CHECK_MODE=$(1) CHECK_CORNER=$(2) $(RUN_CHECK_MODEL) > $(CHECK_MODEL_DIR)/flat_$(1)_$(2).log 2>&1 \
+	  || { $(call model_lines,$(CHECK_MODEL_DIR)/flat_$(1)_$(2).log); exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_flat,$(mode),$(corner)))))
+
+.PHONY: check-model check-model-selftest check-model-1v1
+check-model: $(VIEW_LIBERTY) $(CHECK_MODEL_FLAT)
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  log=$(CHECK_MODEL_DIR)/model_$${mode}_$$corner.log; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(RUN_CHECK_MODEL) > $$log 2>&1 || status=1; \
 	  $(call model_lines,$$log) || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
-# A fast model with the slow corner's delays, written from the slow scene of a
-# session with both corners loaded, must fail the check
-MODEL_CASE = tests/cases/model_fast_with_slow
+# The late model given to the hold side must fail the check
+MODEL_CASE = tests/cases/model_late_for_hold
 
-check-model-selftest: $(VIEWS_DIR)/bbrx.lef $(VIEWS_DIR)/bbrx_fast.lib $(CHECK_MODEL_DIR)/block_fast.txt
-	@mkdir -p $(CHECK_MODEL_DIR)/selftest
-	CHECK_CASE_LIB=$(CHECK_MODEL_DIR)/selftest/bbrx_fast.lib $(RUN_VIEW) \
-	  -log $(CHECK_MODEL_DIR)/selftest/write_model.log $(MODEL_CASE)/write_model.tcl
-	@log=$(CHECK_MODEL_DIR)/selftest/check.log; status=0; \
-	CHECK_CORNER=fast CHECK_MODEL_LIB=$(CHECK_MODEL_DIR)/selftest/bbrx_fast.lib \
-	  $(RUN_VIEW) scripts/check_model.tcl > $$log 2>&1 || status=$$?; \
+check-model-selftest: $(VIEWS_DIR)/bbrx_func_fast_late.lib $(CHECK_MODEL_DIR)/flat_func_fast.txt
+	@log=$(CHECK_MODEL_DIR)/selftest_late_for_hold.log; status=0; \
+	CHECK_MODE=func CHECK_CORNER=fast CHECK_EARLY_LIB=$(VIEWS_DIR)/bbrx_func_fast_late.lib \
+	  $(RUN_CHECK_MODEL) > $$log 2>&1 || status=$$?; \
 	$(call model_lines,$$log); \
 	if [ $$status -ne 1 ]; then echo "check-model-selftest: exit $$status on $(MODEL_CASE), expected 1"; exit 1; fi; \
 	while read -r line; do \
 	  grep -qF "$$line" $$log || { echo "check-model-selftest: no '$$line' in $$log"; exit 1; }; \
 	done < $(MODEL_CASE)/expected; \
 	echo "check-model-selftest: the check failed on $(MODEL_CASE), as it must"
+
+# Release 1.1's models, one a corner, read as its notes gave them (one file
+# for both sides, under the chip's derates), must fail the check with the
+# lines of the case
+RELEASE_1V1_COMMIT = adc65b6
+MODEL_1V1_CASE     = tests/cases/model_release_1v1
+
+check-model-1v1: $(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/flat_func_$(corner).txt)
+	@mkdir -p $(CHECK_MODEL_DIR)/release_1v1
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  lib=$(CHECK_MODEL_DIR)/release_1v1/bbrx_$$corner.lib; \
+	  git show $(RELEASE_1V1_COMMIT):views/bbrx_$$corner.lib > $$lib || exit 1; \
+	  log=$(CHECK_MODEL_DIR)/release_1v1/model_func_$$corner.log; result=0; \
+	  CHECK_MODE=func CHECK_CORNER=$$corner CHECK_READING=single CHECK_LIB=$$lib \
+	    $(RUN_CHECK_MODEL) > $$log 2>&1 || result=$$?; \
+	  $(call model_lines,$$log); \
+	  if [ $$result -ne 1 ]; then echo "check-model-1v1: exit $$result at the $$corner corner, expected 1"; status=1; fi; \
+	  while read -r line; do \
+	    grep -qF "$$line" $$log || { echo "check-model-1v1: no '$$line' at the $$corner corner"; status=1; }; \
+	  done < $(MODEL_1V1_CASE)/expected_$$corner; \
+	done; \
+	test $$status = 0 && echo "check-model-1v1: release 1.1's models failed the check at every corner, as they must"; \
+	exit $$status
 
 # ----------------------------------------------------------------
 # View checks on bad inputs

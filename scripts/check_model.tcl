@@ -1,459 +1,743 @@
 # ----------------------------------------------------------------
-# check_model.tcl  -  timing model arcs against the routed block
+# check_model.tcl  -  timing models against flat timing in a test top
 # ----------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] .. flow views_common.tcl]
 
+set mode      [flow_setting CHECK_MODE func]
 set corner    [flow_setting CHECK_CORNER slow]
 set side      [flow_setting CHECK_SIDE model]
 set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]
-set model_lib [flow_setting CHECK_MODEL_LIB $views_dir/${top_module}_$corner.lib]
-set model_lef [flow_setting CHECK_MODEL_LEF $views_dir/$top_module.lef]
 set work_dir  [flow_setting CHECK_WORK $views_dir/check_model]
-set block_figures $work_dir/block_$corner.txt
+set netlist   [flow_setting CHECK_NETLIST $views_dir/$top_module.v]
+set spef      [flow_setting CHECK_SPEF $views_dir/${top_module}_$corner.spef]
+set flat_figures $work_dir/flat_${mode}_$corner.txt
+set top_verilog  $work_dir/model_top_${mode}_$corner.v
 file mkdir $work_dir
 
-# Largest difference allowed between an arc of the model and the block: under
-# half the specification's 50 ps hold uncertainty, so that an error of the
-# model cannot take up the chip's hold margin
+# How the chip reads the models. "pair" is the reading of the integration
+# notes: the late model with -max, the early one with -min, and the chip's
+# derates kept off the block's cell. "single" is release 1.1's: one model a
+# corner, read for both, under the chip's derates.
+set reading   [flow_setting CHECK_READING pair]
+set late_lib  [flow_setting CHECK_LATE_LIB  $views_dir/${top_module}_${mode}_${corner}_late.lib]
+set early_lib [flow_setting CHECK_EARLY_LIB $views_dir/${top_module}_${mode}_${corner}_early.lib]
+set single_lib [flow_setting CHECK_LIB $views_dir/${top_module}_$corner.lib]
+
+# Largest optimism allowed in the model against flat timing: under half the
+# specification's 50 ps hold uncertainty
 set tolerance_ns 0.020
 
 proc stop {text} {
-  puts "check_model $::corner: FAILED ($text)"
+  puts "check_model $::mode $::corner: FAILED ($text)"
   exit 2
 }
 
+if {$mode ni {func shift}} {
+  stop "no mode $mode (func or shift)"
+}
+if {$side ni {flat model}} {
+  stop "no side $side (flat or model)"
+}
+suppress_msg 1010
+
 # ----------------------------------------------------------------
-# Port quantities
+# Chip constraints of each mode
 # ----------------------------------------------------------------
 
-# Every figure counts from the clock's edge at the block's clock port, and
-# every input port is driven by sg13g2_buf_4 as the specification gives it.
-# Input setup is the data delay from the port, its driver included, to the
-# register less the capture clock's delay plus the setup time, as
-# write_timing_model forms it, and input hold the capture clock's delay plus
-# the hold time less the data delay. Clock to output is the late or early
-# arrival at the port. select names the paths through the port, in the block
-# or in the test top, and pin_name the point where the data delay starts or
-# the arrival is read.
-proc port_figure {kind pin_name select} {
-  set delay [expr {$kind in {setup late} ? "max" : "min"}]
-  set worst ""
-  foreach edge {rise fall} {
-    set paths [find_timing_paths {*}[string map [list EDGE $edge] $select] -path_delay $delay \
-                 -group_path_count 1 -endpoint_path_count 1]
-    foreach path $paths {
-      if {[$path is_path_delay] || [$path is_unconstrained]} {
-        return bounded
-      }
-      set arrival ""
-      foreach point [get_property $path points] {
-        if {[get_full_name [get_property $point pin]] eq $pin_name} {
-          set arrival [get_property $point arrival]
-        }
-      }
-      if {$arrival eq ""} {
-        continue
-      }
-      # The path's own methods give seconds, its properties ns
-      set data  [expr {[$path data_arrival_time] * 1e9 - $arrival}]
-      set clock [expr {[$path target_clk_delay] * 1e9}]
-      set check [expr {[$path margin] * 1e9}]
-      switch $kind {
-        setup { set value [expr {$data - $clock + $check}] }
-        hold  { set value [expr {$clock + $check - $data}] }
-        late  -
-        early { set value $arrival }
-      }
-      if {$worst eq "" || ($kind eq "early" ? $value < $worst : $value > $worst)} {
-        set worst $value
-      }
+# Periods, setup uncertainty and port budgets of the specification, as the
+# chip writes them. Budgets count from the block's mean register arrival.
+set periods {
+  func  {core_clk 7.518 adc_clk 40.0 fab_clk 20.0}
+  shift {core_clk 40.0  adc_clk 40.0 fab_clk 40.0}
+}
+set uncertainties {
+  func  {core_clk 0.226 adc_clk 1.2 fab_clk 0.6}
+  shift {core_clk 1.2   adc_clk 1.2 fab_clk 1.2}
+}
+set hold_uncertainty 0.05
+set reset_bound      7.518
+
+# Port groups, with the clock of each port
+set groups {
+  adc_data    {^adc_data\[}                                                         adc_clk
+  ahb_in      {^(ahb_hsel|ahb_hwrite|ahb_hready)$|^ahb_(haddr|htrans|hsize|hwdata)\[}   fab_clk
+  fab_rst_n   {^fab_rst_n$}                                                         fab_clk
+  ahb_out     {^(ahb_hreadyout|ahb_hrdata\[|ahb_hresp|irq)}                          fab_clk
+  mac_in      {^mac_tready$}                                                        core_clk
+  mac_out     {^mac_t(data\[|valid|last|user)}                                      core_clk
+  scan_in     {^scan_in\[[0-5]\]$}                                                  core_clk
+  scan_in     {^scan_in\[6\]$}                                                      adc_clk
+  scan_in     {^scan_in\[7\]$}                                                      fab_clk
+  scan_out    {^scan_out\[[0-5]\]$}                                                 core_clk
+  scan_out    {^scan_out\[6\]$}                                                     adc_clk
+  scan_out    {^scan_out\[7\]$}                                                     fab_clk
+  core_rst_n  {^core_rst_n$}                                                        core_clk
+  adc_rst_n   {^adc_rst_n$}                                                         adc_clk
+  held        {^scan_(en|mode)$}                                                    none
+}
+set group_order {adc_data ahb_in fab_rst_n ahb_out mac_in mac_out scan_in scan_out core_rst_n adc_rst_n}
+
+# Checks that neither side times, with the reason that the integration notes
+# give. Any other check without a path fails.
+set untimed_reasons {
+  {^(ahb_haddr\[[01]\]|ahb_htrans\[0\]|ahb_hwdata\[(2[4-9]|3[01])\])$} {setup hold} {func shift}
+      "inputs that the block does not read"
+  {^(core_rst_n|adc_rst_n)$} {hold} {func}
+      "asynchronous resets, no removal against the pin by the reset rule"
+  {^(core_rst_n|adc_rst_n|fab_rst_n)$} {setup hold} {shift}
+      "resets held at 1 by case analysis in shift"
+}
+
+proc untimed_reason {bit check} {
+  foreach {pattern checks modes reason} $::untimed_reasons {
+    if {[regexp $pattern $bit] && $check in $checks && $::mode in $modes} {
+      return $reason
     }
   }
-  return $worst
+  return ""
 }
 
-set kinds {setup "setup" hold "hold" late "clock to output"}
-
-# ----------------------------------------------------------------
-# Block side: routed database, this corner alone
-# ----------------------------------------------------------------
-
-if {$side eq "block"} {
-  foreach file [list $build_dir/7_final.odb $build_dir/7_final_$corner.spef $sdc_file] {
-    if {![file readable $file]} {
-      stop "$file is missing"
+proc port_group {port} {
+  foreach {group pattern clock} $::groups {
+    if {[regexp $pattern $port]} {
+      return [list $group $clock]
     }
   }
-  load_corner $build_dir/7_final.odb $corner
-  read_spef $build_dir/7_final_$corner.spef
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-
-  # With the derates of the constraints first, for the OCV that the model
-  # leaves out, then nominal, as write_timing_model times the block
-  set stream [open $block_figures.tmp w]
-  foreach condition {ocv nominal} {
-    if {$condition eq "nominal"} {
-      set_timing_derate -early 1.0
-      set_timing_derate -late  1.0
-    }
-    foreach port [get_ports *] {
-      set name [get_name $port]
-      if {$name in $clock_ports} {
-        continue
-      }
-      foreach clock $clock_ports {
-        if {[get_property $port direction] eq "input"} {
-          set select [list -EDGE_from $port -to [get_clocks $clock]]
-          set figure_kinds {setup hold}
-        } elseif {$condition eq "nominal"} {
-          set select [list -EDGE_to $port -from [get_clocks $clock]]
-          set figure_kinds {late early}
-        } else {
-          continue
-        }
-        foreach kind $figure_kinds {
-          set value [port_figure $kind [get_name $port] $select]
-          if {$value ne ""} {
-            puts $stream [list $name $clock $kind $condition $value]
-          }
-        }
-      }
-    }
+  if {$port in $::clock_ports} {
+    return [list clock $port]
   }
-
-  # The chip balances its registers to the block's own, as the budgets assume
-  foreach clock $clock_ports {
-    puts $stream [list mean_arrival $clock [mean_clock_arrival $clock]]
-  }
-  close $stream
-  file rename -force $block_figures.tmp $block_figures
-  puts "check_model $corner: block figures in $block_figures"
-  exit 0
+  stop "port $port belongs to no group"
 }
 
-# ----------------------------------------------------------------
-# Model side: test top around the abstract and the Liberty
-# ----------------------------------------------------------------
-
-foreach file [list $model_lib $model_lef $block_figures] {
-  if {![file readable $file]} {
-    stop "$file is missing"
+# Budget of a group in a mode, ns; 16 ns for every port in shift
+proc port_budget {group clock} {
+  if {$::mode eq "shift"} {
+    return 16.0
+  }
+  switch $group {
+    adc_data  { return 18.0 }
+    ahb_in    -
+    fab_rst_n -
+    ahb_out   { return 10.0 }
+    mac_in    -
+    mac_out   { return 3.0 }
+    scan_in   -
+    scan_out  { return [dict get {core_clk 3.0 adc_clk 16.0 fab_clk 8.0} $clock] }
+    default   { return 0.0 }
   }
 }
 
-# Figures of the block, measured by the block side of this script
-set block [dict create]
-set mean_arrival [dict create]
-set stream [open $block_figures]
-foreach line [split [read $stream] "\n"] {
-  if {[llength $line] == 5} {
-    lassign $line port clock kind condition value
-    dict set block $condition [list $port $clock $kind] $value
-  } elseif {[llength $line] == 3 && [lindex $line 0] eq "mean_arrival"} {
-    dict set mean_arrival [lindex $line 1] [lindex $line 2]
-  } elseif {[string trim $line] ne ""} {
-    stop "unparsed line in $block_figures: $line"
+# Ports that the mode holds by case analysis, with their value
+proc held_value {group} {
+  if {$group eq "held"} {
+    return [expr {$::mode eq "shift" ? 1 : 0}]
   }
-}
-close $stream
-if {![dict exists $block nominal] || ![dict exists $block ocv]} {
-  stop "$block_figures lacks the nominal or the OCV figures"
-}
-if {[dict size $mean_arrival] != [llength $clock_ports]} {
-  stop "$block_figures lacks the mean clock arrivals"
-}
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $model_lef
-read_liberty [lindex [corner_libs $corner] 0]
-read_liberty $model_lib
-
-set model [lindex [get_lib_cells -quiet */$top_module] 0]
-if {$model eq ""} {
-  stop "no cell $top_module in $model_lib"
-}
-set library_name [get_name [$model liberty_library]]
-if {$library_name ne "${top_module}_$corner"} {
-  stop "library $library_name in $model_lib, expected ${top_module}_$corner"
-}
-
-# Arcs of the model by port and clock
-set model_arcs {}
-foreach arc_set [$model timing_arc_sets] {
-  set from [$arc_set from]
-  if {$from eq "NULL"} {
-    continue
+  if {$::mode eq "shift" && $group in {core_rst_n adc_rst_n fab_rst_n}} {
+    return 1
   }
-  set port  [[$arc_set to] name]
-  set clock [$from name]
-  switch [$arc_set role] {
-    setup - recovery { set kinds_here setup }
-    hold - removal   { set kinds_here hold }
-    "Reg Clk to Q"   { set kinds_here {late early} }
-    default          { stop "unexpected arc [$arc_set role] from $clock to $port" }
-  }
-  foreach kind $kinds_here {
-    dict set model_arcs [list $port $clock $kind] 1
-  }
-}
-if {[dict size $model_arcs] == 0} {
-  stop "the model has no arc"
+  return ""
 }
 
 # ----------------------------------------------------------------
 # Test top
 # ----------------------------------------------------------------
 
-# The block's inputs are ports of the top, driven by sg13g2_buf_4 as the
-# block's constraints drive them, so that both count the driver alike. Each
-# timed output ends at a register of the top on the output's clock. The
-# block's clock pins have a top port each to themselves, so that their driver
-# sees the load of the block's own port, and the registers take their clock
-# from other ports, one for each budget, whose source latency carries it.
-set register sg13g2_dfrbp_1
-set periods  {core_clk 7.518 adc_clk 40.0 fab_clk 20.0}
-set budgets {
-  {^adc_data}                    adc_clk  18.0
-  {^(ahb_|irq$|fab_rst_n$)}      fab_clk  10.0
-  {^mac_}                        core_clk  3.0
-  {^scan_(in|out)\[[0-5]\]$}     core_clk  3.0
-  {^scan_(in|out)\[6\]$}         adc_clk  16.0
-  {^scan_(in|out)\[7\]$}         fab_clk   8.0
-}
-
-proc port_budget {port clock} {
-  foreach {pattern budget_clock budget} $::budgets {
-    if {[regexp $pattern $port] && $budget_clock eq $clock} {
-      return $budget
+# Every data input is driven by a register of the top through sg13g2_buf_4,
+# and every output ends at a register of the top and is loaded to 20 fF. The
+# registers' clocks enter at ports of their own, one for each group and
+# clock, whose source latency places the budget. The block's clock pins are
+# driven from the clock ports alone, and the mode pins from ports too.
+proc netlist_ports {} {
+  set stream [open $::netlist]
+  set ports {}
+  set in_module 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp "^module $::top_module \\(" $line]} {
+      set in_module 1
+    } elseif {$in_module && [regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);\s*$} $line -> direction high low name]} {
+      if {$direction eq "inout" || ($high ne "" && $low != 0)} {
+        stop "port $name of the netlist is not modelled here"
+      }
+      lappend ports [list $name $direction $high]
+    } elseif {$in_module && [llength $ports] && ![regexp {^\s*(input|output)\s} $line]} {
+      break
     }
   }
-  return 0.0
-}
-
-set inputs    {}
-set registers {}
-set sources   {}
-foreach key [lsort [dict keys $model_arcs]] {
-  lassign $key port clock
-  set budget [port_budget $port $clock]
-  if {[get_property [lindex [get_lib_pins */$top_module/$port] 0] direction] eq "input"} {
-    dict set inputs $port [list $clock $budget]
-  } elseif {![dict exists $registers $port]} {
-    set source ${clock}_capture[string map {. _} $budget]
-    dict set sources $source [list $clock $budget]
-    dict set registers $port [list $source r_[dict size $registers]]
+  close $stream
+  if {[llength $ports] == 0} {
+    stop "no ports of $::top_module in $::netlist"
   }
+  return $ports
 }
 
-# Ports of the model by name, with the range of a bus
-set signals [dict create]
-foreach lib_port [get_lib_pins */$top_module/*] {
-  set name [get_name $lib_port]
-  set direction [expr {[get_property $lib_port direction] eq "input" ? "input" : "wire"}]
-  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
-    set width [expr {$bit + 1}]
-    if {[dict exists $signals $bus]} {
-      set width [expr {max($width, [lindex [dict get $signals $bus] 1])}]
+# Bits of each port with their group, clock and the top's register index
+proc plan_top {ports} {
+  set ::top_pins [dict create]
+  set ::sources  [dict create]
+  set ::kept     $::clock_ports
+  set index 0
+  foreach port $ports {
+    lassign $port name direction high
+    set bits [list $name]
+    if {$high ne ""} {
+      set bits {}
+      for {set bit $high} {$bit >= 0} {incr bit -1} {
+        lappend bits "$name\[$bit\]"
+      }
     }
-    dict set signals $bus [list $direction $width]
-  } elseif {$name ni $clock_ports} {
-    dict set signals $name [list $direction 0]
+    foreach bit $bits {
+      lassign [port_group $bit] group clock
+      if {$group eq "held"} {
+        lappend ::kept $bit
+      }
+      if {$group in {clock held}} {
+        continue
+      }
+      set role [expr {$direction eq "input" ? "launch" : "capture"}]
+      set source ${role}_${group}_$clock
+      dict set ::sources $source [list $role $group $clock]
+      dict set ::top_pins $bit [list $index $direction $group $clock]
+      incr index
+    }
   }
 }
 
-set verilog $work_dir/model_top_$corner.v
-set stream [open $verilog w]
-set top_ports [concat $clock_ports [dict keys $sources]]
-dict for {name setting} $signals {
-  if {[lindex $setting 0] eq "input"} {
-    lappend top_ports $name
+# The top's own cells, each on the net given for its block pin
+proc top_cells {net_of} {
+  set lines {}
+  dict for {bit setting} $::top_pins {
+    lassign $setting index direction group clock
+    set role [expr {$direction eq "input" ? "launch" : "capture"}]
+    set source ${role}_${group}_$clock
+    set net [{*}$net_of $bit $index]
+    if {$direction eq "input"} {
+      lappend lines "  wire q_$index;" \
+                    "  sg13g2_dfrbp_1 launch_$index (.CLK($source), .Q(q_$index));" \
+                    "  sg13g2_buf_4 drive_$index (.A(q_$index), .X($net));"
+    } else {
+      lappend lines "  sg13g2_dfrbp_1 capture_$index (.CLK($source), .D($net));"
+    }
+  }
+  return $lines
+}
+
+# Model side: the block as one instance of the model, its pins on nets data_N
+proc write_model_top {ports} {
+  set connections {}
+  foreach port $ports {
+    lassign $port name direction high
+    set nets {}
+    set bits [list $name]
+    if {$high ne ""} {
+      set bits {}
+      for {set bit $high} {$bit >= 0} {incr bit -1} {
+        lappend bits "$name\[$bit\]"
+      }
+    }
+    foreach bit $bits {
+      if {[dict exists $::top_pins $bit]} {
+        lappend nets data_[lindex [dict get $::top_pins $bit] 0]
+      } else {
+        lappend nets $bit
+      }
+    }
+    if {$high eq ""} {
+      lappend connections ".$name\([lindex $nets 0]\)"
+    } else {
+      lappend connections ".$name\(\{[join $nets {, }]\}\)"
+    }
+  }
+  set top_ports [concat $::kept [dict keys $::sources]]
+  set stream [open $::top_verilog.tmp w]
+  puts $stream "// Test top of scripts/check_model.tcl around the model of $::top_module"
+  puts $stream "module model_top ([join $top_ports {, }]);"
+  foreach port $top_ports {
+    puts $stream "  input $port;"
+  }
+  dict for {bit setting} $::top_pins {
+    puts $stream "  wire data_[lindex $setting 0];"
+  }
+  puts $stream "  $::top_module u_block ([join $connections {, }]);"
+  puts $stream [join [top_cells {apply {{bit index} {return data_$index}}}] "\n"]
+  puts $stream "endmodule"
+  close $stream
+  file rename -force $::top_verilog.tmp $::top_verilog
+}
+
+# Flat side: the routed netlist becomes the top itself, with the top's cells
+# on its port nets, so that each port net's parasitics reach the top's pin.
+# In the parasitics every such port becomes the pin of the top's cell on it,
+# and an output's node takes the rest of the 20 fF load.
+proc write_flat_top {flat_netlist flat_spef} {
+  set net_of {apply {{bit index} {return $bit}}}
+  set new_ports [concat $::kept [dict keys $::sources]]
+
+  set in_stream  [open $::netlist]
+  set out_stream [open $flat_netlist.tmp w]
+  set state header
+  while {[gets $in_stream line] >= 0} {
+    switch $state {
+      header {
+        if {[string match "*);*" $line]} {
+          puts $out_stream "module model_top ([join $new_ports {, }]);"
+          foreach port [dict keys $::sources] {
+            puts $out_stream " input $port;"
+          }
+          set state ports
+        }
+        continue
+      }
+      ports {
+        if {[regexp {^\s*(input|output)\s+(?:(\[\d+:\d+\])\s+)?(\w+);\s*$} $line -> direction range name]} {
+          if {$name ni $::kept} {
+            set line " wire $range $name;"
+          }
+        } else {
+          set state body
+        }
+      }
+      body {
+        if {[regexp {^endmodule} $line]} {
+          puts $out_stream [join [top_cells $net_of] "\n"]
+          set state done
+        }
+      }
+    }
+    puts $out_stream $line
+  }
+  close $in_stream
+  close $out_stream
+  if {$state ne "done"} {
+    stop "unexpected structure of $::netlist (stopped in $state)"
+  }
+
+  # Port nodes of the parasitics
+  set register_cap [get_property [lindex [get_lib_pins */sg13g2_dfrbp_1/D] 0] capacitance]
+  set renamed [dict create]
+  dict for {bit setting} $::top_pins {
+    lassign $setting index direction
+    dict set renamed $bit [expr {$direction eq "input" ? "drive_$index:X" : "capture_$index:D"}]
+  }
+  set in_stream  [open $::spef]
+  set out_stream [open $flat_spef.tmp w]
+  set section head
+  set loaded 0
+  while {[gets $in_stream line] >= 0} {
+    if {$section eq "head" && [string match "*PORTS*" $line]} {
+      set section ports
+    } elseif {$section eq "ports" && [string match "*D_NET *" $line]} {
+      set section nets
+    }
+    if {$section eq "head"} {
+      regsub {^\*DESIGN ".*"$} $line {*DESIGN "model_top"} line
+    } elseif {$section eq "ports"} {
+      set name [lindex [split [string trim $line] " "] 0]
+      if {[dict exists $renamed $name]} {
+        continue
+      }
+    } else {
+      set tokens [split $line " "]
+      if {[lindex $tokens 0] eq "*P" && [dict exists $renamed [lindex $tokens 1]]} {
+        set pin [dict get $renamed [lindex $tokens 1]]
+        set line [expr {[string match drive_* $pin] ? "*I $pin O *D sg13g2_buf_4" : "*I $pin I *D sg13g2_dfrbp_1"}]
+      } else {
+        set changed 0
+        set tokens [lmap token $tokens {
+          if {[dict exists $renamed $token]} {
+            incr changed
+            dict get $renamed $token
+          } else {
+            set token
+          }
+        }]
+        if {$changed} {
+          if {[llength $tokens] == 3 && [string match capture_*:D [lindex $tokens 1]]} {
+            lset tokens 2 [expr {[lindex $tokens 2] + 0.020 - $register_cap}]
+            incr loaded
+          }
+          set line [join $tokens " "]
+        }
+      }
+    }
+    puts $out_stream $line
+  }
+  close $in_stream
+  close $out_stream
+  set outputs [llength [lsearch -all -glob [dict values $renamed] capture_*]]
+  if {$loaded != $outputs} {
+    stop "the output load went onto $loaded of $outputs output nodes of $::spef"
+  }
+  file rename -force $flat_netlist.tmp $flat_netlist
+  file rename -force $flat_spef.tmp $flat_spef
+}
+
+# Register clock arrival at the block's registers, the mean of early and
+# late over every register on the clock, macros left out
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set name [get_full_name $pin]
+    if {[regexp {^(launch|capture)_\d+/} $name] || [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+      continue
+    }
+    set total [expr {$total + ($late + $early) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    stop "no register of the block on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+proc apply_constraints {} {
+  foreach clock $::clock_ports {
+    set clock_sources [list $clock]
+    dict for {source setting} $::sources {
+      if {[lindex $setting 2] eq $clock} {
+        lappend clock_sources $source
+      }
+    }
+    create_clock -name $clock -period [dict get $::periods $::mode $clock] [get_ports $clock_sources]
+    set_clock_uncertainty -setup [dict get $::uncertainties $::mode $clock] [get_clocks $clock]
+    set_clock_uncertainty -hold $::hold_uncertainty [get_clocks $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+  # Mode pins and held resets
+  dict for {bit setting} $::top_pins {
+    lassign $setting index direction group clock
+    set value [held_value $group]
+    if {$value ne ""} {
+      set_case_analysis $value [get_pins drive_$index/X]
+    }
+  }
+  foreach bit {scan_en scan_mode} {
+    set_case_analysis [held_value held] [get_ports $bit]
   }
 }
-puts $stream "module model_top ([join $top_ports {, }]);"
-foreach port [concat $clock_ports [dict keys $sources]] {
-  puts $stream "  input $port;"
+
+# Launch late at the budget and early at the mean edge; capture early at the
+# budget and late at the mean edge
+proc apply_budgets {means} {
+  dict for {source setting} $::sources {
+    lassign $setting role group clock
+    set mean   [dict get $means $clock]
+    set budget [port_budget $group $clock]
+    if {$role eq "launch"} {
+      set_clock_latency -source -late  [expr {$mean + $budget}] [get_ports $source]
+      set_clock_latency -source -early $mean [get_ports $source]
+    } else {
+      set_clock_latency -source -late  $mean [get_ports $source]
+      set_clock_latency -source -early [expr {$mean - $budget}] [get_ports $source]
+    }
+  }
 }
-dict for {name setting} $signals {
-  lassign $setting direction width
-  set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
-  puts $stream "  $direction $range$name;"
+
+# The chip's 5% OCV on cells and wires
+proc apply_derates {early late} {
+  set_timing_derate -early $early -cell_delay
+  set_timing_derate -late  $late  -cell_delay
+  set_timing_derate -early $early -net_delay
+  set_timing_derate -late  $late  -net_delay
 }
-set pins [lmap name [concat $clock_ports [dict keys $signals]] {string cat ".$name\($name\)"}]
-puts $stream "  $top_module u_block ([join $pins {, }]);"
-dict for {port setting} $registers {
-  lassign $setting source register_name
-  puts $stream "  $register $register_name (.CLK($source), .D($port));"
+
+# The rules of the integration notes for the asynchronous resets: the bound
+# of one core period from the chip's reset source through the pin, and no
+# removal against it
+proc apply_reset_rule {} {
+  if {$::mode ne "func"} {
+    return
+  }
+  foreach port {core_rst_n adc_rst_n} {
+    if {$::side eq "model"} {
+      set pin [get_pins u_block/$port]
+    } else {
+      set pin [get_pins drive_[lindex [dict get $::top_pins $port] 0]/X]
+    }
+    set_max_delay -ignore_clock_latency $::reset_bound -through $pin
+    set_false_path -hold -through $pin
+  }
 }
-puts $stream "endmodule"
+
+# Worst setup and hold slack through each port of the block, at the top's own
+# pin next to it, ns; none where nothing is timed
+proc port_slacks {} {
+  set figures {}
+  dict for {bit setting} $::top_pins {
+    lassign $setting index direction
+    set pin [expr {$direction eq "input" ? "drive_$index/X" : "capture_$index/D"}]
+    # The pin's own slack property read up to 0.2 ns above the worst path
+    # through it (hold, mac_tready), so the paths are searched
+    foreach {check delay} {setup max hold min} {
+      set value none
+      foreach path [find_timing_paths -through [get_pins $pin] -path_delay $delay -group_path_count 1] {
+        if {[$path is_unconstrained]} {
+          continue
+        }
+        set slack [get_property $path slack]
+        if {$value eq "none" || $slack < $value} {
+          set value $slack
+        }
+      }
+      if {$value ne "none"} {
+        set value [format %.4f $value]
+      }
+      dict set figures $bit $check $value
+    }
+  }
+  return $figures
+}
+
+# Full paths through the ports named in CHECK_REPORT, for a diagnosis
+proc report_ports {} {
+  foreach bit [flow_setting CHECK_REPORT ""] {
+    if {![dict exists $::top_pins $bit]} {
+      stop "CHECK_REPORT names $bit, which is no timed port"
+    }
+    lassign [dict get $::top_pins $bit] index direction
+    set pin [expr {$direction eq "input" ? "drive_$index/X" : "capture_$index/D"}]
+    puts "Paths through $bit ($::side side)"
+    foreach delay {max min} {
+      report_checks -through [get_pins $pin] -path_delay $delay -format full_clock_expanded -digits 3
+    }
+  }
+}
+
+# ----------------------------------------------------------------
+# Flat side: the routed netlist and its parasitics in the test top
+# ----------------------------------------------------------------
+
+set ::top_pins [dict create]
+
+if {$side eq "flat"} {
+  foreach file [list $netlist $spef] {
+    if {![file readable $file]} {
+      stop "$file is missing"
+    }
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  plan_top [netlist_ports]
+  set flat_netlist $work_dir/flat_${mode}_$corner.v
+  set flat_spef    $work_dir/flat_${mode}_$corner.spef
+  write_flat_top $flat_netlist $flat_spef
+  read_verilog $flat_netlist
+  link_design model_top
+  read_spef $flat_spef
+  file delete $flat_netlist $flat_spef
+  apply_constraints
+
+  # The chip balances its tree to the nominal mean, which the notes give
+  apply_derates 1.0 1.0
+  set means {}
+  foreach clock $clock_ports {
+    dict set means $clock [mean_arrival $clock]
+  }
+  apply_budgets $means
+  apply_derates 0.95 1.05
+  apply_reset_rule
+
+  report_ports
+  set stream [open $flat_figures.tmp w]
+  dict for {clock mean} $means {
+    puts $stream [list mean_arrival $clock [format %.4f $mean]]
+  }
+  dict for {bit checks} [port_slacks] {
+    dict for {check value} $checks {
+      puts $stream [list $bit $check $value]
+    }
+  }
+  close $stream
+  file rename -force $flat_figures.tmp $flat_figures
+  puts "check_model $mode $corner: flat figures in $flat_figures"
+  exit 0
+}
+
+# ----------------------------------------------------------------
+# Model side: the same top around the timing models
+# ----------------------------------------------------------------
+
+foreach file [list $flat_figures $netlist] {
+  if {![file readable $file]} {
+    stop "$file is missing"
+  }
+}
+set flat  [dict create]
+set means [dict create]
+set stream [open $flat_figures]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] == 3 && [lindex $line 0] eq "mean_arrival"} {
+    dict set means [lindex $line 1] [lindex $line 2]
+  } elseif {[llength $line] == 3 && [lindex $line 1] in {setup hold}} {
+    dict set flat [lindex $line 0] [lindex $line 1] [lindex $line 2]
+  } elseif {[string trim $line] ne ""} {
+    stop "unparsed line in $flat_figures: $line"
+  }
+}
 close $stream
+if {[dict size $means] != [llength $clock_ports] || [dict size $flat] == 0} {
+  stop "$flat_figures lacks the mean arrivals or the port slacks"
+}
 
-read_verilog $verilog
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+switch $reading {
+  pair {
+    foreach file [list $late_lib $early_lib] {
+      if {![file readable $file]} {
+        stop "$file is missing"
+      }
+    }
+    read_liberty -max $late_lib
+    read_liberty -min $early_lib
+    set model_files "[file tail $late_lib] (-max), [file tail $early_lib] (-min)"
+  }
+  single {
+    if {![file readable $single_lib]} {
+      stop "$single_lib is missing"
+    }
+    read_liberty $single_lib
+    set model_files [file tail $single_lib]
+  }
+  default {
+    stop "no reading $reading (pair or single)"
+  }
+}
+
+# The top's port list and register names follow the netlist, as on the flat side
+plan_top [netlist_ports]
+write_model_top [netlist_ports]
+read_verilog $top_verilog
 link_design model_top
 
-# ----------------------------------------------------------------
-# Test top constraints
-# ----------------------------------------------------------------
+apply_constraints
+apply_budgets $means
+apply_derates 0.95 1.05
 
-# Clocks of the specification, driven as the block's constraints drive them
-foreach clock $clock_ports {
-  set clock_sources [list $clock]
-  dict for {source setting} $sources {
-    if {[lindex $setting 0] eq $clock} {
-      lappend clock_sources $source
-    }
+# Outputs see 20 fF, the register pin included
+set register_cap [get_property [lindex [get_lib_pins */sg13g2_dfrbp_1/D] 0] capacitance]
+dict for {bit setting} $top_pins {
+  lassign $setting index direction
+  if {$direction eq "output"} {
+    set_load [expr {0.020 - $register_cap}] [get_nets data_$index]
   }
-  create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock_sources]
-}
-set_propagated_clock [all_clocks]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-
-# Budgets count from the block's mean register arrival, as the chip's tree is
-# balanced to it: late at launch and early at capture, none the other way
-dict for {port setting} $inputs {
-  lassign $setting clock budget
-  set mean [dict get $mean_arrival $clock]
-  set_input_delay -clock $clock -max [expr {$mean + $budget}] [get_ports $port]
-  set_input_delay -clock $clock -min $mean [get_ports $port]
-}
-dict for {source setting} $sources {
-  lassign $setting clock budget
-  set mean [dict get $mean_arrival $clock]
-  set_clock_latency -source -late  $mean [get_ports $source]
-  set_clock_latency -source -early [expr {$mean - $budget}] [get_ports $source]
 }
 
-# No derates: write_timing_model leaves them out, so the model's delays are
-# nominal and the block is compared without them too
-
-# Outputs see the block's 20 fF, the register pin included
-set register_pin_cap [get_property [lindex [get_lib_pins */$register/D] 0] capacitance]
-foreach port [dict keys $registers] {
-  set_load [expr {0.020 - $register_pin_cap}] [get_nets $port]
+if {$reading eq "pair"} {
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+  set_timing_derate -cell_delay -late  1.0 [get_cells u_block]
+  set_timing_derate -cell_check -early 1.0 [get_cells u_block]
+  set_timing_derate -cell_check -late  1.0 [get_cells u_block]
+  apply_reset_rule
 }
+report_ports
+set model [port_slacks]
 
 # ----------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------
 
-# Port groups, in the order of the table
-set groups {
-  adc_data    {^adc_data}
-  adc_rst_n   {^adc_rst_n$}
-  ahb_in      {^(ahb_hsel|ahb_haddr|ahb_htrans|ahb_hwrite|ahb_hsize|ahb_hwdata|ahb_hready$)}
-  fab_rst_n   {^fab_rst_n$}
-  ahb_out     {^(ahb_hreadyout|ahb_hrdata|ahb_hresp|irq$)}
-  mac_in      {^mac_tready$}
-  mac_out     {^mac_t(data|valid|last|user)}
-  core_rst_n  {^core_rst_n$}
-  scan_in     {^scan_in}
-  scan_out    {^scan_out}
-}
-proc port_group {port} {
-  foreach {group pattern} $::groups {
-    if {[regexp $pattern $port]} {
-      return $group
-    }
-  }
-  return other
-}
-
-# Largest difference of each row, and the parts that the model cannot carry
 set rows [dict create]
-set unmatched {}
+set failures {}
+set unconstrained {}
+set model_only {}
+set untimed [dict create]
+set not_timed {}
 set compared 0
-set ocv_gap   {setup {0.0 none} hold {0.0 none}}
-set early_gap {0.0 none}
-foreach key [lsort [dict keys $model_arcs]] {
-  lassign $key port clock kind
-  if {$kind in {setup hold}} {
-    set select [list -EDGE_to [get_pins u_block/$port] -from [get_clocks $clock]]
-    set start  $port
-  } else {
-    # After a query with -to, OpenSTA finds no path by -through, so the
-    # output's own register is named as the end
-    set register_name [lindex [dict get $registers $port] 1]
-    set select [list -EDGE_to [get_pins $register_name/D] -from [get_clocks $clock]]
-    set start  u_block/$port
-  }
-  set model_value [port_figure $kind $start $select]
-  if {$model_value eq "" || $model_value eq "bounded"} {
-    stop "no path through the model's $kind arc of $port on $clock in the test top"
-  }
-  set block_value none
-  if {[dict exists $block nominal $key]} {
-    set block_value [dict get $block nominal $key]
-  }
-  if {![string is double -strict $block_value]} {
-    lappend unmatched "$port $clock $kind (block: $block_value)"
-    continue
-  }
-
-  if {$kind eq "early"} {
-    set gap [expr {$model_value - $block_value}]
-    if {$gap > [lindex $early_gap 0]} {
-      set early_gap [list $gap $port]
+dict for {bit setting} $top_pins {
+  lassign $setting index direction group clock
+  foreach check {setup hold} {
+    set flat_value  [dict get $flat $bit $check]
+    set model_value [dict get $model $bit $check]
+    if {$flat_value eq "none" && $model_value eq "none"} {
+      set reason [untimed_reason $bit $check]
+      if {$reason eq ""} {
+        lappend not_timed "$bit $check"
+      } else {
+        dict lappend untimed $reason "$bit $check"
+      }
+      continue
     }
-    continue
-  }
-  if {[dict exists $block ocv $key]} {
-    set gap [expr {abs([dict get $block ocv $key] - $block_value)}]
-    if {$gap > [lindex [dict get $ocv_gap $kind] 0]} {
-      dict set ocv_gap $kind [list $gap $port]
+    if {$model_value eq "none"} {
+      lappend unconstrained "$bit $check (flat slack $flat_value ns)"
+      continue
     }
-  }
-
-  incr compared
-  set difference [expr {$model_value - $block_value}]
-  set row [list [port_group $port] $clock $kind]
-  if {![dict exists $rows $row] || abs($difference) > abs([lindex [dict get $rows $row] 2])} {
-    dict set rows $row [list $model_value $block_value $difference $port]
+    if {$flat_value eq "none"} {
+      lappend model_only "$bit $check (model slack $model_value ns)"
+      continue
+    }
+    incr compared
+    set optimism [expr {$model_value - $flat_value}]
+    if {$optimism > $tolerance_ns} {
+      lappend failures [format "%s %s %s: model %+.3f ns, flat %+.3f ns, model optimistic by %.3f ns" \
+        $group $bit $check $model_value $flat_value $optimism]
+    }
+    set row [list $group $clock $check]
+    if {![dict exists $rows $row]} {
+      dict set rows $row [list 0 $flat_value $model_value -1e9 "" -1e9 ""]
+    }
+    lassign [dict get $rows $row] count worst_flat worst_model pessimism pessimism_port worst_optimism optimism_port
+    incr count
+    set worst_flat  [expr {min($worst_flat, $flat_value)}]
+    set worst_model [expr {min($worst_model, $model_value)}]
+    if {-$optimism > $pessimism} {
+      set pessimism [expr {-$optimism}]
+      set pessimism_port $bit
+    }
+    if {$optimism > $worst_optimism} {
+      set worst_optimism $optimism
+      set optimism_port $bit
+    }
+    dict set rows $row [list $count $worst_flat $worst_model $pessimism $pessimism_port $worst_optimism $optimism_port]
   }
 }
 
-# Block arcs that the model lacks
-dict for {key value} [dict get $block nominal] {
-  if {$value ne "bounded" && [lindex $key 2] ne "early" && ![dict exists $model_arcs $key]} {
-    lappend unmatched "[join $key { }] (model: none, block: [format %.3f $value] ns)"
-  }
-}
-
-puts [format "Model %s against the routed block at the %s corner, nominal, ns from the clock port's edge" \
-  [file tail $model_lib] $corner]
-puts [format "%-10s %-8s %-16s %8s %8s %8s  %s" group clock arc model block diff "worst port"]
-set worst 0.0
-foreach {group pattern} [concat $groups {other {}}] {
+puts [format "Models %s against flat timing, mode %s, %s corner, reading %s" $model_files $mode $corner $reading]
+puts "Worst slack in ns through the block's ports in the test top, and the model's slack less the flat slack"
+puts "over the group, lowest (most pessimistic) and highest (most optimistic), each with its port"
+puts [format "%-10s %-8s %-6s %5s %9s %9s %9s %-15s %9s %s" group clock check ports flat model lowest port highest port]
+foreach group $group_order {
   foreach clock $clock_ports {
-    foreach kind {setup hold late} {
-      set row [list $group $clock $kind]
+    foreach check {setup hold} {
+      set row [list $group $clock $check]
       if {![dict exists $rows $row]} {
         continue
       }
-      lassign [dict get $rows $row] model_value block_value difference port
-      puts [format "%-10s %-8s %-16s %8.3f %8.3f %+8.3f  %s" $group $clock [dict get $kinds $kind] \
-        $model_value $block_value $difference $port]
-      set worst [expr {max($worst, abs($difference))}]
+      lassign [dict get $rows $row] count worst_flat worst_model pessimism pessimism_port optimism optimism_port
+      puts [format "%-10s %-8s %-6s %5d %+9.3f %+9.3f %+9.3f %-15s %+9.3f %s" $group $clock $check $count \
+        $worst_flat $worst_model [expr {-$pessimism}] $pessimism_port $optimism $optimism_port]
     }
   }
 }
-foreach item $unmatched {
-  puts "not compared: $item"
+puts "held by case analysis at the chip: scan_en, scan_mode"
+dict for {reason checks} $untimed {
+  puts "not timed, flat or model, [llength $checks] checks: $reason ([lindex $checks 0] ...)"
+}
+foreach item $model_only {
+  puts "timed by the model alone: $item"
+}
+foreach item $unconstrained {
+  puts "FAIL unconstrained at the chip: $item"
+}
+foreach item $not_timed {
+  puts "FAIL not timed, flat or model, and no reason listed: $item"
+}
+foreach item $failures {
+  puts "FAIL $item"
 }
 
-# What the model leaves to the chip, reported and not judged
-lassign [dict get $ocv_gap setup] setup_gap setup_port
-lassign [dict get $ocv_gap hold]  hold_gap  hold_port
-lassign $early_gap early_value early_port
-puts [format "not in the model: 5%% OCV, up to %.0f ps more setup (%s) and %.0f ps more hold (%s)" \
-  [expr {$setup_gap * 1000}] $setup_port [expr {$hold_gap * 1000}] $hold_port]
-puts [format "not in the model: early clock to output, up to %.3f ns below the one table an edge (%s)" \
-  $early_value $early_port]
-puts [format "test top at the budgets, registers at the mean arrival: worst setup slack %.3f ns, hold %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-set verdict [expr {$worst <= $tolerance_ns ? "PASSED" : "FAILED"}]
-puts [format "check_model %s: %s (worst difference %.1f ps over %d arcs, tolerance %.0f ps)" \
-  $corner $verdict [expr {$worst * 1000}] $compared [expr {$tolerance_ns * 1000}]]
+set failed [expr {[llength $failures] + [llength $unconstrained] + [llength $not_timed]}]
+set verdict [expr {$failed == 0 && $compared > 0 ? "PASSED" : "FAILED"}]
+puts [format "check_model %s %s: %s (%d of %d checks optimistic by more than %.0f ps, %d unconstrained at the chip, %d not timed)" \
+  $mode $corner $verdict [llength $failures] $compared [expr {$tolerance_ns * 1000}] [llength $unconstrained] [llength $not_timed]]
 exit [expr {$verdict eq "PASSED" ? 0 : 1}]
