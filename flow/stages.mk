@@ -314,37 +314,40 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # the end.
 CHECK_MODEL_DIR     = $(VIEWS_DIR)/check_model
 CHECK_MODEL_SCRIPTS = flow/common.tcl flow/views_common.tcl scripts/check_model.tcl
-CHECK_MODEL_FLAT    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/flat_$(mode)_$(corner).txt))
+CHECK_MODEL_WEAK    = slow fast
+CHECK_MODEL_RUNS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)_nominal) \
+                        $(foreach corner,$(CHECK_MODEL_WEAK),$(mode)_$(corner)_weak))
+CHECK_MODEL_FLAT    = $(foreach run,$(CHECK_MODEL_RUNS),$(CHECK_MODEL_DIR)/flat_$(run).txt)
 RUN_CHECK_MODEL     = FLOW_VIEWS=$(VIEWS_DIR) sta -threads $(VIEW_THREADS) -no_init -exit scripts/check_model.tcl
 
 # Prints the check's own lines of a log, which must hold a verdict
 define model_lines
 { awk '/^Models /{shown = 1} shown || /^(check_model|Error)/' $(1); \
-  grep -q '^check_model [a-z]* [a-z]*: [A-Z]*' $(1) || { echo "check_model: no verdict in $(1)"; false; }; }
+  grep -q '^check_model [a-z]* [a-z]* [a-z]*: [A-Z]*' $(1) || { echo "check_model: no verdict in $(1)"; false; }; }
 endef
 
 define model_flat
-$(CHECK_MODEL_DIR)/flat_$(1)_$(2).inputs: $(CHECK_MODEL_SCRIPTS) $(VIEWS_DIR)/bbrx.v $(VIEWS_DIR)/bbrx_$(2).spef FORCE
+$(CHECK_MODEL_DIR)/flat_$(1)_$(2)_$(3).inputs: $(CHECK_MODEL_SCRIPTS) $(VIEWS_DIR)/bbrx.v $(VIEWS_DIR)/bbrx_$(2).spef FORCE
 	$$(call inputs_hash,$(CHECK_MODEL_SCRIPTS) $(VIEWS_DIR)/bbrx.v $(VIEWS_DIR)/bbrx_$(2).spef)
 
-$(CHECK_MODEL_DIR)/flat_$(1)_$(2).txt: $(CHECK_MODEL_DIR)/flat_$(1)_$(2).inputs
-	CHECK_SIDE=flat CHECK_MODE=$(1) CHECK_CORNER=$(2) $(RUN_CHECK_MODEL) > $(CHECK_MODEL_DIR)/flat_$(1)_$(2).log 2>&1 \
-	  || { $(call model_lines,$(CHECK_MODEL_DIR)/flat_$(1)_$(2).log); exit 1; }
+$(CHECK_MODEL_DIR)/flat_$(1)_$(2)_$(3).txt: $(CHECK_MODEL_DIR)/flat_$(1)_$(2)_$(3).inputs
+	CHECK_SIDE=flat CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_CONDITION=$(3) $(RUN_CHECK_MODEL) \
+	  > $(CHECK_MODEL_DIR)/flat_$(1)_$(2)_$(3).log 2>&1 || { $(call model_lines,$(CHECK_MODEL_DIR)/flat_$(1)_$(2)_$(3).log); exit 1; }
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_flat,$(mode),$(corner)))))
+$(foreach run,$(CHECK_MODEL_RUNS),$(eval $(call model_flat,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(word 3,$(subst _, ,$(run))))))
 
 .PHONY: check-model check-model-selftest check-model-1v1
 check-model: $(VIEW_LIBERTY) $(CHECK_MODEL_FLAT)
-	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  log=$(CHECK_MODEL_DIR)/model_$${mode}_$$corner.log; \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(RUN_CHECK_MODEL) > $$log 2>&1 || status=1; \
+	@status=0; for run in $(CHECK_MODEL_RUNS); do \
+	  set -- $$(echo $$run | tr _ ' '); log=$(CHECK_MODEL_DIR)/model_$$run.log; \
+	  CHECK_MODE=$$1 CHECK_CORNER=$$2 CHECK_CONDITION=$$3 $(RUN_CHECK_MODEL) > $$log 2>&1 || status=1; \
 	  $(call model_lines,$$log) || status=1; \
-	done; done; exit $$status
+	done; exit $$status
 
 # The late model given to the hold side must fail the check
 MODEL_CASE = tests/cases/model_late_for_hold
 
-check-model-selftest: $(VIEWS_DIR)/bbrx_func_fast_late.lib $(CHECK_MODEL_DIR)/flat_func_fast.txt
+check-model-selftest: $(VIEWS_DIR)/bbrx_func_fast_late.lib $(CHECK_MODEL_DIR)/flat_func_fast_nominal.txt
 	@log=$(CHECK_MODEL_DIR)/selftest_late_for_hold.log; status=0; \
 	CHECK_MODE=func CHECK_CORNER=fast CHECK_EARLY_LIB=$(VIEWS_DIR)/bbrx_func_fast_late.lib \
 	  $(RUN_CHECK_MODEL) > $$log 2>&1 || status=$$?; \
@@ -361,7 +364,7 @@ check-model-selftest: $(VIEWS_DIR)/bbrx_func_fast_late.lib $(CHECK_MODEL_DIR)/fl
 RELEASE_1V1_COMMIT = adc65b6
 MODEL_1V1_CASE     = tests/cases/model_release_1v1
 
-check-model-1v1: $(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/flat_func_$(corner).txt)
+check-model-1v1: $(foreach corner,$(VIEW_CORNERS),$(CHECK_MODEL_DIR)/flat_func_$(corner)_nominal.txt)
 	@mkdir -p $(CHECK_MODEL_DIR)/release_1v1
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	  lib=$(CHECK_MODEL_DIR)/release_1v1/bbrx_$$corner.lib; \

@@ -55,11 +55,13 @@ suppress_message STA 1010
 set slews $views_dir/sdc/bbrx_func_$corner.slews
 set stream [open $slews]
 set count 0
+set port_slews [dict create]
 foreach line [split [read $stream] "\n"] {
   if {[llength $line] == 3} {
     lassign $line name rise fall
     set_input_transition -rise $rise [get_ports $name]
     set_input_transition -fall $fall [get_ports $name]
+    dict set port_slews $name [list $rise $fall]
     incr count
   } elseif {[string trim $line] ne ""} {
     error "unparsed line in $slews: $line"
@@ -175,38 +177,117 @@ proc output_figures {port clock} {
 }
 
 set data_ports {}
+set clock_port_objects {}
 foreach port [get_ports *] {
-  if {[get_name $port] ni $clock_ports} {
+  if {[get_name $port] in $clock_ports} {
+    lappend clock_port_objects $port
+  } else {
     lappend data_ports $port
   }
 }
+set data_inputs  [lmap port $data_ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
+set data_outputs [lmap port $data_ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
 
+# Slews at the clock pins and the data pins at which the arcs are measured,
+# in ns. The chip's slews must lie inside them, which the models state as
+# max_transition on every input pin.
+set clock_slews {0.03 0.10 0.20 0.35}
+set data_slews  {0.03 0.10 0.25 0.50}
+
+# The load at each index point is set on the port, in the driver's lumped
+# load, and leaves out the delay through the port wire's resistance into it.
+# Against flat timing that made the AHB read data 20 ps early at 0.3 pF, and
+# within 5 ps at 0.2 pF, so the models admit 0.2 pF at most.
+set load_limit 0.20
+
+# The asynchronous resets are the only inputs under a maximum delay
+set reset_ports {core_rst_n adc_rst_n}
+
+# Inputs: each clock pin slew against each data pin slew. The first pass
+# finds the clocks that each input reaches, and the others ask only for them.
 set input_arcs [dict create]
-foreach port $data_ports {
-  if {[get_property $port direction] ne "input"} {
-    continue
+set input_clocks [dict create]
+set first_pass 1
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port_objects
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_inputs
+    foreach port $data_inputs {
+      set name [get_name $port]
+      if {$first_pass} {
+        set clocks $clock_ports
+      } elseif {[dict exists $input_clocks $name]} {
+        set clocks [dict get $input_clocks $name]
+      } else {
+        set clocks {}
+      }
+      foreach clock $clocks {
+        set figures [input_figures $port $clock]
+        if {[dict exists $figures recovery] && $name ni $reset_ports} {
+          error "$name reaches $clock under a maximum delay, which only the resets may"
+        }
+        dict for {kind edges} $figures {
+          dict for {edge value} $edges {
+            dict lappend input_arcs [list $name $clock $kind $edge] $value
+          }
+        }
+        if {$first_pass && [dict size $figures]} {
+          dict lappend input_clocks $name $clock
+        }
+      }
+    }
+    set first_pass 0
   }
-  foreach clock $clock_ports {
-    set figures [input_figures $port $clock]
-    if {[dict size $figures]} {
-      dict set input_arcs [get_name $port] $clock $figures
+}
+
+# Outputs: each clock pin slew against each load
+set output_arcs [dict create]
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port_objects
+  foreach load $loads {
+    set_load $load [all_outputs]
+    foreach port $data_outputs {
+      foreach clock $clock_ports {
+        set figures [output_figures $port $clock]
+        dict for {side edges} $figures {
+          dict for {edge values} $edges {
+            dict lappend output_arcs [list [get_name $port] $clock $side $edge] $values
+          }
+        }
+      }
     }
   }
 }
 
-# Clock to output at every load of the skeleton's index
-set output_arcs [dict create]
-foreach load $loads {
-  set_load $load [all_outputs]
-  foreach port $data_ports {
-    if {[get_property $port direction] ne "output"} {
-      continue
-    }
-    foreach clock $clock_ports {
-      set figures [output_figures $port $clock]
-      dict for {side edges} $figures {
-        dict for {edge values} $edges {
-          dict lappend output_arcs [list [get_name $port] $clock $side $edge] $values
+# Clock tree arcs: the earliest and latest nominal arrival from the clock pin
+# over every sink of each clock, SRAM clock pins included, at the slews of the
+# port driver
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
+foreach port $clock_port_objects {
+  lassign [dict get $port_slews [get_name $port]] rise fall
+  set_input_transition -rise $rise $port
+  set_input_transition -fall $fall $port
+}
+set tree_arcs [dict create]
+foreach clock $clock_ports {
+  set edge_times [list rise 0.0 fall [expr {[get_property [get_clocks $clock] period] / 2.0}]]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    foreach edge {rise fall} {
+      set late  [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {![string is double -strict $late] || abs($late) > 1e6} {
+        continue
+      }
+      set late  [expr {$late - [dict get $edge_times $edge]}]
+      set early [expr {$early - [dict get $edge_times $edge]}]
+      foreach {side value} [list max $late min $early] {
+        set key [list $clock $side $edge]
+        if {![dict exists $tree_arcs $key] ||
+            ($side eq "max" ? $value > [dict get $tree_arcs $key] : $value < [dict get $tree_arcs $key])} {
+          dict set tree_arcs $key $value
         }
       }
     }
@@ -217,82 +298,116 @@ foreach load $loads {
 # Liberty writer
 # ----------------------------------------------------------------
 
-proc format_values {values} {
-  return [join [lmap value $values {format %.5f $value}] ","]
+proc format_row {values} {
+  return "\"[join [lmap value $values {format %.5f $value}] {, }]\""
 }
 
-proc constraint_group {pin clock type edges} {
-  set lines [list "      timing() {" "        related_pin : \"$clock\";" "        timing_type : $type;"]
+# Rows of a table, one for each clock pin slew
+proc table_rows {values columns} {
+  set rows {}
+  for {set first 0} {$first < [llength $values]} {incr first $columns} {
+    lappend rows [format_row [lrange $values $first [expr {$first + $columns - 1}]]]
+  }
+  return [join $rows ", \\\n            "]
+}
+
+proc table_group {name template index_1 index_2 values} {
+  set expected [expr {[llength $index_1] * [llength $index_2]}]
+  if {[llength $values] != $expected} {
+    error "$name: [llength $values] values for a table of $expected"
+  }
+  return [list "        $name\($template) \{" \
+               "          index_1([format_row $index_1]);" \
+               "          index_2([format_row $index_2]);" \
+               "          values([table_rows $values [llength $index_2]]);" \
+               "        \}"]
+}
+
+proc constraint_group {pin clock kind} {
+  set type [dict get {setup setup_rising hold hold_rising recovery recovery_rising} $kind]
+  set lines [list "      timing() \{" "        related_pin : \"$clock\";" "        timing_type : $type;"]
   foreach edge {rise fall} {
-    if {[dict exists $edges $edge]} {
-      lappend lines "        ${edge}_constraint(scalar) {" \
-                    "          values(\"[format %.5f [dict get $edges $edge]]\");" "        }"
+    set key [list $pin $clock $kind $edge]
+    if {[dict exists $::input_arcs $key]} {
+      lappend lines {*}[table_group ${edge}_constraint constraint_template \
+                          $::clock_slews $::data_slews [dict get $::input_arcs $key]]
     }
   }
-  lappend lines "      }"
+  lappend lines "      \}"
   return $lines
 }
 
 proc output_group {pin clock side} {
-  set index [join $::loads ", "]
-  set lines [list "      timing() {" "        related_pin : \"$clock\";" "        timing_type : rising_edge;"]
-  set found 0
+  set lines [list "      timing() \{" "        related_pin : \"$clock\";" "        timing_type : rising_edge;"]
   foreach edge {rise fall} {
     set key [list $pin $clock $side $edge]
     if {![dict exists $::output_arcs $key]} {
       continue
     }
     set points [dict get $::output_arcs $key]
-    if {[llength $points] != [llength $::loads]} {
-      error "$pin from $clock: $side $edge arrivals at [llength $points] of [llength $::loads] loads"
-    }
     foreach {table column} [list cell_$edge 0 ${edge}_transition 1] {
-      lappend lines "        $table\(template_1) {" "          index_1(\"$index\");" \
-                    "          values(\"[format_values [lmap point $points {lindex $point $column}]]\");" "        }"
+      lappend lines {*}[table_group $table delay_template $::clock_slews $::loads \
+                          [lmap point $points {lindex $point $column}]]
     }
-    incr found
   }
-  lappend lines "      }"
-  return [expr {$found ? $lines : {}}]
+  lappend lines "      \}"
+  return $lines
 }
 
-proc has_output {pin clock} {
-  foreach key [dict keys $::output_arcs] {
-    if {[lindex $key 0] eq $pin && ($clock eq "*" || [lindex $key 1] eq $clock)} {
-      return 1
-    }
+proc tree_group {clock side} {
+  set lines [list "      timing() \{" "        timing_sense : positive_unate;" "        timing_type : ${side}_clock_tree_path;"]
+  foreach edge {rise fall} {
+    lappend lines "        cell_$edge\(scalar) \{" \
+                  "          values([format_row [list [dict get $::tree_arcs [list $clock $side $edge]]]]);" \
+                  "        \}"
   }
-  return 0
+  lappend lines "      \}"
+  return $lines
+}
+
+# Arcs of each pin, as {clock kind} for inputs and {clock} for outputs
+set pin_inputs  [dict create]
+set pin_outputs [dict create]
+foreach key [dict keys $input_arcs] {
+  lassign $key pin clock kind
+  if {[list $clock $kind] ni [expr {[dict exists $pin_inputs $pin] ? [dict get $pin_inputs $pin] : {}}]} {
+    dict lappend pin_inputs $pin [list $clock $kind]
+  }
+}
+foreach key [dict keys $output_arcs] {
+  lassign $key pin clock
+  if {$clock ni [expr {[dict exists $pin_outputs $pin] ? [dict get $pin_outputs $pin] : {}}]} {
+    dict lappend pin_outputs $pin $clock
+  }
 }
 
 # Arcs of one pin in the early or late model
 proc pin_groups {pin side} {
   set lines {}
-  if {[dict exists $::input_arcs $pin]} {
-    dict for {clock figures} [dict get $::input_arcs $pin] {
-      foreach {kind type} {setup setup_rising hold hold_rising recovery recovery_rising} {
-        if {[dict exists $figures $kind]} {
-          lappend lines {*}[constraint_group $pin $clock $type [dict get $figures $kind]]
-          dict incr ::arc_count $kind
-        }
-      }
+  if {$pin in $::clock_ports} {
+    foreach tree_side {min max} {
+      lappend lines {*}[tree_group $pin $tree_side]
+    }
+    dict incr ::arc_count "clock tree"
+  }
+  if {[dict exists $::pin_inputs $pin]} {
+    foreach arc [lsort [dict get $::pin_inputs $pin]] {
+      lassign $arc clock kind
+      lappend lines {*}[constraint_group $pin $clock $kind]
+      dict incr ::arc_count $kind
     }
   }
-  if {[has_output $pin *]} {
-    foreach clock $::clock_ports {
-      set group [output_group $pin $clock $side]
-      if {[llength $group]} {
-        lappend lines {*}$group
-        dict incr ::arc_count "clock to output"
-      }
+  if {[dict exists $::pin_outputs $pin]} {
+    foreach clock [dict get $::pin_outputs $pin] {
+      lappend lines {*}[output_group $pin $clock $side]
+      dict incr ::arc_count "clock to output"
     }
   }
   return $lines
 }
 
-# Copies the skeleton with its own timing groups replaced, except the clock
-# tree arcs of the clock pins, which give the chip's tree builder the nominal
-# register arrivals and enter no check
+# Copies the skeleton with its table template and every timing group
+# replaced, and with the slew and load limits of the tables on the pins
 proc write_model {side file} {
   global skeleton_lines base
   set ::arc_count [dict create]
@@ -301,10 +416,14 @@ proc write_model {side file} {
   set depth 0
   set pin ""
   set pin_depth 0
+  set direction ""
   set group {}
+  set skipped_template 0
   foreach line $skeleton_lines {
     set opens  [regexp -all {\{} $line]
     set closes [regexp -all {\}} $line]
+
+    # Timing groups and the load-only template are dropped whole
     if {[llength $group]} {
       lappend group $line
       incr depth [expr {$opens - $closes}]
@@ -315,15 +434,32 @@ proc write_model {side file} {
           regexp {timing_type : (\w+);} $item -> type
           regexp {related_pin : "(\w+)";} $item -> related
         }
-        if {$type in {min_clock_tree_path max_clock_tree_path}} {
-          lappend lines {*}$group
-        } elseif {$type in {setup_rising hold_rising rising_edge}} {
+        if {$type in {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
           lappend skeleton_arcs [list $pin $related $type]
-        } else {
+        } elseif {$type ne "template"} {
           error "skeleton arc $type of $pin is not modelled here"
         }
         set group {}
       }
+      continue
+    }
+    if {[regexp {^\s*lu_table_template\(template_1\) \{} $line]} {
+      set group [list $line "timing_type : template;"]
+      set group_depth $depth
+      incr depth [expr {$opens - $closes}]
+      lappend lines "  lu_table_template(constraint_template) \{" \
+                    "    variable_1 : related_pin_transition;" \
+                    "    variable_2 : constrained_pin_transition;" \
+                    "    index_1([format_row $::clock_slews]);" \
+                    "    index_2([format_row $::data_slews]);" \
+                    "  \}" \
+                    "  lu_table_template(delay_template) \{" \
+                    "    variable_1 : input_net_transition;" \
+                    "    variable_2 : total_output_net_capacitance;" \
+                    "    index_1([format_row $::clock_slews]);" \
+                    "    index_2([format_row $::loads]);" \
+                    "  \}"
+      incr skipped_template
       continue
     }
     if {[regexp {^library \(} $line]} {
@@ -346,20 +482,40 @@ proc write_model {side file} {
       continue
     }
     lappend lines $line
+    if {$pin ne ""} {
+      regexp {^\s*direction : (\w+);} $line -> direction
+      if {[regexp {^(\s*)capacitance : } $line -> indent]} {
+        if {$pin in $::clock_ports} {
+          lappend lines "${indent}max_transition : [lindex $::clock_slews end];"
+        } elseif {$direction eq "input"} {
+          lappend lines "${indent}max_transition : [lindex $::data_slews end];"
+        } elseif {$direction eq "output"} {
+          lappend lines "${indent}max_capacitance : $::load_limit;"
+        }
+      }
+    }
   }
-  if {$depth != 0} {
-    error "unbalanced braces in the skeleton"
+  if {$depth != 0 || $skipped_template != 1} {
+    error "unexpected structure of the skeleton"
   }
 
   # Every arc of the skeleton must be measured here too
   foreach arc $skeleton_arcs {
     lassign $arc pin clock type
-    set found 0
-    if {$type eq "rising_edge"} {
-      set found [has_output $pin $clock]
-    } elseif {[dict exists $::input_arcs $pin $clock]} {
-      set figures [dict get $::input_arcs $pin $clock]
-      set found [expr {[dict exists $figures [string map {_rising ""} $type]] || [dict exists $figures recovery]}]
+    switch $type {
+      rising_edge         { set found [expr {[dict exists $::pin_outputs $pin] && $clock in [dict get $::pin_outputs $pin]}] }
+      min_clock_tree_path -
+      max_clock_tree_path { set found [expr {$pin in $::clock_ports}] }
+      default {
+        set found 0
+        if {[dict exists $::pin_inputs $pin]} {
+          foreach kind [list [string map {_rising ""} $type] recovery] {
+            if {[list $clock $kind] in [dict get $::pin_inputs $pin]} {
+              set found 1
+            }
+          }
+        }
+      }
     }
     if {!$found} {
       error "the skeleton has $type of $pin on $clock, and no path gives it"

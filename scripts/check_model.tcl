@@ -11,9 +11,27 @@ set views_dir [flow_setting FLOW_VIEWS $root_dir/build/views]
 set work_dir  [flow_setting CHECK_WORK $views_dir/check_model]
 set netlist   [flow_setting CHECK_NETLIST $views_dir/$top_module.v]
 set spef      [flow_setting CHECK_SPEF $views_dir/${top_module}_$corner.spef]
-set flat_figures $work_dir/flat_${mode}_$corner.txt
-set top_verilog  $work_dir/model_top_${mode}_$corner.v
 file mkdir $work_dir
+
+# Conditions at the block's pins. The nominal one is the specification's
+# (sg13g2_buf_4 on every input, clocks included, and 20 fF on every output).
+# The weak one drives the data pins by sg13g2_buf_1, the weakest approved
+# buffer, gives the clock pins a 0.30 ns slew and every output 0.20 pF, at or
+# near the limits that the models state.
+set condition [flow_setting CHECK_CONDITION nominal]
+set conditions {
+  nominal {driver sg13g2_buf_4 clock_slew {}   load 0.020}
+  weak    {driver sg13g2_buf_1 clock_slew 0.30 load 0.20}
+}
+if {![dict exists $conditions $condition]} {
+  puts "check_model $mode $corner $condition: FAILED (no such condition)"
+  exit 2
+}
+set data_driver  [dict get $conditions $condition driver]
+set clock_slew   [dict get $conditions $condition clock_slew]
+set output_load  [dict get $conditions $condition load]
+set flat_figures $work_dir/flat_${mode}_${corner}_$condition.txt
+set top_verilog  $work_dir/model_top_${mode}_${corner}_${condition}_[pid].v
 
 # How the chip reads the models. "pair" is the reading of the integration
 # notes: the late model with -max, the early one with -min, and the chip's
@@ -29,7 +47,7 @@ set single_lib [flow_setting CHECK_LIB $views_dir/${top_module}_$corner.lib]
 set tolerance_ns 0.020
 
 proc stop {text} {
-  puts "check_model $::mode $::corner: FAILED ($text)"
+  puts "check_model $::mode $::corner $::condition: FAILED ($text)"
   exit 2
 }
 
@@ -143,8 +161,9 @@ proc held_value {group} {
 # Test top
 # ----------------------------------------------------------------
 
-# Every data input is driven by a register of the top through sg13g2_buf_4,
-# and every output ends at a register of the top and is loaded to 20 fF. The
+# Every data input is driven by a register of the top through the
+# condition's driver, and every output ends at a register of the top and
+# takes the condition's load. The
 # registers' clocks enter at ports of their own, one for each group and
 # clock, whose source latency places the budget. The block's clock pins are
 # driven from the clock ports alone, and the mode pins from ports too.
@@ -214,7 +233,7 @@ proc top_cells {net_of} {
     if {$direction eq "input"} {
       lappend lines "  wire q_$index;" \
                     "  sg13g2_dfrbp_1 launch_$index (.CLK($source), .Q(q_$index));" \
-                    "  sg13g2_buf_4 drive_$index (.A(q_$index), .X($net));"
+                    "  $::data_driver drive_$index (.A(q_$index), .X($net));"
     } else {
       lappend lines "  sg13g2_dfrbp_1 capture_$index (.CLK($source), .D($net));"
     }
@@ -268,7 +287,7 @@ proc write_model_top {ports} {
 # Flat side: the routed netlist becomes the top itself, with the top's cells
 # on its port nets, so that each port net's parasitics reach the top's pin.
 # In the parasitics every such port becomes the pin of the top's cell on it,
-# and an output's node takes the rest of the 20 fF load.
+# and an output's node takes the rest of the condition's load.
 proc write_flat_top {flat_netlist flat_spef} {
   set net_of {apply {{bit index} {return $bit}}}
   set new_ports [concat $::kept [dict keys $::sources]]
@@ -340,7 +359,7 @@ proc write_flat_top {flat_netlist flat_spef} {
       set tokens [split $line " "]
       if {[lindex $tokens 0] eq "*P" && [dict exists $renamed [lindex $tokens 1]]} {
         set pin [dict get $renamed [lindex $tokens 1]]
-        set line [expr {[string match drive_* $pin] ? "*I $pin O *D sg13g2_buf_4" : "*I $pin I *D sg13g2_dfrbp_1"}]
+        set line [expr {[string match drive_* $pin] ? "*I $pin O *D $::data_driver" : "*I $pin I *D sg13g2_dfrbp_1"}]
       } else {
         set changed 0
         set tokens [lmap token $tokens {
@@ -353,7 +372,7 @@ proc write_flat_top {flat_netlist flat_spef} {
         }]
         if {$changed} {
           if {[llength $tokens] == 3 && [string match capture_*:D [lindex $tokens 1]]} {
-            lset tokens 2 [expr {[lindex $tokens 2] + 0.020 - $register_cap}]
+            lset tokens 2 [expr {[lindex $tokens 2] + $::output_load - $register_cap}]
             incr loaded
           }
           set line [join $tokens " "]
@@ -409,7 +428,14 @@ proc apply_constraints {} {
     set_clock_uncertainty -hold $::hold_uncertainty [get_clocks $clock]
   }
   set_propagated_clock [all_clocks]
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+  # The chip's clock buffers drive the clock pins, or the condition's slew
+  set inputs [all_inputs]
+  if {$::clock_slew ne ""} {
+    set inputs [lmap port $inputs {expr {[get_name $port] in $::clock_ports ? [continue] : $port}}]
+    set_input_transition $::clock_slew [get_ports $::clock_ports]
+  }
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
 
   # Mode pins and held resets
   dict for {bit setting} $::top_pins {
@@ -527,8 +553,8 @@ if {$side eq "flat"} {
     read_liberty $lib
   }
   plan_top [netlist_ports]
-  set flat_netlist $work_dir/flat_${mode}_$corner.v
-  set flat_spef    $work_dir/flat_${mode}_$corner.spef
+  set flat_netlist $work_dir/flat_${mode}_${corner}_${condition}_[pid].v
+  set flat_spef    $work_dir/flat_${mode}_${corner}_${condition}_[pid].spef
   write_flat_top $flat_netlist $flat_spef
   read_verilog $flat_netlist
   link_design model_top
@@ -558,7 +584,7 @@ if {$side eq "flat"} {
   }
   close $stream
   file rename -force $flat_figures.tmp $flat_figures
-  puts "check_model $mode $corner: flat figures in $flat_figures"
+  puts "check_model $mode $corner $condition: flat figures in $flat_figures"
   exit 0
 }
 
@@ -618,18 +644,19 @@ switch $reading {
 plan_top [netlist_ports]
 write_model_top [netlist_ports]
 read_verilog $top_verilog
+file delete $top_verilog
 link_design model_top
 
 apply_constraints
 apply_budgets $means
 apply_derates 0.95 1.05
 
-# Outputs see 20 fF, the register pin included
+# Outputs take the condition's load, the register pin included
 set register_cap [get_property [lindex [get_lib_pins */sg13g2_dfrbp_1/D] 0] capacitance]
 dict for {bit setting} $top_pins {
   lassign $setting index direction
   if {$direction eq "output"} {
-    set_load [expr {0.020 - $register_cap}] [get_nets data_$index]
+    set_load [expr {$output_load - $register_cap}] [get_nets data_$index]
   }
 }
 
@@ -702,7 +729,8 @@ dict for {bit setting} $top_pins {
   }
 }
 
-puts [format "Models %s against flat timing, mode %s, %s corner, reading %s" $model_files $mode $corner $reading]
+puts [format "Models %s against flat timing, mode %s, %s corner, %s condition, reading %s" \
+  $model_files $mode $corner $condition $reading]
 puts "Worst slack in ns through the block's ports in the test top, and the model's slack less the flat slack"
 puts "over the group, lowest (most pessimistic) and highest (most optimistic), each with its port"
 puts [format "%-10s %-8s %-6s %5s %9s %9s %9s %-15s %9s %s" group clock check ports flat model lowest port highest port]
@@ -738,6 +766,6 @@ foreach item $failures {
 
 set failed [expr {[llength $failures] + [llength $unconstrained] + [llength $not_timed]}]
 set verdict [expr {$failed == 0 && $compared > 0 ? "PASSED" : "FAILED"}]
-puts [format "check_model %s %s: %s (%d of %d checks optimistic by more than %.0f ps, %d unconstrained at the chip, %d not timed)" \
-  $mode $corner $verdict [llength $failures] $compared [expr {$tolerance_ns * 1000}] [llength $unconstrained] [llength $not_timed]]
+puts [format "check_model %s %s %s: %s (%d of %d checks optimistic by more than %.0f ps, %d unconstrained at the chip, %d not timed)" \
+  $mode $corner $condition $verdict [llength $failures] $compared [expr {$tolerance_ns * 1000}] [llength $unconstrained] [llength $not_timed]]
 exit [expr {$verdict eq "PASSED" ? 0 : 1}]
