@@ -25,6 +25,11 @@ metastability model. That review gave R20 to R23. R20 and R21 changed the fix fr
 8-cycle to a 16-cycle hold, and R22 and R23 changed the documents and the
 code comment.
 
+Release 1.2 replaces the timing models of the hand-off. R24 is the fault of
+1.1's models that it fixes. The first version of the new models was reviewed
+by timing its test top under other conditions at the block's pins than those
+of the measurement, on both sides of the model check, which gave R25 to R28.
+
 The findings are listed in the table below with the test or run that covers
 each. A bench run is named by its ``+test=`` argument.
 
@@ -287,9 +292,52 @@ each. A bench run is named by its ``+test=`` argument.
      - Fixed. The comment gives the action and the reason, and the
        derivation is a table in section 4.13.
      - None, style is not tested.
+   * - R24
+     - high
+     - Release 1.1's models were nominal and held only the latest
+       clock-to-output of each output. Read under the chip's derates, the
+       hold slack at ``ahb_hrdata[1]`` was 5.474 ns above flat timing and
+       the ``mac_tready`` setup slack 0.223 ns above, at the slow corner, and
+       the chip had no rule for the asynchronous resets.
+     - Fixed in release 1.2. Early and late models with the block's OCV, and
+       the rules of integration notes section 11.1.
+     - ``make check-model``, and ``make check-model-1v1``, which must fail
+       on 1.1's models.
+   * - R25
+     - high
+     - Arcs measured at the clock pin slew of ``sg13g2_buf_4`` only. At a
+       0.30 ns clock slew 169 of 340 checks were up to 86 ps optimistic at
+       the slow corner, and at 0.15 ns up to 36 ps on hold at the fast
+       corner.
+     - Fixed. Every arc is a table over the clock pin slew, with
+       ``max_transition`` of 0.35 ns on the clock pins.
+     - ``make check-model``, weak condition (0.30 ns).
+   * - R26
+     - medium
+     - Setup and hold arcs measured at one data pin slew. Data pins driven
+       by ``sg13g2_buf_1`` made 30 setup checks up to 84 ps optimistic
+       (``fab_rst_n``).
+     - Fixed. Setup, hold and recovery arcs are tables over the data pin
+       slew too, with ``max_transition`` of 0.50 ns.
+     - ``make check-model``, weak condition (``sg13g2_buf_1``).
+   * - R27
+     - medium
+     - Outputs had no load limit, and a load on the port leaves out the port
+       wire's resistance into it: ``ahb_hrdata`` setup was 20 ps optimistic
+       at 0.3 pF and 37 ps at 0.5 pF.
+     - Fixed. ``max_capacitance`` of 0.2 pF, where the outputs agree within
+       5 ps.
+     - ``make check-model``, weak condition (0.2 pF).
+   * - R28
+     - low
+     - The clock tree arcs copied from ``write_timing_model`` did not match
+       the register arrivals (``adc_clk``: a maximum of 1.426 ns against a
+       mean of 1.438 ns).
+     - Fixed. They are measured over every sink, SRAM clock pins included.
+     - None; they enter no timing check.
 
 2 Open coverage
 ===============
 
-Every finding has a covering test or script. The sign-off crossings check
-(R1) passed on the routed netlist in runs 008 and 009.
+Every finding but R23 and R28 has a covering test or script. The sign-off
+crossings check (R1) passed on the routed netlist in runs 008 and 009.

@@ -8,13 +8,15 @@ converter words on its west edge, delivers packets to software over an
 AHB-Lite slave on its north edge and to the MAC as a byte stream on its east
 edge, with scan ports on its south edge. Its core clock runs at 133 MHz.
 
-These notes describe release 1.1, a functional ECO of release 1.0 that
-changes the status crossing's recovery from a core reset (section 5). Both
-releases are signed off. Run 012 rebuilt 1.0 from a clean checkout to GDS,
-then the ECO on its database, and passed every check of the sign-off command
-on both, and the views of section 11 come from the ECO's final database.
-Every figure below names the run that gave it. The outline, pins, supply
-pins, grid and constraints are those of 1.0.
+These notes describe release 1.2. Its layout is that of release 1.1, a
+functional ECO of release 1.0 that changes the status crossing's recovery
+from a core reset (section 5), and it replaces 1.1's timing models by early
+and late models with the block's OCV (section 11.1). Every release is
+signed off. Run 014 rebuilt 1.0 from a clean checkout to GDS, then the ECO
+on its database, passed every check of the sign-off command on both, and
+built the views of section 11 from the ECO's final database. Every figure
+below names the run that gave it. The outline, pins, supply pins, grid and
+constraints are those of 1.0.
 
 1 Outline and pins
 ==================
@@ -141,7 +143,8 @@ a spread of 0.187 ns at most among the registers on port paths of one clock
 worst clock slew at a register, 105.6 ps at the typical corner against a
 limit of 150 ps, is at one of them (1.0: 59.1 ps). The latest and earliest arrivals of ``adc_clk`` and ``fab_clk``,
 and of any clock at the typical and fast corners, are in no run record.
-The timing models of section 11 carry the port timing of each corner.
+The timing models of section 11.1 carry the port timing of each mode and
+corner.
 
 4 Port budgets
 ==============
@@ -187,10 +190,14 @@ Hold uncertainty         0.05 ns
 =======================  ==================================================
 
 Some inputs have no port budget. ``core_rst_n`` and ``adc_rst_n`` may
-change at any time. Their assertion reaches the registers within one core
-period (``set_max_delay -ignore_clock_latency`` of 7.518 ns), and their
-release passes a two-stage synchroniser, so no removal is checked against the
-pin. ``scan_mode`` and ``scan_en`` are held by case analysis in both modes,
+change at any time, and their release passes a two-stage synchroniser, so no
+removal is checked against the pin. The block bounds the path from each pin
+to its synchroniser's flip-flops, recovery time included, and to the
+scan-mode multiplexer by one core period (``set_max_delay
+-ignore_clock_latency`` of 7.518 ns). The assertion's spread from the
+synchroniser's clear to the registers of the domain ends at no timing check
+and is not bounded. The chip writes the same bound from its reset source
+through the pin (section 11.1). ``scan_mode`` and ``scan_en`` are held by case analysis in both modes,
 so a change of either is not timed. The chip should change them only while
 the clocks are stopped.
 
@@ -404,90 +411,246 @@ run record.
 ``make views`` writes the hand-off views from a final database into
 ``build/views/``, each under a target of its own, and ``make signoff`` takes
 them from the ECO's (``FLOW_BUILD=build/eco1/flow``). The files are given in
-the table below. Run 012 built every one of them from a clean checkout. The
-abstract is the same as release 1.0's. The
-abstract and the three timing models are also committed under ``views/``,
-and sign-off holds them equal to the ones just built.
+the table below. Run 014 built every one of them from a clean checkout. The
+layout views are those of release 1.1, and the abstract is the same as
+release 1.0's. The abstract and the twelve timing models are also committed
+under ``views/``, and sign-off holds them equal to the ones just built.
 
-=============================  ======================  ==================================================
-File                           Target                  Content
-=============================  ======================  ==================================================
-``bbrx.gds``                   ``views-gds``           Layout, with the kit's cells and SRAMs
-``bbrx.v``                     ``views-netlist``       Routed netlist without supply pins
-``bbrx_power.v``               ``views-netlist``       Routed netlist with ``VDD`` and ``VSS``
-``bbrx_slow.spef``             ``views-spef``          Parasitics, 1.12 times the extracted capacitance
-``bbrx_typ.spef``              ``views-spef``          Parasitics, the extracted capacitance
-``bbrx_fast.spef``             ``views-spef``          Parasitics, 0.88 times the extracted capacitance
-``bbrx_func_CORNER.sdc``       ``views-sdc``           Constraints of mode ``func``, one file a corner
-``bbrx_shift_CORNER.sdc``      ``views-sdc``           Constraints of mode ``shift``, one file a corner
-``bbrx.lef``                   ``views-lef``           Abstract, with pins, supply straps and obstructions
-``bbrx_slow.lib``              ``views-liberty``       Timing model, slow corner
-``bbrx_typ.lib``               ``views-liberty``       Timing model, typical corner
-``bbrx_fast.lib``              ``views-liberty``       Timing model, fast corner
-=============================  ======================  ==================================================
+==================================  ======================  ==================================================
+File                                Target                  Content
+==================================  ======================  ==================================================
+``bbrx.gds``                        ``views-gds``           Layout, with the kit's cells and SRAMs
+``bbrx.v``                          ``views-netlist``       Routed netlist without supply pins
+``bbrx_power.v``                    ``views-netlist``       Routed netlist with ``VDD`` and ``VSS``
+``bbrx_slow.spef``                  ``views-spef``          Parasitics, 1.12 times the extracted capacitance
+``bbrx_typ.spef``                   ``views-spef``          Parasitics, the extracted capacitance
+``bbrx_fast.spef``                  ``views-spef``          Parasitics, 0.88 times the extracted capacitance
+``bbrx_func_CORNER.sdc``            ``views-sdc``           Constraints of mode ``func``, one file a corner
+``bbrx_shift_CORNER.sdc``           ``views-sdc``           Constraints of mode ``shift``, one file a corner
+``bbrx.lef``                        ``views-lef``           Abstract, with pins, supply straps and obstructions
+``bbrx_MODE_CORNER_late.lib``       ``views-liberty``       Timing model for setup, read with ``-max``
+``bbrx_MODE_CORNER_early.lib``      ``views-liberty``       Timing model for hold, read with ``-min``
+==================================  ======================  ==================================================
 
+MODE is ``func`` or ``shift`` and CORNER is ``slow``, ``typ`` or ``fast``.
 The constraints stand alone. Each port delay that the block's own SDC gives
 from the mean register arrival is written as a number for the built tree,
 and that number differs by corner, hence one file a mode and corner. Each
 file is read back as it is written and must give the original slacks within
-0.5 ps.
-
-Each timing model is written in a session with only its own corner loaded,
-since with several corners loaded the fast model takes the slow corner's
-clock-to-output and hides hold misses at the chip level. The models are
-written without the constraints' input driver and output load, which the
-writer would count into every arc, since the chip drives and loads the ports
-itself. ``make pin-table`` writes the tables of sections 1.2 and 2.1 from the
+0.5 ps. ``make pin-table`` writes the tables of sections 1.2 and 2.1 from the
 abstract.
 
-11.1 Timing-model check
+11.1 Timing models
+------------------
+
+Each mode and corner has a pair of models. The late model holds, for every
+output, the latest clock-to-output and, for every input, the largest setup
+arc. The early model holds the earliest clock-to-output and the largest hold
+arc. Both carry the block's own 5% OCV: a late arc takes late data and the
+early capture clock inside the block, and an early arc the reverse. Every
+arc is a table over the slews and loads given below, and the models state
+the limits of the table as ``max_transition`` on each input pin and
+``max_capacitance`` on each output pin, so that the chip's slew and load
+checks flag any use beyond them.
+
+==============================  ==========================================  ========
+Table axis                      Points                                      Limit
+==============================  ==========================================  ========
+Clock pin slew, every arc       0.03, 0.10, 0.20, 0.35 ns                   0.35 ns
+Data pin slew, setup and hold   0.03, 0.10, 0.25, 0.50 ns                   0.50 ns
+Output load, clock to output    0.001, 0.023, 0.039, 0.065, 0.108, 0.18,    0.20 pF
+                                0.30 pF
+==============================  ==========================================  ========
+
+The load limit is below the table's last point. Each load is measured as a
+lumped load on the block's port, which leaves out the delay through the
+port wire's resistance into the chip's load. At 0.3 pF that made the model's
+setup slack at ``ahb_hrdata`` up to 20 ps better than flat timing at the fast
+corner, and at 0.2 pF the outputs agreed within 5 ps (run 014).
+
+``flow/view_liberty.tcl`` writes both models of one mode and corner in a
+session with only that corner loaded. ``write_timing_model`` gives the
+skeleton of pins and capacitances. It ignores the derates, keeps only the
+latest path of an output and gives single-valued arcs, so the script
+measures every arc itself, path by path under the derates of the mode's
+constraints, at every point of the tables, and writes it in place of the
+writer's. Each clock pin also carries its clock tree arcs: the earliest and
+latest nominal arrival from the pin over every sink of the clock, SRAM clock
+pins included, at the slew of ``sg13g2_buf_4``, for a tree builder that
+balances the chip's registers with the block's. They enter no check. The
+latest ``core_clk`` arrival there is nominal and without the driver, so it is
+below the 2.241 ns of section 3, which is taken with OCV. The models are
+written without the constraints' input driver and output load, since the
+chip drives and loads the ports itself. Every file says in its first lines
+that it is generated and by which script.
+
+The chip reads a pair as shown below, for mode ``func`` at the slow corner.
+The instance name ``u_bbrx`` stands for the chip's own.
+
+::
+
+   read_liberty -max views/bbrx_func_slow_late.lib
+   read_liberty -min views/bbrx_func_slow_early.lib
+
+   # Chip OCV on its own cells and wires
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late  1.05 -cell_delay
+   set_timing_derate -early 0.95 -net_delay
+   set_timing_derate -late  1.05 -net_delay
+
+   # The block's OCV is inside its models
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_bbrx]
+   set_timing_derate -cell_delay -late  1.0 [get_cells u_bbrx]
+   set_timing_derate -cell_check -early 1.0 [get_cells u_bbrx]
+   set_timing_derate -cell_check -late  1.0 [get_cells u_bbrx]
+
+   # Asynchronous resets, mode func only
+   set resets [get_pins {u_bbrx/core_rst_n u_bbrx/adc_rst_n}]
+   set_max_delay -ignore_clock_latency 7.518 -through $resets
+   set_false_path -hold -through $resets
+
+The instance derates of 1.0 must follow the chip's global derates, because
+without them the chip's OCV would be applied to arcs that already hold the
+block's. The block's models are written for the 5% OCV of the
+specification, and a chip that uses another derate must ask for new models.
+In a scene-based OpenSTA session the pair goes to ``define_scene`` as
+``-liberty_max`` and ``-liberty_min``. In mode ``shift`` the chip reads the
+``shift`` pair of the corner, and it holds ``core_rst_n``, ``adc_rst_n`` and
+``fab_rst_n`` at 1 by case analysis on its own nets that drive them. In both
+modes it sets ``scan_mode`` and ``scan_en`` by case analysis at its sources
+(section 4).
+
+The rules for the inputs of the block are given in the table below. Every
+other input is timed by the models.
+
+=================================  ======  ===================================================
+Inputs                             Mode    Rule at the chip
+=================================  ======  ===================================================
+``core_rst_n``, ``adc_rst_n``      func    The bound and the false hold path shown above
+``core_rst_n``, ``adc_rst_n``,     shift   Held at 1 by case analysis
+``fab_rst_n``
+``scan_mode``, ``scan_en``         both    Held by case analysis, 0 in ``func``, 1 in ``shift``
+``ahb_haddr[1:0]``,                both    None: the block does not read them (section 4 of
+``ahb_htrans[0]``,                         the bbrx interface reference)
+``ahb_hwdata[31:24]``
+=================================  ======  ===================================================
+
+The recovery arc of each asynchronous reset holds the data delay from the
+pin to its synchroniser plus the recovery time, and no clock latency, to
+match the block's own bound of one core period (section 4). It is exact only
+under the rule above. Timed as a plain recovery check against a clocked
+reset source it is pessimistic by the clock's insertion delay, about 1.9 ns
+at the slow corner. ``fab_rst_n`` is timed like an AHB input in ``func``.
+
+11.2 Timing-model check
 -----------------------
 
-``make check-model`` places each model in a test top whose own registers
-drive and take the block's ports at the specification's budgets, and
-compares each arc with the routed block's own timing at the same corner,
-for every port group: input setup and hold, and clock to output. It fails
-when any arc differs by more than 20 ps, under half the hold uncertainty.
-The slow corner of run 012 is given in the table below, in ns from the edge
-at the clock port, without OCV.
+``make check-model`` times the block's ports as the chip will. A test top
+drives every data input from a register of its own through a buffer and
+takes every output into a register of its own. The registers' clocks enter
+with a source latency that places the specification's budget of the port
+(section 4), counted from the block's mean register arrival, and the top's
+cells carry 5% OCV. The top is timed twice in each mode at each corner.
+Flat, it holds the routed netlist and its SPEF, merged into the top so that
+every port net keeps its parasitics, with 5% OCV on every cell and wire.
+Around the models, it reads them exactly as section 11.1 gives, instance
+derates and reset rule included. Each run is made under one of two
+conditions at the block's pins. The nominal condition is the
+specification's, with ``sg13g2_buf_4`` on every input and 20 fF on every
+output. The weak condition drives the data pins by ``sg13g2_buf_1``, the
+weakest approved buffer, gives the clock pins a slew of 0.30 ns and every
+output 0.20 pF, at or near the limits of the models. The nominal condition
+runs in both modes at every corner, and the weak one in both modes at the
+slow and fast corners. For every port and for setup and hold, the worst
+slack through the port on the model side is compared with the flat one. The
+check fails when the model is more than 20 ps optimistic on any check, under
+half the hold uncertainty. It also fails on a port that the chip would leave
+unconstrained, and on one that neither side times unless the table of
+section 11.1 lists it. ``make check-model-selftest`` gives the late model to
+the hold side at the fast corner and must fail, at ``ahb_hrdata`` and
+``mac_tvalid`` among others.
 
-=========  ========  ===============  =======  =======  =======  ==================
-Group      Clock     Arc              Model    Block    Diff.    Worst port
-=========  ========  ===============  =======  =======  =======  ==================
-adc_data   adc_clk   setup            -0.779   -0.778   -0.002   ``adc_data[60]``
-adc_data   adc_clk   hold             0.889    0.887    +0.002   ``adc_data[60]``
-ahb_in     fab_clk   setup            1.411    1.421    -0.010   ``ahb_hwdata[1]``
-ahb_in     fab_clk   hold             0.425    0.415    +0.010   ``ahb_hwdata[1]``
-fab_rst_n  fab_clk   setup            1.129    1.136    -0.007   ``fab_rst_n``
-fab_rst_n  fab_clk   hold             0.409    0.402    +0.007   ``fab_rst_n``
-ahb_out    fab_clk   clock to output  7.878    7.867    +0.010   ``ahb_hrdata[22]``
-mac_in     core_clk  setup            0.882    0.884    -0.002   ``mac_tready``
-mac_in     core_clk  hold             0.961    0.959    +0.002   ``mac_tready``
-mac_out    core_clk  clock to output  3.036    3.034    +0.002   ``mac_tlast``
-=========  ========  ===============  =======  =======  =======  ==================
+The results of run 014 in mode ``func`` at the slow corner are given in the
+table below, in ns. For each group, flat and model are the worst slacks of
+the group, and the last two columns give the lowest and the highest of the
+model's slack less the flat slack over the group's ports. A negative value
+is pessimism in the model, a positive one optimism.
 
-The scan ports agree as closely. The worst difference per corner is given in
-the table below.
+==========  ========  ======  =======  =======  =======  ======  =======
+Group       Clock     Check   Ports    Flat     Model    Lowest  Highest
+==========  ========  ======  =======  =======  =======  ======  =======
+adc_data    adc_clk   setup   64       19.025   19.026   +0.001  +0.003
+adc_data    adc_clk   hold    64       1.033    1.030    -0.003  -0.001
+ahb_in      fab_clk   setup   41       5.157    5.164    +0.007  +0.008
+ahb_in      fab_clk   hold    41       1.042    1.033    -0.009  -0.007
+fab_rst_n   fab_clk   setup   1        6.532    6.536    +0.004  +0.004
+fab_rst_n   fab_clk   hold    1        1.014    1.009    -0.006  -0.006
+ahb_out     fab_clk   setup   35       1.365    1.354    -0.011  -0.008
+ahb_out     fab_clk   hold    35       0.488    0.495    +0.007  +0.010
+mac_in      core_clk  setup   1        0.771    0.774    +0.003  +0.003
+mac_in      core_clk  hold    1        1.166    1.163    -0.003  -0.003
+mac_out     core_clk  setup   11       2.349    2.344    -0.004  -0.003
+mac_out     core_clk  hold    11       0.759    0.762    +0.002  +0.003
+scan_in     core_clk  setup   6        2.414    2.417    +0.002  +0.003
+scan_in     core_clk  hold    6        1.004    1.002    -0.003  -0.003
+scan_out    core_clk  setup   6        2.708    2.704    -0.004  -0.003
+scan_out    core_clk  hold    6        0.670    0.672    +0.002  +0.003
+core_rst_n  core_clk  setup   1        5.961    5.961    -0.001  -0.001
+adc_rst_n   adc_clk   setup   1        6.555    6.554    -0.002  -0.002
+==========  ========  ======  =======  =======  =======  ======  =======
 
-==========  ==============================  ========
-Corner      Worst difference, 284 arcs      Result
-==========  ==============================  ========
-Slow        10.1 ps                         passes
-Typical     9.8 ps                          passes
-Fast        8.0 ps                          passes
-==========  ==============================  ========
+The scan ports of ``adc_clk`` and ``fab_clk`` agree within 10 ps. Over all
+groups, the highest and lowest of the model's slack less the flat slack in
+each run are given in the table below. Every one of the ten runs passes.
 
-The model leaves out three things that the chip's timing must allow for.
+======  ======  =========  ==================================  ==================================
+Mode    Corner  Condition  Highest (most optimistic)           Lowest (most pessimistic)
+======  ======  =========  ==================================  ==================================
+func    slow    nominal    +0.010, ``ahb_hrdata[1]`` hold      -0.011, ``ahb_hrdata[1]`` setup
+func    typ     nominal    +0.008, ``ahb_hrdata[4]`` hold      -0.009, ``ahb_hrdata[19]`` setup
+func    fast    nominal    +0.007, ``ahb_hwdata[5]`` setup     -0.007, ``ahb_haddr[8]`` hold
+func    slow    weak       +0.008, ``ahb_hrdata[18]`` setup    -0.009, ``ahb_hresp`` hold
+func    fast    weak       +0.007, ``ahb_hrdata[21]`` setup    -0.007, ``ahb_hrdata[18]`` hold
+shift   slow    nominal    +0.010, ``ahb_hrdata[1]`` hold      -0.011, ``ahb_hrdata[1]`` setup
+shift   typ     nominal    +0.008, ``ahb_hrdata[4]`` hold      -0.009, ``ahb_hrdata[19]`` setup
+shift   fast    nominal    +0.007, ``ahb_hrdata[10]`` hold     -0.007, ``ahb_haddr[8]`` hold
+shift   slow    weak       +0.008, ``ahb_hrdata[18]`` setup    -0.009, ``ahb_hresp`` hold
+shift   fast    weak       +0.007, ``ahb_hrdata[18]`` setup    -0.007, ``ahb_hrdata[18]`` hold
+======  ======  =========  ==================================  ==================================
 
-* OCV. ``write_timing_model`` ignores the derates, so every arc is nominal.
-  Under the block's 5% OCV the setup arcs grow by up to 224 ps and the hold
-  arcs by up to 147 ps at the slow corner (90 and 60 ps at the fast corner),
-  both at ``mac_tready``.
-* The early clock-to-output. Each output has one table an edge, from its
-  latest path. The earliest clock-to-output of ``ahb_hrdata[1]`` is up to
-  5.836 ns below the model at the slow corner and 2.038 ns at the fast
-  corner, so a hold check at the chip on the AHB read data is optimistic by
-  that much.
-* The resets. ``core_rst_n`` and ``adc_rst_n`` are bounded by a maximum
-  delay inside the block (section 4), and the models carry no setup arc for
-  them.
+The models are therefore neither pessimistic nor optimistic by more than
+11 ps in any run, and the chip should keep that much of its setup and hold
+margin for them. The remaining difference comes from the lumped pin
+capacitance of the models against the distributed port wires of the flat
+netlist, and from interpolation between the points of the tables. Inside
+their limits but away from the two conditions checked, the models were not
+compared.
+
+Release 1.1's models fail this check. They were one file a corner, read for
+both setup and hold under the chip's derates, as the 1.1 notes gave them,
+with no rule for the resets. ``make check-model-1v1`` takes them from commit
+adc65b6 and must see them fail at each corner. At the slow corner the
+model's hold slack at ``ahb_hrdata[1]`` is 5.474 ns above the flat one, since
+its one table holds the latest path, its setup slack at ``mac_tready`` is
+0.223 ns above, since its arcs carry no OCV, and ``adc_rst_n``, timed as a
+setup check on ``adc_clk``, is 31.3 ns optimistic (run 014).
+
+11.3 What the models leave out
+------------------------------
+
+The models cover the items above and nothing more. The following are not in
+them and remain with the chip.
+
+* Crosstalk and noise. The block's timing, and so its models, has no signal
+  integrity analysis, and the SPEF carries no coupling to the chip's wires
+  over the block.
+* The accuracy of the SRAM macros' own Liberty models, which the block's
+  timing and its models inherit. The slow and fast SRAM models are
+  characterised at 125 C and -55 C against the cells' 125 C and -40 C.
+* The scan capture mode (``scan_mode`` 1, ``scan_en`` 0), which the block's
+  sign-off does not time either (section 6), and any other mode than
+  ``func`` and ``shift``.
+* Slews and loads beyond the tables (section 11.1), which the models flag
+  but do not time correctly.
+* A derate other than 5%, and on-chip variation that the chip models by a
+  depth-based or location-based table.

@@ -110,6 +110,27 @@ ECO's database by `make eco1-targets`.
 
 ## Release notes
 
+Release 1.2 hands over the layout of release 1.1 unchanged, with new timing
+models. No flow stage, RTL, bench or constraint of 1.0 or of the ECO
+changed; the view scripts, the models, the model check and the documents
+did.
+
+Changed in 1.2:
+
+- Each mode (`func`, `shift`) and corner (slow, typical, fast) has a late
+  model for setup, read with `read_liberty -max`, and an early one for hold,
+  read with `-min`: twelve files in `views/` in place of 1.1's three. Every
+  arc carries the block's 5% OCV and is a table over the clock pin's slew
+  and the data pin's slew or the output load, with `max_transition` and
+  `max_capacitance` at the tables' limits. The chip sets a derate of 1.0 on
+  the block's instance and writes a one-period bound, with no hold check,
+  through `core_rst_n` and `adc_rst_n` (integration notes, section 11.1).
+- `make check-model` now times the block's ports in a test top with
+  registers of its own, flat against the models, in both modes at every
+  corner, and fails where a model is more than 20 ps optimistic. Release
+  1.1's models fail it by up to 5.474 ns on the `ahb_hrdata` hold and
+  0.223 ns on the `mac_tready` setup (run 014).
+
 Release 1.1 hands over the ECO's routed, filled and streamed block of run
 012 with its views (`make views`, now built from the ECO's database). The
 abstract LEF is unchanged from 1.0. The three Liberty models are rebuilt,
@@ -158,9 +179,12 @@ Known and left:
   analysed.
 - DRC ran the kit's main rules without the extra rules, as at a release of
   this size, and without density. Metal fill is the chip's.
-- The timing models carry no OCV and one clock-to-output table an edge, so
-  the chip's hold check on `ahb_hrdata` is optimistic (integration notes,
-  section 11.1). The SRAM arrays have no BIST or scan access from the ports.
+- The timing models agree with flat timing within 12 ps either way. They
+  leave out crosstalk, the SRAM models' own accuracy, the scan capture mode,
+  input slews other than `sg13g2_buf_4`'s and derates other than 5%
+  (integration notes, section 11.3). The asynchronous resets' assertion
+  through their synchronisers ends at no timing check. The SRAM arrays have
+  no BIST or scan access from the ports.
 - The ECO's worst recovery path of the core reset fell from +2.682 to
   +1.345 ns, through the reset branches that took the new flip-flops.
 - Placed standard cells are 35,285 against the plan's 31,000 (limit 62,000),
@@ -175,8 +199,9 @@ The project needs these tools, as installed on the build machine:
 
 - `signoff` 1.6d, the project's sign-off command. Only its SIGNOFF PASS
   counts as signed off.
-- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-  Verilator 5, Icarus Verilog, KLayout.
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`, for the
+  timing-model check), Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+  KLayout.
 - The ihp-sg13g2 kit in `$PDK_ROOT`.
 - Python 3 with NumPy, and GNU make.
 
@@ -245,15 +270,18 @@ writes the hand-off views of release 1.1's final database into
 from release 1.0's database): the GDS,
 the routed netlist with and without supply pins, the SPEF and a stand-alone
 SDC of each mode at the slow, typical and fast corners, the abstract LEF and
-a Liberty timing model of each corner. Each is a target of its own
-(`views-gds`, `views-netlist`, `views-spef`, `views-sdc`, `views-lef`,
-`views-liberty`). The SDC is re-read against the slacks of the constraints
-and the abstract against the layout as they are written, and `make
-views-selftest` shows both checks failing on bad copies. `make check-model`
-times each model in a test top and compares its arcs with the block's own
-timing at that corner, and `make check-model-selftest` shows it failing on a
-fast model with slow delays. The abstract and the models are committed under
-`views/`.
+an early and a late Liberty timing model of each mode and corner
+(`flow/view_liberty.tcl`). Each is a target of its own (`views-gds`,
+`views-netlist`, `views-spef`, `views-sdc`, `views-lef`, `views-liberty`).
+The SDC is re-read against the slacks of the constraints and the abstract
+against the layout as they are written, and `make views-selftest` shows both
+checks failing on bad copies. `make check-model` times the block's ports in
+a test top, flat with the routed netlist and SPEF and again around the
+models read as integration notes section 11.1 gives them, in both modes at
+every corner, and fails where a model is more than 20 ps optimistic. `make
+check-model-selftest` shows it failing with the late model on the hold side,
+and `make check-model-1v1` on release 1.1's models. The abstract and the
+models are committed under `views/`.
 
 ## Layout of the repository
 
