@@ -76,10 +76,10 @@ if {$count != [llength [all_inputs]]} {
 # Skeleton
 # ----------------------------------------------------------------
 
-# write_timing_model gives the pins, their capacitance and the clock tree
-# arcs. Its timing arcs are nominal, because it ignores the derates, and each
-# output gets only its latest clock to output, so every arc below is measured
-# here with the OCV in and the skeleton's arcs are replaced.
+# write_timing_model gives the pins and their capacitance. Its timing arcs
+# are nominal, because it ignores the derates, single-valued, and each output
+# gets only its latest clock to output, so every arc below is measured here
+# with the OCV in and the skeleton's arcs are replaced.
 set skeleton $work_dir/$base.skeleton.lib
 write_timing_model -library_name $base -cell_name $top_module $skeleton
 
