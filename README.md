@@ -10,7 +10,7 @@ over AHB-Lite and as a byte stream to the MAC. It is one flat block of about
 35,000 placed cells and six SRAMs, routed on Metal1 to Metal5 with its supply
 pins on TopMetal1.
 
-![Routed layout of release 1.1 (run 012), units shaded along the data flow](runs/012_eco1.png)
+![Routed layout of releases 1.1 and 1.2 (run 012, rebuilt unchanged in run 014), units shaded along the data flow](runs/012_eco1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -20,40 +20,41 @@ that decided something are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-This is **release 1.1** of the block, a functional ECO of release 1.0 on its
-signed-off layout. After a core reset the status crossing now holds its first
-snapshot for 16 `core_clk` cycles, so that a short core reset can no longer
-let the fabric take a snapshot that is changing, or pass unseen
-(specification section 4.13, design review R19 to R23). The 1.0 RTL, bench
-and flow scripts are unchanged: the RTL and bench changes are patches in
-`eco/`, and a scripted ECO stage applies the difference to the 1.0 routed
-database.
+This is **release 1.2** of the block. Its layout is that of release 1.1, a
+functional ECO of release 1.0 on its signed-off layout, in which the status
+crossing holds its first snapshot for 16 `core_clk` cycles after a core
+reset (specification section 4.13, design review R19 to R23). Release 1.2
+replaces 1.1's timing models, which were nominal and had no earliest
+clock-to-output, by early and late models with the block's 5% OCV, checked
+against flat timing in a test top (integration notes section 11, design
+review R24 to R28). The RTL, bench, constraints and flow stages of 1.0 are
+unchanged, and so are the ECO's patches and stage. Only the view scripts,
+the models, the model check and the documents changed.
 
 | Release | Configuration | State |
 |---|---|---|
-| 1.0 | `signoff/bbrx.toml`, level `bbrx` | **signed off**: SIGNOFF PASS in runs 010 and 012, released in run 011 |
-| 1.1 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1` | **signed off**: SIGNOFF PASS in run 012, released in run 013 (`--release`, nothing open) |
+| 1.0 | `signoff/bbrx.toml`, level `bbrx` | **signed off**: SIGNOFF PASS in runs 010, 012 and 014, released in run 011 |
+| 1.1 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1` | **signed off**: SIGNOFF PASS in run 012, released in run 013 |
+| 1.2 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1`, with the new models | **signed off**: SIGNOFF PASS in run 014, released in run 015 (`--release`, nothing open) |
 
-In run 012 `make signoff` ran on a clean clone of commit 273b00c with an
-empty build folder and HOME. It rebuilt 1.0 to GDS, byte for byte the
-database of runs 010 and 011, then the ECO on it, built the views from the
-ECO's database, and gave SIGNOFF PASS for `bbrx` (30 checks) and for
-`bbrx-eco1` (32 checks, `frozen` and the planted fault included). The target
-scripts, the timing-model check, the scan shift simulation and the audit
-passed on both, except two steps that stopped on faults of the project's own
-scripts: the floorplan check hung on the ECO's routed database (its wire
-loop waited for the wrong end code) and the ECO's picture rule started the
-1.0 flow in the ECO's folder. Both were fixed (commits 0479074 and 71f59a9)
-and then ran on the same clone and build. Run 013, `signoff run
-signoff/bbrx_eco1.toml --release` on that build at commit 71f59a9, gave
-SIGNOFF PASS with 33 checks and nothing open. No clean-clone `make signoff`
-was run at a commit after 273b00c; the commits since then change the two
-scripts above, documents and records. `signoff/pending` holds no
-row. The figures below are those of run 012 and of `runs/signoff.csv`.
+In run 014 `make signoff` ran on a clean clone of commit a4d339f with an
+empty build folder and HOME. It rebuilt 1.0 to GDS and the ECO on it, both
+byte for byte the databases of run 012, built the views from the ECO's
+database, the twelve models byte for byte the committed ones, and gave
+SIGNOFF PASS for `bbrx` (30 checks) and for `bbrx-eco1` (32 checks). The
+target scripts, the floorplan check, the model check in both modes at every
+corner with its two expected failures, the scan shift simulation, the audit
+and the pictures passed on both, with no step rerun. It confirms the two
+script fixes made after run 012. Run 015, `signoff run
+signoff/bbrx_eco1.toml --release` on that build, gave SIGNOFF PASS with 33
+checks and nothing open, so release 1.2 is released. The commits
+after a4d339f change documents, records and one comment. `signoff/pending`
+holds no row. The figures below are those of runs 012 and 014, which agree,
+and of `runs/signoff.csv`.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review (R1 to R23) | closed |
+| Specification, interface, design review (R1 to R28) | closed |
 | Reference model and bench cases | closed |
 | RTL 1.0, `CORRELATORS` = 32 | frozen at bbdeee7 |
 | RTL 1.1 | `eco/eco1_rtl.patch` on the frozen RTL |
@@ -66,14 +67,16 @@ row. The figures below are those of run 012 and of `runs/signoff.csv`.
 | Floorplan, power grid, placement, scan chains | closed, unchanged by the ECO but for chain 5 |
 | Clock tree, routing, post-route ECO, fill, GDS | closed |
 | Release 1.1 ECO stage (`make eco1`) | closed, 19 cells added, 3 removed, none moved |
-| Sign-off (`make signoff`) | SIGNOFF PASS for both, run 012 |
-| Hand-off views (`make views`) and timing-model check | closed, release 1.1, run 012 |
-| Integration notes | closed, release 1.1 |
+| Sign-off (`make signoff`) | SIGNOFF PASS for both, runs 012 and 014 |
+| Hand-off views (`make views`) and timing-model check | closed, release 1.2, run 014 |
+| Timing models, early and late, `func` and `shift`, three corners | closed, within 11 ps of flat timing in ten runs of the check (run 014) |
+| Integration notes | closed, release 1.2 |
 
 ## Targets and measured results
 
-Every figure is release 1.1's, from run 012 (commit 273b00c, ECO database),
-unless its row names another source. Timing is signed off with extracted
+Every figure is that of release 1.1's layout, which release 1.2 keeps, from
+run 014 (commit a4d339f, ECO database), which gave the same figures as run
+012 (commit 273b00c), unless its row names another source. Timing is signed off with extracted
 parasitics and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at
 every corner. Release 1.0's figures are those of run 010.
 
@@ -179,7 +182,7 @@ Known and left:
   analysed.
 - DRC ran the kit's main rules without the extra rules, as at a release of
   this size, and without density. Metal fill is the chip's.
-- The timing models agree with flat timing within 12 ps either way. They
+- The timing models agree with flat timing within 11 ps either way. They
   leave out crosstalk, the SRAM models' own accuracy, the scan capture mode,
   input slews other than `sg13g2_buf_4`'s and derates other than 5%
   (integration notes, section 11.3). The asynchronous resets' assertion
@@ -222,8 +225,8 @@ synthesis with the netlist difference's self-test, `signoff run
 signoff/bbrx_eco1.toml --only lock,design,bench`, and the crossing stability
 checker on the 1.1 RTL and, where it must fail, on the 1.0 RTL. `.ci/run`
 installs what it needs and calls it. Dry runs on a clean clone with an empty
-HOME passed in 20.5 minutes (commit 273b00c) and in 42 minutes on a machine
-busy with a sign-off run (commit 0479074).
+HOME passed in 20.5 minutes at commit 273b00c, and in 20.5 minutes at commit
+a4d339f beside the first 20 minutes of run 014.
 
     make signoff
 
@@ -233,12 +236,12 @@ builds the views from the ECO's database, and runs `signoff run` with every
 check and `--record` into `runs/signoff.csv` on `signoff/bbrx.toml` and then
 on `signoff/bbrx_eco1.toml`. Beside each it runs the project's own target
 scripts on the same release (`make targets`, `make eco1-targets`). Then come
-the timing-model check, the scan shift simulation on both final netlists,
-the cell audit of both and the layout pictures. Every part runs even when
-one before it fails, and the target fails if any did. In run 012 the 1.0
-flow took 51 minutes on eight threads (beside a CI run for its first 20),
-the ECO 16 minutes, and each sign-off command about 17 minutes on ten
-cores.
+the timing-model check with its self-test and release 1.1's failing models,
+the scan shift simulation on both final netlists, the cell audit of both and
+the layout pictures. Every part runs even when one before it fails, and the
+target fails if any did. In run 014 the whole target took 112 minutes: the
+1.0 flow 45 minutes, the ECO 15, the views and models 11, and the sign-off
+commands 15 and 18 minutes on ten cores.
 
 The ECO is built by `make eco1-src` (the frozen sources copied and patched
 with `eco/eco1_rtl.patch` and `eco/eco1_bench.patch`), `make eco1-synth`
