@@ -190,6 +190,18 @@ proc netlist_ports {} {
   return $ports
 }
 
+# A port's bits, most significant first
+proc port_bits {name high} {
+  if {$high eq ""} {
+    return [list $name]
+  }
+  set bits {}
+  for {set bit $high} {$bit >= 0} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
 # Bits of each port with their group, clock and the top's register index
 proc plan_top {ports} {
   set ::top_pins [dict create]
@@ -198,13 +210,7 @@ proc plan_top {ports} {
   set index 0
   foreach port $ports {
     lassign $port name direction high
-    set bits [list $name]
-    if {$high ne ""} {
-      set bits {}
-      for {set bit $high} {$bit >= 0} {incr bit -1} {
-        lappend bits "$name\[$bit\]"
-      }
-    }
+    set bits [port_bits $name $high]
     foreach bit $bits {
       lassign [port_group $bit] group clock
       if {$group eq "held"} {
@@ -247,13 +253,7 @@ proc write_model_top {ports} {
   foreach port $ports {
     lassign $port name direction high
     set nets {}
-    set bits [list $name]
-    if {$high ne ""} {
-      set bits {}
-      for {set bit $high} {$bit >= 0} {incr bit -1} {
-        lappend bits "$name\[$bit\]"
-      }
-    }
+    set bits [port_bits $name $high]
     foreach bit $bits {
       if {[dict exists $::top_pins $bit]} {
         lappend nets data_[lindex [dict get $::top_pins $bit] 0]
