@@ -177,8 +177,11 @@ folder and HOME, from 20:48 to 22:40, on a machine shared with a CI dry run
 for the first 20 minutes. For its first 90 seconds the make of the abandoned
 run at 9ca8720 was still going in the removed folder of the same name, and
 wrote its last lines into the same log. Commit a4d339f differs from the
-landed commit only in documents, records and one comment of
-``flow/view_liberty.tcl``.
+landed commit only in documents, records, one comment of
+``flow/view_liberty.tcl`` and one helper procedure of
+``scripts/check_model.tcl``. With the latter, ``make check-model`` rebuilt
+the models byte for byte and gave the same figures in all ten runs, on this
+machine's build of the same layout, not on the clone.
 
 It rebuilt 1.0 to GDS and the ECO on its database. Both final databases are
 byte for byte those of run 012, the twelve models byte for byte the

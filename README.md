@@ -48,7 +48,9 @@ and the pictures passed on both, with no step rerun. It confirms the two
 script fixes made after run 012. Run 015, `signoff run
 signoff/bbrx_eco1.toml --release` on that build, gave SIGNOFF PASS with 33
 checks and nothing open, so release 1.2 is released. The commits
-after a4d339f change documents, records and one comment. `signoff/pending`
+after a4d339f change documents, records, one comment of the model writer and
+one helper procedure of the model check, after which `make check-model` gave
+the same figures in all ten runs on the same views. `signoff/pending`
 holds no row. The figures below are those of runs 012 and 014, which agree,
 and of `runs/signoff.csv`.
 
