@@ -126,8 +126,9 @@ Changed in 1.2:
   model for setup, read with `read_liberty -max`, and an early one for hold,
   read with `-min`: twelve files in `views/` in place of 1.1's three. Every
   arc carries the block's 5% OCV and is a table over the clock pin's slew
-  and the data pin's slew or the output load, with `max_transition` and
-  `max_capacitance` at the tables' limits. The chip sets a derate of 1.0 on
+  and the data pin's slew or the output load, and `max_transition` and
+  `max_capacitance` state where they hold (0.35 ns on clock pins, 0.50 ns on
+  data pins, 0.2 pF on outputs). The chip sets a derate of 1.0 on
   the block's instance and writes a one-period bound, with no hold check,
   through `core_rst_n` and `adc_rst_n` (integration notes, section 11.1).
 - `make check-model` now times the block's ports in a test top with
@@ -283,7 +284,9 @@ against the layout as they are written, and `make views-selftest` shows both
 checks failing on bad copies. `make check-model` times the block's ports in
 a test top, flat with the routed netlist and SPEF and again around the
 models read as integration notes section 11.1 gives them, in both modes at
-every corner, and fails where a model is more than 20 ps optimistic. `make
+every corner under the specification's drivers and loads and at the slow and
+fast corners under weak drivers, slow clock edges and heavy loads, and fails
+where a model is more than 20 ps optimistic (`scripts/check_model.tcl`). `make
 check-model-selftest` shows it failing with the late model on the hold side,
 and `make check-model-1v1` on release 1.1's models. The abstract and the
 models are committed under `views/`.
