@@ -228,8 +228,9 @@ synthesis with the netlist difference's self-test, `signoff run
 signoff/bbrx_eco1.toml --only lock,design,bench`, and the crossing stability
 checker on the 1.1 RTL and, where it must fail, on the 1.0 RTL. `.ci/run`
 installs what it needs and calls it. Dry runs on a clean clone with an empty
-HOME passed in 20.5 minutes at commit 273b00c, and in 20.5 minutes at commit
-a4d339f beside the first 20 minutes of run 014.
+HOME passed in 20.5 minutes at commit 273b00c, in 20.5 minutes at commit
+a4d339f beside the first 20 minutes of run 014, and in 20.4 minutes at
+commit 0231d48, whose later commits change only this file.
 
     make signoff
 
