@@ -10,7 +10,7 @@ over AHB-Lite and as a byte stream to the MAC. It is one flat block of about
 35,000 placed cells and six SRAMs, routed on Metal1 to Metal5 with its supply
 pins on TopMetal1.
 
-![Routed layout of releases 1.1 and 1.2 (run 012, rebuilt unchanged in run 014), units shaded along the data flow](runs/012_eco1.png)
+![Routed layout of releases 1.1 and 1.2 (run 012, rebuilt unchanged in runs 014 and 016), units shaded along the data flow](runs/012_eco1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -33,26 +33,26 @@ the models, the model check and the documents changed.
 
 | Release | Configuration | State |
 |---|---|---|
-| 1.0 | `signoff/bbrx.toml`, level `bbrx` | **signed off**: SIGNOFF PASS in runs 010, 012 and 014, released in run 011 |
+| 1.0 | `signoff/bbrx.toml`, level `bbrx` | **signed off**: SIGNOFF PASS in runs 010, 012, 014 and 016, released in run 011 |
 | 1.1 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1` | **signed off**: SIGNOFF PASS in run 012, released in run 013 |
-| 1.2 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1`, with the new models | **signed off**: SIGNOFF PASS in run 014, released in run 015 (`--release`, nothing open) |
+| 1.2 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1`, with the new models | **signed off**: SIGNOFF PASS in runs 014 and 016, released in runs 015 and 017 (`--release`, nothing open) |
 
-In run 014 `make signoff` ran on a clean clone of commit a4d339f with an
-empty build folder and HOME. It rebuilt 1.0 to GDS and the ECO on it, both
-byte for byte the databases of run 012, built the views from the ECO's
-database, the twelve models byte for byte the committed ones, and gave
-SIGNOFF PASS for `bbrx` (30 checks) and for `bbrx-eco1` (32 checks). The
-target scripts, the floorplan check, the model check in both modes at every
-corner with its two expected failures, the scan shift simulation, the audit
-and the pictures passed on both, with no step rerun. It confirms the two
-script fixes made after run 012. Run 015, `signoff run
-signoff/bbrx_eco1.toml --release` on that build, gave SIGNOFF PASS with 33
-checks and nothing open, so release 1.2 is released. The commits
-after a4d339f change documents, records, one comment of the model writer and
-one helper procedure of the model check, after which `make check-model` gave
-the same figures in all ten runs on the same views. `signoff/pending`
-holds no row. The figures below are those of runs 012 and 014, which agree,
-and of `runs/signoff.csv`.
+In run 016 `make signoff` ran on a clean clone of commit a7e991b with an
+empty build folder and HOME, in 111 minutes. It rebuilt 1.0 to GDS and the
+ECO on it, both byte for byte the databases of runs 012 and 014, built the
+views from the ECO's database, the twelve models and the abstract byte for
+byte the committed ones, and gave SIGNOFF PASS for `bbrx` (30 checks) and
+for `bbrx-eco1` (32 checks). The target scripts, the floorplan check, the
+model check in both modes at every corner with its two expected failures,
+the scan shift simulation, the audit and the pictures passed on both, with
+no step rerun. Run 017, `signoff run signoff/bbrx_eco1.toml --release` on
+that build, gave SIGNOFF PASS with 33 checks and nothing open. Runs 014 and
+015 had done the same at commit a4d339f; run 016 adds the commits after it
+(documents, one comment of the model writer, one helper procedure of the
+model check), so every script that the release rests on has run as
+committed. The commits after a7e991b change only the README and the run
+records. `signoff/pending` holds no row. The figures below are those of
+runs 012, 014 and 016, which agree, and of `runs/signoff.csv`.
 
 | Item | State |
 |---|---|
@@ -69,16 +69,16 @@ and of `runs/signoff.csv`.
 | Floorplan, power grid, placement, scan chains | closed, unchanged by the ECO but for chain 5 |
 | Clock tree, routing, post-route ECO, fill, GDS | closed |
 | Release 1.1 ECO stage (`make eco1`) | closed, 19 cells added, 3 removed, none moved |
-| Sign-off (`make signoff`) | SIGNOFF PASS for both, runs 012 and 014 |
-| Hand-off views (`make views`) and timing-model check | closed, release 1.2, run 014 |
-| Timing models, early and late, `func` and `shift`, three corners | closed, within 11 ps of flat timing in ten runs of the check (run 014) |
+| Sign-off (`make signoff`) | SIGNOFF PASS for both, runs 012, 014 and 016 |
+| Hand-off views (`make views`) and timing-model check | closed, release 1.2, runs 014 and 016 |
+| Timing models, early and late, `func` and `shift`, three corners | closed, within 11 ps of flat timing in ten runs of the check (runs 014 and 016) |
 | Integration notes | closed, release 1.2 |
 
 ## Targets and measured results
 
 Every figure is that of release 1.1's layout, which release 1.2 keeps, from
-run 014 (commit a4d339f, ECO database), which gave the same figures as run
-012 (commit 273b00c), unless its row names another source. Timing is signed off with extracted
+run 016 (commit a7e991b, ECO database), which gave the same figures as runs
+012 (commit 273b00c) and 014 (commit a4d339f), unless its row names another source. Timing is signed off with extracted
 parasitics and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at
 every corner. Release 1.0's figures are those of run 010.
 
@@ -243,8 +243,8 @@ scripts on the same release (`make targets`, `make eco1-targets`). Then come
 the timing-model check with its self-test and release 1.1's failing models,
 the scan shift simulation on both final netlists, the cell audit of both and
 the layout pictures. Every part runs even when one before it fails, and the
-target fails if any did. In run 014 the whole target took 112 minutes: the
-1.0 flow 45 minutes, the ECO 15, the views and models 11, and the sign-off
+target fails if any did. In run 016 the whole target took 111 minutes: the
+1.0 flow 45 minutes, the ECO 16, the views and models 11, and the sign-off
 commands 15 and 18 minutes on ten cores.
 
 The ECO is built by `make eco1-src` (the frozen sources copied and patched
