@@ -15,7 +15,8 @@ and late models with the block's OCV (section 11.1). Every release is
 signed off. Run 014 rebuilt 1.0 from a clean checkout to GDS, then the ECO
 on its database, passed every check of the sign-off command on both, and
 built the views of section 11 from the ECO's final database. Run 016 did the
-same at a later commit, with the same databases and views. Every figure
+same at a later commit, with the same databases and views, and run 018 again
+on a new machine, with the same views. Every figure
 below names the run that gave it. The outline, pins, supply pins, grid and
 constraints are those of 1.0.
 
@@ -412,7 +413,7 @@ run record.
 ``make views`` writes the hand-off views from a final database into
 ``build/views/``, each under a target of its own, and ``make signoff`` takes
 them from the ECO's (``FLOW_BUILD=build/eco1/flow``). The files are given in
-the table below. Runs 014 and 016 built every one of them from a clean checkout. The
+the table below. Runs 014, 016 and 018 built every one of them from a clean checkout. The
 layout views are those of release 1.1, and the abstract is the same as
 release 1.0's. The abstract and the twelve timing models are also committed
 under ``views/``, and sign-off holds them equal to the ones just built.

@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 to 017 give the sign-off command's figures on extracted
+runs 008 to 019 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -203,3 +203,25 @@ starting point of the crossing fix.
      - 35,285
      - 636,557
      - 016_clean_clone.rst
+   * - 018
+     - 1.0 rebuilt, release 1.1 ECO and release 1.2 models on a new machine, whole sign-off of both, SIGNOFF PASS
+     - 5971b95
+     - +0.498 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 35,285
+     - 636,557
+     - 018_new_machine.rst
+   * - 019
+     - release 1.2 (``--release`` on ``bbrx_eco1.toml``) on the new machine, SIGNOFF PASS
+     - 5971b95
+     - +0.498 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 35,285
+     - 636,557
+     - 018_new_machine.rst

@@ -10,7 +10,7 @@ over AHB-Lite and as a byte stream to the MAC. It is one flat block of about
 35,000 placed cells and six SRAMs, routed on Metal1 to Metal5 with its supply
 pins on TopMetal1.
 
-![Routed layout of releases 1.1 and 1.2 (run 012, rebuilt unchanged in runs 014 and 016), units shaded along the data flow](runs/012_eco1.png)
+![Routed layout of releases 1.1 and 1.2 (run 012, rebuilt unchanged in runs 014, 016 and 018), units shaded along the data flow](runs/012_eco1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -33,9 +33,9 @@ the models, the model check and the documents changed.
 
 | Release | Configuration | State |
 |---|---|---|
-| 1.0 | `signoff/bbrx.toml`, level `bbrx` | **signed off**: SIGNOFF PASS in runs 010, 012, 014 and 016, released in run 011 |
+| 1.0 | `signoff/bbrx.toml`, level `bbrx` | **signed off**: SIGNOFF PASS in runs 010, 012, 014, 016 and 018, released in run 011 |
 | 1.1 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1` | **signed off**: SIGNOFF PASS in run 012, released in run 013 |
-| 1.2 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1`, with the new models | **signed off**: SIGNOFF PASS in runs 014 and 016, released in runs 015 and 017 (`--release`, nothing open) |
+| 1.2 | `signoff/bbrx_eco1.toml`, level `bbrx-eco1`, with the new models | **signed off**: SIGNOFF PASS in runs 014, 016 and 018, released in runs 015, 017 and 019 (`--release`, nothing open) |
 
 In run 016 `make signoff` ran on a clean clone of commit a7e991b with an
 empty build folder and HOME, in 111 minutes. It rebuilt 1.0 to GDS and the
@@ -50,9 +50,20 @@ that build, gave SIGNOFF PASS with 33 checks and nothing open. Runs 014 and
 015 had done the same at commit a4d339f; run 016 adds the commits after it
 (documents, one comment of the model writer, one helper procedure of the
 model check), so every script that the release rests on has run as
-committed. The commits after a7e991b change only the README and the run
-records. `signoff/pending` holds no row. The figures below are those of
-runs 012, 014 and 016, which agree, and of `runs/signoff.csv`.
+committed.
+
+The machine of those runs was then replaced by a new one of the same kind
+(Debian 13, OpenROAD 26Q2, Yosys 0.69), and run 018 repeated `make signoff`
+on a clean clone of commit 5971b95, whose scripts, flow and views are those
+of a7e991b, in 69 minutes. It gave SIGNOFF PASS for `bbrx` and
+`bbrx-eco1` and every own check with run 016's figures, and built the
+twelve models, the abstract and both layout pictures byte for byte the
+committed files; the databases could not be compared with run 016's, whose
+build was lost with the old machine. Run 019, `--release` on that build,
+gave SIGNOFF PASS with 33 checks and nothing open. The commits after
+5971b95 change only the README and the run records. `signoff/pending` holds
+no row. The figures below are those of runs 012, 014, 016 and 018, which
+agree, and of `runs/signoff.csv`.
 
 | Item | State |
 |---|---|
@@ -69,16 +80,16 @@ runs 012, 014 and 016, which agree, and of `runs/signoff.csv`.
 | Floorplan, power grid, placement, scan chains | closed, unchanged by the ECO but for chain 5 |
 | Clock tree, routing, post-route ECO, fill, GDS | closed |
 | Release 1.1 ECO stage (`make eco1`) | closed, 19 cells added, 3 removed, none moved |
-| Sign-off (`make signoff`) | SIGNOFF PASS for both, runs 012, 014 and 016 |
-| Hand-off views (`make views`) and timing-model check | closed, release 1.2, runs 014 and 016 |
-| Timing models, early and late, `func` and `shift`, three corners | closed, within 11 ps of flat timing in ten runs of the check (runs 014 and 016) |
+| Sign-off (`make signoff`) | SIGNOFF PASS for both, runs 012, 014, 016 and 018 |
+| Hand-off views (`make views`) and timing-model check | closed, release 1.2, runs 014, 016 and 018 |
+| Timing models, early and late, `func` and `shift`, three corners | closed, within 11 ps of flat timing in ten runs of the check (runs 014, 016 and 018) |
 | Integration notes | closed, release 1.2 |
 
 ## Targets and measured results
 
 Every figure is that of release 1.1's layout, which release 1.2 keeps, from
 run 016 (commit a7e991b, ECO database), which gave the same figures as runs
-012 (commit 273b00c) and 014 (commit a4d339f), unless its row names another source. Timing is signed off with extracted
+012 (commit 273b00c), 014 (commit a4d339f) and 018 (commit 5971b95), unless its row names another source. Timing is signed off with extracted
 parasitics and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at
 every corner. Release 1.0's figures are those of run 010.
 
@@ -232,7 +243,7 @@ HOME passed in 20.5 minutes at commit 273b00c, in 20.5 minutes at commit
 a4d339f beside the first 20 minutes of run 014, in 20.4 minutes at commit
 0231d48, and in 12.6 minutes at commit 5971b95 on a new machine of the same
 kind (Debian 13, OpenROAD 26Q2, Yosys 0.69), whose later commits change only
-this file.
+this file and the run records.
 
     make signoff
 
@@ -247,7 +258,8 @@ the scan shift simulation on both final netlists, the cell audit of both and
 the layout pictures. Every part runs even when one before it fails, and the
 target fails if any did. In run 016 the whole target took 111 minutes: the
 1.0 flow 45 minutes, the ECO 16, the views and models 11, and the sign-off
-commands 15 and 18 minutes on ten cores.
+commands 15 and 18 minutes on ten cores. In run 018, on the new machine,
+it took 69 minutes.
 
 The ECO is built by `make eco1-src` (the frozen sources copied and patched
 with `eco/eco1_rtl.patch` and `eco/eco1_bench.patch`), `make eco1-synth`
