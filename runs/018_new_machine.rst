@@ -22,11 +22,11 @@ folder and an empty HOME, from 02:34 to 03:43 (69 minutes, against 111 in
 run 016 on the old machine) with nothing else running. It exited with
 status 0.
 
-The clone lay under ``/var/cache`` for this run, beside no copy of the
-locked limits, so the sign-off command reported its ``lock`` check as not
-applicable on both levels; every other verdict is as in run 016. The clone
-was then moved to a folder beside the locked limits (the build folder, a
-link, stayed where it was), where ``signoff run signoff/bbrx.toml --only
+The clone lay under ``/var/cache`` for this run, where the sign-off
+command found nothing to compare its ``lock`` check with, so it reported
+that check as not applicable on both levels; every other verdict is as in
+run 016. The clone was then moved to the folder of the working checkout's
+parent (the build folder, a link, stayed where it was), where ``signoff run signoff/bbrx.toml --only
 lock`` passed (2 of 2) and run 019 passed ``lock`` for ``bbrx-eco1``. The
 sign-off command's verdicts::
 
