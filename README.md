@@ -241,9 +241,9 @@ checker on the 1.1 RTL and, where it must fail, on the 1.0 RTL. `.ci/run`
 installs what it needs and calls it. Dry runs on a clean clone with an empty
 HOME passed in 20.5 minutes at commit 273b00c, in 20.5 minutes at commit
 a4d339f beside the first 20 minutes of run 014, in 20.4 minutes at commit
-0231d48, and in 12.6 minutes at commit 5971b95 on a new machine of the same
-kind (Debian 13, OpenROAD 26Q2, Yosys 0.69), whose later commits change only
-this file and the run records.
+0231d48, and on a new machine of the same kind (Debian 13, OpenROAD 26Q2,
+Yosys 0.69) in 12.6 minutes at commit 5971b95 and in 12.9 minutes at commit
+ddbbdb4, whose later commits change only this file.
 
     make signoff
 
