@@ -14,7 +14,7 @@ TARGET_OPENROAD = openroad -threads $(TARGET_THREADS) -no_init -no_splash -exit
 # Starting utilisation is held by check-floorplan, which measures the cells and
 # SRAMs over the core of the floorplan database against 52 +-1
 TARGET_RULES = insertion-delay hold-buffer-area clock-gating four-state idle-power check-floorplan
-SELFTEST_RULES = $(addprefix selftest-,insertion-delay hold-buffer-area clock-gating four-state idle-power)
+SELFTEST_RULES = $(addprefix selftest-,insertion-delay hold-buffer-area clock-gating four-state idle-power clock-power)
 
 .PHONY: targets targets-selftest $(TARGET_RULES) $(SELFTEST_RULES)
 
@@ -65,6 +65,36 @@ port-slack:
 	    || { echo "port-slack: failed at the $$corner corner, see $(TARGET_BUILD)/port_slack_$$corner.log"; exit 1; }; \
 	  echo "$$corner corner:"; grep -E "^(interface|adc|ahb|mac|scan) " $(TARGET_BUILD)/port_slack_$$corner.log; \
 	done
+
+# ----------------------------------------------------------------
+# Clock power report
+# ----------------------------------------------------------------
+
+# Release 1.1's clock network by clock, gate and register group on the
+# workload's activity at the typical corner, a report with no limit of its
+# own. With CLOCK_POWER_REFERENCE_ODB set, the database is a later layout and
+# its gates take 1.1's activity by their registers' names. An empty
+# CLOCK_POWER_SPEF estimates placement parasitics.
+CLOCK_POWER_BUILD         ?= build/clock_power
+CLOCK_POWER_ODB           ?= $(ECO1_FLOW)/7_final.odb
+CLOCK_POWER_SPEF          ?= $(ECO1_FLOW)/7_final_typ.spef
+CLOCK_POWER_ACTIVITY      ?= $(ECO1_SIGNOFF_OUT)/activity/activity.tcl
+CLOCK_POWER_IDLE_VCD      ?= $(ECO1_DIR)/targets/idle_power/idle.vcd
+CLOCK_POWER_SEARCH_VCD    ?= $(ECO1_DIR)/targets/idle_power/search.vcd
+CLOCK_POWER_REFERENCE_ODB ?=
+
+CLOCK_POWER_INPUTS = CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) \
+                     CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) CLOCK_POWER_IDLE_VCD=$(CLOCK_POWER_IDLE_VCD) \
+                     CLOCK_POWER_SEARCH_VCD=$(CLOCK_POWER_SEARCH_VCD) CLOCK_POWER_REFERENCE_ODB=$(CLOCK_POWER_REFERENCE_ODB) \
+                     CLOCK_POWER_WORK=$(CLOCK_POWER_BUILD)
+
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(CLOCK_POWER_BUILD)
+	@status=0; $(CLOCK_POWER_INPUTS) $(TARGET_OPENROAD) scripts/clock_power.tcl > $(CLOCK_POWER_BUILD)/clock_power.log 2>&1 || status=$$?; \
+	grep -E "^(group|trunk|clock|clock_power|matched) " $(CLOCK_POWER_BUILD)/clock_power.log \
+	  || { echo "clock-power: no result line, see $(CLOCK_POWER_BUILD)/clock_power.log"; exit 1; }; \
+	exit $$status
 
 # ----------------------------------------------------------------
 # Self-tests on bad inputs
@@ -118,3 +148,12 @@ selftest-idle-power:
 	  TARGET_CASE_SPEF=$(SELFTEST_BUILD)/idle_power.spef)
 	$(call expect_failure,idle_power,$(PYTHON) scripts/idle_power.py --netlist $(SELFTEST_BUILD)/idle_power.v \
 	  --spef $(SELFTEST_BUILD)/idle_power.spef --work $(SELFTEST_BUILD)/idle_power --threads $(TARGET_THREADS))
+
+# One trunk gate's lines taken out of the activity must stop the report
+selftest-clock-power:
+	$(call mutate,clock_power,CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+	  TARGET_CASE_ACTIVITY=$(SELFTEST_BUILD)/clock_power_activity.tcl)
+	$(call expect_failure,clock_power,CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) \
+	  CLOCK_POWER_ACTIVITY=$(SELFTEST_BUILD)/clock_power_activity.tcl $(TARGET_OPENROAD) scripts/clock_power.tcl)
+	@grep -qxF "$$(cat tests/cases/target_clock_power/expected)" $(SELFTEST_BUILD)/clock_power.log \
+	  || { echo "FAIL selftest clock_power: no '$$(cat tests/cases/target_clock_power/expected)'"; exit 1; }
