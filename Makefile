@@ -54,6 +54,7 @@ include flow/synth.mk
 include flow/stages.mk
 include scripts/targets.mk
 include flow/eco1.mk
+include flow/lp.mk
 include tb/crossing_check.mk
 
 # ------------------------------------------------------------------
@@ -131,30 +132,37 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FLOW_DIR)/3_pdn.odb flow/common.tcl flow/feeds.tcl scripts/power_sources.tcl
 	openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl > $(FLOW_DIR)/logs/power_sources.log
 
-# The whole sign-off of both releases. Release 1.0 is rebuilt to GDS from the
-# checkout, then the 1.1 ECO on its database. The hand-off views come from the
-# ECO's final database. The command runs with every check on each release in
-# turn and records its figures in runs/, while the project's own target
-# scripts run beside it on the same release. Then the timing model check in
-# both modes at every corner, with its failures on a bad reading and on
-# release 1.1's models, the scan shift simulation, the cell audit and the
-# layout pictures. Every part runs even when one before it fails, and the
-# target fails if any did.
+# The whole sign-off of every release. Release 1.0 is rebuilt to GDS from the
+# checkout, then the 1.1 ECO on its database, and release 1.3's own layout of
+# the 1.1 synthesis. The hand-off views of 1.1 and 1.3 come from their final
+# databases. The command runs with every check on each release in turn and
+# records its figures in runs/, while the project's own target scripts run
+# beside it on the same release. Then the timing model checks, the scan
+# shift simulations, the cell audits, the layout pictures, the comparison of
+# 1.3 with 1.1 and 1.3's clock power. Every part runs even when one before it
+# fails, and the target fails if any did. With -j 2 release 1.3's layout is
+# built beside release 1.0's.
 SIGNOFF_OUT      = build/signoff/bbrx
 ECO1_SIGNOFF_OUT = build/signoff/bbrx-eco1
+LP_SIGNOFF_OUT   = build/signoff/bbrx-lp
 SIGNOFF_CORES    = 10
 
 .PHONY: signoff
-signoff: cells final power-sources eco1
+signoff: cells final power-sources eco1 lp
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 views FLOW_BUILD=$(ECO1_FLOW) || status=1; \
+	$(MAKE) --no-print-directory lp-views || status=1; \
 	{ $(MAKE) --no-print-directory targets > build/targets.log 2>&1; echo $$? > build/targets.status; } & \
 	signoff run signoff/bbrx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
 	wait; cat build/targets.log; test "$$(cat build/targets.status)" = 0 || status=1; \
 	{ $(MAKE) --no-print-directory eco1-targets > $(ECO1_DIR)/targets.log 2>&1; echo $$? > $(ECO1_DIR)/targets.status; } & \
 	signoff run signoff/bbrx_eco1.toml -j $(SIGNOFF_CORES) --record --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	wait; cat $(ECO1_DIR)/targets.log; test "$$(cat $(ECO1_DIR)/targets.status)" = 0 || status=1; \
+	{ $(MAKE) --no-print-directory lp-targets > $(LP_DIR)/targets.log 2>&1; echo $$? > $(LP_DIR)/targets.status; } & \
+	signoff run signoff/bbrx_lp.toml -j $(SIGNOFF_CORES) --record --out $(LP_SIGNOFF_OUT) || status=1; \
+	wait; cat $(LP_DIR)/targets.log; test "$$(cat $(LP_DIR)/targets.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory -j 3 check-model FLOW_BUILD=$(ECO1_FLOW) || status=1; \
+	$(MAKE) --no-print-directory lp-check-model || status=1; \
 	$(MAKE) --no-print-directory check-model-selftest check-model-1v1 FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
@@ -162,6 +170,7 @@ signoff: cells final power-sources eco1
 	$(MAKE) --no-print-directory eco1-audit || status=1; \
 	$(MAKE) --no-print-directory picture || status=1; \
 	$(MAKE) --no-print-directory eco1-picture || status=1; \
+	$(MAKE) --no-print-directory lp-scan-shift lp-audit lp-picture compare-release lp-clock-power || status=1; \
 	exit $$status
 
 .PHONY: bench

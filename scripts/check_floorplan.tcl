@@ -7,6 +7,9 @@ source [file join [file dirname [file normalize [info script]]] .. flow common.t
 set placed_db    [flow_setting CHECK_PLACED_DB    $build_dir/4_place.odb]
 set floorplan_db [flow_setting CHECK_FLOORPLAN_DB $build_dir/2_floorplan.odb]
 
+# Share of spare cells that the level must carry, in percent; empty where none are expected
+set spares_min_pct [flow_setting CHECK_SPARES_MIN_PCT ""]
+
 # A test case may override flow settings here
 set settings_file [flow_setting CHECK_SETTINGS ""]
 if {$settings_file ne ""} {
@@ -653,6 +656,75 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 expect {$shortest > 0 && $longest - $shortest <= $chain_limit * $shortest} chain_balance \
   "core chains of $lengths flops (longest at most 10% above the shortest)"
+
+# ----------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------
+
+# Spares are named spare_<row>_<column>_<kind><index> by the placement stage;
+# the share counts them against the other standard cells, fill left out
+set spare_count  [dict create]
+set spare_area   [dict create]
+set spare_flops  {}
+set open_inputs  0
+set other_area   0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![regexp {^spare_\d+_\d+_([a-z]+)\d+$} [$inst getName] -> kind]} {
+    set other_area [expr {$other_area + $area}]
+    continue
+  }
+  set key "$kind [$master getName]"
+  dict incr spare_count $key
+  if {![dict exists $spare_area $key]} {
+    dict set spare_area $key 0.0
+  }
+  dict set spare_area $key [expr {[dict get $spare_area $key] + $area}]
+  if {[lsearch -exact $flop_types [$master getName]] >= 0} {
+    lappend spare_flops $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      incr open_inputs
+      if {$open_inputs <= 5} {
+        puts "     [$inst getName]/[[$iterm getMTerm] getName] is open"
+      }
+    }
+  }
+}
+
+set spare_total 0.0
+set spare_cells 0
+foreach key [lsort [dict keys $spare_count]] {
+  puts [format "     spares %-6s %-18s %5d cells %9.1f um2" {*}$key [dict get $spare_count $key] [dict get $spare_area $key]]
+  set spare_total [expr {$spare_total + [dict get $spare_area $key]}]
+  incr spare_cells [dict get $spare_count $key]
+}
+set spare_pct [expr {$other_area > 0 ? 100.0 * $spare_total / $other_area : 0.0}]
+set spare_text [format "%d spare cells, %.1f um2, %.2f%% of %.0f um2 of other standard cells" \
+  $spare_cells $spare_total $spare_pct $other_area]
+
+set unchained 0
+foreach inst $spare_flops {
+  if {![dict exists $times [$inst getName]]} {
+    incr unchained
+  }
+}
+
+if {$spares_min_pct eq ""} {
+  puts "     $spare_text (no share expected, CHECK_SPARES_MIN_PCT unset)"
+} else {
+  expect {$spare_pct >= $spares_min_pct} spares "$spare_text (at least $spares_min_pct%)"
+  expect {[llength $spare_flops] > 0} spares "[llength $spare_flops] spare scan flops"
+}
+if {$spares_min_pct ne "" || $spare_cells > 0} {
+  expect {$unchained == 0} spares "$unchained of [llength $spare_flops] spare flops in no chain"
+  expect {$open_inputs == 0} spares "$open_inputs open inputs on spare cells"
+}
 
 # ----------------------------------------------------------------
 # Verdict

@@ -15,6 +15,7 @@ CHAINS = 8
 SRAM_MASTERS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]
 TIME_LIMIT = 1800
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -100,6 +101,9 @@ def main():
         fail("PDK_ROOT is not set")
 
     chains = read_chains(args.chains)
+    for chain in range(CHAINS):
+        spares = sum(1 for name in chains[chain] if name.startswith(SPARE_PREFIX))
+        print(f"scan_shift: chain {chain} {len(chains[chain])} flops, {spares} spare")
     args.out.mkdir(parents=True, exist_ok=True)
     netlist = args.netlist
     if args.break_chain is not None:

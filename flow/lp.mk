@@ -1,0 +1,238 @@
+# ----------------------------------------------------------------
+# lp.mk  -  release 1.3 low-power layout of the 1.1 function
+# ----------------------------------------------------------------
+
+# A fresh layout of the 1.1 synthesis. Floorplan, grid, global route,
+# detailed route, repair and final stages are the 1.0 scripts run in the
+# release's own build folder; placement and the clock tree have their own.
+LP_DIR     = build/lp
+LP_FLOW    = $(LP_DIR)/flow
+LP_VIEWS   = $(LP_DIR)/views
+LP_RUN     = FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(ECO1_SYNTH) $(RUN_OPENROAD)
+
+LP_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
+                      $(ECO1_SYNTH) $(FLOW_DONT_USE)
+LP_PDN_INPUTS       = $(FLOW_SCRIPTS) flow/pdn.tcl $(LP_FLOW)/2_floorplan.odb
+LP_PLACE_INPUTS     = $(FLOW_SCRIPTS) flow/lp_place.tcl flow/lp_spares.tcl flow/scan_stitch.tcl $(LP_FLOW)/3_pdn.odb \
+                      $(FLOW_SDC) $(FLOW_DONT_USE)
+LP_CTS_INPUTS       = $(FLOW_SCRIPTS) flow/lp_cts.tcl $(LP_FLOW)/4_place.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+                      $(FLOW_CLOCK_CELLS)
+LP_GRT_INPUTS       = $(FLOW_SCRIPTS) flow/global_route.tcl $(LP_FLOW)/5_cts.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+                      $(FLOW_CLOCK_CELLS)
+LP_ROUTE_INPUTS     = $(FLOW_SCRIPTS) flow/route.tcl $(LP_FLOW)/6_grt.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
+                      $(FLOW_CLOCK_CELLS)
+LP_ECO_INPUTS       = $(FLOW_SCRIPTS) flow/extract.tcl flow/eco.tcl $(LP_FLOW)/6_route.odb $(FLOW_SDC) \
+                      $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS)
+LP_FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(LP_FLOW)/6_eco.odb $(FLOW_SDC) \
+                      $(FLOW_CLOCK_CELLS)
+
+LP_STAGES = 2_floorplan 3_pdn 4_place 5_cts 6_grt 6_route 6_eco 7_final
+
+$(LP_FLOW)/2_floorplan.inputs: $(LP_FLOORPLAN_INPUTS) FORCE
+	$(call inputs_hash,$(LP_FLOORPLAN_INPUTS))
+
+$(LP_FLOW)/3_pdn.inputs: $(LP_PDN_INPUTS) FORCE
+	$(call inputs_hash,$(LP_PDN_INPUTS))
+
+$(LP_FLOW)/4_place.inputs: $(LP_PLACE_INPUTS) FORCE
+	$(call inputs_hash,$(LP_PLACE_INPUTS))
+
+$(LP_FLOW)/5_cts.inputs: $(LP_CTS_INPUTS) FORCE
+	$(call inputs_hash,$(LP_CTS_INPUTS))
+
+$(LP_FLOW)/6_grt.inputs: $(LP_GRT_INPUTS) FORCE
+	$(call inputs_hash,$(LP_GRT_INPUTS))
+
+$(LP_FLOW)/6_route.inputs: $(LP_ROUTE_INPUTS) FORCE
+	$(call inputs_hash,$(LP_ROUTE_INPUTS))
+
+$(LP_FLOW)/6_eco.inputs: $(LP_ECO_INPUTS) FORCE
+	$(call inputs_hash,$(LP_ECO_INPUTS))
+
+$(LP_FLOW)/7_final.inputs: $(LP_FINAL_INPUTS) FORCE
+	$(call inputs_hash,$(LP_FINAL_INPUTS))
+
+# ----------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------
+
+$(LP_FLOW)/2_floorplan.odb: $(LP_FLOW)/2_floorplan.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	$(LP_RUN) -log $(LP_FLOW)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(LP_FLOW)/3_pdn.odb: $(LP_FLOW)/3_pdn.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	$(LP_RUN) -log $(LP_FLOW)/logs/3_pdn.log flow/pdn.tcl
+
+$(LP_FLOW)/4_place.odb: $(LP_FLOW)/4_place.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	$(LP_RUN) -log $(LP_FLOW)/logs/4_place.log flow/lp_place.tcl
+
+$(LP_FLOW)/5_cts.odb: $(LP_FLOW)/5_cts.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	$(LP_RUN) -log $(LP_FLOW)/logs/5_cts.log flow/lp_cts.tcl
+
+$(LP_FLOW)/6_grt.odb: $(LP_FLOW)/6_grt.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	$(LP_RUN) -log $(LP_FLOW)/logs/6_grt.log flow/global_route.tcl
+
+$(LP_FLOW)/6_route.odb: $(LP_FLOW)/6_route.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	$(LP_RUN) -log $(LP_FLOW)/logs/6_route.log flow/route.tcl
+
+$(LP_FLOW)/6_eco.odb: $(LP_FLOW)/6_eco.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	FLOW_EXTRACT_DB=$(LP_FLOW)/6_route.odb FLOW_EXTRACT_SPEF=$(LP_FLOW)/eco/6_route \
+	  $(LP_RUN) -log $(LP_FLOW)/logs/6_eco_extract.log flow/extract.tcl
+	$(LP_RUN) -log $(LP_FLOW)/logs/6_eco.log flow/eco.tcl
+
+$(LP_FLOW)/7_final.odb $(LP_FLOW)/7_final.gds &: $(LP_FLOW)/7_final.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	$(LP_RUN) -log $(LP_FLOW)/logs/7_final.log flow/final.tcl
+
+.PHONY: lp-floorplan lp-pdn lp-place lp-cts lp-grt lp-route lp-eco lp
+lp-floorplan: $(LP_FLOW)/2_floorplan.odb
+lp-pdn:       $(LP_FLOW)/3_pdn.odb
+lp-place:     $(LP_FLOW)/4_place.odb
+lp-cts:       $(LP_FLOW)/5_cts.odb
+lp-grt:       $(LP_FLOW)/6_grt.odb
+lp-route:     $(LP_FLOW)/6_route.odb
+lp-eco:       $(LP_FLOW)/6_eco.odb
+lp:           $(LP_FLOW)/7_final.odb $(LP_FLOW)/7_final.gds
+
+# ----------------------------------------------------------------
+# Release comparison
+# ----------------------------------------------------------------
+
+# The chip keeps release 1.1's SRAM placements, outline and abstract. The
+# frozen check of sign-off holds the ports, pins and grid; this script holds
+# the six SRAMs, die, core and the abstract's pins, size and obstructions.
+RUN_COMPARE      = $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/compare_release.tcl
+COMPARE_BASE     = COMPARE_BASE_DB=$(ECO1_FLOW)/7_final.odb COMPARE_BASE_LEF=views/bbrx.lef
+COMPARE_CASE     = tests/cases/compare_release_moved
+COMPARE_SELFTEST = $(LP_DIR)/compare_selftest
+
+.PHONY: compare-release compare-release-selftest
+compare-release: $(LP_FLOW)/7_final.odb
+	$(COMPARE_BASE) COMPARE_NEW_DB=$(LP_FLOW)/7_final.odb COMPARE_NEW_LEF=$(LP_VIEWS)/bbrx.lef $(RUN_COMPARE)
+
+# 1.1 against itself must pass, and a copy with bank 1 moved by 20 um and
+# adc_clk one track off must fail on every line of the case's expected file
+compare-release-selftest:
+	@mkdir -p $(COMPARE_SELFTEST)
+	@$(COMPARE_BASE) COMPARE_NEW_DB=$(ECO1_FLOW)/7_final.odb COMPARE_NEW_LEF=views/bbrx.lef \
+	  $(RUN_COMPARE) > $(COMPARE_SELFTEST)/same.log 2>&1 \
+	  || { echo "FAIL compare_release: 1.1 against itself did not pass, see $(COMPARE_SELFTEST)/same.log"; exit 1; }
+	@grep -q "^compare_release: PASSED" $(COMPARE_SELFTEST)/same.log \
+	  || { echo "FAIL compare_release: no verdict on 1.1 against itself, see $(COMPARE_SELFTEST)/same.log"; exit 1; }
+	@$(COMPARE_BASE) FLOW_CASE_OUT_DB=$(COMPARE_SELFTEST)/7_final.odb FLOW_CASE_OUT_LEF=$(COMPARE_SELFTEST)/bbrx.lef \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit $(COMPARE_CASE)/mutate.tcl > $(COMPARE_SELFTEST)/mutate.log 2>&1 \
+	  || { echo "FAIL compare_release_moved: mutate.tcl failed, see $(COMPARE_SELFTEST)/mutate.log"; exit 1; }
+	@if $(COMPARE_BASE) COMPARE_NEW_DB=$(COMPARE_SELFTEST)/7_final.odb COMPARE_NEW_LEF=$(COMPARE_SELFTEST)/bbrx.lef \
+	     $(RUN_COMPARE) > $(COMPARE_SELFTEST)/moved.log 2>&1; then \
+	  echo "FAIL compare_release_moved: the comparison passed a moved copy"; exit 1; \
+	fi
+	@while IFS= read -r line; do \
+	  grep -qxF -- "$$line" $(COMPARE_SELFTEST)/moved.log \
+	    || { echo "FAIL compare_release_moved: no line '$$line', see $(COMPARE_SELFTEST)/moved.log"; exit 1; }; \
+	done < $(COMPARE_CASE)/expected
+	@echo "PASS compare_release_moved: 1.1 against itself passed, the moved copy failed on macro and pins"
+
+# ----------------------------------------------------------------
+# Floorplan and spare check
+# ----------------------------------------------------------------
+
+# The 1.0 floorplan check on the release's own databases, with the spare
+# cells required at 0.9% of the standard-cell area or more
+LP_SPARES_MIN_PCT = 0.9
+LP_CHECK_FLOORPLAN = CHECK_FLOORPLAN_DB=$(LP_FLOW)/2_floorplan.odb CHECK_SPARES_MIN_PCT=$(LP_SPARES_MIN_PCT) \
+                     FLOW_BUILD=$(LP_FLOW) $(RUN_OPENROAD) scripts/check_floorplan.tcl
+LP_SPARES_CASE     = tests/cases/lp_spares_missing
+
+.PHONY: lp-check-floorplan lp-check-floorplan-selftest
+lp-check-floorplan: $(LP_FLOW)/4_place.odb
+	CHECK_PLACED_DB=$(LP_FLOW)/4_place.odb $(LP_CHECK_FLOORPLAN)
+
+# The placed database with every spare removed must fail on the spares alone
+lp-check-floorplan-selftest: $(LP_FLOW)/4_place.odb
+	@dir=$(LP_DIR)/selftest/lp_spares_missing; mkdir -p $$dir; \
+	FLOW_BUILD=$(LP_FLOW) FLOW_CASE_OUT=$$dir/4_place.odb $(RUN_OPENROAD) $(LP_SPARES_CASE)/mutate.tcl > $$dir/mutate.log 2>&1 \
+	  || { echo "FAIL lp_spares_missing: mutate.tcl failed, see $$dir/mutate.log"; exit 1; }; \
+	if CHECK_PLACED_DB=$$dir/4_place.odb $(LP_CHECK_FLOORPLAN) > $$dir/check.log 2>&1; then \
+	  echo "FAIL lp_spares_missing: the check passed a database without spares"; exit 1; \
+	fi; \
+	grep -q "^check_floorplan: FAILED" $$dir/check.log \
+	  || { echo "FAIL lp_spares_missing: the check ended without its verdict, see $$dir/check.log"; exit 1; }; \
+	for item in $$(cat $(LP_SPARES_CASE)/expected_failures); do \
+	  grep -q "^FAIL $$item " $$dir/check.log || { echo "FAIL lp_spares_missing: no failure of $$item"; exit 1; }; \
+	done; \
+	echo "PASS lp_spares_missing: check_floorplan failed on $$(tr '\n' ' ' < $(LP_SPARES_CASE)/expected_failures)"
+
+# ----------------------------------------------------------------
+# Views, targets, scan, audit and pictures of the release
+# ----------------------------------------------------------------
+
+# The view, model check and target rules of 1.0, pointed at the release's
+# final files in folders of its own
+LP_VIEW_FILES   = FLOW_BUILD=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS)
+LP_TARGET_FILES = FINAL_ODB=$(LP_FLOW)/7_final.odb FINAL_NETLIST=$(LP_FLOW)/7_final.v \
+                  FINAL_SPEF_SLOW=$(LP_FLOW)/7_final_slow.spef FINAL_SPEF_TYPICAL=$(LP_FLOW)/7_final_typ.spef \
+                  TARGET_BUILD=$(LP_DIR)/targets CHECK_PLACED_DB=$(LP_FLOW)/7_final.odb \
+                  CHECK_FLOORPLAN_DB=$(LP_FLOW)/2_floorplan.odb CHECK_SPARES_MIN_PCT=$(LP_SPARES_MIN_PCT)
+
+.PHONY: lp-views lp-check-model lp-targets lp-port-slack lp-scan-shift lp-audit lp-picture lp-clock-power
+lp-views: $(LP_FLOW)/7_final.odb
+	$(MAKE) --no-print-directory -j 3 views $(LP_VIEW_FILES)
+
+lp-check-model: lp-views
+	$(MAKE) --no-print-directory -j 3 check-model $(LP_VIEW_FILES)
+	$(MAKE) --no-print-directory check-model-selftest $(LP_VIEW_FILES)
+
+lp-targets:
+	$(MAKE) --no-print-directory targets $(LP_TARGET_FILES)
+
+lp-port-slack:
+	$(MAKE) --no-print-directory port-slack $(LP_TARGET_FILES) FLOW_BUILD=$(LP_FLOW)
+
+lp-scan-shift: $(LP_FLOW)/7_final.odb
+	$(PYTHON) scripts/scan_shift.py --netlist $(LP_FLOW)/7_final.v --chains $(LP_FLOW)/reports/scan_chains.txt \
+	  --out $(LP_DIR)/scan_shift
+
+lp-audit: $(CELL_LISTS) $(LP_FLOW)/7_final.odb
+	$(AUDIT) $(ECO1_SYNTH) $(sort $(wildcard $(LP_FLOW)/[2-7]_*.odb))
+
+# Clock power of the final database on the release's own sign-off activity,
+# and the idle and search windows of the idle power target
+LP_CLOCK_POWER = CLOCK_POWER_ODB=$(LP_FLOW)/7_final.odb CLOCK_POWER_SPEF=$(LP_FLOW)/7_final_typ.spef \
+                 CLOCK_POWER_ACTIVITY=build/signoff/bbrx-lp/activity/activity.tcl \
+                 CLOCK_POWER_IDLE_VCD=$(LP_DIR)/targets/idle_power/idle.vcd \
+                 CLOCK_POWER_SEARCH_VCD=$(LP_DIR)/targets/idle_power/search.vcd CLOCK_POWER_BUILD=$(LP_DIR)/clock_power
+
+lp-clock-power:
+	$(MAKE) --no-print-directory clock-power $(LP_CLOCK_POWER)
+
+LP_PICTURE_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(LP_FLOW)/7_final.odb
+
+$(LP_FLOW)/reports/layout.inputs: $(LP_PICTURE_INPUTS) FORCE
+	$(call inputs_hash,$(LP_PICTURE_INPUTS))
+
+$(LP_FLOW)/reports/layout.png: $(LP_FLOW)/reports/layout.inputs
+	@mkdir -p $(LP_FLOW)/logs
+	FLOW_BUILD=$(LP_FLOW) $(RUN_OPENROAD) -log $(LP_FLOW)/logs/picture.log flow/picture.tcl
+
+lp-picture: $(LP_FLOW)/reports/layout.png
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+# The release's flow through placement with its floorplan and spare checks,
+# the early sign-off on its placed database, and its bench
+.PHONY: lp-early lp-bench
+lp-early: $(LP_FLOW)/4_place.odb
+	signoff run signoff/bbrx_lp.toml --early $(LP_FLOW)/4_place.odb --out build/signoff/lp-early
+
+lp-bench: $(ECO1_DESIGN)
+	signoff run signoff/bbrx_lp.toml --only lock,design,bench --out build/signoff/lp-bench
+
+ci: lp-check-floorplan lp-check-floorplan-selftest lp-early lp-bench compare-release-selftest
