@@ -1101,7 +1101,58 @@ gate below a trunk stands beside the root of its own tree, and the delay
 buffers that the tool adds to balance the branches are trimmed to the latest
 unpadded branch (run record 007).
 
-5.5 Scan
+5.5 Low-power clock tree of release 1.3
+---------------------------------------
+
+Release 1.3 is a new layout of release 1.1's function with the same outline,
+pins, grid and SRAM places. Its clock tree is built to draw less power, and
+every other rule of section 5.4 holds. The trunk gates, their enable
+registers and the port's connections are placed as in release 1.1.
+
+The tree of release 1.1 drew 6.97 of the block's 11.62 mW over the workload
+(run record 020). Every tree buffer was ``sg13g2_buf_16``, the tool padded
+the gated branches and the ungated ``core_clk`` branch to the deepest branch
+with delay buffers, and added dummy loads to even out the leaves. The ungated
+branch, 92 registers, was 16 buffers deep and drew 2.0 mW in every state of
+the receiver. Release 1.3 changes the following.
+
+* Tree buffers are ``sg13g2_buf_4`` and ``sg13g2_buf_8``, sized by the tool
+  to their load. The trunk buffer beside each trunk gate and the root buffer
+  of each net's tree are ``sg13g2_buf_8``.
+* Sinks are clustered by eight, the fanout limit, within 100 um, and long
+  wires get a buffer every 600 um.
+* No dummy loads are added, and every delay buffer that the tool adds to
+  balance the branches is removed. A path between branches is held by timing
+  repair, which adds hold buffers where the skew needs them.
+* Registers on port paths, the scan chains' end flip-flops among them, are
+  brought within 60% of the sign-off window of their clock's mean arrival at
+  the slow corner after the tree is built. A domain whose port registers are
+  early as a whole is delayed at its root buffer, one buffer a pass, so that
+  its own registers stay together. An early register elsewhere gets a buffer
+  of its own, and a late one moves one level up its tree.
+* About 1% of the standard-cell area is spare cells in clusters over the core
+  (section 5.6).
+
+Each gate below a trunk gate stands beside the root of its own tree, as in
+release 1.1. Registers are placed by the timing-driven placer. Most gates'
+registers lie within 200 um of each other. The largest groups, the
+correlators' sums and the capture registers, span the array because each
+register sits beside its own correlator's logic.
+
+5.6 Spare cells
+---------------
+
+Release 1.3 carries spare cells for changes in metal alone. Each cluster
+holds two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
+``sg13g2_buf_2`` and ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1``, one scan
+flip-flop and tie cells. Thirty clusters on a grid clear of the SRAMs hold
+480 cells and 5,715 um2, about 1.05% of the standard-cell area. Every input
+is tied low, except the flip-flop's reset, which is tied high, and its scan
+enable, which is ``scan_en``. The flip-flop is clocked by the search trunk
+gate, so it draws clock power only while a search runs, and it is on a scan
+chain like every other flip-flop.
+
+5.7 Scan
 --------
 
 Every flip-flop has an asynchronous reset or none, and all become scan

@@ -1,0 +1,390 @@
+====================
+bbrx release notes
+====================
+
+bbrx is the DSSS QPSK baseband receiver of the sensor-network radio chip,
+hardened in IHP SG13G2 as one flat block with six SRAM macros and a 133 MHz
+core clock. Each release below is built from this checkout by ``make`` and
+is signed off by the ``signoff`` command with its own configuration.
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 is being built and is
+not signed off. Every figure names the run that gave it, and the run records
+are listed in the run table.
+
+The releases are summarized in the table below.
+
+=======  ==============  ==========================  ============================  ==========================
+Release  Level           Configuration               Runs                          Sign-off result
+=======  ==============  ==========================  ============================  ==========================
+1.0      ``bbrx``        ``signoff/bbrx.toml``       010, 011 (release)            SIGNOFF PASS, released
+1.1      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  012, 013 (release)            SIGNOFF PASS, released
+1.2      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  014 to 019                    SIGNOFF PASS, released
+1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    none yet                      not signed off
+=======  ==============  ==========================  ============================  ==========================
+
+1 Release 1.3: low-power layout
+===============================
+
+1.1 Purpose
+-----------
+
+Release 1.3 is a new layout of release 1.1's function, built to recover
+clock power. With the workload's activity at the typical corner, the clock
+network of release 1.1 draws 6.97 of the block's 11.62 mW (run 018). The
+clock tree and the placement that feeds it are built afresh. Releases 1.0
+and 1.1 stay buildable and signed off as they are, and release 1.2 remains
+the released block until 1.3 signs off.
+
+1.2 Level, configuration and limits
+-----------------------------------
+
+The level is ``bbrx-lp``, its configuration ``signoff/bbrx_lp.toml`` and its
+limits ``signoff/bbrx-lp.limits.toml`` (commit bace0d4). ``make lp``
+(``flow/lp.mk``) builds its layout in ``build/lp/flow``. The limits are those
+of ``bbrx`` with the power measurement set and three goals added. Power is
+measured in mode ``func`` at the typical corner over the whole workload run
+(``test=workload``) from 0 ns, so that no window can leave out a slot. The
+goals are given in the table below beside release 1.1's figures.
+
+=============================================  ====================  ===================
+Goal                                           Release 1.1, run 018  Release 1.3
+=============================================  ====================  ===================
+Clock network power (``clock_power_mw``)       6.97 mW               at most 5.2 mW
+Power of the block (``power_mw``)              11.62 mW              at most 10.0 mW
+Length of the measured run (``workload_ns``)   584,754 ns            at least 584,000 ns
+=============================================  ====================  ===================
+
+Every other target of the specification holds unchanged, among them the
+core clock insertion delay of at most 2.7 ns, the idle limit of 15% of
+search power, the hold-buffer cap, the approved cell list and the rules for
+cells on clock nets.
+
+1.3 What stays
+--------------
+
+Release 1.3 is built from release 1.1's sources exactly. The RTL is the
+frozen RTL with ``eco/eco1_rtl.patch``, and the bench is the one of
+``eco/eco1_bench.patch``. No RTL changes in 1.3, so the mutant draw and the
+bench that catches it are those of release 1.1. The outline, every signal
+pin, the supply pins and grid, and the places and orientations of the six
+SRAMs are those of release 1.1, so the chip's floorplan and abstract do not
+change. Modes, clocks, port budgets and constraints are unchanged.
+
+1.4 Results
+-----------
+
+No result of release 1.3 has been measured yet. No sign-off run has been
+made on ``bbrx-lp``, and the level is not signed off.
+
+2 Release 1.2: timing models
+============================
+
+2.1 What changed
+----------------
+
+Release 1.2 hands over the layout of release 1.1 unchanged, with new timing
+models. Release 1.1's models were nominal and had no earliest
+clock-to-output. Release 1.2 replaces them by early and late models with the
+block's 5% OCV, checked against flat timing in a test top (integration
+notes, section 11, and design review R24 to R28). No flow stage, RTL, bench
+or constraint of 1.0 or of the ECO changed, and neither did the ECO's
+patches or stage. The view scripts, the models, the model check and the
+documents did.
+
+The changes are these:
+
+* Each mode (``func``, ``shift``) and corner (slow, typical, fast) has a
+  late model for setup, read with ``read_liberty -max``, and an early one
+  for hold, read with ``-min``. These are twelve files in ``views/`` in
+  place of 1.1's three.
+* Every arc carries the block's 5% OCV and is a table over the clock pin's
+  slew and the data pin's slew or the output load. ``max_transition`` and
+  ``max_capacitance`` state where the tables hold (0.35 ns on clock pins,
+  0.50 ns on data pins, 0.2 pF on outputs).
+* The chip sets a derate of 1.0 on the block's instance and writes a
+  one-period bound, with no hold check, through ``core_rst_n`` and
+  ``adc_rst_n`` (integration notes, section 11.1).
+* ``make check-model`` times the block's ports in a test top with registers
+  of its own, flat against the models, in both modes at every corner, and
+  fails where a model is more than 20 ps optimistic. ``make
+  check-model-selftest`` shows it failing with the late model on the hold
+  side, and ``make check-model-1v1`` on release 1.1's models. Those fail by
+  up to 5.474 ns on the ``ahb_hrdata`` hold and 0.223 ns on the
+  ``mac_tready`` setup at the slow corner, and by 1.911 ns and 0.091 ns at
+  the fast corner (runs 014 and 018).
+
+2.2 Runs and commits
+--------------------
+
+Release 1.2 was signed off three times, each time by a clean-clone ``make
+signoff`` followed by ``signoff run signoff/bbrx_eco1.toml --release`` on
+the same build. The runs are given in the table below.
+
+=====  ========  ===========================================  ======================================
+Run    Commit    Run                                          Result
+=====  ========  ===========================================  ======================================
+014    a4d339f   ``make signoff``, clean clone                SIGNOFF PASS, ``bbrx`` 30 checks,
+                                                              ``bbrx-eco1`` 32 checks
+015    a4d339f   ``--release`` on the build of run 014        SIGNOFF PASS, 33 checks, nothing open
+016    a7e991b   ``make signoff``, clean clone, 111 minutes   SIGNOFF PASS, ``bbrx`` 30 checks,
+                                                              ``bbrx-eco1`` 32 checks
+017    a7e991b   ``--release`` on the build of run 016        SIGNOFF PASS, 33 checks, nothing open
+018    5971b95   ``make signoff``, clean clone on a new       SIGNOFF PASS for both levels
+                 machine, 69 minutes
+019    5971b95   ``--release`` on the build of run 018        SIGNOFF PASS, 33 checks, nothing open
+=====  ========  ===========================================  ======================================
+
+In run 016 ``make signoff`` ran on a clean clone of commit a7e991b with an
+empty build folder and HOME. It rebuilt 1.0 to GDS and the ECO on it, both
+byte for byte the databases of runs 012 and 014. It built the views from the
+ECO's database, with the twelve models and the abstract byte for byte the
+committed ones, and gave SIGNOFF PASS for ``bbrx`` and ``bbrx-eco1``. The
+target scripts, the floorplan check, the model check in both modes at every
+corner with its two expected failures, the scan shift simulation, the audit
+and the pictures passed on both, with no step rerun. Runs 014 and 015 had
+done the same at commit a4d339f. Run 016 adds the commits after it (the
+documents, one comment of the model writer and one procedure of the
+model check), so every script that the release rests on has run as
+committed.
+
+The machine of those runs was then replaced by a new one of the same kind
+(Debian 13, OpenROAD 26Q2, Yosys 0.69). Run 018 repeated ``make signoff`` on
+a clean clone of commit 5971b95, whose scripts, flow and views are those of
+a7e991b. It gave SIGNOFF PASS for ``bbrx`` and ``bbrx-eco1`` and every own
+check with run 016's figures, and built the twelve models, the abstract and
+both layout pictures byte for byte the committed files. The databases could
+not be compared with run 016's, whose build was lost with the old machine.
+The ``lock`` check was not applicable in the folder where the clone was
+first built and passed after the clone was moved (record 018). The commits
+after 5971b95, up to the limits of release 1.3, change only the README, the
+integration notes and the run records.
+
+2.3 Sign-off result
+-------------------
+
+Runs 015, 017 and 019 gave SIGNOFF PASS with 33 checks and nothing open, so
+release 1.2 is released from commits a4d339f, a7e991b and 5971b95, whose
+files are the same. ``signoff/pending`` holds no row. The model check
+agrees with flat timing within 11 ps either way in all ten of its runs, in
+each of runs 014, 016 and 018. The block's figures are those of release 1.1
+(section 3.3). At this release the specification, the interface reference,
+the design review (R1 to R28), the reference model and bench cases, the
+constraints, the approved cell list and its audit, and the integration notes
+are closed.
+
+2.4 Left open and unchecked
+---------------------------
+
+The timing models leave out crosstalk, the SRAM models' own accuracy, the
+scan capture mode, input slews other than ``sg13g2_buf_4``'s and derates
+other than 5% (integration notes, section 11.3). They were compared with
+flat timing at the two pin conditions of the model check only. The
+asynchronous resets' assertion through their synchronizers ends at no timing
+check. Every item that release 1.1 left open (section 3.5) stays open.
+
+3 Release 1.1: status crossing ECO
+==================================
+
+3.1 What changed
+----------------
+
+Release 1.1 is a functional ECO of release 1.0 on its signed-off layout. The
+status crossing now holds its first snapshot for 16 ``core_clk`` cycles after
+a core reset (specification, section 4.13, and design review R19 to R23).
+The RTL is ``eco/eco1_rtl.patch`` on the frozen RTL, and the bench change is
+``eco/eco1_bench.patch``. The RTL, bench, constraints and flow stages of 1.0
+are unchanged, and the ECO is a stage on 1.0's final database.
+
+The changes are these:
+
+* After a core reset the core holds alive low and launches no status
+  snapshot for 16 ``core_clk`` cycles. The first snapshot leaves at the 19th
+  ``core_clk`` edge after ``core_rst_n`` rises, and core ready returns about
+  0.2 us after the release (1.0: about 0.1 us).
+* Every core reset, however short, now opens the ERROR window and sets
+  IRQ_STATUS[3]. No STATUS copy can mix fields, and the slot-end flag is no
+  longer set by a core reset. CTRL busy reads 0 when core ready returns,
+  also after a reset that cut a command.
+* The ECO stage added five flip-flops and 13 gates on the 1.0 layout, with
+  one hold buffer, and removed three cells. None was moved. The five
+  flip-flops join scan chain 5, which grows from 649 to 654. The floorplan,
+  grid, placement and the other chains are those of 1.0.
+* The chip should release ``fab_rst_n`` at least 19 ``core_clk`` and five
+  ``fab_clk`` cycles after ``core_rst_n`` (integration notes, section 5).
+* The hand-off is the ECO's routed, filled and streamed block of run 012 with
+  its views, which ``make views`` now builds from the ECO's database. The
+  abstract LEF is unchanged from 1.0. The three Liberty models were rebuilt,
+  and a few AHB input constraints moved by up to 4 ps. The integration notes
+  give the release 1.1 figures.
+
+The ECO is built by ``make eco1-src``, which copies the frozen sources and
+patches them with ``eco/eco1_rtl.patch`` and ``eco/eco1_bench.patch``, and
+``make eco1-synth``, the flow's synthesis of the copy. The netlist
+difference ``scripts/eco_diff.py`` follows, then ``make eco1-patch``
+(``flow/eco1.tcl`` on 1.0's final database) and ``make eco1``, the 1.0 final
+stage on the result in ``build/eco1/flow``. ``make eco-diff-selftest`` shows
+the difference empty on one netlist and stopping on a changed clock. ``make
+crossing-check`` and ``make crossing-check-1v0`` run the bench with the
+crossing stability checker bound into both snapshot registers. It passes on
+the 1.1 RTL and fails on the 1.0 RTL, as it must.
+
+Two items of release 1.0 were closed:
+
+* The open item of specification section 11 on short core resets, by the
+  fix above and the runs ``core_reset_sweep``, ``core_reset_command`` and
+  ``core_reset_ready``, which fail on the 1.0 RTL.
+* Mutant 92 of the control draw (the SFD deadline snapshot reloaded in every
+  ``fab_clk`` cycle) is caught by the new main-bench run
+  ``command_snapshot``.
+
+3.2 Runs and commits
+--------------------
+
+The runs of release 1.1 are given in the table below.
+
+=====  ========  ===================================================  =====================================
+Run    Commit    Run                                                  Result
+=====  ========  ===================================================  =====================================
+012    273b00c   ``make signoff``, clean clone, 1.0 rebuilt and the   SIGNOFF PASS, ``bbrx`` 30 checks,
+                 ECO on it                                            ``bbrx-eco1`` 32 checks
+013    71f59a9   ``--release`` on the build of run 012                SIGNOFF PASS, 33 checks, nothing open
+=====  ========  ===================================================  =====================================
+
+3.3 Sign-off result
+-------------------
+
+Release 1.1 passed sign-off in run 012 and was released in run 013. Runs
+014, 016 and 018 rebuilt it with the same figures, and the README gives them
+from run 018. Timing is signed off with extracted parasitics and 5% OCV,
+setup at the slow corner (1.08 V, 125 C) and hold at every corner. The main
+figures are given in the table below.
+
+=============================================  =====================================================
+Figure                                         Release 1.1
+=============================================  =====================================================
+``core_clk`` setup, ``func``, slow             +0.498 ns
+Hold, slow, typical, fast                      +0.186, +0.108, +0.045 ns
+Bench, 12 run entries                          22 runs, all pass
+Coverage (90% of lines and branches)           99.5% and 98.6%
+Mutants                                        26 of 30 over all modules, 17 of 20 in control logic
+ECO size                                       19 cells added (at most 40), 0 moved (at most 0),
+                                               254 nets rerouted (at most 500)
+Power over the workload, typical               11.62 mW, 6.97 mW of it in the clock network
+Placed cells                                   35,285 standard cells and 1,472 antenna diodes
+=============================================  =====================================================
+
+The ECO size goals are the sign-off configuration's own and are checked by
+its ``frozen`` and ``goals`` checks. The ECO's worst recovery path of the
+core reset fell from +2.682 to +1.345 ns, through the reset branches that
+took the new flip-flops.
+
+3.4 Rows measured by the project's scripts
+------------------------------------------
+
+The project's own target scripts run on the ECO's database as ``make
+eco1-targets``, ``eco1-port-slack``, ``eco1-scan-shift``, ``eco1-audit`` and
+``eco1-picture``. They give the idle power, insertion delay, hold buffer,
+clock gating, port and scan rows of the README's targets table.
+
+3.5 Left open and unchecked
+---------------------------
+
+These items were left open by release 1.1 and stay open in release 1.2:
+
+* Mutant survivors 2, 13, 14 and 21 of the draw over all modules, and 96,
+  97 and 112 of the control draw, change nothing that a port can show, for
+  the reasons in specification section 10. The run that catches mutant 27
+  rests on exact cycle alignment and is fragile.
+* Scan capture is neither simulated nor covered by patterns, and the window
+  schedule and the status round trip rest on estimates (specification,
+  section 11).
+* The status crossing's behaviour after a short core reset is tested in RTL,
+  and in the ECO's netlist without the stability checker. The routed
+  crossing wires were not simulated with their delays.
+* The kit's extraction rules are nominal only, so the slow and fast corners
+  take the extracted capacitance times 1.12 and 0.88. These figures are
+  estimates.
+* The IR drop assumes the chip's TopMetal2 straps of integration notes
+  section 2.2 and the workload's average power. The drop while searching
+  was not analysed.
+* DRC ran the kit's main rules without the extra rules, as at a release of
+  this size, and without density. The decks treat the SRAMs as black boxes.
+  Metal fill is the chip's.
+* The SRAM arrays have no BIST or scan access from the ports.
+* Placed standard cells are 35,285 against the plan's 31,000 (limit 62,000).
+  The difference is the scan enable tree, the clock tree, hold buffers and
+  the port buffers, which the sizing of run 002 left out.
+* The clock network takes 6.97 of the workload's 11.62 mW. Release 1.3
+  addresses it.
+
+4 Release 1.0: first sign-off
+=============================
+
+4.1 What it is
+--------------
+
+Release 1.0 is the block as planned, at 32 correlators (``CORRELATORS`` =
+32), with its RTL frozen at bbdeee7. Its level is ``bbrx`` and its
+configuration ``signoff/bbrx.toml``. The bench has 12 run entries with 19
+runs on 1.0, and coverage and mutants pass with the figures of section 3.3.
+The constraints for ``func`` and ``shift``, the approved cell list with its
+audit, the floorplan, grid, placement, scan chains, clock tree, routing,
+post-route ECO stage, fill and GDS are those that releases 1.1 and 1.2 keep.
+
+4.2 Runs and commits
+--------------------
+
+The runs of release 1.0 are given in the table below. Its figures are those
+of run 010.
+
+=====  ========  ============================================  =========================================
+Run    Commit    Run                                           Result
+=====  ========  ============================================  =========================================
+010    b0010f5   ``make signoff``                              SIGNOFF PASS, 30 checks, setup +0.497 ns,
+                                                               hold +0.037 ns, 35,269 cells
+011    b0010f5   ``--release``                                 SIGNOFF PASS, 31 checks, nothing open
+=====  ========  ============================================  =========================================
+
+4.3 Sign-off result
+-------------------
+
+Release 1.0 is released from commit b0010f5 (run 011). It stays buildable.
+``make signoff`` rebuilds it first and signs it off with
+``signoff/bbrx.toml``, which gave SIGNOFF PASS again in runs 012, 014, 016
+and 018. On 1.0's database in run 018 the target scripts gave run 010's
+figures (insertion delay 2.241 ns, hold buffers 2.03%, idle power 12.20%).
+
+4.4 Left open
+-------------
+
+Release 1.1 closed two items that release 1.0 left open, the short core
+resets of specification section 11 and mutant 92 of the control draw
+(section 3.1). The items that remain open are listed for release 1.1 in
+section 3.5.
+
+5 Rebuild and test times
+========================
+
+``make signoff`` rebuilds every stage of release 1.0 from the checkout, the
+ECO on its database, the views and models, and runs the sign-off command on
+both levels. Its times are given in the table below.
+
+=====  ========  ==========  =====================================================
+Run    Commit    Time        Parts
+=====  ========  ==========  =====================================================
+016    a7e991b   111 min     1.0 flow 45 min, ECO 16 min, views and models 11 min,
+                             sign-off commands 15 and 18 min on ten cores
+018    5971b95   69 min      new machine of the same kind
+=====  ========  ==========  =====================================================
+
+``make ci`` is the test command that ``.ci/run`` calls. Its dry runs on a clean clone with an empty HOME are given in the table
+below.
+
+========  ==========  ================================================================
+Commit    Time        Note
+========  ==========  ================================================================
+273b00c   20.5 min
+a4d339f   20.5 min    beside the first 20 minutes of run 014
+0231d48   20.4 min
+5971b95   12.6 min    new machine (Debian 13, OpenROAD 26Q2, Yosys 0.69)
+ddbbdb4   12.9 min    new machine, the next commit (d52fa4e) changed only the README
+========  ==========  ================================================================
