@@ -170,7 +170,9 @@ signoff: cells final power-sources eco1 lp
 	$(MAKE) --no-print-directory eco1-audit || status=1; \
 	$(MAKE) --no-print-directory picture || status=1; \
 	$(MAKE) --no-print-directory eco1-picture || status=1; \
-	$(MAKE) --no-print-directory lp-scan-shift lp-audit lp-picture compare-release lp-clock-power || status=1; \
+	$(MAKE) --no-print-directory lp-scan-shift lp-audit lp-picture clock-picture || status=1; \
+	$(MAKE) --no-print-directory compare-release compare-release-selftest || status=1; \
+	$(MAKE) --no-print-directory lp-clock-power selftest-clock-power || status=1; \
 	exit $$status
 
 .PHONY: bench

@@ -1126,10 +1126,21 @@ the receiver. Release 1.3 changes the following.
   repair, which adds hold buffers where the skew needs them.
 * Registers on port paths, the scan chains' end flip-flops among them, are
   brought within 60% of the sign-off window of their clock's mean arrival at
-  the slow corner after the tree is built. A domain whose port registers are
-  early as a whole is delayed at its root buffer, one buffer a pass, so that
-  its own registers stay together. An early register elsewhere gets a buffer
-  of its own, and a late one moves one level up its tree.
+  the slow corner after the tree is built. Only ports with a budget count,
+  so the asynchronous resets and the mode ports are left out, and only
+  register clock pins count, as in sign-off's mean. A register's arrival is
+  taken midway between early and late. A domain whose port registers are
+  early as a whole is delayed below its root buffer, one buffer a pass, so
+  that its own registers stay together. An early register elsewhere gets a
+  buffer of its own, and a late one moves one level up its tree. The stage
+  fails if a port register ends beyond the sign-off window at the slow or
+  fast corner.
+* Every clock sink above 150 ps at the slow corner, about 125 ps at the
+  typical one, gets its driver one size up, or a buffer of its own where the
+  driver is a gate or a drive-16 buffer. The limit is 150 ps at the typical
+  corner.
+* The stage fails if any ``core_clk`` sink, SRAM clock pins included, is
+  later than 2.7 ns at the slow corner.
 * About 1% of the standard-cell area is spare cells in clusters over the core
   (section 5.6).
 

@@ -4,7 +4,8 @@
 
 # A fresh layout of the 1.1 synthesis. Floorplan, grid, global route,
 # detailed route, repair and final stages are the 1.0 scripts run in the
-# release's own build folder; placement and the clock tree have their own.
+# release's own build folder; placement, the clock tree and the post-route
+# repair have their own.
 LP_DIR     = build/lp
 LP_FLOW    = $(LP_DIR)/flow
 LP_VIEWS   = $(LP_DIR)/views
@@ -21,7 +22,7 @@ LP_GRT_INPUTS       = $(FLOW_SCRIPTS) flow/global_route.tcl $(LP_FLOW)/5_cts.odb
                       $(FLOW_CLOCK_CELLS)
 LP_ROUTE_INPUTS     = $(FLOW_SCRIPTS) flow/route.tcl $(LP_FLOW)/6_grt.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
                       $(FLOW_CLOCK_CELLS)
-LP_ECO_INPUTS       = $(FLOW_SCRIPTS) flow/extract.tcl flow/eco.tcl $(LP_FLOW)/6_route.odb $(FLOW_SDC) \
+LP_ECO_INPUTS       = $(FLOW_SCRIPTS) flow/extract.tcl flow/lp_eco.tcl $(LP_FLOW)/6_route.odb $(FLOW_SDC) \
                       $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS)
 LP_FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(LP_FLOW)/6_eco.odb $(FLOW_SDC) \
                       $(FLOW_CLOCK_CELLS)
@@ -84,7 +85,7 @@ $(LP_FLOW)/6_eco.odb: $(LP_FLOW)/6_eco.inputs
 	@mkdir -p $(LP_FLOW)/logs
 	FLOW_EXTRACT_DB=$(LP_FLOW)/6_route.odb FLOW_EXTRACT_SPEF=$(LP_FLOW)/eco/6_route \
 	  $(LP_RUN) -log $(LP_FLOW)/logs/6_eco_extract.log flow/extract.tcl
-	$(LP_RUN) -log $(LP_FLOW)/logs/6_eco.log flow/eco.tcl
+	$(LP_RUN) -log $(LP_FLOW)/logs/6_eco.log flow/lp_eco.tcl
 
 $(LP_FLOW)/7_final.odb $(LP_FLOW)/7_final.gds &: $(LP_FLOW)/7_final.inputs
 	@mkdir -p $(LP_FLOW)/logs
@@ -235,4 +236,26 @@ lp-early: $(LP_FLOW)/4_place.odb
 lp-bench: $(ECO1_DESIGN)
 	signoff run signoff/bbrx_lp.toml --only lock,design,bench --out build/signoff/lp-bench
 
-ci: lp-check-floorplan lp-check-floorplan-selftest lp-early lp-bench compare-release-selftest
+ci: lp-check-floorplan lp-check-floorplan-selftest lp-early lp-bench
+
+# ----------------------------------------------------------------
+# Clock tree pictures
+# ----------------------------------------------------------------
+
+# Release 1.1's tree and the release's own, drawn alike so that they can be
+# set side by side. Both databases must exist: the rule writes the 1.1
+# picture first and then fails on a missing 1.3 final database.
+RUN_CLOCK_PICTURE = $(OPENROAD) -threads 1 -no_init -no_splash -exit
+
+.PHONY: clock-picture
+clock-picture:
+	@test -f $(ECO1_FLOW)/7_final.odb || { echo "clock-picture: $(ECO1_FLOW)/7_final.odb is missing (make eco1)"; exit 1; }
+	@mkdir -p $(ECO1_FLOW)/logs
+	FLOW_BUILD=$(ECO1_FLOW) CLOCK_PICTURE_DB=$(ECO1_FLOW)/7_final.odb CLOCK_PICTURE_PNG=$(ECO1_FLOW)/reports/clock_tree.png \
+	  CLOCK_PICTURE_TITLE="Release 1.1 clock tree, final database" \
+	  $(RUN_CLOCK_PICTURE) -log $(ECO1_FLOW)/logs/clock_picture.log flow/clock_picture.tcl
+	@test -f $(LP_FLOW)/7_final.odb || { echo "clock-picture: $(LP_FLOW)/7_final.odb is missing (make lp), release 1.3 picture not written"; exit 1; }
+	@mkdir -p $(LP_FLOW)/logs
+	FLOW_BUILD=$(LP_FLOW) CLOCK_PICTURE_DB=$(LP_FLOW)/7_final.odb CLOCK_PICTURE_PNG=$(LP_FLOW)/reports/clock_tree.png \
+	  CLOCK_PICTURE_TITLE="Release 1.3 clock tree, final database" \
+	  $(RUN_CLOCK_PICTURE) -log $(LP_FLOW)/logs/clock_picture.log flow/clock_picture.tcl

@@ -499,10 +499,10 @@ estimate_parasitics -placement
 
 # Sign-off allows 150 ps at the registers' and SRAMs' clock pins at the
 # typical corner. SRAM clock pins and lone registers far from their
-# cluster can exceed it. Each sink above 170 ps at the slow corner gets its
-# driver one size up, or, where the driver is a gate or the largest
-# buffer, a buffer of its own beside it.
-set slew_limit   0.17
+# cluster can exceed it. Each sink above 150 ps at the slow corner, about
+# 125 ps at the typical one, gets its driver one size up, or, where the
+# driver is a gate or the largest buffer, a buffer of its own beside it.
+set slew_limit   0.15
 set tree_sizes   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set upsized  [dict create]
