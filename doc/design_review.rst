@@ -30,6 +30,16 @@ Release 1.2 replaces the timing models of the hand-off. R24 is the fault of
 by timing its test top under other conditions at the block's pins than those
 of the measurement, on both sides of the model check, which gave R25 to R28.
 
+Release 1.3 is a new layout of release 1.1's function that recovers clock
+power (specification section 5.5). Its plan was reviewed by reading, against
+the requirements, before any layout, and gave R29 to R33, which changed the
+plan, the sign-off limits and the work asked for. Once the clock tree stage
+was written, a second review worked concrete cases through the stage script
+on its tree-stage databases and on release 1.1's final database: the core's
+worst paths and their skew, port registers against their clock's mean at each
+corner, clock slew, insertion delay, hold buffers, the idle ratio, the SRAM
+clock pins and the fanout limit. It gave R34 to R42.
+
 The findings are listed in the table below with the test or run that covers
 each. A bench run is named by its ``+test=`` argument.
 
@@ -335,9 +345,144 @@ each. A bench run is named by its ``+test=`` argument.
        mean of 1.438 ns).
      - Fixed. They are measured over every sink, SRAM clock pins included.
      - None; they enter no timing check.
+   * - R29
+     - high
+     - The power measurement of release 1.3 set the run, mode and corner but
+       no window. A window from ``idle_start_ns`` to ``idle_end_ns`` measures
+       6,393 to 33,738 ns of a 585,000 ns run, where the standard cells draw
+       3.81 mW and the SRAMs almost nothing, so both goals pass on 1.1's tree
+       unchanged.
+     - Fixed. The limits measure from 0 ns and add a goal of at least
+       584,000 ns for ``workload_ns``, so the whole run is measured.
+     - Sign-off goals on ``bbrx-lp``.
+   * - R30
+     - high
+     - An RTL change in 1.3 changes the mutant draw. Release 1.1 catches 26
+       of 30 against a bar of 26, and the bench, which is frozen with 1.1's,
+       cannot gain the test that would catch a new survivor.
+     - Fixed. No RTL change in 1.3. The function is 1.1's sources exactly,
+       so the draw and the bench are 1.1's. Waste that only the RTL can
+       remove is recorded for a later release (run record 020, section 5).
+     - Sign-off mutants on ``bbrx-lp`` at ``--release``.
+   * - R31
+     - high
+     - Removing the padding of gated branches moves the MAC stream and
+       deframer port registers early. At 1.3 ns against a ``core_clk`` mean
+       of 1.951 ns they are 0.65 ns from the mean, beyond the 0.5 ns that
+       sign-off allows registers on port paths. The core scan chains' end
+       flip-flops count too, since ``scan_in`` and ``scan_out`` have
+       ``func`` budgets.
+     - Fixed. Port registers are balanced to their clock's mean within the
+       sign-off window at every corner, not to the deepest branch
+       (specification section 5.5).
+     - Sign-off clocks check on ``bbrx-lp``. The tree stage fails on a port
+       register beyond the window. Port-register skew in run record 021.
+   * - R32
+     - medium
+     - A power goal that stays missed is listed as pending, so sign-off ends
+       SIGNOFF OPEN and ``--release`` fails. A request that always asks for
+       SIGNOFF PASS and ``--release`` could then never close.
+     - Fixed. On that path the level ends SIGNOFF OPEN with only the power
+       rows, no ``--release`` is run, and the README says that 1.3 is not
+       signed off.
+     - README status and run record 021.
+   * - R33
+     - medium
+     - A ``[frozen]`` table with ``ports``, ``pins``, ``pin_order`` and
+       ``outline`` compares signal terminals only. A grid moved by one pitch
+       on TopMetal1, or bank 1 moved by 20 um, passes, and ``placement``
+       cannot be kept on a fresh layout.
+     - Fixed. The table holds TopMetal1, which only the grid uses, and
+       ``scripts/compare_release.tcl`` compares the SRAM origins and
+       orientations and the abstract with 1.1's.
+     - Sign-off frozen check on ``bbrx-lp``. ``make compare-release``, and
+       ``make compare-release-selftest``, which must fail on a copy with
+       bank 1 moved by 20 um and ``adc_clk`` one track off.
+   * - R34
+     - high
+     - The port-register balance did not converge and then stopped with
+       EST-0104. A pad at a domain's root renames the net below the root
+       buffer, so the test that skipped registers of a padded domain never
+       matched. The MAC stream's 34 port registers got a pad each on top of
+       the domain's, and reached +0.377 ns by pass 7.
+     - Fixed. A domain is known by its root buffer, every root is read
+       before any change of a pass, and the stage fails if a port register
+       ends beyond sign-off's window at the slow or fast corner.
+     - Tree stage of run 021 (pass lines and the final window lines).
+   * - R35
+     - high
+     - The four MAC stream gates enabled from ``mac_tready`` and two
+       ``fab_clk`` gates were balanced as port registers, since their enable
+       pin ends a port path. ``_42565_`` was padded in every pass, from
+       -1.179 to -0.321 ns, and delayed every register below it.
+     - Fixed. Only register clock pins count, as sign-off counts them:
+       clock gates and SRAMs are no sinks of the mean.
+     - Tree stage of run 021.
+   * - R36
+     - high
+     - The search for registers on output paths kept only the worst
+       startpoint of each output, and found 169 ``fab_clk`` port registers of
+       250. ``u_status_sync.fab_core_ready_reg``, which feeds
+       ``ahb_hrdata[0]``, was left at -0.653 ns against a window of 0.6 ns.
+     - Fixed. Every startpoint of each output is read (up to 1,000 a port).
+     - Tree stage of run 021 (250 ``fab_clk`` port registers). Sign-off
+       clocks check.
+   * - R37
+     - medium
+     - The balance took each register's late arrival against sign-off's
+       mean, which is midway between early and late, so every offset was
+       about 5% of the latency too late (+0.593 against +0.471 ns for
+       ``sum_i[8]_reg``).
+     - Fixed. Offsets are taken as sign-off takes them, midway, at the slow
+       and fast corners.
+     - Tree stage of run 021.
+   * - R38
+     - high
+     - Seven clock pins were above 150 ps at the typical corner, among them
+       ``u_packet_buffer0.u_macro/A_CLK`` at 276.6 ps, two bank clock pins
+       and the trunk-gate enable registers at 170.8 ps. Nothing in the
+       stage looked at clock slew.
+     - Fixed. After the balance, each sink above 150 ps at the slow corner
+       gets its driver one size up, or a buffer of its own where the driver
+       is a gate or a drive-16 buffer.
+     - Sign-off clocks check on ``bbrx-lp`` (clock-pin slew at typical).
+   * - R39
+     - medium
+     - The core reset synchroniser's registers were balanced as port
+       registers although ``core_rst_n`` has a bound and no budget. The
+       whole ungated ``core_clk`` domain was padded twice, and the skew of
+       ``u_stream_fifo.read_valid_reg`` to the tracking phase loop grew from
+       -0.835 to -1.017 ns.
+     - Fixed. Only ports with a budget count. The asynchronous resets and
+       the mode ports are left out.
+     - Tree stage of run 021.
+   * - R40
+     - medium
+     - The latest ``core_clk`` sink was 2.549 to 2.620 ns at the tree stage
+       against the cap of 2.7 ns, and the stage had no insertion check.
+     - Fixed. The tree stage fails when any ``core_clk`` sink, SRAM clock
+       pins included, is later than 2.7 ns at the slow corner. Release 1.0's
+       routed tree came within 0.03 ns of its tree stage.
+     - Tree stage of run 021. ``make lp-targets`` (insertion delay).
+   * - R41
+     - medium
+     - A hold miss of -0.067 ns on ``u_deframer.buffer_address[5]_reg`` to
+       ``u_packet_buffer1.u_macro/A_ADDR[5]`` was left at the end of the tree
+       stage. Slew repair had put a buffer into the path after hold repair.
+     - Fixed. Hold is repaired once more after slew repair.
+     - Tree stage of run 021 (worst hold slack).
+   * - R42
+     - low
+     - Spare flip-flops start chains 3 and 4, so they are port registers, at
+       -0.54 ns at the slow corner. Spares spread over the die on the search
+       gate's tree raised one sink's slew to 157.5 ps at typical.
+     - Partly fixed. The balance pads them like other early registers, and
+       the slew pass covers them. The chain order stays 1.0's stitching,
+       which release 1.0 shares and must rebuild unchanged.
+     - Tree stage of run 021.
 
 2 Open coverage
 ===============
 
-Every finding but R23 and R28 has a covering test or script. The sign-off
+Every finding but R23 and R28 has a covering test or script. R29 to R42 are covered by release 1.3's runs, whose record is run record 021. The sign-off
 crossings check (R1) passed on the routed netlist in runs 008 and 009.
