@@ -2,16 +2,16 @@
 # lp.mk  -  release 1.3 low-power layout of the 1.1 function
 # ----------------------------------------------------------------
 
-# A fresh layout of the 1.1 synthesis. Floorplan, grid, global route,
-# detailed route, repair and final stages are the 1.0 scripts run in the
-# release's own build folder; placement, the clock tree and the post-route
-# repair have their own.
+# A fresh layout of the 1.1 synthesis. The floorplan is 1.0's script with
+# 1.1's SRAM places, and the grid, global route, detailed route and final
+# stages are the 1.0 scripts run in the release's own build folder;
+# placement, the clock tree and the post-route repair have their own.
 LP_DIR     = build/lp
 LP_FLOW    = $(LP_DIR)/flow
 LP_VIEWS   = $(LP_DIR)/views
 LP_RUN     = FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(ECO1_SYNTH) $(RUN_OPENROAD)
 
-LP_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
+LP_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/lp_floorplan.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
                       $(ECO1_SYNTH) $(FLOW_DONT_USE)
 LP_PDN_INPUTS       = $(FLOW_SCRIPTS) flow/pdn.tcl $(LP_FLOW)/2_floorplan.odb
 LP_PLACE_INPUTS     = $(FLOW_SCRIPTS) flow/lp_place.tcl flow/lp_spares.tcl flow/scan_stitch.tcl $(LP_FLOW)/3_pdn.odb \
@@ -59,7 +59,7 @@ $(LP_FLOW)/7_final.inputs: $(LP_FINAL_INPUTS) FORCE
 
 $(LP_FLOW)/2_floorplan.odb: $(LP_FLOW)/2_floorplan.inputs
 	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/2_floorplan.log flow/floorplan.tcl
+	$(LP_RUN) -log $(LP_FLOW)/logs/2_floorplan.log flow/lp_floorplan.tcl
 
 $(LP_FLOW)/3_pdn.odb: $(LP_FLOW)/3_pdn.inputs
 	@mkdir -p $(LP_FLOW)/logs
