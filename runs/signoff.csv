@@ -39,3 +39,23 @@ bbrx-eco1,setup_slack_ns,0.497771
 bbrx-eco1,synth_cells,26585
 bbrx-eco1,timed_endpoints,22654
 bbrx-eco1,wire_length_um,1.62735e+06
+bbrx-lp,bench_idle_end_ns,33738
+bbrx-lp,bench_idle_start_ns,6393
+bbrx-lp,bench_search_cycles,2013
+bbrx-lp,bench_search_end_ns,57934
+bbrx-lp,bench_search_passes,8
+bbrx-lp,bench_search_start_ns,46060
+bbrx-lp,cell_area_um2,612364
+bbrx-lp,core_area_um2,1.7739e+06
+bbrx-lp,die_area_um2,1.8312e+06
+bbrx-lp,excepted_endpoints,1170
+bbrx-lp,exceptions,23
+bbrx-lp,hold_slack_ns,0.049769
+bbrx-lp,max_delays_ns,47.518
+bbrx-lp,period_ns,7.518
+bbrx-lp,power_mw,7.66448
+bbrx-lp,search_pass_cycles,251.625
+bbrx-lp,setup_slack_ns,1.08541
+bbrx-lp,synth_cells,26585
+bbrx-lp,timed_endpoints,22714
+bbrx-lp,wire_length_um,1.61097e+06
