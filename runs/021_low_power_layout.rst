@@ -112,3 +112,129 @@ Release 1.0's macro script derives bank 1's height from the cell area, and
 and two grid vias over it moved with it. ``flow/lp_floorplan.tcl`` places the
 six SRAMs at 1.1's origins, and ``scripts/compare_release.tcl`` would have
 caught the same move.
+
+4 Run 022: the final layout
+===========================
+
+Run 022 built release 1.3 with ``make lp lp-views`` at commit c75a6e2, eight
+threads, from 06:34 to 07:18, and ran ``signoff run signoff/bbrx_lp.toml
+--record`` on it from 07:18 to 07:31 with the views committed (commit
+b6fcb69). Its closing line::
+
+   SIGNOFF PASS bbrx-lp: 32 passed; not applicable: levels, record
+
+Every check passed, the goals among them, with nothing pending:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 164 s
+   PASS  clocks       22 of 22 items passed, 203 s
+   PASS  power        5 of 5 items passed, 301 s
+   PASS  mutants      2 of 2 items passed, 681 s
+   PASS  goals        6 of 6 items passed, 0 s
+
+The tree stage balanced the MAC stream domain with eight buffers and the
+tracking domain with one, padded 25 nets of single early registers, raised
+five late ones, upsized eleven clock-pin drivers and buffered three sinks.
+The post-route repair of ``flow/lp_eco.tcl`` ran without a stop. The
+project's scripts on the same build (``make lp-targets``, ``lp-port-slack``,
+``lp-scan-shift``, ``lp-audit``, ``lp-check-model``, ``compare-release``,
+``lp-clock-power``) all passed: insertion delay 2.314 ns, hold buffers 3.22%,
+idle power 9.34% of search, every chain shifted, no cell outside the approved
+list in any stage database, all ten runs of the model check with no check
+optimistic by more than 20 ps, the SRAM origins and orientations and the
+abstract equal to release 1.1's.
+
+5 Before and after
+==================
+
+The table below compares release 1.1 (run 018) with release 1.3 (run 022).
+Power, timing, skew, latency and slew are the sign-off command's; the
+windows, clock power by clock, buffers, insertion delay, hold buffers and
+spare cells come from the project's scripts on the same databases. Clock
+power by clock and in the windows is computed on the flow's own typical
+extraction, which reads 2% (1.1) and 4% (1.3) above sign-off's for the clock
+group (run record 020, section 2).
+
+=================================================  ===================  ===================
+Figure                                             Release 1.1, run 018 Release 1.3, run 022
+=================================================  ===================  ===================
+Clock network power, whole run (goal 5.2 mW)       6.97 mW              2.97 mW
+Power of the block, whole run (goal 10.0 mW)       11.62 mW             7.66 mW
+Length of the measured run (goal 584,000 ns)       584,754 ns           584,754 ns
+Internal, switching, leakage                       8.68, 2.93, 0.010    5.43, 2.23, 0.008
+Sequential, combinational, SRAM                    3.58, 0.95, 0.13     3.56, 1.01, 0.13
+Clock power by clock, core, adc, fab (flow RC)     6.17, 0.44, 0.51     2.65, 0.19, 0.25
+Ungated ``core_clk`` branch (flow RC)              2.01 mW, 73 buffers  0.76 mW, 33 buffers
+Clock power, idle and search windows (flow RC)     2.81, 14.90 mW       1.16, 6.76 mW
+Idle and search standard-cell power                3.810, 30.638 mW     2.122, 22.728 mW
+Idle over search (limit 15%)                       12.44%               9.34%
+Clock buffers and inverters                        1,681                1,233
+Of drive 16, 8 and 4                               1,505, 11, 165       6, 919, 308
+Clock buffer and inverter area                     70,352 um2           25,264 um2
+Clock wire length                                  225,946 um           211,994 um
+Hold buffers (limit 8%)                            1,753, 2.03%         2,686, 3.22%
+``core_clk`` mean arrival, slow, typical, fast     1.951, 1.258, 0.861  1.784, 1.117, 0.730
+Latest ``core_clk`` sink, slow (limit 2.7 ns)      2.241 ns             2.314 ns
+Worst clock slew at a register, typical (150 ps)   105.6 ps             92.5 ps
+Port-register skew, worst clock (limit 0.5 ns)     0.187 ns             0.336 ns
+Clock skew over all registers                      0.577 ns             1.280 ns
+Setup WNS ``func``, slow: core, adc, fab, SRAM     +0.498, +6.617,      +1.085, +6.537,
+                                                   +5.703, +1.250 ns    +5.879, +1.398 ns
+Hold WNS ``func``, fast: core, adc, fab, SRAM      +0.045, +0.072,      +0.051, +0.080,
+                                                   +0.102, +0.056 ns    +0.099, +0.050 ns
+Setup WNS ``shift``, slow: core, adc, fab          +19.643, +21.752,    +19.746, +21.670,
+                                                   +19.214 ns           +19.279 ns
+TNS, setup and hold, both modes                    0                    0
+Static IR drop, VDD and VSS                        0.064%, 0.093%       0.069%, 0.079%
+Standard cells (without fill, diodes, taps)        35,285               36,173
+Their area                                         636,557 um2          604,466 um2
+Spare cells                                        none                 480, 5,715 um2 (0.94%)
+=================================================  ===================  ===================
+
+The clock network draws 4.0 mW less, and the block 3.96 mW less: its
+internal power fell by 3.25 mW and its switching by 0.70 mW, while the
+sequential and combinational groups moved by 0.02 and 0.06 mW. The clock
+wires are about as long as before, since the trees reach the same registers,
+so the saving is in the number and size of the buffers. The ungated branch,
+which runs in every state, fell from 2.01 to 0.76 mW, so idle power fell
+further than search power. The skew over all registers doubled, since gated
+branches are no longer padded to each other. The core clock's setup slack
+rose from +0.498 to +1.085 ns; the review of trial M found the skew against
+1.1's worst path, the picker, at 0.46 ns against 0.70 ns in 1.1. Hold repair
+added 933 more buffers than in 1.1, within the cap. WNS and TNS are per
+clock over register and SRAM endpoints; port paths are given below.
+
+Port paths at the slow corner (``make lp-port-slack``): ADC word setup
++19.888 ns, AHB inputs +5.879 ns and outputs +2.471 ns, MAC stream inputs
++1.238 ns and outputs +2.913 ns, scan +2.767 ns. Hold at the slow corner is
++0.279 ns or more on every interface.
+
+The clock wire length was summed from the routed wires of the clock
+networks' nets by an OpenROAD query that is not one of the project's
+scripts.
+
+6 Waste that only the RTL can remove
+====================================
+
+Run record 020, section 5, lists the register groups clocked while their data
+is held. The strongest candidates for a later release are the 92 ungated
+``core_clk`` registers (97.8% of their clock edges load an unchanged value)
+and two groups of 83 and 82 registers behind gates whose outputs change at
+about 0.1 MHz in all. The ungated registers' own clock pins and the 0.76 mW
+branch that feeds them run in every state. No RTL changes in release 1.3.
+
+7 What was not checked
+======================
+
+* Skew tolerance was judged by the sign-off command's setup and hold at three
+  corners with 5% OCV only. No crosstalk or noise analysis was run.
+* The clock power of trials A to S is an estimate on placement parasitics
+  with release 1.1's activity; only run 022's is the sign-off figure.
+* The static drop is at the workload's average power. The drop during a
+  search, at three times the standard cells' average current, was not
+  analysed, as in release 1.1.
+* The typical corner's clock slew was read by a scratch script on trial S
+  (142.4 ps); the sign-off figure of 92.5 ps is run 022's.
+* DRC ran without the kit's extra rules and without density, as for every
+  release of over 10,000 cells.
