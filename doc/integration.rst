@@ -8,7 +8,9 @@ converter words on its west edge, delivers packets to software over an
 AHB-Lite slave on its north edge and to the MAC as a byte stream on its east
 edge, with scan ports on its south edge. Its core clock runs at 133 MHz.
 
-These notes describe release 1.2. Its layout is that of release 1.1, a
+These notes describe release 1.2, and section 12 gives what release 1.3,
+a new layout of the same function, changes for the chip. Release 1.2's
+layout is that of release 1.1, a
 functional ECO of release 1.0 that changes the status crossing's recovery
 from a core reset (section 5), and it replaces 1.1's timing models by early
 and late models with the block's OCV (section 11.1). Every release is
@@ -656,3 +658,90 @@ them and remain with the chip.
   but do not time correctly.
 * A derate other than 5%, and on-chip variation that the chip models by a
   depth-based or location-based table.
+
+12 Release 1.3
+==============
+
+Release 1.3 is a new layout of release 1.1's function with a clock tree
+that draws less power (bbrx receiver specification, section 5.5). Its views
+come from its own final database (``make lp-views``, into ``build/lp/views``),
+and its abstract and twelve timing models are committed under
+``views/release_1v3/``. Its figures below are those of run 022. This section
+gives what changes for the chip; every other section holds for 1.3 as for
+1.1.
+
+12.1 What stays
+---------------
+
+The outline, every signal pin, the supply pins, the grid and the places and
+orientations of the six SRAMs are those of release 1.1. Sign-off's frozen
+check holds the pins, their order, the outline and every TopMetal1 shape
+against 1.1's final database, and ``make compare-release`` holds the SRAM
+origins and orientations and the abstract. The abstract of 1.3 is the same
+file as 1.1's, line for line. Modes, clocks, port budgets and constraints
+are unchanged, so the SDC views differ only in the port delays that count
+from the new mean arrivals.
+
+12.2 Clock arrivals
+-------------------
+
+The chip balances ``core_clk`` with the MAC by the block's mean insertion
+delay (section 3), and that mean is shorter in 1.3, so the chip's tree
+delivers the edge to the block later than for 1.1. The mean arrivals at the
+registers, as the sign-off command reports them for run 022, are given in
+the table below, in ns from the edge at the clock pin, with the change from
+release 1.1 (run 012).
+
+==========  ================  ================  ================
+Clock       Slow              Typical           Fast
+==========  ================  ================  ================
+core_clk    1.784 (-0.167)    1.117 (-0.141)    0.730 (-0.132)
+adc_clk     1.317 (-0.120)    0.824 (-0.098)    0.540 (-0.083)
+fab_clk     1.060 (-0.063)    0.657 (-0.062)    0.430 (-0.057)
+==========  ================  ================  ================
+
+The latest ``core_clk`` arrival over its 3,938 sinks, the six SRAM clock pins
+among them, is 2.314 ns at the slow corner (``make lp-targets``), against
+the specification's 2.7 ns. Gated branches are no longer padded to each
+other, so the skew over all registers is 1.280 ns (1.1: 0.577 ns), while the
+registers on port paths stay within 0.336 ns of their clock's mean (limit
+0.5 ns). The worst clock slew at a register is 92.5 ps at the typical
+corner. The clock tree arcs of the timing models carry the new arrivals, and
+the model check passed all ten of its runs on the 1.3 models with no check
+optimistic by more than 20 ps (``make lp-check-model``, run 022).
+
+12.3 Power, current and IR drop
+-------------------------------
+
+The power figures of release 1.3 are given in the table below beside
+release 1.1's, at the typical corner on the final netlist with extracted
+parasitics, as in section 10.
+
+========================================  ===========  ===========  ==========
+Figure                                    Run 012      Run 022      Limit
+========================================  ===========  ===========  ==========
+Power over the workload                   11.62 mW     7.66 mW      10.0 mW
+Of it, clock                              6.97 mW      2.97 mW      5.2 mW
+Of it, leakage                            0.010 mW     0.008 mW
+Idle, standard cells                      3.810 mW     2.122 mW
+Search, standard cells                    30.638 mW    22.728 mW
+Idle over search                          12.44%       9.34%        15%
+Static drop, VDD                          0.064%       0.069%       2%
+Static drop, VSS                          0.093%       0.079%       2%
+========================================  ===========  ===========  ==========
+
+At 1.2 V the search interval draws about 19 mA of standard-cell current on
+each rail, against about 25 mA for release 1.1. The static drop is computed
+at the workload's average power; the drop during a search has not been
+analysed for either release.
+
+12.4 Spare cells
+----------------
+
+Release 1.3 carries 480 spare cells in 30 clusters over the core, 5,715 um2,
+for changes in metal alone: NAND2, NOR2, inverters, buffers, MUX2, AOI21,
+one scan flip-flop and tie cells in each (specification section 5.6). They
+are named ``spare_ROW_COLUMN_KIND``, with a number for each copy. Their
+inputs are tied low, the flip-flops' resets high, and the flip-flops are
+clocked by the search gate and stitched into the scan chains, so the chains
+of release 1.3 are 30 flip-flops longer than 1.1's (``make lp-scan-shift``).

@@ -18,7 +18,7 @@ Release  Level           Configuration               Runs                       
 1.0      ``bbrx``        ``signoff/bbrx.toml``       010, 011 (release)            SIGNOFF PASS, released
 1.1      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  012, 013 (release)            SIGNOFF PASS, released
 1.2      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  014 to 019                    SIGNOFF PASS, released
-1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    none yet                      not signed off
+1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    020 to 022                    SIGNOFF PASS in run 022
 =======  ==============  ==========================  ============================  ==========================
 
 1 Release 1.3: low-power layout
@@ -69,11 +69,66 @@ pin, the supply pins and grid, and the places and orientations of the six
 SRAMs are those of release 1.1, so the chip's floorplan and abstract do not
 change. Modes, clocks, port budgets and constraints are unchanged.
 
-1.4 Results
+1.4 What changed
+----------------
+
+Only placement and the clock tree change (bbrx receiver specification,
+sections 5.5 and 5.6). The floorplan places the six SRAMs at release 1.1's
+origins. Placement adds 480 spare cells in 30 clusters, 30 of them scan
+flip-flops on the chains. The tree uses drive-4 and drive-8 buffers sized to
+their load, no delay buffers and no dummy loads, and long wires get a
+repeater every 600 um. Registers on port paths are balanced to their clock's
+mean, the MAC stream domain by eight buffers below its trunk buffer. The
+post-route repair fixes slew and fanout before hold. Run record 020 gives
+the analysis of release 1.1 that chose these changes, and run record 021 the
+trials, the faults found and the comparison with release 1.1.
+
+1.5 Runs and commits
+--------------------
+
+The runs of release 1.3 are listed in the table below.
+
+======  ========  ==========================================  ==========================================
+Run     Commit    What ran                                    Result
+======  ========  ==========================================  ==========================================
+020     629c0ba   clock power of 1.1's final database         6.97 mW of clock power located by clock,
+                                                              gate and buffer
+021     10de4be   tree-stage trials A to S, two routed runs   trial S chosen; RSZ-0074 in the post-route
+                                                              repair, bank 1 0.35 um low
+022     b6fcb69   ``make lp lp-views``, then ``signoff run``  SIGNOFF PASS, 32 checks, nothing pending
+                  with ``--record`` on the working checkout
+======  ========  ==========================================  ==========================================
+
+1.6 Results
 -----------
 
-No result of release 1.3 has been measured yet. No sign-off run has been
-made on ``bbrx-lp``, and the level is not signed off.
+The goals and the main figures of run 022 are given in the table below
+beside release 1.1's. Run record 021, section 5, has the full comparison.
+
+=============================================  ====================  ====================
+Figure                                         Release 1.1, run 018  Release 1.3, run 022
+=============================================  ====================  ====================
+Clock network power (goal 5.2 mW)              6.97 mW               2.97 mW
+Power of the block (goal 10.0 mW)              11.62 mW              7.66 mW
+Length of the measured run (goal 584,000 ns)   584,754 ns            584,754 ns
+Idle over search standard-cell power           12.44%                9.34%
+``core_clk`` setup slack, slow corner          +0.498 ns             +1.085 ns
+Hold slack, fast corner                        +0.045 ns             +0.050 ns
+Latest ``core_clk`` sink, slow corner          2.241 ns              2.314 ns
+Hold buffers                                   2.03%                 3.22%
+Clock buffers and inverters                    1,681                 1,233
+=============================================  ====================  ====================
+
+1.7 Left open and unchecked
+---------------------------
+
+The clean-clone ``make signoff`` of all three levels at the landed commit
+and the ``--release`` run of ``bbrx-lp`` have not been made yet, so release
+1.3 is not released. The skew over all registers is 1.280 ns against 0.577
+ns in release 1.1, since gated branches are no longer padded to each other;
+it is judged by the sign-off command's setup and hold at three corners with
+5% OCV, and no crosstalk analysis was run. The static drop during a search
+was not analysed. Run record 021, section 7, lists the rest.
 
 2 Release 1.2: timing models
 ============================

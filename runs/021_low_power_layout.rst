@@ -156,41 +156,41 @@ power by clock and in the windows is computed on the flow's own typical
 extraction, which reads 2% (1.1) and 4% (1.3) above sign-off's for the clock
 group (run record 020, section 2).
 
-=================================================  ===================  ===================
-Figure                                             Release 1.1, run 018 Release 1.3, run 022
-=================================================  ===================  ===================
-Clock network power, whole run (goal 5.2 mW)       6.97 mW              2.97 mW
-Power of the block, whole run (goal 10.0 mW)       11.62 mW             7.66 mW
-Length of the measured run (goal 584,000 ns)       584,754 ns           584,754 ns
-Internal, switching, leakage                       8.68, 2.93, 0.010    5.43, 2.23, 0.008
-Sequential, combinational, SRAM                    3.58, 0.95, 0.13     3.56, 1.01, 0.13
-Clock power by clock, core, adc, fab (flow RC)     6.17, 0.44, 0.51     2.65, 0.19, 0.25
-Ungated ``core_clk`` branch (flow RC)              2.01 mW, 73 buffers  0.76 mW, 33 buffers
-Clock power, idle and search windows (flow RC)     2.81, 14.90 mW       1.16, 6.76 mW
-Idle and search standard-cell power                3.810, 30.638 mW     2.122, 22.728 mW
-Idle over search (limit 15%)                       12.44%               9.34%
-Clock buffers and inverters                        1,681                1,233
-Of drive 16, 8 and 4                               1,505, 11, 165       6, 919, 308
-Clock buffer and inverter area                     70,352 um2           25,264 um2
-Clock wire length                                  225,946 um           211,994 um
-Hold buffers (limit 8%)                            1,753, 2.03%         2,686, 3.22%
-``core_clk`` mean arrival, slow, typical, fast     1.951, 1.258, 0.861  1.784, 1.117, 0.730
-Latest ``core_clk`` sink, slow (limit 2.7 ns)      2.241 ns             2.314 ns
-Worst clock slew at a register, typical (150 ps)   105.6 ps             92.5 ps
-Port-register skew, worst clock (limit 0.5 ns)     0.187 ns             0.336 ns
-Clock skew over all registers                      0.577 ns             1.280 ns
-Setup WNS ``func``, slow: core, adc, fab, SRAM     +0.498, +6.617,      +1.085, +6.537,
-                                                   +5.703, +1.250 ns    +5.879, +1.398 ns
-Hold WNS ``func``, fast: core, adc, fab, SRAM      +0.045, +0.072,      +0.051, +0.080,
-                                                   +0.102, +0.056 ns    +0.099, +0.050 ns
-Setup WNS ``shift``, slow: core, adc, fab          +19.643, +21.752,    +19.746, +21.670,
-                                                   +19.214 ns           +19.279 ns
-TNS, setup and hold, both modes                    0                    0
-Static IR drop, VDD and VSS                        0.064%, 0.093%       0.069%, 0.079%
-Standard cells (without fill, diodes, taps)        35,285               36,173
-Their area                                         636,557 um2          604,466 um2
-Spare cells                                        none                 480, 5,715 um2 (0.94%)
-=================================================  ===================  ===================
+=================================================  ======================  ======================
+Figure                                             Release 1.1, run 018    Release 1.3, run 022
+=================================================  ======================  ======================
+Clock network power, whole run (goal 5.2 mW)       6.97 mW                 2.97 mW
+Power of the block, whole run (goal 10.0 mW)       11.62 mW                7.66 mW
+Length of the measured run (goal 584,000 ns)       584,754 ns              584,754 ns
+Internal, switching, leakage                       8.68, 2.93, 0.010       5.43, 2.23, 0.008
+Sequential, combinational, SRAM                    3.58, 0.95, 0.13        3.56, 1.01, 0.13
+Clock power by clock, core, adc, fab (flow RC)     6.17, 0.44, 0.51        2.65, 0.19, 0.25
+Ungated ``core_clk`` branch (flow RC)              2.01 mW, 73 buffers     0.76 mW, 33 buffers
+Clock power, idle and search windows (flow RC)     2.81, 14.90 mW          1.16, 6.76 mW
+Idle and search standard-cell power                3.810, 30.638 mW        2.122, 22.728 mW
+Idle over search (limit 15%)                       12.44%                  9.34%
+Clock buffers and inverters                        1,681                   1,233
+Of drive 16, 8 and 4                               1,505, 11, 165          6, 919, 308
+Clock buffer and inverter area                     70,352 um2              25,264 um2
+Clock wire length                                  225,946 um              211,994 um
+Hold buffers (limit 8%)                            1,753, 2.03%            2,686, 3.22%
+``core_clk`` mean arrival, slow, typical, fast     1.951, 1.258, 0.861     1.784, 1.117, 0.730
+Latest ``core_clk`` sink, slow (limit 2.7 ns)      2.241 ns                2.314 ns
+Worst clock slew at a register, typical (150 ps)   105.6 ps                92.5 ps
+Port-register skew, worst clock (limit 0.5 ns)     0.187 ns                0.336 ns
+Clock skew over all registers                      0.577 ns                1.280 ns
+Setup WNS ``func``, slow: core, adc, fab, SRAM     +0.498, +6.617,         +1.085, +6.537,
+                                                   +5.703, +1.250 ns       +5.879, +1.398 ns
+Hold WNS ``func``, fast: core, adc, fab, SRAM      +0.045, +0.072,         +0.051, +0.080,
+                                                   +0.102, +0.056 ns       +0.099, +0.050 ns
+Setup WNS ``shift``, slow: core, adc, fab          +19.643, +21.752,       +19.746, +21.670,
+                                                   +19.214 ns              +19.279 ns
+TNS, setup and hold, both modes                    0                       0
+Static IR drop, VDD and VSS                        0.064%, 0.093%          0.069%, 0.079%
+Standard cells (without fill, diodes, taps)        35,285                  36,173
+Their area                                         636,557 um2             604,466 um2
+Spare cells                                        none                    480, 5,715 um2 (0.94%)
+=================================================  ======================  ======================
 
 The clock network draws 4.0 mW less, and the block 3.96 mW less: its
 internal power fell by 3.25 mW and its switching by 0.70 mW, while the

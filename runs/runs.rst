@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 to 019 give the sign-off command's figures on extracted
+runs 008 to 019 and 022 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -225,3 +225,36 @@ starting point of the crossing fix.
      - 35,285
      - 636,557
      - 018_new_machine.rst
+   * - 020
+     - analysis of release 1.1's clock power, no layout
+     - 629c0ba
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 020_clock_power_analysis.rst
+   * - 021
+     - release 1.3 clock tree trials (tree stage, placement parasitics) and two routed runs, stopped at the post-route repair and at the frozen check
+     - 10de4be
+     - +0.611 ns (trial S)
+     - 0
+     - +0.069 ns (trial S)
+     - 0
+     - 0 (routed run)
+     - 
+     - 
+     - 021_low_power_layout.rst
+   * - 022
+     - release 1.3 final layout, whole sign-off of ``bbrx-lp``, SIGNOFF PASS
+     - b6fcb69
+     - +1.085 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 021_low_power_layout.rst
