@@ -113,6 +113,14 @@ and two grid vias over it moved with it. ``flow/lp_floorplan.tcl`` places the
 six SRAMs at 1.1's origins, and ``scripts/compare_release.tcl`` would have
 caught the same move.
 
+The stages that release 1.3 changes are copies of release 1.0's scripts,
+because 1.0's stages stay as they are and must rebuild byte for byte:
+``flow/lp_place.tcl`` adds the spare cells to ``place.tcl``,
+``flow/lp_cts.tcl`` shares its port buffers and trunk gates with
+``cts.tcl`` and replaces the tree and its repair, and ``flow/lp_eco.tcl``
+differs from ``eco.tcl`` in the order of two lines. ``flow/lp_floorplan.tcl``
+runs 1.0's floorplan script with the SRAM places fixed.
+
 4 Run 022: the final layout
 ===========================
 
