@@ -1157,7 +1157,8 @@ Release 1.3 carries spare cells for changes in metal alone. Each cluster
 holds two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
 ``sg13g2_buf_2`` and ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1``, one scan
 flip-flop and tie cells. Thirty clusters on a grid clear of the SRAMs hold
-480 cells and 5,715 um2, about 1.05% of the standard-cell area. Every input
+480 cells and 5,715 um2, 1.04% of the standard-cell area at placement and
+0.94% once repair has added its buffers (run 022). Every input
 is tied low, except the flip-flop's reset, which is tied high, and its scan
 enable, which is ``scan_en``. The flip-flop is clocked by the search trunk
 gate, so it draws clock power only while a search runs, and it is on a scan
