@@ -666,9 +666,9 @@ Release 1.3 is a new layout of release 1.1's function with a clock tree
 that draws less power (bbrx receiver specification, section 5.5). Its views
 come from its own final database (``make lp-views``, into ``build/lp/views``),
 and its abstract and twelve timing models are committed under
-``views/release_1v3/``. Its figures below are those of run 022. This section
-gives what changes for the chip; every other section holds for 1.3 as for
-1.1.
+``views/release_1v3/``. Its figures below are those of run 022, which the
+clean-clone run 023 gave again, and run 024 released it. This section gives
+what changes for the chip; every other section holds for 1.3 as for 1.1.
 
 12.1 What stays
 ---------------

@@ -18,7 +18,7 @@ Release  Level           Configuration               Runs                       
 1.0      ``bbrx``        ``signoff/bbrx.toml``       010, 011 (release)            SIGNOFF PASS, released
 1.1      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  012, 013 (release)            SIGNOFF PASS, released
 1.2      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  014 to 019                    SIGNOFF PASS, released
-1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    020 to 022                    SIGNOFF PASS in run 022
+1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    020 to 024                    SIGNOFF PASS, released
 =======  ==============  ==========================  ============================  ==========================
 
 1 Release 1.3: low-power layout
@@ -31,8 +31,8 @@ Release 1.3 is a new layout of release 1.1's function, built to recover
 clock power. With the workload's activity at the typical corner, the clock
 network of release 1.1 draws 6.97 of the block's 11.62 mW (run 018). The
 clock tree and the placement that feeds it are built afresh. Releases 1.0
-and 1.1 stay buildable and signed off as they are, and release 1.2 remains
-the released block until 1.3 signs off.
+and 1.1 stay buildable and signed off as they are. Release 1.3 was released
+by run 024.
 
 1.2 Level, configuration and limits
 -----------------------------------
@@ -97,6 +97,9 @@ Run     Commit    What ran                                    Result
                                                               repair, bank 1 0.35 um low
 022     b6fcb69   ``make lp lp-views``, then ``signoff run``  SIGNOFF PASS, 32 checks, nothing pending
                   with ``--record`` on the working checkout
+023     b6fcb69   ``make -j 2 signoff``, clean clone, empty   SIGNOFF PASS for all three levels, every
+                  build folder and HOME, 109 minutes          project script passing, 1.3 identical
+024     b6fcb69   ``--release`` on the build of run 023       SIGNOFF PASS, 33 checks, nothing open
 ======  ========  ==========================================  ==========================================
 
 1.6 Results
@@ -119,16 +122,25 @@ Hold buffers                                   2.03%                 3.22%
 Clock buffers and inverters                    1,681                 1,233
 =============================================  ====================  ====================
 
-1.7 Left open and unchecked
+1.7 Sign-off result
+-------------------
+
+Run 023 rebuilt releases 1.0, 1.1 and 1.3 from a clean clone of b6fcb69
+and gave SIGNOFF PASS for each level, with every project script passing and
+release 1.3's databases, views and pictures the same as run 022's. Run 024
+gave SIGNOFF PASS with ``--release`` on ``bbrx-lp``, so release 1.3 is
+released. Run record 023 has the lines.
+
+1.8 Left open and unchecked
 ---------------------------
 
-The clean-clone ``make signoff`` of all three levels at the landed commit
-and the ``--release`` run of ``bbrx-lp`` have not been made yet, so release
-1.3 is not released. The skew over all registers is 1.280 ns against 0.577
-ns in release 1.1, since gated branches are no longer padded to each other;
-it is judged by the sign-off command's setup and hold at three corners with
-5% OCV, and no crosstalk analysis was run. The static drop during a search
-was not analysed. Run record 021, section 7, lists the rest.
+The skew over all registers is 1.280 ns against 0.577 ns in release 1.1,
+since gated branches are no longer padded to each other. It is judged by
+the sign-off command's setup and hold at three corners with 5% OCV, and no
+crosstalk analysis was run. The static drop during a search was not
+analysed, and DRC ran without the kit's extra rules and without density.
+The RTL waste that run record 020 lists is left for a later release. Run
+record 021, section 7, lists the rest.
 
 2 Release 1.2: timing models
 ============================

@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 to 019 and 022 give the sign-off command's figures on extracted
+runs 008 to 019 and 022 to 024 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -258,3 +258,25 @@ starting point of the crossing fix.
      - 36,173
      - 604,466
      - 021_low_power_layout.rst
+   * - 023
+     - 1.0 and 1.1 rebuilt and release 1.3 built from a clean clone, whole sign-off of all three levels, SIGNOFF PASS
+     - b6fcb69
+     - +1.085 ns (1.3)
+     - 0
+     - +0.050 ns (1.3)
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 023_release_1v3.rst
+   * - 024
+     - release 1.3 (``--release`` on ``bbrx_lp.toml``), SIGNOFF PASS
+     - b6fcb69
+     - +1.085 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 023_release_1v3.rst

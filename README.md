@@ -21,20 +21,21 @@ the runs that decided something are in [runs/runs.rst](runs/runs.rst).
 
 ## Releases
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 is a new layout of
-release 1.1's function that recovers clock power: its clock network draws
-2.97 mW against 6.97 mW, and the block 7.66 mW against 11.62 mW. Run 022
-gave SIGNOFF PASS for `bbrx-lp` on the working checkout; the clean-clone
-`make signoff` of all three levels and the `--release` run of 1.3 are not
-yet done, so release 1.3 is **not yet released**. The releases are listed
-in the table below.
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. Release 1.3 is a new layout
+of release 1.1's function that recovers clock power: its clock network draws
+2.97 mW against 6.97 mW, and the block 7.66 mW against 11.62 mW. Run 023
+rebuilt all three levels from a clean clone of b6fcb69 and gave SIGNOFF PASS
+for `bbrx`, `bbrx-eco1` and `bbrx-lp` with every project script passing, and
+run 024 gave SIGNOFF PASS with `--release` on `bbrx-lp`. The commits after
+b6fcb69 change documents, run records and pictures only. The releases are
+listed in the table below.
 
 | Release | Level | Configuration | Runs | Commit | Sign-off result |
 |---|---|---|---|---|---|
 | 1.0 | `bbrx` | `signoff/bbrx.toml` | 010, released in 011, rebuilt in 012, 014, 016 and 018 | b0010f5 | SIGNOFF PASS, released |
 | 1.1, ECO on 1.0 | `bbrx-eco1` | `signoff/bbrx_eco1.toml` | 012, released in 013 | 273b00c, 71f59a9 | SIGNOFF PASS, released |
 | 1.2, timing models | `bbrx-eco1` | `signoff/bbrx_eco1.toml` | 014 and 015, 016 and 017, 018 and 019 | a4d339f, a7e991b, 5971b95 | SIGNOFF PASS, released with nothing open |
-| 1.3, low-power layout | `bbrx-lp` | `signoff/bbrx_lp.toml` | 020 (analysis), 021 (trials), 022 | b6fcb69 | SIGNOFF PASS in run 022, not yet released |
+| 1.3, low-power layout | `bbrx-lp` | `signoff/bbrx_lp.toml` | 020 (analysis), 021 (trials), 022, rebuilt in 023, released in 024 | b6fcb69 | SIGNOFF PASS, released with nothing open |
 
 Release 1.3 is built from release 1.1's sources exactly and keeps its
 outline, pins, grid, SRAM places and abstract. Its limits add three power
@@ -48,12 +49,13 @@ trees (`runs/022_clock_tree_1v1.png`, `runs/022_clock_tree_1v3.png`).
 
 Release 1.1's figures, which release 1.2 keeps, are those of run 018 at
 commit 5971b95, the same as in runs 012, 014 and 016. Release 1.3's are
-those of run 022 at commit b6fcb69. Timing has extracted
+those of run 022 at commit b6fcb69, which run 023 gave again from a clean
+clone. Timing has extracted
 parasitics and 5% OCV, setup at the slow corner and hold at every corner.
 Power is taken over the whole workload run in `func` at the typical corner.
 The targets are given in the table below.
 
-| Target | Limit | Release 1.1, run 018 | Release 1.3 |
+| Target | Limit | Release 1.1, run 018 | Release 1.3, run 022 |
 |---|---|---|---|
 | `core_clk` setup, `func` | 7.518 ns (133 MHz), 3% uncertainty | +0.498 ns | +1.085 ns |
 | `adc_clk` setup, `func` | 40 ns (25 MHz) | +19.752 ns | +19.888 ns |
@@ -85,6 +87,17 @@ and utilisation rows come from the project's own scripts (`make
 eco1-targets`, `eco1-port-slack`, `eco1-scan-shift`, `eco1-audit`,
 `check-floorplan`, and their `lp-` counterparts for release 1.3), the search
 rows from the bench workload, and the other rows from the sign-off command.
+
+## Open items
+
+Nothing is pending in `signoff/pending`. What the figures leave out is listed in the release notes
+(sections 1.8, 2.4 and 3.5): crosstalk, the drop during a search, DRC
+density and the kit's extra rules, and for release 1.3 a skew over all
+registers of 1.280 ns that only setup and hold at three corners judge.
+The RTL waste that run record 020 found is left for a later release.
+`.ci/run` on a clean clone with an empty HOME passed at commit 4fd8272 in
+30.0 minutes beside run 023 at full load, and in 18.1 minutes at c75a6e2
+beside one flow run; the commits after 4fd8272 change documents only.
 
 ## Tools
 
