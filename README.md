@@ -95,9 +95,8 @@ Nothing is pending in `signoff/pending`. What the figures leave out is listed in
 density and the kit's extra rules, and for release 1.3 a skew over all
 registers of 1.280 ns that only setup and hold at three corners judge.
 The RTL waste that run record 020 found is left for a later release.
-`.ci/run` on a clean clone with an empty HOME passed at commit 4fd8272 in
-30.0 minutes beside run 023 at full load, and in 18.1 minutes at c75a6e2
-beside one flow run; the commits after 4fd8272 change documents only.
+`.ci/run` on a clean clone with an empty HOME passed at commit c0783e5 in
+18.3 minutes, whose later commits change only this README.
 
 ## Tools
 
