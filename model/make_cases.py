@@ -97,6 +97,14 @@ def blank_slot(fraction, carrier_phase):
     return SlotPlan(payload_length=4, lead=0, fraction=fraction, carrier_phase=carrier_phase, blank=True)
 
 
+def short_slot(payload_length, fraction, carrier_phase, corrupt=False):
+    # Starts 12 symbols into the preamble, as the tracking case's late slot,
+    # so that a long run of frames takes less time
+    return SlotPlan(payload_length, lead=9 - SHORT_PREAMBLE_SYMBOLS * model.CODE_LENGTH, fraction=fraction,
+                    carrier_phase=carrier_phase, corrupt=corrupt, sizes=SHORT_PREAMBLE_SIZES,
+                    gap_words=SLOT_GAP_WORDS + SHORT_PREAMBLE_SYMBOLS * model.CODE_LENGTH)
+
+
 def phase_slot(p):
     # Apex of a triangular chip on phase p of a word
     leads = [9, 12, 15, 16, 19, 20, 22, 13]
@@ -134,6 +142,16 @@ CASE_PLANS = [
                                    carrier_phase=0.6 + math.pi, target_phase=0, sizes=SHORT_PREAMBLE_SIZES,
                                    gap_words=SLOT_GAP_WORDS + SHORT_PREAMBLE_SYMBOLS * model.CODE_LENGTH)],
              snr_db=SILENT_SNR_DB, seed=1111, chip_shape="triangular"),
+    CasePlan("bad_crc", [SlotPlan(2, carrier_phase=0.9),
+                         SlotPlan(1, fraction=1.5, carrier_phase=2.3, corrupt=True),
+                         SlotPlan(12, fraction=2.5, carrier_phase=3.8, corrupt=True),
+                         SlotPlan(0, fraction=3.5, carrier_phase=5.2)],
+             snr_db=20.0, seed=1112),
+    CasePlan("bad_run", [SlotPlan(1, carrier_phase=1.4),
+                         short_slot(0, 1.5, 2.9, corrupt=True),
+                         short_slot(1, 2.5, 4.1, corrupt=True),
+                         short_slot(0, 3.5, 5.6)],
+             snr_db=20.0, seed=1113),
 ]
 
 
