@@ -55,6 +55,7 @@ include flow/stages.mk
 include scripts/targets.mk
 include flow/eco1.mk
 include flow/lp.mk
+include flow/eco2.mk
 include tb/crossing_check.mk
 
 # ------------------------------------------------------------------
@@ -139,19 +140,23 @@ $(POWER_SOURCES): $(FLOW_DIR)/3_pdn.odb flow/common.tcl flow/feeds.tcl scripts/p
 # records its figures in runs/, while the project's own target scripts run
 # beside it on the same release. Then the timing model checks, the scan
 # shift simulations, the cell audits, the layout pictures, the comparison of
-# 1.3 with 1.1 and 1.3's clock power. Every part runs even when one before it
-# fails, and the target fails if any did. With -j 2 release 1.3's layout is
-# built beside release 1.0's.
+# 1.3 with 1.1 and 1.3's clock power. Release 1.4's change on 1.3's final
+# database follows with its own views, sign-off, targets, comparison with
+# 1.3, hold at each corner, nets rerouted and picture. Every part runs even
+# when one before it fails, and the target fails if any did. With -j 2
+# release 1.3's layout is built beside release 1.0's.
 SIGNOFF_OUT      = build/signoff/bbrx
 ECO1_SIGNOFF_OUT = build/signoff/bbrx-eco1
 LP_SIGNOFF_OUT   = build/signoff/bbrx-lp
+ECO2_SIGNOFF_OUT = build/signoff/bbrx-eco2
 SIGNOFF_CORES    = 10
 
 .PHONY: signoff
-signoff: cells final power-sources eco1 lp
+signoff: cells final power-sources eco1 lp eco2 eco2-synth
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 views FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	$(MAKE) --no-print-directory lp-views || status=1; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
 	{ $(MAKE) --no-print-directory targets > build/targets.log 2>&1; echo $$? > build/targets.status; } & \
 	signoff run signoff/bbrx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
 	wait; cat build/targets.log; test "$$(cat build/targets.status)" = 0 || status=1; \
@@ -161,6 +166,9 @@ signoff: cells final power-sources eco1 lp
 	{ $(MAKE) --no-print-directory lp-targets > $(LP_DIR)/targets.log 2>&1; echo $$? > $(LP_DIR)/targets.status; } & \
 	signoff run signoff/bbrx_lp.toml -j $(SIGNOFF_CORES) --record --out $(LP_SIGNOFF_OUT) || status=1; \
 	wait; cat $(LP_DIR)/targets.log; test "$$(cat $(LP_DIR)/targets.status)" = 0 || status=1; \
+	{ $(MAKE) --no-print-directory eco2-targets > $(ECO2_DIR)/targets.log 2>&1; echo $$? > $(ECO2_DIR)/targets.status; } & \
+	signoff run signoff/bbrx_eco2.toml -j $(SIGNOFF_CORES) --record --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	wait; cat $(ECO2_DIR)/targets.log; test "$$(cat $(ECO2_DIR)/targets.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory -j 3 check-model FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	$(MAKE) --no-print-directory lp-check-model || status=1; \
 	$(MAKE) --no-print-directory check-model-selftest check-model-1v1 FLOW_BUILD=$(ECO1_FLOW) || status=1; \
@@ -173,6 +181,11 @@ signoff: cells final power-sources eco1 lp
 	$(MAKE) --no-print-directory lp-scan-shift lp-audit lp-picture clock-picture || status=1; \
 	$(MAKE) --no-print-directory compare-release compare-release-selftest || status=1; \
 	$(MAKE) --no-print-directory lp-clock-power selftest-clock-power || status=1; \
+	$(MAKE) --no-print-directory eco2-check-model || status=1; \
+	$(MAKE) --no-print-directory eco2-scan-shift eco2-audit eco2-picture || status=1; \
+	$(MAKE) --no-print-directory eco2-compare-release eco2-clock-power || status=1; \
+	$(MAKE) --no-print-directory -j 6 eco2-hold || status=1; \
+	$(MAKE) --no-print-directory eco2-nets || status=1; \
 	exit $$status
 
 .PHONY: bench
@@ -231,8 +244,9 @@ model:
 # ------------------------------------------------------------------
 
 # The flow through placement with its stage checks, the early sign-off on the
-# placed database, the floorplan check, and the bench with its mutants and
-# coverage
+# placed database, the floorplan check, and the bench. Mutants and coverage
+# run on release 1.4's sources (flow/eco2.mk), since 1.0's RTL and bench are
+# frozen.
 .PHONY: ci
 ci: model audit-selftest audit check-floorplan-selftest check-floorplan early
-	signoff run signoff/bbrx.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/bbrx.toml --only lock,design,bench --out build/signoff/ci

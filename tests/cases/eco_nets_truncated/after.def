@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DESIGN case ;
+UNITS DISTANCE MICRONS 1000 ;
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER ;
+END SPECIALNETS
+NETS 2 ;
+    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED Metal2 ( 1000 2000 ) ( 5000 * ) ;
+END NETS
+END DESIGN
