@@ -150,7 +150,7 @@ $(ECO2_NETS_REPORT): scripts/eco_nets.py $(ECO2_FLOW)/7_final.odb
 # ----------------------------------------------------------------
 
 # The SRAM places and orientations, outline and abstract of release 1.3
-ECO2_COMPARE_BASE = COMPARE_BASE_DB=$(LP_FLOW)/7_final.odb COMPARE_BASE_LEF=views/release_1v3/bbrx.lef
+ECO2_COMPARE_BASE = COMPARE_BASE_DB=$(LP_FLOW)/7_final.odb COMPARE_BASE_LEF=views/release_1v3/bbrx.lef COMPARE_BASE_NAME=1.3
 
 .PHONY: eco2-compare-release
 eco2-compare-release: $(ECO2_FLOW)/7_final.odb

@@ -120,10 +120,11 @@ proc load_count {net} {
 # The commit condition gains the CRC result: the buffer owner's two commit
 # gates take strobe AND CRC good. Buffer 1's gate hangs on a hold buffer
 # that also starts the hold chain into the next register's scan input, so
-# that gate pin moves and the buffer stays on the strobe. The sequence count's enable, the select of its increment
-# multiplexers, takes CRC good in place of frame done while a commit is
-# offered. ID bit 8 gains the ID read select, which already drives the
-# other ID bits, through a NAND into the bit's read multiplexer.
+# that gate pin moves and the buffer stays on the strobe. The sequence
+# count's enable, the select of its increment multiplexers, takes CRC good
+# in place of frame done while a commit is offered. ID bit 8 gains the ID
+# read select, which already drives the other ID bits, through a NAND into
+# the bit's read multiplexer.
 set change {
   commit_nand nand {A {pin u_deframer.commit_valid_reg/Q} B {pin u_deframer.frame_crc_good_reg/Q}}
               {}

@@ -39,6 +39,26 @@ bbrx-eco1,setup_slack_ns,0.497771
 bbrx-eco1,synth_cells,26585
 bbrx-eco1,timed_endpoints,22654
 bbrx-eco1,wire_length_um,1.62735e+06
+bbrx-eco2,bench_idle_end_ns,33738
+bbrx-eco2,bench_idle_start_ns,6393
+bbrx-eco2,bench_search_cycles,2013
+bbrx-eco2,bench_search_end_ns,57934
+bbrx-eco2,bench_search_passes,8
+bbrx-eco2,bench_search_start_ns,46060
+bbrx-eco2,cell_area_um2,612364
+bbrx-eco2,core_area_um2,1.7739e+06
+bbrx-eco2,die_area_um2,1.8312e+06
+bbrx-eco2,excepted_endpoints,1170
+bbrx-eco2,exceptions,23
+bbrx-eco2,hold_slack_ns,0.049781
+bbrx-eco2,max_delays_ns,47.518
+bbrx-eco2,period_ns,7.518
+bbrx-eco2,power_mw,7.66523
+bbrx-eco2,search_pass_cycles,251.625
+bbrx-eco2,setup_slack_ns,1.08547
+bbrx-eco2,synth_cells,26875
+bbrx-eco2,timed_endpoints,22714
+bbrx-eco2,wire_length_um,1.61205e+06
 bbrx-lp,bench_idle_end_ns,33738
 bbrx-lp,bench_idle_start_ns,6393
 bbrx-lp,bench_search_cycles,2013

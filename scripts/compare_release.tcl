@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# compare_release.tcl  -  SRAM placement and abstract against release 1.1
+# compare_release.tcl  -  SRAM placement and abstract against a release
 # ----------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
@@ -8,6 +8,7 @@ set base_db  [flow_setting COMPARE_BASE_DB  $root_dir/build/eco1/flow/7_final.od
 set new_db   [flow_setting COMPARE_NEW_DB   $root_dir/build/lp/flow/7_final.odb]
 set base_lef [flow_setting COMPARE_BASE_LEF $root_dir/views/bbrx.lef]
 set new_lef  [flow_setting COMPARE_NEW_LEF  $root_dir/build/lp/views/bbrx.lef]
+set base_release [flow_setting COMPARE_BASE_NAME 1.1]
 
 set failures {}
 
@@ -86,7 +87,7 @@ set new_block  [open_block $new_db]
 foreach {item method} {die getDieArea core getCoreArea} {
   set base [rect_um $base_block [$base_block $method]]
   set new  [rect_um $new_block [$new_block $method]]
-  result [expr {$base eq $new ? "PASS" : "FAIL"}] $item "{$new} um (1.1 {$base})"
+  result [expr {$base eq $new ? "PASS" : "FAIL"}] $item "{$new} um ($::base_release {$base})"
 }
 
 # ----------------------------------------------------------------
@@ -99,7 +100,7 @@ foreach {role master pattern} $macro_roles {
   set base_found [dict get $base_roles $role]
   set new_found  [dict get $new_roles $role]
   if {[llength $base_found] != 1 || [llength $new_found] != 1} {
-    result FAIL macro "$role matches [llength $new_found] instances, [llength $base_found] in 1.1 (one each)"
+    result FAIL macro "$role matches [llength $new_found] instances, [llength $base_found] in $::base_release (one each)"
     continue
   }
   set base_inst [lindex $base_found 0]
@@ -107,7 +108,7 @@ foreach {role master pattern} $macro_roles {
   set base_place [list {*}[place_um $base_block $base_inst] [$base_inst getOrient]]
   set new_place  [list {*}[place_um $new_block $new_inst] [$new_inst getOrient]]
   result [expr {$base_place eq $new_place ? "PASS" : "FAIL"}] macro \
-    "$role [$new_inst getName] at [lrange $new_place 0 1] [lindex $new_place 2] (1.1 [lrange $base_place 0 1] [lindex $base_place 2])"
+    "$role [$new_inst getName] at [lrange $new_place 0 1] [lindex $new_place 2] ($::base_release [lrange $base_place 0 1] [lindex $base_place 2])"
 }
 
 # ----------------------------------------------------------------
@@ -232,7 +233,7 @@ foreach {side file} [list base $base_lef new $new_lef] {
 set base_size [dict get $abstract_base size]
 set new_size  [dict get $abstract_new size]
 result [expr {[dict get $abstract_base macro] eq [dict get $abstract_new macro] && $base_size eq $new_size ? "PASS" : "FAIL"}] \
-  size "[dict get $abstract_new macro] [join $new_size { by }] um (1.1 [dict get $abstract_base macro] [join $base_size { by }])"
+  size "[dict get $abstract_new macro] [join $new_size { by }] um ($::base_release [dict get $abstract_base macro] [join $base_size { by }])"
 
 # Every pin by name, direction, use, layer and shapes
 set base_pins [dict get $abstract_base pins]
@@ -245,7 +246,7 @@ foreach name [lsort -unique [concat [dict keys $base_pins] [dict keys $new_pins]
     continue
   }
   if {![dict exists $base_pins $name]} {
-    puts "     pin $name is not in 1.1"
+    puts "     pin $name is not in $::base_release"
     incr differ
     continue
   }
@@ -254,9 +255,9 @@ foreach name [lsort -unique [concat [dict keys $base_pins] [dict keys $new_pins]
     set new  [dict get $new_pins $name $field]
     if {$base ne $new} {
       if {$field eq "shapes"} {
-        puts "     pin $name shapes [lrange $new 0 2] (1.1 [lrange $base 0 2])"
+        puts "     pin $name shapes [lrange $new 0 2] ($::base_release [lrange $base 0 2])"
       } else {
-        puts "     pin $name $field $new (1.1 $base)"
+        puts "     pin $name $field $new ($::base_release $base)"
       }
       incr differ
       break
@@ -273,10 +274,10 @@ foreach layer [lsort -unique [concat [dict keys $base_obstructions] [dict keys $
   set base [expr {[dict exists $base_obstructions $layer] ? [dict get $base_obstructions $layer] : {}}]
   set new  [expr {[dict exists $new_obstructions $layer] ? [dict get $new_obstructions $layer] : {}}]
   result [expr {$base eq $new ? "PASS" : "FAIL"}] obstructions \
-    "$layer [llength $new] rectangles (1.1 [llength $base])[expr {$base eq $new ? {} : { with other shapes}}]"
+    "$layer [llength $new] rectangles ($::base_release [llength $base])[expr {$base eq $new ? {} : { with other shapes}}]"
 }
 if {[dict size $base_obstructions] == 0} {
-  result FAIL obstructions "1.1's abstract has no obstruction"
+  result FAIL obstructions "$::base_release's abstract has no obstruction"
 }
 
 verdict
