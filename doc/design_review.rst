@@ -481,8 +481,252 @@ each. A bench run is named by its ``+test=`` argument.
        which release 1.0 shares and must rebuild unchanged.
      - Tree stage of run 021.
 
-2 Open coverage
+2 Release 1.4 plan
+==================
+
+Release 1.4 changes the function of release 1.3 in metal alone. A frame that
+completes with a bad CRC in a packet buffer is no longer committed, and ID
+gains a revision field (specification sections 4.10, 4.12 and 5.8). The plan
+was reviewed by reading, against the requirements, before the RTL patch, the
+bench patch and the layout stage were written, and it was corrected for each
+finding. The four findings are R18 to R21 of the plan review. They are listed
+here as R43 to R46, in the same order, because this table already uses R18 to
+R21. The findings are given in the table below with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R43
+     - high
+     - A bad frame in a buffer was not committed but still took a sequence
+       number. Software reads and releases sequence 5, the next 15 frames
+       fail their CRC and take 6 to 15 and 0 to 4, and the next good frame
+       takes 5. Software's duplicate rule (interface section 7) drops it as
+       shown twice. A gap in the sequence also no longer meant a frame lost
+       to an overrun (interface section 5.9).
+     - Fixed. A frame takes a sequence number when it is committed or when
+       it completes after finding both buffers full. A bad frame in a buffer
+       takes none (specification section 4.10).
+     - Bench runs ``bad_run`` (a good frame read and released, 15 bad frames
+       with both buffers free and the next good frame carrying the number
+       after it, then 17 bad frames with buffer 0 held and the next good
+       frame in buffer 1 with the next number and no overrun) and
+       ``bad_then_good`` (bad frames between good ones with and without a
+       release, and with both buffers full a bad frame that completes and
+       takes a number and one aborted that takes none). Every run of bad
+       frames checks that no number read equals the one read before it.
+   * - R44
+     - high
+     - The release bar of 26 of 30 mutants is met by release 1.1's draw with
+       no margin, and changed source lines are drawn again. Once every full
+       buffer holds a good CRC, a mutant that holds a CRC-good register at 1
+       (the deframer's commit copy, the ownership logic's register or the
+       register file's copy) changes nothing at the ports. No test can catch
+       it, so ``--release`` fails.
+     - Fixed. The CRC-good bit reads from full and the RTL drops its
+       storage, so no logic is left that the ports cannot show
+       (specification section 4.12). Mutants run on the patched RTL and
+       bench before any layout work, and each survivor gets a better test.
+     - Sign-off mutants on ``bbrx-eco2``, in CI and at ``--release``. Runs
+       025 and 026 catch 27 of 30 over all modules and 17 of 20 in control
+       logic, against bars of 26 and 14. Each of the six survivors also
+       survives release 1.1's draw, and specification section 10 gives why
+       none changes a port. ``--release`` has not been run on ``bbrx-eco2``.
+   * - R45
+     - medium
+     - The bench checks ID against 0xBB01_0020 in four places: a plain read,
+       a read after a write to ID, a byte read and a halfword read. Release
+       1.4 reads 0xBB01_0120, so the ``ahb`` run, the gate-level simulation
+       and the mutant check fail.
+     - Fixed. The bench patch changes every ID check to 0xBB01_0120, and the
+       checks then also catch mutants on the revision field.
+     - Bench runs ``ahb`` (ID at reset, after a write, in a byte read and in
+       a halfword read), ``resets``, ``core_reset_mid_packet`` and
+       ``core_reset_sticky`` (ID read while the core is in reset), with
+       ``eco/eco2_bench.patch`` applied.
+   * - R46
+     - medium
+     - The plan said that a bad frame's bytes could not be read. A bad frame
+       with LEN 200 followed by a good frame with LEN 10 in the same buffer
+       leaves the bad frame's bytes 13 to 202 readable past the good frame's
+       end, since a full buffer reads at any offset.
+     - Fixed in the documents. The bytes past LEN + 3 of a committed frame
+       may hold an uncommitted frame's bytes, as they may hold any earlier
+       frame's (interface section 4.3).
+     - Bench run ``bad_then_good`` (a good frame with LEN 0 committed to the
+       buffer that a bad frame with LEN 12 used, whose bytes 3 to 14 read as
+       the bad frame's).
+
+3 Review of the release 1.4 change
+==================================
+
+Once the RTL patch, the documents and the layout stage were written, the
+change was reviewed by a reviewer who had no part in it. Concrete cases were
+worked through the RTL patch, the documents and the layout change table, by
+reading and with a scratch simulation of the deframer and the buffer owner
+and a scan shift simulation of a patched copy of release 1.3's netlist. The
+review did not run the sign-off command, the bench, the mutants or any
+timing. It gave R47 to R52. R47 changed the layout change table and the
+stage, and R48 to R52 changed the documents only. R48 holds for every
+release, since a frame lost to an overrun takes a number in every release.
+R53 was found later, when the survivors of release 1.4's mutant draw were
+read, and is added to the same table.
+
+The review also named two risks without a failing case. The changed line of
+the buffer owner that gates the commit keeps the term that the buffer is not
+already full, which cannot change the result, so a mutant on it survives
+unless the mutant tool's proof decides it (R44). The draw of runs 025 and 026
+takes no mutant on that term. The ID read path through the new gates was
+not timed by the review. The sign-off timing of ``bbrx-eco2`` covers it and
+passed in run 026. The findings are given in the table below with the test
+or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R47
+     - high
+     - The layout change table moved the input of hold buffer ``hold11885``
+       from ``commit_valid`` to the new AND of ``commit_valid`` and
+       ``frame_crc_good``. That buffer drives buffer 1's commit gate
+       (``_40904_/B``) and also starts the hold-buffer chain into
+       ``u_deframer.frame_crc_good_reg/SCD``, which follows
+       ``u_deframer.commit_valid_reg`` on chain 5. In shift the register then
+       loads the AND of the two, and once it holds 0 every later bit of
+       chain 5 reads 0. The scan shift simulation of the patched copy failed
+       chain 5 with 424 mismatches in 840 bits, and the other seven chains
+       passed. The equivalence check compares with ``scan_en`` at 0 and
+       cannot see it.
+     - Fixed. Buffer 1's commit gate (``_40904_/B``) takes the new AND, and
+       ``hold11885`` stays on ``commit_valid``, so the scan path is
+       unchanged. The stage now stops when a moved pin leads to a scan input
+       (``SCD`` or ``SCE``) through combinational cells.
+     - The stage's scan-input stop in ``flow/eco2.tcl``.
+       ``make eco2-scan-shift``, run by ``make signoff``, shifts all 8
+       chains of the final netlist, and in run 026 every chain passed
+       without a mismatch.
+   * - R48
+     - medium
+     - Buffer 0 holds sequence 8 and buffer 1 holds 9, and software has read
+       both but released neither. The next 15 frames find both buffers full
+       and take 10 to 15 and 0 to 8. After the releases the next good frame
+       carries 9, the number read last, and the duplicate rule drops it.
+       With 16 lost frames it carries 10 and no gap shows. The documents
+       said that a gap means exactly the frames lost to an overrun and that
+       no run of bad frames can bring the number back.
+     - Fixed in the documents (interface sections 5.9 and 7, specification
+       section 4.10). Numbers are modulo 16, a gap counts the frames lost to
+       an overrun only while fewer than 16 are lost, and only bad frames
+       that find a free buffer take no number. Software that can lose 15
+       frames in a row compares STREAM_STATUS[15:8] with its value at the
+       frame read last, and after a rise of 15 or more it does not apply the
+       duplicate rule.
+     - Bench run ``overrun_wrap`` (in the ``slot_phases`` entry), which
+       holds both buffers through 15 and then 16 frames lost to overruns.
+       It checks that the next frame repeats the number read last after 15,
+       that no gap shows after 16, and that STREAM_STATUS[15:8] rises by 15
+       and then 16. It was added after run 026 and passed in the sign-off
+       command's bench check of the final bench patch, outside a whole
+       sign-off.
+   * - R49
+     - medium
+     - Software that enables only the buffer interrupts (IRQ_ENABLE = 3) and
+       arms the next slot at each buffer-full interrupt got one for every
+       frame that found a free buffer in releases 1.0 to 1.3. In release 1.4
+       a bad frame that finds a free buffer raises none. With the slot-end
+       source masked ``irq`` stays 0, so software waits until its own
+       timeout. Software that counts bad frames from the buffers counts none.
+       Interface section 7 said that software written for releases 1.0 to
+       1.3 runs unchanged.
+     - Fixed in the documents. Interface section 7 limits the claim to
+       software that keeps the slot-end interrupt enabled (IRQ_ENABLE[2] at
+       1, its reset value). Other software reads the revision field of ID.
+     - Bench runs ``bad_then_good`` and ``bad_run``, which enable only the
+       buffer interrupts and check that ``irq`` stays 0 at every
+       ``fab_clk`` edge of the slot of a bad frame that finds both buffers
+       free, and that STATUS reads result 2.
+   * - R50
+     - low
+     - Specification sections 4.12 and 5.8 said that five flip-flops stay
+       cut off from the logic like spare cells. Synthesis had already made
+       one register of the deframer's two CRC-good registers, which had the
+       same input, enable and reset, and the change uses it as
+       ``frame_crc_good``. The other four (``buffer_crc_good[1:0]`` and
+       ``descriptor_crc_good[1:0]``) keep their inputs, clock gates and scan
+       connections, and only their two read terms are tied to logic 1.
+       Section 5.8 also said that full scan holds, which R47 made false.
+     - Fixed in the documents. Four flip-flops remain, still clocked and
+       loaded, and nothing but their scan chain reads them.
+     - Sign-off equivalence check on ``bbrx-eco2``, in which the four layout
+       registers have no counterpart in the synthesised netlist of the
+       patched RTL. It passed in run 026.
+   * - R51
+     - low
+     - Interface section 10, on a frame that completes in the cycle a slot
+       end is decided, did not say which cycle, and two cycles let the frame
+       complete. It said that the buffer is full in release 1.4 for result
+       1, which holds only if the frame found a buffer.
+     - Fixed in the documents. With L the cycle in which the last byte
+       leaves the deframer, an end decided in L or L + 1 lets the frame
+       complete and one decided in L - 1 aborts it. The buffer is full only
+       if the frame found one, and in release 1.4 only if its CRC is good.
+     - Bench run ``bad_slot_end``, which ends the slot from 4 cycles before
+       a frame's last MAC beat to the beat, for a bad and a good frame. It
+       checks that each slot completes or is cut, that no longer slot is cut
+       once one has completed, and that both frames switch at the same slot
+       length.
+   * - R52
+     - low
+     - Specification section 5.8 gave release 1.3's fast-corner hold slack
+       as +0.050 ns, sign-off's figure for run 022, while the ECO stage's own
+       timing of the same database at its start reads +0.042 ns. The table
+       did not say which analysis gave which figure.
+     - Fixed in the documents. Section 5.8 gives both figures with the
+       analysis that made each.
+     - The table of specification section 5.8, which names the analysis of
+       each figure.
+   * - R53
+     - low
+     - Mutant 97 of the control draw, the tracking gate enable held at 1,
+       survives in every release. A tracking start does not reload the
+       current chip word or phases 6 and 7 of the previous word, which stop
+       with the tracking clock between slots. When the chip with the found
+       offset is the first chip after the start and the found phase is 0 or
+       1, the early sample of that chip reads phases 6 and 7 of a word from
+       an earlier slot, where specification section 4.9 gives those of the
+       chip before. One early sample of the first DLL block shifts. The
+       mutant keeps the clock running, so it follows the specification, and
+       releases 1.0 to 1.4 all have the fault.
+     - None in release 1.4, whose change is fixed by its plan. The fix is
+       left for a release that changes the RTL. Specification sections 4.9
+       and 11 state the difference.
+     - None, open. No case of the bench has that offset and phase, and none
+       of the 251 tracking starts in the bench's runs falls on that chip.
+
+4 Open coverage
 ===============
 
-Every finding but R23 and R28 has a covering test or script. R29 to R42 are covered by release 1.3's runs, whose record is run record 021. The sign-off
-crossings check (R1) passed on the routed netlist in runs 008 and 009.
+Every finding but R23, R28, R52 and R53 has a covering test or script. R29
+to R42 are covered by release 1.3's runs, whose record is run record 021. The
+sign-off crossings check (R1) passed on the routed netlist in runs 008 and
+009. The bench runs and mutants that cover R43 to R46, R49 and R51 passed
+in runs 025 and 026 of ``bbrx-eco2``, and the scan shift (R47) and the
+equivalence check (R50) passed in run 026.
+R48's bench run ``overrun_wrap`` came after run 026 and has passed only in
+the sign-off command's bench check of the final bench patch. R52 was a
+fault of wording alone, and no test covers it. R53 is open, since no case
+of the bench starts tracking on the chip where the RTL departs from the
+specification.

@@ -8,11 +8,12 @@ converter words on its west edge, delivers packets to software over an
 AHB-Lite slave on its north edge and to the MAC as a byte stream on its east
 edge, with scan ports on its south edge. Its core clock runs at 133 MHz.
 
-These notes describe release 1.2, and section 12 gives what release 1.3,
-a new layout of the same function, changes for the chip. Release 1.2's
-layout is that of release 1.1, a
-functional ECO of release 1.0 that changes the status crossing's recovery
-from a core reset (section 5), and it replaces 1.1's timing models by early
+These notes describe release 1.2. Section 12 gives what release 1.3, a new
+layout of the same function, changes for the chip, and section 13 what
+release 1.4, a change of release 1.3 in metal alone, changes for software
+and the chip. Release 1.2's layout is that of release 1.1, a functional
+ECO of release 1.0 that changes the status crossing's recovery from a core
+reset (section 5), and it replaces 1.1's timing models by early
 and late models with the block's OCV (section 11.1). Every release is
 signed off. Run 014 rebuilt 1.0 from a clean checkout to GDS, then the ECO
 on its database, passed every check of the sign-off command on both, and
@@ -745,3 +746,204 @@ are named ``spare_ROW_COLUMN_KIND``, with a number for each copy. Their
 inputs are tied low, the flip-flops' resets high, and the flip-flops are
 clocked by the search gate and stitched into the scan chains, so the chains
 of release 1.3 are 30 flip-flops longer than 1.1's (``make lp-scan-shift``).
+
+13 Release 1.4
+==============
+
+Release 1.4 changes the function of release 1.3 in metal alone (bbrx
+receiver specification, section 5.8). A frame that completes with a bad CRC
+in a packet buffer is no longer committed, and ID gains a revision field.
+Its level is ``bbrx-eco2``. Its views come from its own final database
+(``make eco2-views``, into ``build/eco2/views``), and its abstract and twelve
+timing models are committed under ``views/release_1v4/``. Its figures below
+are those of run 026, the first whole sign-off of ``bbrx-eco2``, which gave
+SIGNOFF PASS. Release 1.4 has not yet been rebuilt from a clean clone or
+released. This section gives what changes for software and for the chip.
+Every other section holds for 1.4 as for 1.3.
+
+13.1 What software sees
+-----------------------
+
+ID reads 0xBB01_0120 at 32 correlators. Its revision field, bits 15:8, reads
+1, where releases 1.0 to 1.3 read 0 (bbrx interface reference, section
+5.12). Every other register keeps its offset, fields and reset value.
+
+A frame that completes with a bad CRC in a free buffer is not committed. How
+each release handles it is given in the table below (bbrx interface
+reference, sections 5.9 and 7).
+
+==================================  =================================  =================================
+Item                                Releases 1.0 to 1.3                Release 1.4
+==================================  =================================  =================================
+Full flag in BUFn_STATUS            Set, the buffer is held            Not set, the buffer stays free
+Descriptor                          Written, CRC good 0                Not written
+Buffer-full interrupt               Raised                             None
+Sequence number                     Taken                              Not taken
+MAC stream                          Every byte, ``mac_tuser`` 0 on     The same
+                                    the last beat
+Slot result                         2, with a slot-end interrupt       The same
+==================================  =================================  =================================
+
+A frame that finds both buffers full is lost to an overrun and takes a
+sequence number in every release, whatever its CRC. In release 1.4 a buffer
+shown full therefore always holds a good frame, and the CRC-good bit of
+BUF0_STATUS and BUF1_STATUS reads 1 whenever full is shown.
+
+The bytes of a bad frame stay in the SRAM. They cannot be read while their
+buffer is free, but a later, shorter frame committed to the same buffer
+leaves them in the words past its own LEN + 3 bytes, as it leaves the bytes
+of any earlier frame (bbrx interface reference, section 4.3). Software must
+use only the bytes that BUFn_STATUS counts, as in every release.
+
+Sequence numbers are counted modulo 16. A gap in the numbers that software
+reads still comes only from frames lost to an overrun, but 15 lost frames
+bring the number back to the one read last and 16 leave no gap. Software
+that can lose 15 or more frames while it holds both buffers therefore
+compares the overrun count in STREAM_STATUS[15:8], as the bbrx interface
+reference gives in section 7.
+
+Software written for releases 1.0 to 1.3 runs unchanged on release 1.4 if
+it keeps the slot-end interrupt enabled (IRQ_ENABLE[2], 1 at reset) and does
+not expect ID to read exactly 0xBB01_0020. A bad frame is then reported by
+its slot end with result 2 alone. Software that waits only for buffer
+interrupts gets none for a bad frame in release 1.4, and it must read the
+revision field to know which rule the block follows.
+
+13.2 What the chip sees
+-----------------------
+
+Release 1.4 keeps release 1.3's base layers. The outline, every signal and
+supply pin, the grid, the places and orientations of the six SRAMs, and
+every cell with its master, place and orientation are those of release 1.3,
+fill, tap cells, antenna diodes and spare cells included. No cell was
+added, removed, resized or moved. Sign-off's frozen check holds the base
+layers, ports, pins, pin order, outline and every TopMetal1 shape against
+release 1.3's final database and found no change (run 026). The ECO stage
+checks that database against the digest of the released one before it
+starts.
+
+The change is made in Metal1 to Metal5 on 23 nets. ``make eco2-nets``
+counts them against release 1.3's final layout as given in the table below.
+
+=============================================  =====
+Nets                                           Count
+=============================================  =====
+New nets, the outputs of the spare cells used  5
+Nets with changed connections                  15
+Nets rerouted with unchanged connections       3
+Clock nets rerouted                            0
+Total (sign-off goal at most 30)               23
+=============================================  =====
+
+No special net of the grid changed. The routed wire grows by 1,080 um to
+1,612,054 um and the vias by 26 to 228,512 (run 026).
+
+The new logic takes five of release 1.3's 480 spare cells (section 12.4),
+each from the cluster nearest the pins that it joins, so 475 are left for
+later changes. The cells used are given in the table below.
+
+=========================================  ======================================================
+Spare cells                                Use
+=========================================  ======================================================
+``spare_4_6_nand1``, ``spare_4_6_inv1``    Commit strobe AND CRC result, into both buffers'
+                                           commit gates
+``spare_4_4_mux1``                         Enable of the sequence count, which follows the CRC
+                                           result while a commit is offered
+``spare_4_3_nand2``, ``spare_4_3_inv1``    ID read select into the read multiplexer of bit 8
+=========================================  ======================================================
+
+The four flip-flops that held the CRC result for the buffers stay in place
+and on their scan chains, cut off from the logic like spare cells. No
+flip-flop joins or leaves a chain, so the eight chains keep release 1.3's
+lengths, 5,020 flip-flops in all. ``make eco2-scan-shift`` shifted all eight
+on the final netlist without a mismatch (run 026).
+
+The abstract of release 1.4 is the same file as release 1.3's, line for
+line, so the chip's floorplan and its copy of the abstract do not change.
+The SDC views differ from release 1.3's only in the port delays that count
+from the mean clock arrivals, by 0.1 ps at most (run 026).
+
+13.3 Timing models
+------------------
+
+The twelve timing models of release 1.4 are written from its final
+database, and sign-off holds the committed files equal to the ones built in
+run 026. Their arcs were compared with release 1.3's at every point of every
+table in the twelve files. Outside the ``ahb_*`` ports no arc moved by more
+than 1.2 ps, the largest being the clock tree arcs of ``fab_clk`` and
+``core_clk``.
+The AHB arcs that moved by more than 5 ps are given in the table below, as
+the largest change over the points of their tables, in ps. A positive change
+is a later output or a larger setup time.
+
+==============================================================  =====  =====  =======  =====
+Arcs                                                            Model  Slow   Typical  Fast
+==============================================================  =====  =====  =======  =====
+``ahb_hrdata[8]``, clock to output                              early  +389   +248     +127
+``ahb_hrdata[4]``, clock to output                              late   +86    +55      +24
+``ahb_hrdata[1]``, ``[25]``, ``[27]`` to ``[29]``, ``[31]``     early  +23    +11      +5
+and ``ahb_hreadyout``, clock to output
+The same, clock to output                                       late   +17    +11      +5
+``ahb_hrdata[15]``, clock to output                             early  -12    -7       -3
+``ahb_hwdata[2]`` and ``ahb_hwdata[6]``, setup                  both   +9     +5       +2
+==============================================================  =====  =====  =======  =====
+
+Every other arc moved by 4.7 ps at most, apart from the hold arcs of
+``ahb_hwdata[2]``, which shrank by up to 5.0 ps. Bit 8 is the revision bit, whose
+read term now passes the ID read select through the new gates, so its
+earliest output is later and the chip's hold margin on it grows. The latest
+output of ``ahb_hrdata[4]`` grows, but it stays at least 210 ps below that
+of the bus's latest bit at the slow corner and 42 ps below it at the fast
+corner. The earliest output of ``ahb_hrdata[8]`` stays at least 198 ps
+above the bus's earliest. The latest and earliest clock-to-output over all
+of ``ahb_hrdata`` therefore change by under 0.2 ps at every point of the
+tables. A chip that times each bit on its own path loses up to 86 ps of
+setup margin on ``ahb_hrdata[4]`` and 9 ps on ``ahb_hwdata[6]`` at the slow
+corner.
+
+``make eco2-check-model`` times the 1.4 models against flat timing as
+section 11.2 describes. All ten runs passed with no check optimistic by more
+than 20 ps (run 026). The most optimistic check is +0.019 ns at the setup of
+``ahb_hrdata[9]`` at the fast corner under the weak condition, in both
+modes, and the most pessimistic is -0.020 ns at the hold of the same port in
+the same runs. These are the figures that release 1.3's models gave in run
+022. The self-test, with the late model on the hold side at the fast corner,
+failed as it must, with 54 of 340 checks optimistic by more than 20 ps.
+
+13.4 Timing and power against release 1.3
+-----------------------------------------
+
+The figures of release 1.4 are given in the table below beside release
+1.3's. They are sign-off's unless the row names one of the project's
+scripts. Timing has extracted parasitics and 5% OCV, and power is taken
+over the whole workload run at the typical corner, as in section 12.3.
+
+================================================  ===========================  ===========================  ==========
+Figure                                            Release 1.3, run 022         Release 1.4, run 026         Limit
+================================================  ===========================  ===========================  ==========
+``core_clk`` setup slack, ``func``, slow          +1.085 ns                    +1.085 ns                    0
+AHB output setup slack, slow                      +2.471 ns                    +2.471 ns                    0
+Recovery slack, slow                              +3.209 ns                    +3.210 ns                    0
+Hold slack, slow, typical, fast                   +0.152, +0.101, +0.050 ns    +0.152, +0.101, +0.050 ns    0
+Mean arrival, slow, ``core_clk``, ``adc_clk``,    1.7845, 1.3174, 1.0605 ns    1.7845, 1.3174, 1.0602 ns
+``fab_clk``
+Latest ``core_clk`` sink, slow                    2.314 ns                     2.314 ns                     2.7 ns
+(``make eco2-targets``)
+Skew over all registers                           1.280 ns                     1.278 ns
+Port registers from their clock's mean, slow      0.336 ns                     0.336 ns                     0.6 ns
+(``fab_clk``)
+Worst clock slew at a register, typical           92.5 ps                      92.5 ps                      150 ps
+Power over the workload                           7.664 mW                     7.665 mW                     10.0 mW
+Of it, clock                                      2.966 mW                     2.966 mW                     5.2 mW
+Of it, leakage                                    0.008 mW                     0.008 mW
+Idle, standard cells (``make eco2-targets``)      2.122 mW                     2.122 mW
+Search, standard cells (``make eco2-targets``)    22.728 mW                    22.728 mW
+Idle over search                                  9.34%                        9.34%                        15%
+Static drop, VDD                                  0.069%                       0.069%                       2%
+Static drop, VSS                                  0.079%                       0.079%                       2%
+================================================  ===========================  ===========================  ==========
+
+Every timing figure moved by under 3 ps and the power by under 0.001 mW.
+The mean arrivals moved by 0.3 ps at most, so the chip balances the block's
+clocks as for release 1.3 (section 12.2). The AHB output setup slack is
+taken at ``ahb_hrdata[5]`` in both releases.

@@ -305,6 +305,19 @@ cycle. Any other buffer read gets the ERROR response of section 4.2 and
 leaves the SRAM alone. A buffer is never shown full while the fabric side
 does not see the core out of reset.
 
+A full buffer reads at every offset, also past the frame's LEN + 3 bytes.
+Those bytes are left by earlier frames and are not part of the packet, so
+software uses only the bytes that BUFn_STATUS counts. In releases 1.0 to 1.3
+every frame that completes in a buffer is committed, whatever its CRC, and
+the bytes past a frame's end come from earlier committed frames or from a
+frame cut off by a slot end or a reset. In release 1.4 a frame that completes
+with a bad CRC is not committed (section 5.9), but its bytes stay in the
+SRAM. They cannot be read while the buffer is free. A later, shorter frame
+committed to the same buffer leaves them in the words past its own LEN + 3
+bytes, as any earlier frame's bytes are left. A bad frame with LEN 200
+followed by a good frame with LEN 10 in the same buffer therefore leaves the
+bad frame's bytes 13 to 202 readable while the good frame is shown.
+
 5 Registers
 ===========
 
@@ -334,8 +347,11 @@ Offset Name           Access  Reset value   Content
 0x830  PEAK_ENERGY    R       0x0000_0000   Energy of the last peak
 0x834  SEARCH_TIME    R       0x0000_0000   Cycles and passes of the last search
 0x838  STREAM_STATUS  R       0x0000_0000   Loss counters
-0x83C  ID             R       0xBB01_0020   Identity and size (32 correlators)
+0x83C  ID             R       0xBB01_0120   Identity, revision and size
 ====== ============== ======= ============= =========================================
+
+The values are those of release 1.4 at 32 correlators. Releases 1.0 to 1.3
+differ only in ID, which reads 0xBB01_0020 (section 5.12).
 
 The configuration registers (SLOT_DELAY to IRQ_ENABLE), IRQ_STATUS[2], the
 release levels and a pending ABORT are cleared by the fabric reset.
@@ -540,10 +556,12 @@ Each buffer has a status register, BUF0_STATUS at 0x824 and BUF1_STATUS at
 ====== ============ ====== ===== ===============================================
 Bits   Field        Access Reset Description
 ====== ============ ====== ===== ===============================================
-0      full         R      0     The buffer holds a completed frame
-1      CRC good     R      0     The frame's CRC check passed
-7:4    sequence     R      0     Completed frames since the core reset, modulo
-                                 16, this frame included
+0      full         R      0     The buffer holds a committed frame
+1      CRC good     R      0     The frame's CRC check passed (releases 1.0
+                                 to 1.3). 1 whenever full is shown (release
+                                 1.4)
+7:4    sequence     R      0     The frame's sequence number, counted since the
+                                 core reset, modulo 16
 24:16  bytes        R      0     Frame bytes, LEN + 3
 0      release      W      \-    1 releases the buffer, 0 has no effect
 ====== ============ ====== ===== ===============================================
@@ -554,9 +572,35 @@ every field reads 0, and a data read of the buffer gets ERROR (section 4.2). A w
 full reads 0 from the next cycle. A write while full is not shown has no
 effect.
 
-The sequence counts every completed frame, also one that found both buffers
-full, so the first frame after a core reset carries 1 and a gap in the
-sequence shows a frame lost to a buffer overrun.
+Which frames are committed depends on the release. In releases 1.0 to 1.3
+every frame that completes in a buffer is committed, and a bad one is shown
+like a good one with CRC good at 0 until software releases it. In release
+1.4 only a frame with a good CRC is committed. A frame that completes with a
+bad CRC sets no full flag, writes no descriptor and raises no buffer
+interrupt, and its buffer stays free for the next frame. In every release a
+bad frame is still streamed to the MAC in full with ``mac_tuser`` 0 on its
+last beat (section 8) and ends the slot with result 2. In release 1.4 CRC
+good therefore reads 1 whenever full is shown, and the block keeps no CRC
+result for the buffers.
+
+Sequence numbers are counted since the core reset, modulo 16, and the first
+frame that takes one carries 1. In releases 1.0 to 1.3 every frame that
+completes takes a number, whatever its CRC and whether or not it found a
+buffer. In release 1.4 a frame takes a number when it is committed or when it
+completes after finding both buffers full, whatever its CRC, and a frame that
+completes with a bad CRC in a buffer takes none. A frame cut off before its
+last byte takes none in any release.
+
+In every release each number is either shown in a buffer or belongs to a
+frame that found both buffers full. A gap in the numbers that software reads
+therefore comes only from frames lost to a buffer overrun. The numbers are
+modulo 16, so the count of missing numbers equals the count of frames lost
+between two frames that software reads only while fewer than 16 are lost.
+Sixteen lost frames leave no gap. Fifteen bring the number back to the one
+read last, which the duplicate rule of section 7 would take for a frame
+shown twice. Section 7 gives what software does about it.
+STREAM_STATUS[15:8] counts a frame at its delimiter, so a frame that found
+both buffers full and was then cut off is counted there but leaves no gap.
 
 5.10 PEAK, PEAK_ENERGY and SEARCH_TIME
 --------------------------------------
@@ -602,14 +646,22 @@ Each counter stops at 255.
 5.12 ID
 -------
 
-ID identifies the block and its size. Its fields are given in the table below.
+ID identifies the block, its revision and its size. Its fields are given in
+the table below.
 
 ====== ============= ====== ============ ========================================
 Bits   Field         Access Value        Description
 ====== ============= ====== ============ ========================================
 7:0    correlators   R      32           ``CORRELATORS``, 24, 32, 40 or 48
+15:8   revision      R      1            1 in release 1.4, 0 in releases 1.0
+                                         to 1.3
 31:16  identity      R      0xBB01       Block identity
 ====== ============= ====== ============ ========================================
+
+At 32 correlators ID reads 0xBB01_0120 in release 1.4 and 0xBB01_0020 in
+releases 1.0 to 1.3. The revision tells software whether a frame with a bad
+CRC is committed to a buffer (section 5.9). A revision of 0 means that it
+is, and a revision of 1 that it is not.
 
 6 Interrupt
 ===========
@@ -632,12 +684,75 @@ below.
    by writing 4 to IRQ_STATUS.
 3. For a buffer-full interrupt, read BUFn_STATUS for the byte count, the CRC
    result and the sequence number, then read the frame words from the buffer.
+   A frame whose CRC good bit is 0, which is shown only in releases 1.0 to
+   1.3, is dropped without reading its words, and its buffer is released as
+   in step 5.
 4. After the last data word, read IRQ_STATUS. Accept the packet only if
    bit 3 is 0.
 5. Write 1 to BUFn_STATUS to release the buffer.
 
-A buffer whose sequence number equals that of the frame read last from either
-buffer has been shown twice after a fabric reset and can be dropped.
+Software keeps the sequence number of the last frame that it took or
+dropped, a bad frame included. A buffer shown again after a fabric reset
+keeps its number, so a buffer whose number equals that one has been shown
+twice and can be dropped. This rule holds in every release. In releases 1.0
+to 1.3 a bad frame takes a number but is shown and read like a good one, so
+its number becomes the one read last. In release 1.4 a bad frame that finds
+a free buffer takes no number, so a run of such frames, however long, leaves
+the sequence where it was. In every release the only numbers that software
+never reads belong to frames lost to a buffer overrun (section 5.9).
+
+Frames lost to an overrun take numbers, and the numbers are modulo 16. A
+frame is lost only while software holds both buffers, and at most one frame
+is lost in each slot. Software that never arms 15 slots while it holds both
+buffers can therefore rely on the numbers. Software that may arm more reads
+STREAM_STATUS[15:8] after the slot of each frame that it takes has ended and
+before the next ARM, and keeps the value with that frame's number. If the
+count has risen by 15 or more when the next frame is shown, that frame is
+taken whatever its number, and the rise gives the frames lost. The count
+stops at 255 (section 5.11), and from then on it can no longer show the
+rise.
+
+A bad frame that finds a free buffer is handled as given in the table below.
+One that finds both buffers full is lost to an overrun and takes a sequence
+number in every release, as a good frame does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Releases 1.0 to 1.3 (ID revision 0)
+     - Release 1.4 (ID revision 1)
+   * - Slot result in STATUS
+     - 2, with a slot-end interrupt
+     - 2, with a slot-end interrupt
+   * - MAC stream
+     - Every byte, ``mac_tuser`` 0 on the last beat
+     - Every byte, ``mac_tuser`` 0 on the last beat
+   * - Packet buffer
+     - Committed. Full is shown with CRC good 0 and a buffer-full interrupt
+     - Not committed. The buffer stays free and no interrupt is raised
+   * - Software's work
+     - Read BUFn_STATUS, drop the frame and release the buffer
+     - None. The bad frame is known only from the slot result
+   * - Sequence number
+     - Taken, and shown with the frame
+     - Not taken
+   * - Buffer held until the release
+     - Yes. Two bad frames that are not yet released make the next frame
+       find both buffers full, so it is lost and counted as an overrun
+     - No. The next frame takes the free buffer
+
+Software written for releases 1.0 to 1.3 runs unchanged on release 1.4 if
+it keeps the slot-end interrupt enabled (IRQ_ENABLE[2] at 1, its reset
+value) and does not expect ID to read exactly 0xBB01_0020. Every buffer that
+it is shown then has CRC good at 1, and a bad frame still ends its slot with
+result 2 and a slot-end interrupt. Software that enables only the buffer
+interrupts (IRQ_ENABLE at 3) and waits for one after every frame gets no
+interrupt for a bad frame that finds a free buffer in release 1.4, because
+the slot end that reports it is masked, so it waits until its own timeout.
+Such software, and software that counts bad frames from the buffers, reads
+the revision field of ID (section 5.12) to know which rule applies.
 
 When IRQ_STATUS[3] is found set, a core reset has discarded the buffers'
 packets and restarted the sequence numbers. Software then forgets its last
@@ -688,7 +803,9 @@ and ``mac_tready`` are both 1. The stream rules are the following.
 Every frame past its delimiter therefore ends on the stream with exactly one
 beat with ``mac_tlast`` 1, apart from a frame dropped whole. A frame cut by a
 core reset ends with the closing beat offered after the reset. A frame that
-found both packet buffers full is still streamed in full.
+found both packet buffers full is still streamed in full. So is a frame with
+a bad CRC in every release, whether or not it is committed to a buffer
+(section 5.9), with ``mac_tuser`` 0 on its last beat.
 
 9 Scan
 ======
@@ -707,7 +824,9 @@ Chain  Clock        Input              Output
 
 ``scan_en`` also drives the test enable of every clock gate, so the gated
 clocks run during shift. With ``scan_mode`` at 1 each reset port drives its
-flip-flops directly.
+flip-flops directly. After a core reset in ``scan_mode`` the closing beat of
+section 8 is therefore offered from the first ``core_clk`` edge after
+``core_rst_n`` rises, not the third.
 
 10 Requests that meet
 =====================
@@ -739,11 +858,32 @@ resource.
        full, because full is not yet shown.
    * - A frame completes while software reads the other buffer
      - The two buffers are independent. The new frame raises its own full
-       flag and interrupt.
+       flag and interrupt, in release 1.4 only if its CRC is good.
    * - A start-of-frame finds both buffers full
      - The frame takes no buffer, STREAM_STATUS[15:8] increases and the frame
        is streamed to the MAC. It completes, sets the slot result and takes a
-       sequence number, but sets no full flag.
+       sequence number, whatever its CRC, but sets no full flag. This holds in
+       every release.
+   * - A frame completes with a bad CRC in a buffer
+     - In releases 1.0 to 1.3 the frame is committed. Full is shown with CRC
+       good 0, the buffer-full interrupt is raised and the frame takes a
+       sequence number. In release 1.4 the frame is not committed. No full
+       flag, descriptor, interrupt or sequence number follows, and the buffer
+       is free for the next frame. In every release the slot ends with result
+       2 and the MAC gets every byte with ``mac_tuser`` 0 on the last beat.
+   * - Bad frames follow each other and software releases nothing
+     - In releases 1.0 to 1.3 each bad frame holds a buffer until it is
+       released, so once both buffers are taken every later frame, good or
+       bad, is lost to an overrun and counted. In release 1.4 a bad frame that
+       finds a free buffer leaves it free and takes no sequence number,
+       however many follow. The next good frame is committed to that buffer
+       with the number after the last one taken. A frame that finds both
+       buffers full is lost to an overrun, as in every release.
+   * - A good frame is committed to the buffer that a longer bad frame used
+       before (release 1.4)
+     - The good frame is shown with its own byte count. The words past its
+       LEN + 3 bytes still hold the bad frame's bytes and read like any other
+       bytes left there (section 4.3).
    * - A configuration register is written during a slot, or right after ARM
      - The register takes the value at once and reads it back. The core keeps
        the snapshot of the last accepted ARM, and the value is used from the
@@ -771,9 +911,15 @@ resource.
      - The highest is taken, in the order frame complete (1 or 2), converter
        lost (6), ABORT (7), slot length (5), start-of-frame timeout (4), no
        peak (3).
-   * - A frame completes in the cycle a slot end is decided
-     - The frame wins. The result is 1 or 2, the buffer is full and the MAC
-       packet is complete. An end decided earlier aborts the frame.
+   * - A frame completes as slot control decides a slot end
+     - Let L be the ``core_clk`` cycle in which the frame's last byte leaves
+       the deframer. An end decided in L or L + 1 lets the frame complete.
+       The result is 1 or 2, the MAC packet is complete, and if the frame
+       found a buffer, the buffer is shown full in releases 1.0 to 1.3 and
+       in release 1.4 only if the CRC is good. An end decided in L - 1 or
+       earlier aborts the frame in every release. The slot then ends with
+       the end's own cause, the MAC packet is closed by a closing beat and
+       nothing is committed.
    * - Slot end sets IRQ_STATUS[2] in the cycle software clears it
      - The bit stays 1, so no slot end is lost.
    * - A snapshot carrying the core-reset mark arrives in the cycle software
@@ -796,6 +942,12 @@ resource.
        values or a mixture of two configurations. If the command was an ARM
        that reached the core, busy can read 0 until STATUS shows the armed
        slot, and a second ARM sent then is refused (STATUS[9]).
+   * - ``fab_rst_n`` asserted while a frame with a bad CRC completes in a
+       buffer
+     - In releases 1.0 to 1.3 the frame completes into its buffer, which is
+       shown full with CRC good 0 after the reset and raises ``irq``. In
+       release 1.4 the frame is not committed, so nothing is shown after the
+       reset and the buffer stays free.
    * - ``fab_rst_n`` asserted while a release is in progress
      - The release level falls. If the core had not yet seen it, the buffer
        stays full, and after the reset it is shown again with the same

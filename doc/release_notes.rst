@@ -6,25 +6,250 @@ bbrx is the DSSS QPSK baseband receiver of the sensor-network radio chip,
 hardened in IHP SG13G2 as one flat block with six SRAM macros and a 133 MHz
 core clock. Each release below is built from this checkout by ``make`` and
 is signed off by the ``signoff`` command with its own configuration.
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 is being built and is
-not signed off. Every figure names the run that gave it, and the run records
+Releases 1.0 to 1.3 are signed off and released. Release 1.4 gave SIGNOFF
+PASS in its first whole sign-off (run 026) and is not yet released. Every
+figure names the run that gave it, and the run records
 are listed in the run table.
 
 The releases are summarized in the table below.
 
-=======  ==============  ==========================  ============================  ==========================
+=======  ==============  ==========================  ============================  ==================================
 Release  Level           Configuration               Runs                          Sign-off result
-=======  ==============  ==========================  ============================  ==========================
+=======  ==============  ==========================  ============================  ==================================
 1.0      ``bbrx``        ``signoff/bbrx.toml``       010, 011 (release)            SIGNOFF PASS, released
 1.1      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  012, 013 (release)            SIGNOFF PASS, released
 1.2      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  014 to 019                    SIGNOFF PASS, released
 1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    020 to 024                    SIGNOFF PASS, released
-=======  ==============  ==========================  ============================  ==========================
+1.4      ``bbrx-eco2``   ``signoff/bbrx_eco2.toml``  025 to 028                    SIGNOFF PASS in run 026, release
+                                                                                   run 028 to be filled
+=======  ==============  ==========================  ============================  ==================================
 
-1 Release 1.3: low-power layout
-===============================
+1 Release 1.4: metal-only change on release 1.3
+===============================================
 
 1.1 Purpose
+-----------
+
+In releases 1.0 to 1.3 a frame with a bad CRC is committed to a packet
+buffer and holds it until software has read its descriptor and released it,
+although software only drops such a frame. Two bad frames in a row
+therefore make the next good frame find both buffers full, and it is lost
+as a buffer overrun. Release 1.4 no longer commits a frame that completes
+with a bad CRC in a buffer. ID gains a revision field, bits 15:8, which
+reads 1, so that software can tell which rule the block follows (bbrx
+interface reference, sections 5.9, 5.12 and 7). The change is made in metal
+alone on release 1.3's layout, so the chip keeps release 1.3's base layers.
+Releases 1.0, 1.1 and 1.3 stay buildable and signed off as they are.
+
+1.2 Level, configuration and limits
+-----------------------------------
+
+The level is ``bbrx-eco2`` and its configuration ``signoff/bbrx_eco2.toml``.
+It includes release 1.3's locked limits, ``signoff/bbrx-lp.limits.toml``, so
+every target of the specification and the three power goals of release 1.3
+hold unchanged. Its ``[frozen]`` table against release 1.3's final database
+keeps the base layers, ports, pins, pin order and outline, and holds
+TopMetal1, which carries only the grid. The goals that state the size of the
+change are given in the table below.
+
+========================================================================  ==========
+Goal                                                                      Limit
+========================================================================  ==========
+``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``    0 each
+``nets_rerouted``                                                         at most 30
+========================================================================  ==========
+
+The configuration plants two known faults in copies of the patched RTL, and
+the bench must fail on each. One restores release 1.3's commit rule, so
+that a bad frame is committed and numbered. The other restores release
+1.0's status crossing, which release 1.1 corrected.
+
+1.3 What stays
+--------------
+
+The outline, every signal and supply pin, the grid, the places of the six
+SRAMs and every cell of release 1.3, fill, tap cells, antenna diodes and
+spare cells included, keep their masters, places and orientations. The
+abstract is release 1.3's, line for line. Modes, clocks, port budgets and
+constraints are unchanged. The RTL, bench, flow stages and configurations
+of releases 1.0, 1.1 and 1.3 are not edited.
+
+1.4 What changed
+----------------
+
+The function changes as the bbrx receiver specification gives in sections
+4.10, 4.12 and 5.8, and as the integration notes give for software in
+section 13.1. The changes are these:
+
+* ``eco/eco2_rtl.patch`` on release 1.1's sources adds the CRC result to the
+  commit condition, makes the sequence count's enable follow it, reads the
+  CRC-good bit of BUF0_STATUS and BUF1_STATUS from full and drops the
+  storage that held it, and gives bit 8 of ID its address term. ``make
+  eco2-src`` applies it to a copy after release 1.1's patches.
+* ``eco/eco2_bench.patch`` changes every expectation of a committed bad frame
+  and every ID check to 0xBB01_0120, and adds the runs ``bad_then_good``,
+  ``bad_run``, ``bad_slot_end``, ``bad_abort``, ``bad_core_reset``,
+  ``bad_fabric_reset``, ``bad_release`` and ``scan_capture`` on the new cases
+  ``bad_crc`` and ``bad_run`` (specification, section 10).
+* ``flow/eco2.tcl`` makes the change on release 1.3's final database after
+  checking it against the released digest (``eco/release_1v3.sha256``). It
+  takes five spare cells, each from the cluster nearest the pins that it
+  joins, ties the two CRC-good read terms to the nearest tie-high cell with
+  room under the fanout limit, and routes the changed nets again. ``make
+  eco2`` then runs the final stage on the result in ``build/eco2/flow``.
+* The four CRC-good flip-flops stay in place and on their chains, cut off
+  from the logic like spare cells. No flip-flop joins or leaves a chain.
+
+1.5 Runs and commits
+--------------------
+
+The commits of release 1.4 are given in the table below.
+
+========  ==================================================================
+Commit    Content
+========  ==================================================================
+fe083cb   RTL patch ``eco/eco2_rtl.patch``
+4fa3e8b   Bench patch ``eco/eco2_bench.patch`` and the cases ``bad_crc`` and
+          ``bad_run``
+2411d99   ECO stage (``flow/eco2.tcl``, ``flow/eco2.mk``), the digest of
+          release 1.3's database, and the configuration
+          ``signoff/bbrx_eco2.toml``
+========  ==================================================================
+
+The runs of release 1.4 are given in the table below. Rows marked "to be
+filled" belong to runs that have not yet been made.
+
+======  ==============================================  ==============================================
+Run     What ran                                        Result
+======  ==============================================  ==============================================
+025     The 1.4 bench on release 1.3's function         Fails as it must, in 8 of the 12 run entries,
+        (``make eco2-bench-base``)                      on the bad-frame and ID checks
+025     Bench, mutants and coverage on the patched      Pass, mutants 27 of 30 and 17 of 20, lines
+        RTL and bench, which need no layout             99.5% and branches 98.8%
+026     The ECO stage, the views and the first whole    SIGNOFF PASS, 32 checks passed and two not
+        ``signoff run`` of ``bbrx-eco2``, with          applicable, nothing pending
+        ``--record``
+027     ``make -j 2 signoff``, clean clone, all four    To be filled
+        levels
+028     ``--release`` on ``bbrx-eco2``                  To be filled
+======  ==============================================  ==============================================
+
+1.6 Results
+-----------
+
+The main figures of run 026 are given in the table below beside release
+1.3's. Mutants and coverage run over all twelve run entries of the patched
+bench.
+
+=============================================  ====================  ====================
+Figure                                         Release 1.3, run 022  Release 1.4, run 026
+=============================================  ====================  ====================
+Mutants over all modules (bar 26 of 30)        26 of 30              27 of 30
+Mutants in control logic (bar 14 of 20)        17 of 20              17 of 20
+Lines covered (bar 90%)                        99.5%, 1,543 of       99.5%, 1,536 of
+                                               1,550                 1,543
+Branches covered (bar 90%)                     98.6%, 650 of 659     98.8%, 653 of 661
+Cells added, removed, resized, moved           new layout            0, 0, 0, 0
+Nets rerouted (goal at most 30)                new layout            23
+Spare cells used                               none of 480           5 of 480
+``core_clk`` setup slack, slow corner          +1.085 ns             +1.085 ns
+Hold slack, fast corner                        +0.050 ns             +0.050 ns
+Clock network power (goal 5.2 mW)              2.966 mW              2.966 mW
+Power of the block (goal 10.0 mW)              7.664 mW              7.665 mW
+Length of the measured run (goal 584,000 ns)   584,754 ns            584,754 ns
+=============================================  ====================  ====================
+
+Run 025 gave the same mutant and coverage figures as run 026. The changed
+lines are drawn again, so the draw differs from release 1.1's. Its
+survivors are mutants 2, 13 and 21 of the draw over all modules and 96, 97
+and 112 of the control draw, all of them survivors of release 1.1's draw.
+The integration notes, section 13.4, compare the timing and power of the
+two releases in full. Every timing figure moved by under 3 ps and the power
+by under 0.001 mW.
+
+1.7 Sign-off result
+-------------------
+
+Run 026 gave SIGNOFF PASS for ``bbrx-eco2`` with 32 checks passed and two
+not applicable (``levels`` and ``record``). The frozen check found no change
+of base layers, ports, pins, pin order, outline or TopMetal1. Both planted
+faults failed the bench, and the committed bad frame failed the run
+``bad_run``. The abstract and models under ``views/release_1v4/`` equal the
+ones built, and the run's figures are recorded in ``runs/signoff.csv``.
+Release 1.4 is not yet released.
+
+Run 027 rebuilds all four levels from a clean clone with ``make -j 2
+signoff``. Its result is to be filled.
+
+Run 028 runs ``--release`` on ``bbrx-eco2``. Its result is to be filled.
+
+1.8 Rows measured by the project's scripts
+------------------------------------------
+
+``make signoff`` runs the project's own scripts on release 1.4's final
+database as ``make eco2-targets``, ``eco2-port-slack``, ``eco2-scan-shift``,
+``eco2-audit``, ``eco2-check-model``, ``eco2-compare-release``,
+``eco2-clock-power``, ``eco2-hold``, ``eco2-nets`` and ``eco2-picture``. The
+results that exist from the build of run 026 are given in the table below.
+Run 027 gives the rows for the release.
+
+==========================================  ===================================  ============
+Row                                         Run 026                              Run 027
+==========================================  ===================================  ============
+Idle over search standard-cell power        9.34% (2.122 of 22.728 mW)           To be filled
+(``eco2-targets``, limit 15%)
+Latest ``core_clk`` sink, slow              2.314 ns over 3,938 sinks            To be filled
+(``eco2-targets``, limit 2.7 ns)
+Hold buffers (``eco2-targets``,             3.22% (2,686 buffers)                To be filled
+limit 8%)
+Clock gating (``eco2-targets``)             4,884 of 5,020 flip-flops (97.3%)    To be filled
+Control outputs unknown after reset         0 of 6                               To be filled
+(``eco2-targets``)
+Scan shift (``eco2-scan-shift``)            8 chains, 5,020 flip-flops, no       To be filled
+                                            mismatch
+Model check (``eco2-check-model``)          10 of 10 runs pass, self-test fails  To be filled
+                                            as it must
+Fast-corner hold, flow's own timing         +0.042 ns before and after           To be filled
+(``eco2-hold``)
+Nets rerouted (``eco2-nets``)               23                                   To be filled
+Port slack (``eco2-port-slack``)            not run                              To be filled
+Approved cells (``eco2-audit``)             not run                              To be filled
+Release comparison                          not run                              To be filled
+(``eco2-compare-release``)
+Clock power report (``eco2-clock-power``)   not run                              To be filled
+==========================================  ===================================  ============
+
+1.9 Left open and unchecked
+---------------------------
+
+These items are left open by release 1.4:
+
+* Six mutants survive, 2, 13 and 21 of the draw over all modules and 96, 97
+  and 112 of the control draw. All are survivors of release 1.1's draw and
+  none lies in a line that the patch changes. Specification section 10 gives
+  why none changes what a port can show.
+* The RTL can use a stale previous chip word at a tracking start in one
+  corner case (specification, section 11).
+* No crosstalk analysis was run, and the static drop during a search was
+  not analysed.
+* DRC ran the kit's main rules without the extra rules and without density.
+* The four CRC-good flip-flops that the change cuts off are still clocked.
+  Their power is in the figures of run 026.
+* 475 of the 480 spare cells are left for later changes in metal. Their
+  share of the cell area was not measured again after the change (0.94%
+  with all 480, run 022).
+* At the fast corner the flow's own timing reads a hold slack of +0.042 ns
+  before and after the change, against sign-off's +0.050 ns. The two
+  analyses were not reconciled.
+* A release written in the same core cycle as a commit can be reached from
+  the ports only in simulation, by releases placed on either side of it.
+  The run ``bad_release`` brackets it with releases about 2 ns apart at the
+  closest.
+
+2 Release 1.3: low-power layout
+===============================
+
+2.1 Purpose
 -----------
 
 Release 1.3 is a new layout of release 1.1's function, built to recover
@@ -34,7 +259,7 @@ clock tree and the placement that feeds it are built afresh. Releases 1.0
 and 1.1 stay buildable and signed off as they are. Release 1.3 was released
 by run 024.
 
-1.2 Level, configuration and limits
+2.2 Level, configuration and limits
 -----------------------------------
 
 The level is ``bbrx-lp``, its configuration ``signoff/bbrx_lp.toml`` and its
@@ -58,7 +283,7 @@ core clock insertion delay of at most 2.7 ns, the idle limit of 15% of
 search power, the hold-buffer cap, the approved cell list and the rules for
 cells on clock nets.
 
-1.3 What stays
+2.3 What stays
 --------------
 
 Release 1.3 is built from release 1.1's sources exactly. The RTL is the
@@ -69,7 +294,7 @@ pin, the supply pins and grid, and the places and orientations of the six
 SRAMs are those of release 1.1, so the chip's floorplan and abstract do not
 change. Modes, clocks, port budgets and constraints are unchanged.
 
-1.4 What changed
+2.4 What changed
 ----------------
 
 Only placement and the clock tree change (bbrx receiver specification,
@@ -83,7 +308,7 @@ post-route repair fixes slew and fanout before hold. Run record 020 gives
 the analysis of release 1.1 that chose these changes, and run record 021 the
 trials, the faults found and the comparison with release 1.1.
 
-1.5 Runs and commits
+2.5 Runs and commits
 --------------------
 
 The runs of release 1.3 are listed in the table below.
@@ -102,7 +327,7 @@ Run     Commit    What ran                                    Result
 024     b6fcb69   ``--release`` on the build of run 023       SIGNOFF PASS, 33 checks, nothing open
 ======  ========  ==========================================  ==========================================
 
-1.6 Results
+2.6 Results
 -----------
 
 The goals and the main figures of run 022 are given in the table below
@@ -122,7 +347,7 @@ Hold buffers                                   2.03%                 3.22%
 Clock buffers and inverters                    1,681                 1,233
 =============================================  ====================  ====================
 
-1.7 Sign-off result
+2.7 Sign-off result
 -------------------
 
 Run 023 rebuilt releases 1.0, 1.1 and 1.3 from a clean clone of b6fcb69
@@ -131,7 +356,7 @@ release 1.3's databases, views and pictures the same as run 022's. Run 024
 gave SIGNOFF PASS with ``--release`` on ``bbrx-lp``, so release 1.3 is
 released. Run record 023 has the lines.
 
-1.8 Left open and unchecked
+2.8 Left open and unchecked
 ---------------------------
 
 The skew over all registers is 1.280 ns against 0.577 ns in release 1.1,
@@ -142,10 +367,10 @@ analysed, and DRC ran without the kit's extra rules and without density.
 The RTL waste that run record 020 lists is left for a later release. Run
 record 021, section 7, lists the rest.
 
-2 Release 1.2: timing models
+3 Release 1.2: timing models
 ============================
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.2 hands over the layout of release 1.1 unchanged, with new timing
@@ -179,7 +404,7 @@ The changes are these:
   ``mac_tready`` setup at the slow corner, and by 1.911 ns and 0.091 ns at
   the fast corner (runs 014 and 018).
 
-2.2 Runs and commits
+3.2 Runs and commits
 --------------------
 
 Release 1.2 was signed off three times, each time by a clean-clone ``make
@@ -225,7 +450,7 @@ first built and passed after the clone was moved (record 018). The commits
 after 5971b95, up to the limits of release 1.3, change only the README, the
 integration notes and the run records.
 
-2.3 Sign-off result
+3.3 Sign-off result
 -------------------
 
 Runs 015, 017 and 019 gave SIGNOFF PASS with 33 checks and nothing open, so
@@ -233,12 +458,12 @@ release 1.2 is released from commits a4d339f, a7e991b and 5971b95, whose
 files are the same. ``signoff/pending`` holds no row. The model check
 agrees with flat timing within 11 ps either way in all ten of its runs, in
 each of runs 014, 016 and 018. The block's figures are those of release 1.1
-(section 3.3). At this release the specification, the interface reference,
+(section 4.3). At this release the specification, the interface reference,
 the design review (R1 to R28), the reference model and bench cases, the
 constraints, the approved cell list and its audit, and the integration notes
 are closed.
 
-2.4 Left open and unchecked
+3.4 Left open and unchecked
 ---------------------------
 
 The timing models leave out crosstalk, the SRAM models' own accuracy, the
@@ -246,12 +471,12 @@ scan capture mode, input slews other than ``sg13g2_buf_4``'s and derates
 other than 5% (integration notes, section 11.3). They were compared with
 flat timing at the two pin conditions of the model check only. The
 asynchronous resets' assertion through their synchronizers ends at no timing
-check. Every item that release 1.1 left open (section 3.5) stays open.
+check. Every item that release 1.1 left open (section 4.5) stays open.
 
-3 Release 1.1: status crossing ECO
+4 Release 1.1: status crossing ECO
 ==================================
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.1 is a functional ECO of release 1.0 on its signed-off layout. The
@@ -303,7 +528,7 @@ Two items of release 1.0 were closed:
   ``fab_clk`` cycle) is caught by the new main-bench run
   ``command_snapshot``.
 
-3.2 Runs and commits
+4.2 Runs and commits
 --------------------
 
 The runs of release 1.1 are given in the table below.
@@ -316,7 +541,7 @@ Run    Commit    Run                                                  Result
 013    71f59a9   ``--release`` on the build of run 012                SIGNOFF PASS, 33 checks, nothing open
 =====  ========  ===================================================  =====================================
 
-3.3 Sign-off result
+4.3 Sign-off result
 -------------------
 
 Release 1.1 passed sign-off in run 012 and was released in run 013. Runs
@@ -344,7 +569,7 @@ its ``frozen`` and ``goals`` checks. The ECO's worst recovery path of the
 core reset fell from +2.682 to +1.345 ns, through the reset branches that
 took the new flip-flops.
 
-3.4 Rows measured by the project's scripts
+4.4 Rows measured by the project's scripts
 ------------------------------------------
 
 The project's own target scripts run on the ECO's database as ``make
@@ -352,7 +577,7 @@ eco1-targets``, ``eco1-port-slack``, ``eco1-scan-shift``, ``eco1-audit`` and
 ``eco1-picture``. They give the idle power, insertion delay, hold buffer,
 clock gating, port and scan rows of the README's targets table.
 
-3.5 Left open and unchecked
+4.5 Left open and unchecked
 ---------------------------
 
 These items were left open by release 1.1 and stay open in release 1.2:
@@ -383,21 +608,21 @@ These items were left open by release 1.1 and stay open in release 1.2:
 * The clock network takes 6.97 of the workload's 11.62 mW. Release 1.3
   addresses it.
 
-4 Release 1.0: first sign-off
+5 Release 1.0: first sign-off
 =============================
 
-4.1 What it is
+5.1 What it is
 --------------
 
 Release 1.0 is the block as planned, at 32 correlators (``CORRELATORS`` =
 32), with its RTL frozen at bbdeee7. Its level is ``bbrx`` and its
 configuration ``signoff/bbrx.toml``. The bench has 12 run entries with 19
-runs on 1.0, and coverage and mutants pass with the figures of section 3.3.
+runs on 1.0, and coverage and mutants pass with the figures of section 4.3.
 The constraints for ``func`` and ``shift``, the approved cell list with its
 audit, the floorplan, grid, placement, scan chains, clock tree, routing,
 post-route ECO stage, fill and GDS are those that releases 1.1 and 1.2 keep.
 
-4.2 Runs and commits
+5.2 Runs and commits
 --------------------
 
 The runs of release 1.0 are given in the table below. Its figures are those
@@ -411,7 +636,7 @@ Run    Commit    Run                                           Result
 011    b0010f5   ``--release``                                 SIGNOFF PASS, 31 checks, nothing open
 =====  ========  ============================================  =========================================
 
-4.3 Sign-off result
+5.3 Sign-off result
 -------------------
 
 Release 1.0 is released from commit b0010f5 (run 011). It stays buildable.
@@ -420,15 +645,15 @@ Release 1.0 is released from commit b0010f5 (run 011). It stays buildable.
 and 018. On 1.0's database in run 018 the target scripts gave run 010's
 figures (insertion delay 2.241 ns, hold buffers 2.03%, idle power 12.20%).
 
-4.4 Left open
+5.4 Left open
 -------------
 
 Release 1.1 closed two items that release 1.0 left open, the short core
 resets of specification section 11 and mutant 92 of the control draw
-(section 3.1). The items that remain open are listed for release 1.1 in
-section 3.5.
+(section 4.1). The items that remain open are listed for release 1.1 in
+section 4.5.
 
-5 Rebuild and test times
+6 Rebuild and test times
 ========================
 
 ``make signoff`` rebuilds every stage of release 1.0 from the checkout, the

@@ -293,7 +293,8 @@ the first slot ends after a core reset.
      - Frame complete, CRC good
    * - 2
      - CRC error
-     - Frame complete, CRC bad
+     - Frame complete, CRC bad. From release 1.4 a frame with this result is
+       not committed to a packet buffer (section 4.10)
    * - 3
      - no peak
      - The last window result that the slot may take was not found or came
@@ -601,6 +602,15 @@ the current and 16 to 23 the next, these are indices 6 to 17. The prompt index
 P lies within 8 to 15 and starts at 8 + p. Early is P - 2 and late is P + 2.
 Three 8-to-1 selects are driven directly by the prompt-phase register.
 
+The RTL of releases 1.0 to 1.4 differs from this in one case. A start does
+not reload the current chip word or phases 6 and 7 of the previous word, and
+these registers stop with the tracking clock between slots. The stale value
+is read only for the early sample of the first chip, when the chip with the
+found offset is the first chip after the start and the found phase is 0 or
+1. The RTL then takes phases 6 and 7 of a word from an earlier slot where
+this section gives those of the chip before, which shifts one early sample
+of the first DLL block (section 11).
+
 At each chip the three selected samples are derotated by the NCO phase and
 despread with the code chip. One derotator serves early, prompt and late in
 turn, so ``chip_valid`` pulses must be at least three cycles apart, and the
@@ -686,18 +696,63 @@ all four lanes and the mask on lane j modulo 4, so the bytes of the last word
 beyond the frame keep what the buffer held.
 
 After the CRC low byte the frame is complete, whatever the CRC, and the
-deframer ignores further symbols until its next start. The buffer's full flag
-is set in the cycle the frame completes, with the byte count, the CRC result
-and a 4-bit sequence number. The sequence is the count of completed frames
-since the core reset, modulo 16, so the first frame carries 1. A frame without
-a buffer is streamed in full, completes, sets the slot result and takes a
-sequence number, but writes and commits nothing.
+deframer ignores further symbols until its next start. In every release a
+complete frame passes every byte to the MAC stream FIFO, with its CRC result
+on the last byte (section 4.11), and ends the slot with result 1 for a good
+CRC or 2 for a bad one. A frame that owns a buffer has written every byte
+into it by then, because the CRC is known only at the last byte. Whether the
+frame is then committed, and whether it takes a sequence number, depends on
+the release, as given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Frame
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - Complete in a buffer, CRC good
+     - Committed, takes a sequence number
+     - Committed, takes a sequence number
+   * - Complete in a buffer, CRC bad
+     - Committed with CRC good at 0, takes a sequence number
+     - Not committed, takes no sequence number
+   * - Complete without a buffer, both buffers found full
+     - Not committed, takes a sequence number
+     - Not committed, takes a sequence number
+   * - Aborted, as described below
+     - Not committed, takes no sequence number
+     - Not committed, takes no sequence number
+
+A commit sets the buffer's full flag in the cycle the frame completes, with
+the byte count and a 4-bit sequence number, and in releases 1.0 to 1.3 with
+the CRC result as well. The sequence counts the frames that take a number
+since the core reset, modulo 16, so the first of them carries 1. In releases
+1.0 to 1.3 every complete frame takes one. In release 1.4 a frame takes one
+when it is committed or when it completes without a buffer. A gap in the
+sequence that software reads therefore comes only from frames lost to a
+buffer overrun, in every release. Because the numbers are modulo 16, the gap
+counts those frames only while fewer than 16 are lost between two frames
+that software reads. Fifteen lost frames bring the number back to the one
+read last, and sixteen leave no gap. Software that can lose that many
+compares the overrun count STREAM_STATUS[15:8] with its value at the frame
+read last, as the interface document gives in section 7. In release 1.4 a
+run of bad frames that find a free buffer takes no number, however long it
+is.
+
+A frame that is not committed sets no full flag, writes no descriptor and
+raises no buffer interrupt. In release 1.4 a bad frame leaves its buffer
+free, and its bytes stay in the SRAM until a later frame overwrites them
+(interface document, section 4.3). The next frame takes the first free
+buffer as usual, buffer 0 first.
 
 A stop or a new start while a frame is open, from the delimiter until its last
 byte has left, aborts the frame. The MAC stream gets the closing beat and no
 full flag is set. A stop that the deframer sees in the cycle its last byte
-leaves also aborts the frame. A frame that completes in the cycle slot control
-decides the end was already committed before the stop arrives, so it stands.
+leaves also aborts the frame. A frame whose last byte leaves in the cycle
+slot control decides the end, or in the cycle before, is complete before the
+stop arrives, so it stands. It sets the slot result and is committed by the
+rules of the table above.
 
 4.11 MAC stream FIFO
 --------------------
@@ -736,7 +791,7 @@ Ownership of each buffer is a four-phase handshake of two levels, full from
 the core and release from the fabric, each through a two-stage synchroniser.
 The steps are the following.
 
-1. The core sets full when a frame completes.
+1. The core sets full when a frame is committed (section 4.10).
 2. The fabric side sees full, raises the interrupt and software reads the
    buffer.
 3. Software writes release, and the fabric side raises its release level.
@@ -757,12 +812,12 @@ flag IRQ_STATUS[3] on the fabric side (section 4.13), which no fabric reset
 clears. Software that finds the flag set drops what it has not finished
 reading and forgets its last sequence number.
 
-The core sets full in the cycle the frame completes, together with the byte
-count, the CRC result and the sequence number, which stay stable while full is
-set. It clears full in the cycle after it sees the release, and a buffer is
-free while full is clear and the release is seen low. The fabric reads the
-descriptor and the SRAM only while it shows the buffer as full (BUF0_STATUS
-in the interface document), so the two ports never meet on one buffer. A
+The core sets full in the cycle the frame completes, together with the
+descriptor, which stays stable while full is set. It clears full in the
+cycle after it sees the release, and a buffer is free while full is clear
+and the release is seen low. The fabric reads the descriptor and the SRAM
+only while it shows the buffer as full (BUF0_STATUS in the interface
+document), so the two ports never meet on one buffer. A
 data read of a buffer that is not shown as full, also one in the cycle its
 release is written, gets the ERROR response and leaves the SRAM alone. The
 slave decides it in the address phase, like every other ERROR. A core reset
@@ -775,6 +830,43 @@ one ``fab_clk`` period after the first synchroniser stage took the flag, so
 the descriptor set with it has settled. The copy is held while the flag stays
 high. BUFn_STATUS reads the copy, never the core's registers, and shows it
 from the same cycle as full.
+
+The descriptor differs between releases, as given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Field
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - Byte count
+     - Stored at the commit and copied
+     - Stored at the commit and copied
+   * - Sequence number
+     - Stored at the commit and copied
+     - Stored at the commit and copied
+   * - CRC good
+     - Stored at the commit and copied, 0 for a bad frame
+     - Not stored. Reads 1 whenever full is shown, because only a good frame
+       is committed
+
+In release 1.4 the RTL no longer holds the CRC result for the buffers. The
+deframer's commit copy, the ownership logic's register for each buffer and
+the register file's copy for each buffer are removed, so that no logic is
+left whose value no port can show.
+
+In the layout four of these flip-flops remain, ``buffer_crc_good[1:0]`` in
+the buffer owner and ``descriptor_crc_good[1:0]`` in the register file. The
+deframer's commit copy had the same input, enable and reset as its
+``frame_crc_good`` register, so synthesis had already made one register of
+the two. That register stays as ``frame_crc_good``. It still feeds the slot
+result, and now the commit condition and the sequence count as well. The
+four are still clocked and loaded, the buffer owner's at each commit and the
+register file's copies from them, but nothing reads them except their scan
+chain. Only their two read terms in BUF0_STATUS and BUF1_STATUS are tied to
+logic 1, each by a tie-high cell that already tied a register's reset
+(section 5.8).
 
 4.13 Crossings
 --------------
@@ -979,10 +1071,16 @@ Mode       ``scan_mode`` ``scan_en`` Use
 capture    1             0           Scan capture, timed with the functional constraints
 ========== ============= =========== ===================================================
 
-Capture is neither simulated nor timed as a mode of its own. Its data paths
-are those of ``func``, and the scan shift simulation only flushes the chains.
-In ``scan_mode`` every reset port drives its flip-flops directly, bypassing
-the release synchronisers.
+Capture is not timed as a mode of its own, because its data paths are those
+of ``func``. In ``scan_mode`` every reset port drives its flip-flops
+directly, bypassing the release synchronisers, so after a core reset the MAC
+stream's closing beat is offered at the first ``core_clk`` edge after the
+release instead of the third. Release 1.4's bench run ``scan_capture``
+receives frames with ``scan_mode`` at 1 and ``scan_en`` held at 0. It checks
+that closing beat after a core reset, a bad frame that leaves the buffers
+free, a good frame committed with sequence 1 and the value of ID. No scan
+pattern is captured in simulation, since ``scan_en`` never falls between two
+shifts, and the scan shift simulation only flushes the chains.
 
 5.3 Resets
 ----------
@@ -1206,6 +1304,154 @@ final netlist, or on the placed netlist until the final one exists. On the
 placed netlist of the same commit all eight chains shift the 840-bit pattern
 without a mismatch. The shift constraints match every object and leave no
 endpoint untimed on the stitched placement (``make check-shift``).
+
+5.8 Metal-only change of release 1.4
+------------------------------------
+
+Release 1.4 makes the change of sections 4.10 and 4.12 and the revision field
+of ID (interface document, section 5.12) on release 1.3's layout in metal
+alone, so that the chip keeps release 1.3's base layers. Its level is
+``bbrx-eco2``, with the limits and power goals of release 1.3. Every cell
+keeps its master, place and orientation, fill, tap cells, antenna diodes and
+spare cells included, and no cell is added, removed, resized or moved. The
+outline, the signal and supply pins, the grid and the six SRAM places are
+those of release 1.3, and so is the abstract.
+
+The new gates are spare cells of section 5.6, taken from the clusters nearest
+the pins that they join. A spare cell is put to use by removing its ties and
+connecting its pins, and any timing, slew, fanout or hold repair uses spare
+cells in the same way. Every touched net stays within the fanout limit of 8.
+The spare buffers are drive 2, so none goes on a clock net. Metal1 to Metal5
+change on the changed nets and wherever the router must move a neighbour,
+and TopMetal1 keeps the grid. An antenna is fixed by a jump to a higher
+layer, never by a new diode. The CRC-good read terms of BUF0_STATUS and
+BUF1_STATUS take logic 1 from the nearest tie-high cell with room under the
+fanout limit. Such a cell may already tie the reset pin of a register
+without a reset.
+
+No flip-flop joins or leaves a scan chain. A spare flip-flop that takes a
+function keeps its place, and the four CRC-good flip-flops of section 4.12
+stay ordinary chain members. A moved pin must not lead to a scan input
+(``SCD`` or ``SCE``) through combinational cells, because the chain would
+then shift the change's logic in place of the register before it, and the
+stage stops if one does. Buffer 1's commit gate therefore takes the new AND
+itself. The hold buffer that fed it stays on the commit strobe, since the
+same buffer starts the hold-buffer chain into the scan input of the
+deframer's CRC-good register, which follows the commit strobe's register on
+chain 5. ``make eco2-scan-shift``, run by ``make signoff``, shifts all eight
+chains of the final netlist, and in run 026 every chain shifted its 840-bit
+pattern without a mismatch.
+
+Release 1.3's worst hold slack at the fast corner is +0.050 ns at SRAM pins
+in sign-off's timing of run 022. The ECO stage's own timing of the same
+database at its start, with release 1.3's parasitics, reads +0.042 ns. The
+spare buffers cannot go on a clock net, so the rerouted neighbours and the
+clock trunks are timed at every corner before spare cells are spent on hold.
+The stage of run 026 needed no repair, and every spare cell that it took
+serves the logic change. The figures of the change are given in the table
+below beside release 1.3's. Every figure is sign-off's unless the row names
+another analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3, sign-off of run 022
+     - Release 1.4, sign-off of run 026
+   * - Spare cells used, of 480, the ECO stage's report
+     - none
+     - 5 (two NAND2, two inverters, one MUX2)
+   * - Cells added, removed, resized or moved
+     - new layout
+     - 0
+   * - Nets rerouted
+     - new layout
+     - 23
+   * - ``core_clk`` setup slack, slow corner
+     - +1.085 ns
+     - +1.085 ns
+   * - Hold slack, fast corner
+     - +0.050 ns
+     - +0.050 ns
+   * - Hold slack, fast corner, the flow's own timing
+     - +0.042 ns, at the ECO stage's start
+     - +0.042 ns, final database (``make eco2-hold``)
+   * - Power of the block, whole ``workload`` run, typical corner
+     - 7.664 mW
+     - 7.665 mW
+   * - Clock network power, same run
+     - 2.966 mW
+     - 2.966 mW
+   * - Static IR drop, worst rail
+     - 0.079% (VSS)
+     - 0.079% (VSS)
+
+The spare cells come from clusters 4_3, 4_4 and 4_6, each chosen by its
+distance from the pins that it joins. They are listed in the table below with
+the distance to the farthest of those pins, from the stage's report of run
+026.
+
+=============== =================== ================== ========================================= ============
+Gate            Spare cell          Cell               Function                                  Farthest pin
+=============== =================== ================== ========================================= ============
+``commit_nand`` ``spare_4_6_nand1`` ``sg13g2_nand2_1`` NAND of commit strobe and CRC good        86.5 um
+``commit_good`` ``spare_4_6_inv1``  ``sg13g2_inv_2``   Their AND, to both commit gates           100.3 um
+``sequence``    ``spare_4_4_mux1``  ``sg13g2_mux2_1``  Sequence enable, CRC good during a commit 353.1 um
+``id_nand``     ``spare_4_3_nand2`` ``sg13g2_nand2_1`` Read term of ID bit 8, NAND               210.5 um
+``id_select``   ``spare_4_3_inv1``  ``sg13g2_inv_2``   Read term of ID bit 8, inverter           196.1 um
+=============== =================== ================== ========================================= ============
+
+The two CRC-good read terms are tied high by two tie-high cells that already
+tie the reset pins of configuration snapshot registers, 41.2 um and 12.3 um
+from the pins. Of the 360 spare gates and flip-flops 355 remain, all 30
+flip-flops among them.
+
+The project's report of the rerouted nets (``make eco2-nets``) compares
+release 1.3's final DEF with release 1.4's. It gives the 23 nets by kind in
+the table below, and the grid is unchanged.
+
+==================================== =====
+Nets                                 Count
+==================================== =====
+New nets, the spare cells' outputs   5
+Nets with changed connections        15
+Clock nets moved by the router       0
+Other neighbours moved by the router 3
+Total                                23
+==================================== =====
+
+The 226 nets with a non-default rule, the clock tree's tapered wires, are held
+aside during the route and put back unchanged, and the router moves none of
+them. The stage's own timing before and after the change, one corner a
+session (``make eco2-hold``), gives the worst slacks in the table below. The
+worst hold and setup slacks are the same before and after at every corner.
+
+======= ============================ =============================
+Corner  Worst hold, before and after Worst setup, before and after
+======= ============================ =============================
+Slow    +0.152 ns, +0.152 ns         +1.085 ns, +1.085 ns
+Typical +0.115 ns, +0.115 ns         +2.403 ns, +2.403 ns
+Fast    +0.042 ns, +0.042 ns         +3.187 ns, +3.187 ns
+======= ============================ =============================
+
+The project's own scripts were run on the final database of run 026, and
+every one passed. Their results are given in the table below.
+
+======================================= =========================================
+Script                                  Release 1.4, run 026
+======================================= =========================================
+Core clock insertion delay, slow corner 2.314 ns over 3,938 sinks
+Hold buffers                            3.22% of cell area (2,686 buffers)
+Clock gating                            4,884 of 5,020 flip-flops (97.3%)
+Four-state simulation                   0 of 6 control outputs unknown
+Idle standard-cell power                9.34% of search power
+Floorplan check                         passed
+Scan shift                              8 chains, no mismatch
+Cell audit                              0 instances outside the approved list
+Comparison with release 1.3             passed, outline, SRAMs, pins and abstract
+Timing model check                      passed in all ten runs
+======================================= =========================================
 
 6 Memories
 ==========
@@ -1460,7 +1706,22 @@ search results (``search.txt``).
 The testbench ``bbrx_tb`` runs one case a run, chosen by ``+test=NAME``. Each
 run ends in BENCH PASS. Release 1.1's bench is the release 1.0 bench with the
 patch ``eco/eco1_bench.patch``, which adds the runs marked release 1.1 below.
-The runs are listed in the table below.
+Release 1.4's bench is release 1.1's with the patch ``eco/eco2_bench.patch``
+as well. It changes every expectation of a committed bad frame, so that a
+step that needs a full buffer takes a slot with a good frame, and every
+check of ID to 0xBB01_0120 (in the ``ahb``, ``resets``,
+``core_reset_mid_packet`` and ``core_reset_sticky`` runs). It adds the runs
+marked release 1.4 below, on the case ``bad_crc`` (good frames with LEN 2
+and 0, bad frames with LEN 1 and 12) or, for ``bad_run`` and
+``overrun_wrap``, the case ``bad_run`` with shorter frames and preambles.
+Each of them enables only the buffer interrupts, reads both BUFn_STATUS at
+every STATUS poll, checks that a buffer shown full reads CRC good 1 with its
+own frame's descriptor, and changes ``scan_in`` in every core cycle to show
+that it is ignored. On release 1.3's function the release 1.4 bench fails 8
+of its 12 entries (``make eco2-bench-base``, run 025). Each fails first at a
+check of ID or of a buffer's full flag, and only ``workload``, ``phases``,
+``mac_backpressure`` and the ``cfo_plus100`` entry pass. The runs are listed
+in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1512,6 +1773,61 @@ The runs are listed in the table below.
        is the reset value or a whole value from before the reset,
        IRQ_STATUS[3] is set after every reset and IRQ_STATUS[2] only for a
        slot that ended (run in the ``cfo_plus100`` entry of the ECO's bench).
+   * - ``bad_then_good``
+     - Release 1.4 only. Bad frames before, between and after good ones,
+       with and without a release. A bad frame leaves its buffer free and
+       takes no number. With both buffers free it raises no ``irq``, and the
+       next good frame takes the free buffer with the next number. A good
+       frame with LEN 0 in the buffer that the LEN 12 bad frame used shows
+       that frame's bytes 3 to 14 past its own end. With both buffers full a bad frame that completes
+       is an overrun with a number, and one cut by ABORT is counted without
+       one (run in the ``noise_only`` entry).
+   * - ``bad_run``
+     - Release 1.4 only. A good frame read and released, 15 bad frames with
+       both buffers free and a good frame that must carry the next number,
+       not the one read last. Then 17 bad frames with buffer 0 held, and a
+       good frame in buffer 1 with the next number and no overrun. Needs 32
+       correlators or more (run in the ``cfo_minus100`` entry).
+   * - ``bad_slot_end``
+     - Release 1.4 only. A slot length that ends the long bad frame three
+       bytes in, then slot lengths from 4 cycles before a frame's last MAC
+       beat to that beat, for a bad and a good frame. Each slot either
+       completes with every byte or is cut with result 5 and a closing beat,
+       only the good frame is committed, and both switch at the same length
+       (run in the ``drift`` entry).
+   * - ``bad_abort``
+     - Release 1.4 only. ABORT in mid-frame of a bad frame, then ABORTs
+       acting 4 to 0 ``fab_clk`` cycles before the bad frame's last MAC
+       beat. Each slot completes with result 2 or is cut with result 7, and
+       nothing is committed (run in the ``drift`` entry).
+   * - ``bad_core_reset``
+     - Release 1.4 only. A core reset in mid-frame of a bad frame with
+       buffer 0 full, and one a few cycles after a bad frame's last beat.
+       Numbers start again from 1 after bad frames (run in the
+       ``late_preamble`` entry).
+   * - ``bad_fabric_reset``
+     - Release 1.4 only. A fabric reset across the end of a bad frame, with
+       buffer 0 full and with both buffers free. After the reset only the
+       full buffer is shown again with its number, and the next good frame
+       carries the number after it (run in the ``late_preamble`` entry).
+   * - ``bad_release``
+     - Release 1.4 only. A release of the other buffer acting 2 to 0
+       ``fab_clk`` cycles before the last beat of a good frame and of a bad
+       frame. The good frame is committed and the bad one is not (run in the
+       ``noise_only`` entry).
+   * - ``scan_capture``
+     - Release 1.4 only. ``scan_mode`` at 1 with ``scan_en`` held at 0. A
+       core reset offers its closing beat at the first ``core_clk`` edge
+       after the release, a bad frame leaves the buffers free, a good frame
+       is committed with sequence 1 and ID reads 0xBB01_0120. No scan
+       pattern is shifted or captured (run in the ``late_preamble`` entry).
+   * - ``overrun_wrap``
+     - Release 1.4 only. Both buffers held through 15 good frames lost to
+       overruns, then released. The next frame carries the number read
+       last, and STREAM_STATUS[15:8] has risen by 15. Then both buffers held
+       through 16 lost frames, after which the next frame carries the number
+       after the one read last, so no gap shows, and the count has risen by
+       16. Needs 32 correlators or more (run in the ``slot_phases`` entry).
 
 Tracking in the model is behavioural, with loop gains of its own, so the
 testbench compares decoded packets and peaks with the model and not the loop
@@ -1533,19 +1849,36 @@ window-1 result leaves 4, too few, and the run checks that there are at least
 32 correlators.
 
 The sign-off command's mutant and coverage checks run over all twelve run
-entries. The figures below come from the whole sign-off of run 012, on
-``signoff/bbrx.toml`` (release 1.0's RTL and the main bench) and on
-``signoff/bbrx_eco1.toml`` (the patched RTL and bench), on ten cores. The
-mutant check took 921 seconds on the ECO's configuration.
+entries. The figures of releases 1.0 and 1.1 come from the whole sign-off of
+run 012, on ``signoff/bbrx.toml`` (release 1.0's RTL and the main bench) and
+on ``signoff/bbrx_eco1.toml`` (the patched RTL and bench), on ten cores. The
+mutant check took 921 seconds on the ECO's configuration. Release 1.3 has
+release 1.1's RTL and bench, and its mutant check passed with release 1.1's
+survivors (run 024).
 
-=================================== ====================== ====================== =====
-Check                               Release 1.0            Release 1.1            Bar
-=================================== ====================== ====================== =====
-Mutants drawn over all modules      26 of 30               26 of 30               26
-Mutants drawn in control logic      17 of 20               17 of 20               14
-Lines covered                       99.5% (1,540 of 1,547) 99.5% (1,543 of 1,550) 90%
-Branches covered                    98.6% (648 of 657)     98.6% (650 of 659)     90%
-=================================== ====================== ====================== =====
+Release 1.4's figures come from ``signoff/bbrx_eco2.toml``, release 1.1's
+RTL and bench with release 1.4's patches. Run 025 ran the bench, mutants and
+coverage on the patched RTL before any layout, and run 026, the first whole
+sign-off of ``bbrx-eco2``, gave the same figures. The checks are given in the
+table below.
+
+=================================== ====================== ====================== ======================= =====
+Check                               Release 1.0            Release 1.1            Release 1.4             Bar
+=================================== ====================== ====================== ======================= =====
+Mutants drawn over all modules      26 of 30               26 of 30               27 of 30                26
+Mutants drawn in control logic      17 of 20               17 of 20               17 of 20                14
+Lines covered                       99.5% (1,540 of 1,547) 99.5% (1,543 of 1,550) 99.55% (1,536 of 1,543) 90%
+Branches covered                    98.6% (648 of 657)     98.6% (650 of 659)     98.79% (653 of 661)     90%
+=================================== ====================== ====================== ======================= =====
+
+As in releases 1.0 and 1.1, one mutant of release 1.4's draw over all
+modules is set aside by the command's rule and drawn again, and three
+further mutants of the control draw are proved equivalent and not counted.
+The run ``overrun_wrap`` was added to the bench patch
+after run 026, so runs 025 and 026 did not include it. The command's bench
+and mutant checks were run again on the final bench patch, outside a whole
+sign-off. Every entry passed, and the draw and its survivors were those of
+run 026. Coverage was not measured again.
 
 Mutant 92 of the control draw, which reloads the SFD deadline snapshot in
 every ``fab_clk`` cycle, survived until the run ``command_snapshot`` was
@@ -1553,23 +1886,56 @@ added. It changes the slot only when a fabric reset falls between the
 core's first edge after an ARM and the next fabric edge, which that run
 places.
 
-No coverage exclusion is used. The four survivors of the draw over all
-modules change nothing that a port can show, for the reasons below.
+No coverage exclusion is used. Releases 1.0, 1.1 and 1.3 leave survivors 2,
+13, 14 and 21 of the draw over all modules and 96, 97 and 112 of the control
+draw. Release 1.4's patch changes source lines, and changed lines are drawn
+again, so its draw differs from release 1.1's. It leaves survivors 2, 13 and
+21 and 96, 97 and 112 (runs 025 and 026), and number 14 of its draw is
+another mutant, which is caught. No survivor changes anything that a port
+can show, for the reasons below.
 
-* Capture with ``!stop`` held at 1 takes the chip that opens a window in the
-  cycle of a stop and writes it to address 0 of a bank. The next start
-  writes address 0 of bank 0 with window 1 and address 0 of bank 1 with
-  window 2 before either bank is replayed, so the stray word is never read.
-* The correlator array's accumulate held at 1 adds in cycles without a
-  column word, which occur only between windows. The seventh symbol of every
-  hypothesis ends by address 246 and is read before the gap, and the next
-  window restarts every row.
-* Buffer 0's commit guard held at 1 drops the test of its full flag. The
-  deframer takes buffer 0 only when it is free, and nothing else sets the
-  flag before that frame commits.
-* Bank 1's search-time running flag held at 1 in its own next-state logic
-  only lets the result clear a flag that is already clear, so the flag never
-  changes. The tool's proof did not decide this within its time limit.
+* Survivor 2, ``!stop`` held at 1 in the capture's ready logic, takes the
+  chip that opens a window in the cycle of a stop and writes it to address
+  0 of a bank, and it also leaves capture active at address 1 of bank 0.
+  The search gate passes one more edge after the stop, so at most one more
+  word is written, and then stays closed until the next search start. That
+  start's edge clears the capture and bank states, and every address of a
+  bank is rewritten before the bank is full and replayed, so no stray word
+  is ever read.
+* Survivor 13, the correlator array's accumulate held at 1, adds in cycles
+  without a column word. These fall only in the gap after a window, in a
+  clear, or while the search clock is gated. At 32 correlators the last
+  row's last symbol ends at address 247, and its lane takes the sum in the
+  cycle before the first extra addition lands. Every counted symbol then
+  starts with a restart, which replaces the sum.
+* Survivor 14 of releases 1.0 to 1.3, buffer 0's commit guard held at 1,
+  drops the test of its full flag. The deframer takes buffer 0 only when it
+  is free, and nothing else sets the flag before that frame commits.
+* Survivor 21, bank 1's search-time running flag held at 1 in its own
+  next-state logic, only lets the result clear a flag that is already
+  clear, so the flag never changes. The tool's proof did not decide this
+  within its time limit.
+* Survivor 96, ``pass_start`` inverted in the logic of ``column_pass``,
+  loads the replay pass in every cycle except a pass start. That value is
+  the pass of the address entering the column stage, so ``column_pass``
+  differs from the design only in the cycle after a pass start. A pass start
+  clears ``symbol_started``, so no symbol end, the only reader of
+  ``column_pass``, falls in that cycle.
+* Survivor 97, the tracking gate enable held at 1, keeps the tracking clock
+  running between slots. A tracking start reloads every tracking register
+  except the current chip word and phases 6 and 7 of the previous word,
+  which with the mutant keep following the chip stream. That is what
+  section 4.9 specifies, and the RTL departs from it in this point (section
+  11). A check that fails the mutant would have to expect the RTL's stale
+  sample, against this specification and the model, so no run is added for
+  it.
+* Survivor 112, ``shift_done`` held at 0 in the select of the phase loop's
+  ``shift_value``, keeps the shifter shifting in idle cycles in which the
+  design holds it. The count and the rounding bit do not change. Every step
+  that reads the shifter is entered in the cycle the shifter is loaded and
+  reads the result in its first done cycle, before the extra shift lands,
+  so ``aid_sum``, ``frequency_pending`` and ``phase_pending`` get the same
+  values.
 
 The ``tracking`` run catches four mutants that the other runs leave: a bit
 of the current chip word, a despreader accumulator bit, the arctangent's busy
@@ -1579,8 +1945,8 @@ its four slot-length stops landing on the arctangent's last iteration. A
 change of the tracking or deframer pipeline by more than a cycle or two moves
 that point out of the four, and the run would still pass on the design.
 
-Among the 9 branches not reached is the DLL's step earlier across a chip
-boundary, which moves the code index forward. No case has the negative clock
+Among the branches not reached, 9 in release 1.1 and 8 in release 1.4, is
+the DLL's step earlier across a chip boundary, which moves the code index forward. No case has the negative clock
 offset over a long frame that would drive it, so that path is not simulated.
 
 11 Items to be confirmed
@@ -1588,8 +1954,29 @@ offset over a long frame that would drive it, so that path is not simulated.
 
 The items below are still open.
 
-* Scan capture (section 5.2) has no simulation and no test patterns. Only
-  the shift through every chain is simulated.
+* Scan capture (section 5.2) is simulated only as functional operation with
+  ``scan_mode`` at 1 and ``scan_en`` held at 0, in release 1.4's run
+  ``scan_capture``. There are no test patterns, and no capture between two
+  shifts, with ``scan_en`` falling and rising again, is simulated. The shift
+  through every chain is simulated on its own.
+
+* The RTL of releases 1.0 to 1.4 departs from section 4.9 at a tracking
+  start. A start does not reload the current chip word or phases 6 and 7 of
+  the previous word, which stop with the tracking clock between slots. When
+  the chip with the found offset is the first chip after the start and the
+  found phase is 0 or 1, the early sample of that chip takes phases 6 and 7
+  of a word from an earlier slot in place of the chip before it. This shifts
+  one early sample of the first DLL block. No case of the bench has that
+  offset and phase, and none of the 251 tracking starts in the bench's runs
+  falls on that chip. Release 1.4 changes only what its metal-only plan
+  fixes, so it keeps this RTL, and the fix is left for a release that
+  changes the RTL. Mutant 97 of the control draw survives because of it
+  (section 10, design review R53).
+
+* The bench run ``overrun_wrap`` (design review R48) was added after run
+  026. It has passed in the sign-off command's bench check of the final
+  bench patch but has not yet been part of a whole sign-off of
+  ``bbrx-eco2``, and the coverage with it has not been measured.
 
 * The window schedule of section 4.8 rests on the model's estimates of the
   lane latency and of the time to chip 0. The ``workload`` run measures 2,013
