@@ -568,8 +568,8 @@ covers each.
 ==================================
 
 Once the RTL patch, the documents and the layout stage were written, the
-change was reviewed by a reviewer who had no part in it. Concrete cases were
-worked through the RTL patch, the documents and the layout change table, by
+change was reviewed apart from their writing. Concrete cases were worked
+through the RTL patch, the documents and the layout change table, by
 reading and with a scratch simulation of the deframer and the buffer owner
 and a scan shift simulation of a patched copy of release 1.3's netlist. The
 review did not run the sign-off command, the bench, the mutants or any
