@@ -227,7 +227,8 @@ These items are left open by release 1.4:
 * Six mutants survive, 2, 13 and 21 of the draw over all modules and 96, 97
   and 112 of the control draw. All are survivors of release 1.1's draw and
   none lies in a line that the patch changes. Specification section 10 gives
-  why none changes what a port can show.
+  why five of them change nothing that a port can show, and why 97 changes
+  it only where the RTL departs from section 4.9 (design review R53).
 * The RTL can use a stale previous chip word at a tracking start in one
   corner case (specification, section 11).
 * No crosstalk analysis was run, and the static drop during a search was
@@ -585,7 +586,9 @@ These items were left open by release 1.1 and stay open in release 1.2:
 * Mutant survivors 2, 13, 14 and 21 of the draw over all modules, and 96,
   97 and 112 of the control draw, change nothing that a port can show, for
   the reasons in specification section 10. The run that catches mutant 27
-  rests on exact cycle alignment and is fragile.
+  rests on exact cycle alignment and is fragile. Release 1.4's review later
+  found that 97 does change a port's output, in the one tracking-start case
+  where the RTL departs from specification section 4.9 (design review R53).
 * Scan capture is neither simulated nor covered by patterns, and the window
   schedule and the status round trip rest on estimates (specification,
   section 11).

@@ -1891,8 +1891,9 @@ No coverage exclusion is used. Releases 1.0, 1.1 and 1.3 leave survivors 2,
 draw. Release 1.4's patch changes source lines, and changed lines are drawn
 again, so its draw differs from release 1.1's. It leaves survivors 2, 13 and
 21 and 96, 97 and 112 (runs 025 and 026), and number 14 of its draw is
-another mutant, which is caught. No survivor changes anything that a port
-can show, for the reasons below.
+another mutant, which is caught. Five of the survivors change nothing that
+a port can show. The sixth, 97, changes it only in the one tracking-start
+case where the RTL departs from section 4.9. The reasons are below.
 
 * Survivor 2, ``!stop`` held at 1 in the capture's ready logic, takes the
   chip that opens a window in the cycle of a stop and writes it to address
