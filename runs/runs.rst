@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 to 019 and 022 to 026 give the sign-off command's figures on extracted
+runs 008 to 019 and 022 to 028 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -302,3 +302,25 @@ starting point of the crossing fix.
      - 36,173
      - 604,466
      - 026_eco2.rst
+   * - 027
+     - 1.0, 1.1 and 1.3 rebuilt and release 1.4 built from a clean clone, whole sign-off of all four levels, SIGNOFF PASS
+     - e54d85b
+     - +1.085 ns (1.4)
+     - 0
+     - +0.050 ns (1.4)
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 027_release_1v4.rst
+   * - 028
+     - release 1.4 (``--release`` on ``bbrx_eco2.toml``), SIGNOFF PASS
+     - e54d85b
+     - +1.085 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 027_release_1v4.rst
