@@ -725,8 +725,8 @@ sign-off crossings check (R1) passed on the routed netlist in runs 008 and
 009. The bench runs and mutants that cover R43 to R46, R49 and R51 passed
 in runs 025 and 026 of ``bbrx-eco2``, and the scan shift (R47) and the
 equivalence check (R50) passed in run 026.
-R48's bench run ``overrun_wrap`` came after run 026 and has passed only in
-the sign-off command's bench check of the final bench patch. R52 was a
+R48's bench run ``overrun_wrap`` came after run 026 and passed in the
+whole sign-offs of runs 027 and 028. R52 was a
 fault of wording alone, and no test covers it. R53 is open, since no case
 of the bench starts tracking on the chip where the RTL departs from the
 specification.

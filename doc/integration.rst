@@ -757,8 +757,9 @@ Its level is ``bbrx-eco2``. Its views come from its own final database
 (``make eco2-views``, into ``build/eco2/views``), and its abstract and twelve
 timing models are committed under ``views/release_1v4/``. Its figures below
 are those of run 026, the first whole sign-off of ``bbrx-eco2``, which gave
-SIGNOFF PASS. Release 1.4 has not yet been rebuilt from a clean clone or
-released. This section gives what changes for software and for the chip.
+SIGNOFF PASS. The clean-clone rebuild of run 027 gave the same database byte
+for byte and SIGNOFF PASS, and run 028 passed ``--release``, so release 1.4
+is signed off and released (run record 027). This section gives what changes for software and for the chip.
 Every other section holds for 1.4 as for 1.3.
 
 13.1 What software sees

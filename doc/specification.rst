@@ -1875,10 +1875,10 @@ As in releases 1.0 and 1.1, one mutant of release 1.4's draw over all
 modules is set aside by the command's rule and drawn again, and three
 further mutants of the control draw are proved equivalent and not counted.
 The run ``overrun_wrap`` was added to the bench patch
-after run 026, so runs 025 and 026 did not include it. The command's bench
-and mutant checks were run again on the final bench patch, outside a whole
-sign-off. Every entry passed, and the draw and its survivors were those of
-run 026. Coverage was not measured again.
+after run 026, so runs 025 and 026 did not include it. The clean-clone
+sign-off of run 027 and the release run 028 ran the final bench patch with
+it. Every entry passed, and the mutant draw, its survivors and the coverage
+figures were those of run 026.
 
 Mutant 92 of the control draw, which reloads the SFD deadline snapshot in
 every ``fab_clk`` cycle, survived until the run ``command_snapshot`` was
@@ -1973,11 +1973,6 @@ The items below are still open.
   fixes, so it keeps this RTL, and the fix is left for a release that
   changes the RTL. Mutant 97 of the control draw survives because of it
   (section 10, design review R53).
-
-* The bench run ``overrun_wrap`` (design review R48) was added after run
-  026. It has passed in the sign-off command's bench check of the final
-  bench patch but has not yet been part of a whole sign-off of
-  ``bbrx-eco2``, and the coverage with it has not been measured.
 
 * The window schedule of section 4.8 rests on the model's estimates of the
   lane latency and of the time to chip 0. The ``workload`` run measures 2,013

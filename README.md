@@ -21,16 +21,18 @@ the runs that decided something are in [runs/runs.rst](runs/runs.rst).
 
 ## Releases
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off and released. Release 1.4
+Releases 1.0 to 1.4 are signed off and released. Release 1.4
 changes release 1.3's function in metal alone: a frame that completes with a
 bad CRC in a packet buffer is no longer committed and takes no sequence
 number, and ID gains a revision field that reads 1 (0xBB01_0120). It keeps
 every cell of release 1.3 in its place and uses five of its 480 spare cells.
 Run 026 signed it off as `bbrx-eco2` with SIGNOFF PASS (32 checks) at
-commit 2411d99. Release 1.4 is not yet released: the clean-clone `make
-signoff` of all four levels and `--release` on `bbrx-eco2` (runs 027 and
-028) are still to run on the landed commit. The releases are listed in the
-table below.
+commit 2411d99. Run 027, `make -j 2 signoff` on a clean clone of commit
+e54d85b, rebuilt all four levels, gave release 1.4's database byte for
+byte and SIGNOFF PASS at `bbrx`, `bbrx-eco1`, `bbrx-lp` and `bbrx-eco2`
+with every project script passing, and run 028 passed `--release` on
+`bbrx-eco2` (SIGNOFF PASS, 33 checks, nothing pending). The releases are
+listed in the table below.
 
 | Release | Level | Configuration | Runs | Commit | Sign-off result |
 |---|---|---|---|---|---|
@@ -38,15 +40,15 @@ table below.
 | 1.1, ECO on 1.0 | `bbrx-eco1` | `signoff/bbrx_eco1.toml` | 012, released in 013 | 273b00c, 71f59a9 | SIGNOFF PASS, released |
 | 1.2, timing models | `bbrx-eco1` | `signoff/bbrx_eco1.toml` | 014 and 015, 016 and 017, 018 and 019 | a4d339f, a7e991b, 5971b95 | SIGNOFF PASS, released with nothing open |
 | 1.3, low-power layout | `bbrx-lp` | `signoff/bbrx_lp.toml` | 020 (analysis), 021 (trials), 022, rebuilt in 023, released in 024 | b6fcb69 | SIGNOFF PASS, released with nothing open |
-| 1.4, metal-only change on 1.3 | `bbrx-eco2` | `signoff/bbrx_eco2.toml` | 025 (bench and mutants), 026 | fe083cb, 4fa3e8b, 2411d99 | SIGNOFF PASS in run 026, not yet released |
+| 1.4, metal-only change on 1.3 | `bbrx-eco2` | `signoff/bbrx_eco2.toml` | 025 (bench and mutants), 026, rebuilt in 027, released in 028 | fe083cb, 4fa3e8b, 2411d99, 3e03c67 | SIGNOFF PASS, released |
 
 Release 1.4's RTL and bench changes are patches in `eco/` on the 1.1
 sources, and its layout is the scripted stage `flow/eco2.tcl` on release
 1.3's final database, which it holds to the released digest
 (`eco/release_1v3.sha256`). Run records 025 and 026 give the bench's failure
 on release 1.3's function, the mutants, the route attempts and the review
-fault that the stage now stops on. The review rows are R43 to R53 of the
-design review.
+fault that the stage now stops on, and run record 027 the clean-clone
+rebuild and release. The review rows are R43 to R53 of the design review.
 
 ## Targets and measured results
 
@@ -54,8 +56,9 @@ Release 1.1's figures, which release 1.2 keeps, are those of run 018 at
 commit 5971b95, the same as in runs 012, 014 and 016. Release 1.3's are
 those of run 022 at commit b6fcb69, which run 023 gave again from a clean
 clone. Release 1.4's equal release 1.3's in every row of the table below
-(run 026, commit 2411d99), but for the block's power, 7.665 mW against
-7.664 mW, and are given beside them. Timing has extracted
+(run 026, commit 2411d99, and again in run 027 from a clean clone of commit
+e54d85b), but for the block's power, 7.665 mW against 7.664 mW, and are
+given beside them. Timing has extracted
 parasitics and 5% OCV, setup at the slow corner and hold at every corner.
 Power is taken over the whole workload run in `func` at the typical corner.
 The targets are given in the table below.
@@ -95,24 +98,33 @@ rows from the bench workload, and the other rows from the sign-off command.
 
 ## Open items
 
-Nothing is pending in `signoff/pending`. Release 1.4 waits for the
-clean-clone `make signoff` of all four levels and `--release` on
-`bbrx-eco2` (runs 027 and 028). Its mutant check passes with 27 of 30 and
-17 of 20 against bars of 26 and 14, and its six survivors are survivors of
-release 1.1's draw too, on lines that the change does not touch. None can be
-caught at a port: five change nothing that a port shows, and the sixth shows
-only where the RTL departs from section 4.9 of the specification at a
-tracking start, an open item of the specification (design review R53). The
-plan lets a release wait on a survivor that no test can catch; this release
-reads that as a survivor of the change, and the reasons are in the
-specification, section 10. What the figures leave out is listed in the
-release notes (sections 1.9, 2.8, 3.4 and 4.5): crosstalk, the drop during
-a search, DRC density and the kit's extra rules, for release 1.3 a skew over
-all registers of 1.280 ns that only setup and hold at three corners judge,
-and for release 1.4 four CRC-good flip-flops that stay clocked though
-nothing reads them. The RTL waste that run record 020 found is left for a
-later release. CI was last run on a clean clone at commit c0783e5 (18.3
-minutes), before release 1.4's CI changes.
+Nothing is pending in `signoff/pending`, and nothing is open that holds a
+release under the command's bars. These items stay open:
+
+- Release 1.4's mutant check passes with 27 of 30 and 17 of 20 against
+  bars of 26 and 14 (runs 025 to 028). Its six survivors survived release
+  1.1's draw too, on lines that the change does not touch. Five change
+  nothing that a port shows. The sixth, 97, changes a port's output only in
+  one tracking-start case where the RTL departs from section 4.9 of the
+  specification (design review R53): a run that followed the specification
+  there would fail on the RTL, and one that expected the RTL's stale sample
+  would test against the specification, so no run was added. The plan of
+  the change holds a release on a survivor that no test can catch; release
+  1.4 reads that as a survivor that the change brings, and was released
+  with these six, as releases 1.1 and 1.3 were. A stricter reading would
+  hold release 1.4. The reasons are in the specification, section 10.
+- The RTL departure of R53 is in every release and needs an RTL change.
+- What the figures leave out is listed in the release notes (sections 1.9,
+  2.8, 3.4 and 4.5): crosstalk, the drop during a search, DRC density and
+  the kit's extra rules, for release 1.3 a skew over all registers of 1.280
+  ns that only setup and hold at three corners judge, and for release 1.4
+  four CRC-good flip-flops that stay clocked though nothing reads them.
+- The RTL waste that run record 020 found is left for a later release.
+
+CI (`.ci/run`, with an empty HOME) last ran on a clean clone of commit
+e54d85b and passed in 1474 s (24.6 minutes), beside run 027 (run record
+027, section 3). The commits after it change documents and run records
+only.
 
 ## Tools
 
@@ -162,7 +174,11 @@ run` with every check and `--record` on `signoff/bbrx.toml`,
 model checks, scan shifts, audits, pictures, the comparisons of 1.3 with 1.1
 and of 1.4 with 1.3, the clock power reports, release 1.4's hold at each
 corner and its nets rerouted by kind follow. All parts run even when one
-fails, and the target then fails.
+fails, and the target then fails. On the 15-core build machine it took 140
+minutes in run 027, and `signoff run signoff/bbrx_eco2.toml --release`
+after it 26 minutes. The port slack scripts (`make eco1-port-slack`,
+`lp-port-slack`, `eco2-port-slack`) are not part of it and run on their
+own.
 
 `make lp` builds release 1.3's layout in `build/lp/flow`, and `make lp-views` its views in `build/lp/views`, of which the abstract and timing models are committed under `views/release_1v3/`. `make eco2` and `make eco2-views` do the same for release 1.4 in `build/eco2`, committed under `views/release_1v4/`. `make views
 FLOW_BUILD=build/eco1/flow` writes release 1.1's hand-off views, and `make
