@@ -138,9 +138,10 @@ each. A bench run is named by its ``+test=`` argument.
      - A search (1,984 cycles at 32 correlators) is longer than a capture
        (1,319 cycles). Capturing one bank while the other is replayed fails
        from window 3 on, and the plan gave no schedule.
-     - Fixed. The result of window n is ready about 1,319 + n times the
-       search cycles after the slot start. Capture pauses while no bank is
-       free, and the chip counter keeps running.
+     - Fixed. The reads of the windows run back to back, and the result of
+       window n is ready about 1,319 + S + (n - 1) x P x 248 cycles after the
+       slot start (specification, section 4.8). Capture pauses while no bank
+       is free, and the chip counter keeps running.
      - The model's window schedule (``python3 model/demo.py``). Bench runs
        ``late_preamble`` (second window) and ``workload``.
    * - R8

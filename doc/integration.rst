@@ -248,9 +248,11 @@ should use the sequence below, which gives software a quiet start.
    11), and for at least one ``core_clk`` cycle.
 3. Release ``adc_rst_n`` and ``core_rst_n``.
 4. Release ``fab_rst_n`` on a ``fab_clk`` edge at least 19 ``core_clk``
-   cycles and five ``fab_clk`` cycles later. Core ready rises within that
-   time (bbrx interface reference, section 11), so the first AHB access to a
-   core-side register is answered normally. In release 1.0 three
+   cycles and then five more ``fab_clk`` cycles after ``core_rst_n``, at
+   least 243 ns at the nominal periods. Core ready rises 19 ``core_clk``
+   edges and then 3 to 4 ``fab_clk`` edges after the core release, up to
+   222.8 ns (bbrx interface reference, section 11), so the first AHB access
+   to a core-side register is answered normally. In release 1.0 three
    ``core_clk`` cycles took the place of the 19.
 
 Software can confirm the start by reading STATUS until it is answered

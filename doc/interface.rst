@@ -118,7 +118,8 @@ The ports are listed in the table below. Resets are active low.
      - 1
      - ``fab_clk``
      - North
-     - 0 to extend the data phase. 1 in reset
+     - 0 only to extend a data phase of this slave, 1 at every other time
+       and in reset
    * - ``ahb_hrdata``
      - out
      - 32
@@ -539,13 +540,17 @@ Bits   Field            Access Reset Description
 14:12  threshold_shift  RW     3     DLL dead band, the prompt strength shifted
                                      right by this
 17:16  block_shift      RW     3     DLL block of 2^block_shift symbols
-22:20  lock_symbols     RW     2     Symbols within 22.5 degrees to lock. 0 locks
-                                     only at the start-of-frame
+22:20  lock_symbols     RW     2     Symbols within 22.5 degrees to lock, 1 to
+                                     7. With 0 the loop stays data-aided over
+                                     the delimiter, which is then missed, so no
+                                     frame is received
 ====== ================ ====== ===== =============================================
 
 The other bits are reserved and read 0. The reset values are chosen for 5 dB SNR,
 100 kHz and 50 ppm, the conditions of the bench runs ``cfo_minus100`` and
-``cfo_plus100``.
+``cfo_plus100``. Reception at the conditions of section 2.4 of the receiver
+specification is specified at the reset values only. Other values are not
+characterised and can lose frames, even on a clean signal.
 
 5.9 BUF0_STATUS and BUF1_STATUS
 -------------------------------
@@ -784,7 +789,8 @@ and ``mac_tready`` are both 1. The stream rules are the following.
   ``mac_tuser`` 0 and ``mac_tdata`` 0. This follows a converter reset, a slot
   end before the CRC low byte (slot timeout or abort) and an overflow of the
   MAC stream FIFO. A frame cut off after its delimiter but before its first
-  byte gives a packet of the closing beat alone.
+  byte gives a packet of the closing beat alone, or no beat if all four
+  entries are taken at the cut.
 * The MAC stream FIFO holds 4 beats. A frame byte is taken only when at least
   two entries are free at the start of the cycle, a pop in that cycle not
   counted, so one entry stays free for the closing beat while a packet is
@@ -801,7 +807,8 @@ and ``mac_tready`` are both 1. The stream rules are the following.
   MAC has held ``mac_tready`` at 0 for about three bytes (2,000 core cycles).
 
 Every frame past its delimiter therefore ends on the stream with exactly one
-beat with ``mac_tlast`` 1, apart from a frame dropped whole. A frame cut by a
+beat with ``mac_tlast`` 1, apart from a frame dropped whole and a frame cut
+before its first byte while all four entries are taken. A frame cut by a
 core reset ends with the closing beat offered after the reset. A frame that
 found both packet buffers full is still streamed in full. So is a frame with
 a bad CRC in every release, whether or not it is committed to a buffer

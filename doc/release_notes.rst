@@ -511,8 +511,9 @@ The changes are these:
   one hold buffer, and removed three cells. None was moved. The five
   flip-flops join scan chain 5, which grows from 649 to 654. The floorplan,
   grid, placement and the other chains are those of 1.0.
-* The chip should release ``fab_rst_n`` at least 19 ``core_clk`` and five
-  ``fab_clk`` cycles after ``core_rst_n`` (integration notes, section 5).
+* The chip should release ``fab_rst_n`` at least 19 ``core_clk`` cycles and
+  then five more ``fab_clk`` cycles after ``core_rst_n`` (integration notes,
+  section 5).
 * The hand-off is the ECO's routed, filled and streamed block of run 012 with
   its views, which ``make views`` now builds from the ECO's database. The
   abstract LEF is unchanged from 1.0. The three Liberty models were rebuilt,

@@ -209,7 +209,9 @@ either way and a sample clock 50 ppm off. SNR is the signal power over the
 noise power per complex sample at 100 Msps, with rectangular chips. The
 converter amplitude is about 40 codes per component, so the signal power is
 3,200 codes squared per complex sample. At 5 dB the noise on each component
-has a standard deviation of 22.5 codes.
+has a standard deviation of 22.5 codes. A clean signal is received from 20
+codes per component to full scale. The 5 dB condition holds at about 40
+codes.
 
 At 100 kHz the carrier turns by 44.6 degrees a symbol. At 50 ppm the timing
 drifts by one phase (an eighth of a chip) every 2,500 chips, about 81 symbols,
@@ -533,14 +535,17 @@ gives the main part and the largest lane latency that each size allows.
 =============== ====== ======== ============ ===================
 
 A window is captured in 248 chips, 1,319 core cycles. The search of a window
-starts in the cycle after both its capture and the previous search have
-ended. Window 1 covers chips 0 to 247 and window 2 chips 248 to 495, since the
+starts in the cycle after both its capture and the previous window's last
+read have ended, so reads run back to back across windows. A bank is freed
+by the last read of its window, 5 + R + L cycles before that window's result.
+Window 1 covers chips 0 to 247 and window 2 chips 248 to 495, since the
 second bank is free from the slot start. A later window n starts at the first
-chip with ``chip_index`` 0 whose ``chip_valid`` comes after its bank was freed
-by the result of window n - 2. A search is longer than a capture plus the wait
-of up to one symbol (165 cycles) for that chip, at every size, so the searches
+chip with ``chip_index`` 0 whose ``chip_valid`` comes after the last read of
+window n - 2. The reads of a window take longer than a capture plus the wait
+of up to one symbol (165 cycles) for that chip, at every size, so the reads
 follow each other without a gap. The result of window n is therefore ready at
-about 1,319 + n S core cycles after the slot start, where S is the search time.
+about 1,319 + S + (n - 1) x P x 248 core cycles after the slot start, where S
+is the search time.
 
 The table below gives the schedule printed by the model
 (``python3 model/demo.py``). It takes chip 0's ``chip_valid`` at 33 core
@@ -549,7 +554,9 @@ estimates until the RTL is measured. The front end and the FIFO as designed
 put chip 0's ``chip_valid`` at 36 to 42 cycles. These are two or three
 ``adc_clk`` edges through the synchroniser, one through the enable register,
 the first gated edge, three edges to the FIFO write and three to four core
-cycles to the pop. The times are core cycles from the slot
+cycles to the pop. The model starts each search S cycles after the one
+before, so its windows 2 and 3 come 5 + R + L cycles a window later than in
+the RTL, in the same symbols. The times are core cycles from the slot
 start, with the symbol (``symbol_count``) at the result in parentheses.
 
 =============== ====== ========== ============ ============ =====================
@@ -562,21 +569,27 @@ start, with the symbol (``symbol_count``) at the result in parentheses.
 =============== ====== ========== ============ ============ =====================
 
 Window 3 starts at chip 651 at 32 correlators, so capture pauses for 155
-chips, and at chips 589 (40) and 558 (48) after pauses of 93 and 62 chips.
+chips, and at chip 589 (40) after a pause of 93 chips. At 48 it starts at chip
+527 or 558, after a pause of 31 or 62 chips, by where window 1's last read
+falls against chip 527.
 
 A result counts only if ``symbol_count`` at the result is at most the
 programmed latest symbol, 32 after reset. The preamble lasts 40 symbols
 (6,597 cycles), so a result accepted in symbol 32 leaves the loops about 7.4
 symbols of a preamble that starts with the slot. At 32 correlators the
 ``workload`` run measures 2,013 search cycles (section 11), so with chip 0 at
-36 to 42 cycles the result of window 2 comes at about 5,380 cycles. It lands
-in symbol 32, about 100 cycles before the symbol ends, and leaves 1,217
+36 to 42 cycles the result of window 2 comes at about 5,350 cycles. It lands
+in symbol 32, about 130 cycles before the symbol ends, and leaves about 1,280
 cycles of preamble. The number of
 windows searched in a slot is the programmed count, capped at ``WINDOW_CAP``
 in the package (24: 1, 32: 2, 40: 2, 48: 3). A programmed count of 0 searches
 one window. The cap drops every window whose result would leave less than one
 symbol of a preamble that starts with the slot. At 48 correlators window 3
 lands in symbol 35 and counts only with a latest symbol of 35 or more.
+Tracking needs at least five preamble symbols after its start to find the
+delimiter at the conditions of section 2.4, and four on a clean signal. A
+latest symbol above 34 therefore serves no preamble that starts with the
+slot, and window 3 at 48 correlators, in symbol 35, leaves about four.
 
 A result that is not found, or comes too late, passes on to the next window.
 The programmed count limits the results a slot takes, and the slot ends with
@@ -936,9 +949,11 @@ shows the command's effect. The acknowledge is hidden for the first two core
 cycles after a core reset and whenever the request is not seen.
 
 The status crossing runs one snapshot every round trip of its four-phase
-handshake. From the synchroniser delays a round trip takes 0.1 to 0.2 us, and
-a change in the core is seen by the fabric within about 0.3 us. These times
-are estimates. The snapshot holds the state, the result, the slot count, the
+handshake. A round trip takes at most 6 ``fab_clk`` and 6 ``core_clk``
+periods and four crossing delays, and a change in the core is shown by the
+status registers at most 9 ``fab_clk`` and 6 ``core_clk`` periods after the
+core edge that makes it, with the crossing delays of section 8.3, under 0.27
+us at the nominal periods. The snapshot holds the state, the result, the slot count, the
 PEAK fields, the peak energy, the search time, the three loss counters and
 the command acknowledge, the refused-ARM flag and the core-reset mark. Its
 fabric side has no fabric reset, so a fabric reset leaves the status and the
@@ -1977,10 +1992,8 @@ The items below are still open.
 * The window schedule of section 4.8 rests on the model's estimates of the
   lane latency and of the time to chip 0. The ``workload`` run measures 2,013
   search cycles in 8 passes at 32 correlators, 18 cycles more than the
-  model's 1,995, so each window's result comes that much later than the
-  table gives.
-* The status round trip of section 4.13 is estimated from the synchroniser
-  delays and has not been measured.
+  model's 1,995, so window 1's result comes that much later than the table
+  gives.
 * The status crossing's timing after a short core reset (section 4.13) is
   tested in RTL by the ``core_reset_sweep`` run and by the crossing
   stability check, which watches the snapshot registers, and in the ECO
