@@ -64,7 +64,7 @@ def payload_bytes(length, salt):
 class SlotPlan:
     def __init__(self, payload_length=None, lead=LEAD, fraction=0.5, slot_delay=SLOT_DELAY,
                  carrier_phase=0.0, late=False, corrupt=False, target_phase=None, blank=False,
-                 gap_words=SLOT_GAP_WORDS, sent_bytes=None, sizes=None):
+                 gap_words=SLOT_GAP_WORDS, sent_bytes=None, sizes=None, target_offset=None):
         self.payload_length = payload_length
         self.sizes = sizes
         self.sent_bytes = sent_bytes
@@ -76,6 +76,7 @@ class SlotPlan:
         self.late = late
         self.corrupt = corrupt
         self.target_phase = target_phase
+        self.target_offset = target_offset
         self.blank = blank
 
 
@@ -110,6 +111,18 @@ def phase_slot(p):
     leads = [9, 12, 15, 16, 19, 20, 22, 13]
     return SlotPlan(payload_length=4, lead=leads[p], fraction=p / 2.0 - 2.0,
                     carrier_phase=0.4 + 0.7 * p, target_phase=p)
+
+
+# Window 1's result reaches tracking just before the chip with index 7 at
+# 32 correlators, so a peak at offset 7 makes the found chip the first one
+# after the start. The carrier phases keep the peak on the apex phase, where
+# a tie would move it to offset 6.
+START_OFFSET = 7
+
+
+def start_slot(p, carrier_phase):
+    return SlotPlan(payload_length=4, lead=START_OFFSET, fraction=p / 2.0 - 2.0,
+                    carrier_phase=carrier_phase, target_phase=p, target_offset=START_OFFSET)
 
 
 CASE_PLANS = [
@@ -152,6 +165,8 @@ CASE_PLANS = [
                          short_slot(1, 2.5, 4.1, corrupt=True),
                          short_slot(0, 3.5, 5.6)],
              snr_db=20.0, seed=1113),
+    CasePlan("tracking_start", [start_slot(0, 0.6), start_slot(1, 3.0)],
+             snr_db=SILENT_SNR_DB, seed=1114, chip_shape="triangular"),
 ]
 
 
@@ -178,9 +193,9 @@ def build_case(plan):
         slot.arm_word = arm_word
         slot.slot_delay = slot_plan.slot_delay
         slot.chip0_nominal = expected_chip0(arm_word, slot_plan.slot_delay)
-        # A blanked window only means something at one chip 0, where the
-        # bench places it
-        margin = 0 if slot_plan.blank else CHIP0_MARGIN
+        # A blanked window or a set offset only means something at one
+        # chip 0, where the bench places it
+        margin = 0 if slot_plan.blank or slot_plan.target_offset is not None else CHIP0_MARGIN
         slot.chip0_first = slot.chip0_nominal - margin
         slot.chip0_last = slot.chip0_nominal + margin
         slot.frame = None
@@ -305,6 +320,8 @@ def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
                 failures.append("%s w %d: offset %d for lead %d" % (label, w, search.offset, lead))
         if slot.plan.target_phase is not None and window_index == 1 and search.phase != slot.plan.target_phase:
             failures.append("%s w %d: phase %d, not %d" % (label, w, search.phase, slot.plan.target_phase))
+        if slot.plan.target_offset is not None and window_index == 1 and search.offset != slot.plan.target_offset:
+            failures.append("%s w %d: offset %d, not %d" % (label, w, search.offset, slot.plan.target_offset))
 
     # Decoding with the behavioural loops
     trials = [(slot.chip0_nominal, c) for c in sorted(model.WINDOW_CAP)]
