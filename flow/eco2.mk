@@ -242,12 +242,12 @@ eco2-selftest:
 # Continuous integration
 # ----------------------------------------------------------------
 
-# The release's patched sources through lock, design, bench, mutants and
-# coverage, which replace release 1.0's now that its RTL and bench are
-# frozen, and its constraints on the synthesized netlist
+# The release's patched sources through lock, design and bench, and its
+# constraints on the synthesized netlist. Mutants and coverage run on
+# release 1.5's sources (flow/eco3.mk), which hold these.
 .PHONY: eco2-ci eco2-early
 eco2-ci: $(ECO2_DESIGN)
-	signoff run signoff/bbrx_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco2-ci
+	signoff run signoff/bbrx_eco2.toml --only lock,design,bench --out build/signoff/eco2-ci
 
 eco2-early: $(ECO2_SYNTH)
 	signoff run signoff/bbrx_eco2.toml --early $(ECO2_SYNTH) --out build/signoff/eco2-early
