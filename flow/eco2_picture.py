@@ -2,6 +2,7 @@
 # eco2_picture.py  -  layout picture with the used spares marked
 # ----------------------------------------------------------------
 
+import os
 import runpy
 import sys
 
@@ -14,11 +15,15 @@ if len(sys.argv) < 5:
     sys.exit("usage: eco2_picture.py DEF PNG WIDTH LEF...")
 drawn = runpy.run_path(sys.argv[0].replace("eco2_picture.py", "picture.py"), run_name="__main__")
 
+# A later release rings its own change's spares
+prefix = os.environ.get("ECO_NET_PREFIX", "eco2_")
+release = os.environ.get("ECO_RELEASE", "1.4")
+
 components = drawn["components"]
-used = sorted({member for name, members in drawn["nets"] if name.startswith("eco2_")
+used = sorted({member for name, members in drawn["nets"] if name.startswith(prefix)
                for member in members if member.startswith("spare_")})
 if not used:
-    sys.exit("eco2_picture: no spare cell sits on an eco2_ net")
+    sys.exit(f"eco2_picture: no spare cell sits on an {prefix} net")
 
 # ----------------------------------------------------------------
 # Markers and legend entry
@@ -37,7 +42,7 @@ die = drawn["die"]
 x = die.left + die.width() / 2
 y = drawn["legend_top"] - (drawn["rows"] + 1) * drawn["row_pitch"]
 rings.insert(db.DBox(x, y, x + legend_size, y + legend_size))
-labels.insert(drawn["text"](f"spare used by release 1.4 ({len(used)} cells)", legend_size * 0.8,
+labels.insert(drawn["text"](f"spare used by release {release} ({len(used)} cells)", legend_size * 0.8,
                             x + legend_size * 1.5, y + legend_size * 0.1))
 
 view = drawn["view"]
