@@ -79,7 +79,7 @@ $(ECO2_SYNTH): $(ECO2_FLOW)/synth.sha256
 # holds to the released digest, and ends routed and checked; the 1.0 final
 # stage then runs unchanged on it in the release's own build folder
 ECO2_RUN          = FLOW_BUILD=$(ECO2_FLOW) FLOW_NETLIST=$(ECO2_SYNTH) $(RUN_OPENROAD)
-ECO2_INPUTS       = $(FLOW_SCRIPTS) flow/eco2.tcl eco/release_1v3.sha256 $(LP_FLOW)/7_final.odb \
+ECO2_INPUTS       = $(FLOW_SCRIPTS) flow/eco2.tcl flow/spare_eco.tcl eco/release_1v3.sha256 $(LP_FLOW)/7_final.odb \
                     $(LP_FLOW)/7_final_slow.spef $(LP_FLOW)/7_final_fast.spef $(FLOW_SDC) $(FLOW_CLOCK_CELLS)
 ECO2_FINAL_INPUTS = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(ECO2_FLOW)/6_eco.odb $(FLOW_SDC) $(FLOW_CLOCK_CELLS)
 

@@ -79,7 +79,7 @@ $(ECO3_SYNTH): $(ECO3_FLOW)/synth.sha256
 # holds to the released digest, and ends routed and checked; the 1.0 final
 # stage then runs unchanged on it in the release's own build folder
 ECO3_RUN          = FLOW_BUILD=$(ECO3_FLOW) FLOW_NETLIST=$(ECO3_SYNTH) $(RUN_OPENROAD)
-ECO3_INPUTS       = $(FLOW_SCRIPTS) flow/eco3.tcl eco/release_1v4.sha256 $(ECO2_FLOW)/7_final.odb \
+ECO3_INPUTS       = $(FLOW_SCRIPTS) flow/eco3.tcl flow/spare_eco.tcl eco/release_1v4.sha256 $(ECO2_FLOW)/7_final.odb \
                     $(ECO2_FLOW)/7_final_slow.spef $(ECO2_FLOW)/7_final_fast.spef $(FLOW_SDC) $(FLOW_CLOCK_CELLS)
 ECO3_FINAL_INPUTS = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(ECO3_FLOW)/6_eco.odb $(FLOW_SDC) $(FLOW_CLOCK_CELLS)
 
