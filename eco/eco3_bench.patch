@@ -5,7 +5,7 @@
        "+test=cfo_minus100,bad_run",
        "+test=cfo_plus100,core_reset_sweep,core_reset_command,core_reset_ready",
 -      "+test=phases",
-+      "+test=phases,tracking_start",
++      "+test=phases,tracking_start,single_chip",
        "+test=drift,bad_slot_end,bad_abort",
        "+test=late_preamble,bad_core_reset,bad_fabric_reset,scan_capture",
        "+test=noise_only,command_snapshot,bad_then_good,bad_release",
@@ -176,11 +176,11 @@
  
    function automatic string tracking_case_of(input string run);
 -    return (run == "tracking") ? "tracking" : "";
-+    return (run == "tracking" || run == "tracking_start") ? run : "";
++    return (run == "tracking" || run == "tracking_start" || run == "single_chip") ? run : "";
    endfunction
  
    always @(posedge run_go) begin
-@@ -13,6 +13,13 @@
+@@ -13,6 +13,20 @@
      end
    end
  
@@ -191,10 +191,17 @@
 +    end
 +  end
 +
++  always @(posedge run_go) begin
++    if (test_name == "single_chip") begin
++      run_single_chip();
++      run_done = 1'b1;
++    end
++  end
++
    // ----------------------------------------------------------------
    // Repeated slot timing
    // ----------------------------------------------------------------
-@@ -146,3 +153,157 @@
+@@ -146,3 +160,174 @@
        check_byte_spacing(first_beat, frame_length[slot_frame(late_slot)], what);
      end
    endtask
@@ -351,4 +358,21 @@
 +      start_slots(slot);
 +    end
 +    reg_write(LOOP_CFG, LOOP_CONFIG_RESET);
++  endtask
++
++  // ----------------------------------------------------------------
++  // One code chip a symbol
++  // ----------------------------------------------------------------
++
++  // From four symbols before the delimiter, each symbol carries one code
++  // chip and the others are silent. The chip's code index steps through 0
++  // to 30 within the delimiter and the frame, so a code chip of the wrong
++  // sign in tracking inverts one decision and the delimiter is missed or a
++  // byte is wrong. LOOP_CFG keeps its reset value.
++  task automatic run_single_chip();
++    watchdog_ns = $realtime + case_words * ADC_PERIOD * 1.2 + 300000.0;
++    start_literal_stream();
++    for (int slot = slot_base; slot < slot_base + slot_count; slot++) begin
++      receive_slot(slot, slot_delay(slot), 1, $sformatf("single chip slot %0d", slot));
++    end
 +  endtask

@@ -44,6 +44,12 @@ SHORT_PREAMBLE_SIZES   = (32, 40, 48)
 # Noise far below one converter code, so that a silent converter reads 0
 SILENT_SNR_DB = 100.0
 
+# A single-chip slot sends one code chip a symbol from four preamble
+# symbols ahead of the delimiter, so that every later decision rests on
+# one chip of the code
+SINGLE_CHIP_SYMBOL = 4 * model.PREAMBLE_BYTES - 4
+FRAME_SYMBOL       = 4 * model.PREAMBLE_BYTES
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 GENERATOR = "model/make_cases.py"
@@ -64,8 +70,10 @@ def payload_bytes(length, salt):
 class SlotPlan:
     def __init__(self, payload_length=None, lead=LEAD, fraction=0.5, slot_delay=SLOT_DELAY,
                  carrier_phase=0.0, late=False, corrupt=False, target_phase=None, blank=False,
-                 gap_words=SLOT_GAP_WORDS, sent_bytes=None, sizes=None, target_offset=None):
+                 gap_words=SLOT_GAP_WORDS, sent_bytes=None, sizes=None, target_offset=None,
+                 chip_stride=None):
         self.payload_length = payload_length
+        self.chip_stride = chip_stride
         self.sizes = sizes
         self.sent_bytes = sent_bytes
         self.lead = lead
@@ -125,6 +133,16 @@ def start_slot(p, carrier_phase):
                     carrier_phase=carrier_phase, target_phase=p, target_offset=START_OFFSET)
 
 
+def single_chip_index(plan, symbol):
+    # Code index kept in a symbol, stepping by the slot's stride, which is
+    # prime to 31, so that every index recurs once in 31 symbols
+    return (plan.chip_stride * (symbol - SINGLE_CHIP_SYMBOL)) % model.CODE_LENGTH
+
+
+def single_chip_slot(payload_length, fraction, carrier_phase, stride):
+    return SlotPlan(payload_length, fraction=fraction, carrier_phase=carrier_phase, chip_stride=stride)
+
+
 CASE_PLANS = [
     CasePlan("workload", [SlotPlan(20, slot_delay=4096, carrier_phase=0.5),
                           SlotPlan(20, fraction=1.5, carrier_phase=2.0),
@@ -167,6 +185,9 @@ CASE_PLANS = [
              snr_db=20.0, seed=1113),
     CasePlan("tracking_start", [start_slot(0, 0.6), start_slot(1, 3.0)],
              snr_db=SILENT_SNR_DB, seed=1114, chip_shape="triangular"),
+    CasePlan("single_chip", [single_chip_slot(4, 0.5, 0.6, 1),
+                             single_chip_slot(4, 3.5, 3.9, 12)],
+             snr_db=SILENT_SNR_DB, seed=1115),
 ]
 
 
@@ -218,6 +239,12 @@ def build_case(plan):
             # converter silent for the rest of the frame, and every later
             # decision is (0, 0)
             chips = model.transmit(model.air_bytes(frame))
+            # One code chip a symbol, the others silent
+            if slot_plan.chip_stride is not None:
+                symbols = chips.reshape(-1, model.CODE_LENGTH)
+                for symbol in range(SINGLE_CHIP_SYMBOL, symbols.shape[0]):
+                    kept = single_chip_index(slot_plan, symbol)
+                    symbols[symbol, np.arange(model.CODE_LENGTH) != kept] = 0
             if slot_plan.sent_bytes is not None:
                 silent = (len(frame) - slot_plan.sent_bytes) * 4 * model.CODE_LENGTH
                 chips[len(chips) - silent:] = 0
@@ -296,6 +323,45 @@ def expected_window(slot):
     return 2 if slot.plan.late or slot.plan.blank else 1
 
 
+def decode_with_wrong_chip(chip_i, chip_q, chip0_word, index):
+    """Deframer state after tracking with code chip index inverted.
+
+    The search keeps the true code. The tracker reads the model's code
+    table at every chip, so the table is swapped while it runs.
+    """
+    found = model.receive_slot(chip_i, chip_q, chip0_word, maximum_symbols=0)
+    if found.accepted is None:
+        return None
+    code = model.CODE_VALUES
+    wrong = code.copy()
+    wrong[index] = -wrong[index]
+    tracker = model.Tracker(chip_i[chip0_word:], chip_q[chip0_word:], found.tracking_start, found.accepted[1].phase)
+    deframer = model.Deframer()
+    model.CODE_VALUES = wrong
+    try:
+        while tracker.symbol_available():
+            state = deframer.push_symbol(*tracker.track_symbol()["bits"])
+            if state in ("timeout", "done"):
+                break
+    finally:
+        model.CODE_VALUES = code
+    return deframer
+
+
+def check_single_chips(label, slot, chip_i, chip_q, failures):
+    # Every code index decides a symbol of the delimiter or the frame
+    symbols = range(FRAME_SYMBOL, FRAME_SYMBOL + 4 * (len(model.SFD_BYTES) + len(slot.frame)))
+    indices = set(single_chip_index(slot.plan, symbol) for symbol in symbols)
+    if len(indices) != model.CODE_LENGTH:
+        failures.append("%s: single chips cover %d code indices" % (label, len(indices)))
+
+    # One inverted code chip in tracking loses the delimiter or a byte
+    for index in range(model.CODE_LENGTH):
+        deframer = decode_with_wrong_chip(chip_i, chip_q, slot.chip0_nominal, index)
+        if deframer is None or (deframer.state == "done" and deframer.frame == slot.frame):
+            failures.append("%s: code chip %d inverted in tracking still gives the frame" % (label, index))
+
+
 def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
     label = "%s slot %d" % (plan.name, slot.index)
     window = expected_window(slot)
@@ -347,6 +413,9 @@ def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
                 failures.append("%s w %d, %d correlators: prompt never crossed a chip boundary" % (label, w, correlators))
         if w == slot.chip0_nominal and correlators == 32:
             summary = result
+
+    if slot.plan.chip_stride is not None:
+        check_single_chips(label, slot, chip_i, chip_q, failures)
     return summary
 
 
@@ -430,6 +499,9 @@ def write_case(plan, slots, converter_words, chip_i, chip_q, failures, report):
                          % (slot.index, slot.frame_index, expected_result(slot), expected_window(slot)))
             if slot.plan.target_phase is not None:
                 lines.append("slot %d expect_phase %d" % (slot.index, slot.plan.target_phase))
+            if slot.plan.chip_stride is not None:
+                lines.append("slot %d single_chip_symbol %d chip_stride %d"
+                             % (slot.index, SINGLE_CHIP_SYMBOL, slot.plan.chip_stride))
             if summaries[slot.index] is not None:
                 pairs = [line.split() for line in model_lines(summaries[slot.index])]
                 lines.append("slot %d %s" % (slot.index, " ".join(" ".join(pair) for pair in pairs)))
