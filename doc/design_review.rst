@@ -711,13 +711,71 @@ or run that covers each.
        chip before. One early sample of the first DLL block shifts. The
        mutant keeps the clock running, so it follows the specification, and
        releases 1.0 to 1.4 all have the fault.
-     - None in release 1.4, whose change is fixed by its plan. The fix is
-       left for a release that changes the RTL. Specification sections 4.9
-       and 11 state the difference.
-     - None, open. No case of the bench has that offset and phase, and none
-       of the 251 tracking starts in the bench's runs falls on that chip.
+     - Fixed in release 1.5. A start also loads the current-word register
+       with the word held at the FIFO's output, the last chip before the
+       start (``eco/eco3_rtl.patch``). The change is made in metal with a
+       spare NOR and inverter on the word registers' clock gate enable
+       (``flow/eco3.tcl``).
+     - Bench run ``tracking_start`` (found chip first after the start at
+       phases 0 and 1, first after a core reset and after slot-length cuts),
+       which fails on release 1.4 at phase 0 (``make eco3-bench-base``). The
+       checker of ``make tracking-check`` compares the early sample with the
+       chip stream at every start and fails on release 1.4 at phases 0 and 1
+       (``make tracking-check-1v4``). Fault ``eco3_start_word_stale`` of
+       ``bbrx-eco3``.
 
-4 Open coverage
+4 Review of the release 1.5 change
+==================================
+
+Once the RTL patch, the layout stage and its first route were done, the
+change was reviewed apart from their writing. Concrete cases were worked
+through the RTL patch, the layout stage and the documents, by reading, with
+a scratch simulation of slot control and tracking on the 1.4 and 1.5 RTL
+(offset 9, found phase 0, a chip every five cycles) and a scratch timing run
+of the ECO's final database at the slow and fast corners without OCV. The
+review did not run the sign-off command, the bench, the mutants or gate
+simulation. It found no fault in the change. The start in the same cycle as
+a ``chip_valid``, a start one cycle after one, the first start after a core
+reset, a restart after a start-of-frame timeout, a cut in the start cycle
+and scan were worked and found sound. The new enable path to the gate had
++4.458 ns of setup at the slow corner and +0.187 ns of hold at the fast one
+in that run. Its two findings changed the documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R54
+     - low
+     - Specification section 4.9 started tracking at the first chip after
+       the accepted result whose ``chip_index`` equals the found offset. The
+       RTL passes over a chip with that index whose ``chip_valid`` falls in
+       the accept cycle or the start cycle. With the result at cycle 825,
+       offset 9 and chip 40 (index 9) at cycle 827, tracking starts at chip
+       71, one symbol later, in every release. The new sentence on the
+       start's load then called chip 40 both the found chip and the chip
+       before it.
+     - Fixed in the documents. Section 4.9 gives the accept and start
+       cycles, the chip passed over and the load at the start cycle, and
+       says that the model does not model the two cycles. No RTL change, as
+       one preamble symbol is lost and the words stay consistent.
+     - None. Wording.
+   * - R55
+     - low
+     - The documents still described the old start: survivor 97's reason in
+       specification section 10, R53 open in section 5 of this document,
+       the README's open item on R53, a release note citing a removed item
+       of specification section 11, and no record of the 1.5 change.
+     - Fixed in the documents for release 1.5. Release 1.4's notes keep
+       what held for it.
+     - None. Wording.
+
+5 Open coverage
 ===============
 
 Every finding but R23, R28, R52 and R53 has a covering test or script. R29

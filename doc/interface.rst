@@ -351,8 +351,8 @@ Offset Name           Access  Reset value   Content
 0x83C  ID             R       0xBB01_0120   Identity, revision and size
 ====== ============== ======= ============= =========================================
 
-The values are those of release 1.4 at 32 correlators. Releases 1.0 to 1.3
-differ only in ID, which reads 0xBB01_0020 (section 5.12).
+The values are those of releases 1.4 and 1.5 at 32 correlators. Releases 1.0
+to 1.3 differ only in ID, which reads 0xBB01_0020 (section 5.12).
 
 The configuration registers (SLOT_DELAY to IRQ_ENABLE), IRQ_STATUS[2], the
 release levels and a pending ABORT are cleared by the fabric reset.
@@ -658,15 +658,18 @@ the table below.
 Bits   Field         Access Value        Description
 ====== ============= ====== ============ ========================================
 7:0    correlators   R      32           ``CORRELATORS``, 24, 32, 40 or 48
-15:8   revision      R      1            1 in release 1.4, 0 in releases 1.0
-                                         to 1.3
+15:8   revision      R      1            1 in releases 1.4 and 1.5, 0 in
+                                         releases 1.0 to 1.3
 31:16  identity      R      0xBB01       Block identity
 ====== ============= ====== ============ ========================================
 
-At 32 correlators ID reads 0xBB01_0120 in release 1.4 and 0xBB01_0020 in
-releases 1.0 to 1.3. The revision tells software whether a frame with a bad
-CRC is committed to a buffer (section 5.9). A revision of 0 means that it
-is, and a revision of 1 that it is not.
+At 32 correlators ID reads 0xBB01_0120 in releases 1.4 and 1.5 and
+0xBB01_0020 in releases 1.0 to 1.3. The revision tells software whether a
+frame with a bad CRC is committed to a buffer (section 5.9). A revision of 0
+means that it is, and a revision of 1 that it is not. Release 1.5 changes
+no register or port behaviour that software depends on, so it keeps
+revision 1. It differs from release 1.4 only in one timing sample at a
+tracking start (receiver specification, section 4.9).
 
 6 Interrupt
 ===========
@@ -727,7 +730,7 @@ number in every release, as a good frame does.
 
    * - Item
      - Releases 1.0 to 1.3 (ID revision 0)
-     - Release 1.4 (ID revision 1)
+     - Releases 1.4 and 1.5 (ID revision 1)
    * - Slot result in STATUS
      - 2, with a slot-end interrupt
      - 2, with a slot-end interrupt

@@ -240,7 +240,7 @@ These items are left open by release 1.4:
   releases 1.1 and 1.3, which were released with them. A stricter reading
   would hold release 1.4, and release 1.3 before it.
 * The RTL can use a stale previous chip word at a tracking start in one
-  corner case (specification, section 11).
+  case (design review R53), which release 1.5 mends.
 * No crosstalk analysis was run, and the static drop during a search was
   not analysed.
 * DRC ran the kit's main rules without the extra rules and without density.
@@ -601,8 +601,9 @@ These items were left open by release 1.1 and stay open in release 1.2:
   found that 97 does change a port's output, in the one tracking-start case
   where the RTL departs from specification section 4.9 (design review R53).
 * Scan capture is neither simulated nor covered by patterns, and the window
-  schedule and the status round trip rest on estimates (specification,
-  section 11).
+  schedule and the status round trip rested on estimates. Release 1.5's
+  documents bound the round trip from the handshake (specification,
+  section 4.13).
 * The status crossing's behaviour after a short core reset is tested in RTL,
   and in the ECO's netlist without the stability checker. The routed
   crossing wires were not simulated with their delays.

@@ -601,12 +601,20 @@ while the window field of PEAK counts on through the slot.
 4.9 Tracking
 ------------
 
-Tracking starts at the first chip after the accepted result whose
-``chip_index`` equals the found offset k. That chip enters the current-word
-register with code index 0, and the next ``chip_valid`` despreads it. A start
-loads the loops afresh, with the NCO phase and frequency at 0, the carrier loop
-data-aided, the DLL sums cleared and the prompt at the found phase p. A new
-start in mid-slot restarts everything.
+Slot control accepts a result in the cycle after the search gives it and
+starts tracking in the cycle after that. Tracking starts at the first chip
+with ``chip_index`` equal to the found offset k whose ``chip_valid`` comes
+after the start cycle. A chip with index k in the accept or the start cycle
+is passed over, and tracking then starts one symbol later. The model starts
+at the first chip with index k after its result chip and does not model
+these two cycles. The found chip enters the current-word register with code
+index 0, and the next ``chip_valid`` despreads it. A start loads the loops
+afresh, with the NCO phase and frequency at 0, the carrier loop data-aided,
+the DLL sums cleared and the prompt at the found phase p. It also loads the
+current-word register with the word at the FIFO's output in the start cycle,
+the last chip delivered, so that the chip before the found chip is in place
+even when the found chip is the first chip after the start. A new start in
+mid-slot restarts everything.
 
 Tracking keeps the current chip word, phases 6 and 7 of the previous word and
 phases 0 and 1 of the next word, which is the FIFO's output held until its
@@ -614,15 +622,6 @@ next pop. On a line of 24 phases, where 0 to 7 are the previous chip, 8 to 15
 the current and 16 to 23 the next, these are indices 6 to 17. The prompt index
 P lies within 8 to 15 and starts at 8 + p. Early is P - 2 and late is P + 2.
 Three 8-to-1 selects are driven directly by the prompt-phase register.
-
-The RTL of releases 1.0 to 1.4 differs from this in one case. A start does
-not reload the current chip word or phases 6 and 7 of the previous word, and
-these registers stop with the tracking clock between slots. The stale value
-is read only for the early sample of the first chip, when the chip with the
-found offset is the first chip after the start and the found phase is 0 or
-1. The RTL then takes phases 6 and 7 of a word from an earlier slot where
-this section gives those of the chip before, which shifts one early sample
-of the first DLL block (section 11).
 
 At each chip the three selected samples are derotated by the NCO phase and
 despread with the code chip. One derotator serves early, prompt and late in
@@ -1735,7 +1734,11 @@ own frame's descriptor, and changes ``scan_in`` in every core cycle to show
 that it is ignored. On release 1.3's function the release 1.4 bench fails 8
 of its 12 entries (``make eco2-bench-base``, run 025). Each fails first at a
 check of ID or of a buffer's full flag, and only ``workload``, ``phases``,
-``mac_backpressure`` and the ``cfo_plus100`` entry pass. The runs are listed
+``mac_backpressure`` and the ``cfo_plus100`` entry pass. Release 1.5's bench
+is release 1.4's with the patch ``eco/eco3_bench.patch`` as well, which adds
+the two runs marked release 1.5 below to the ``phases`` entry, on the cases
+``tracking_start`` and ``single_chip``. On release 1.4's function it fails
+only in ``tracking_start`` (``make eco3-bench-base``). The runs are listed
 in the table below.
 
 .. list-table::
@@ -1843,10 +1846,36 @@ in the table below.
        through 16 lost frames, after which the next frame carries the number
        after the one read last, so no gap shows, and the count has risen by
        16. Needs 32 correlators or more (run in the ``slot_phases`` entry).
+   * - ``tracking_start``
+     - Release 1.5 only. Window 1 finds offset 7, the first chip after the
+       start at 32 correlators, with phase 0 and then 1, each first after a
+       core reset. LOOP_CFG 0x0020_72A1 (one-symbol DLL blocks, dead band
+       shift 7) makes the first DLL decision rest on one symbol. Each slot
+       is repeated at the same crossing timing one chip later, where every
+       beat must come one chip later, and after slot-length cuts in
+       mid-frame that leave a held word other than 0, where every beat must
+       come in the same cycle from the slot start as after the core reset.
+       On release 1.4 the phase-0 repeats move by a chip (run in the
+       ``phases`` entry).
+   * - ``single_chip``
+     - Release 1.5 only. From preamble symbol 36 on, each symbol is sent as
+       one code chip with the others silent, its index stepping so that
+       every index 0 to 30 decides a symbol of the delimiter or the frame.
+       A wrong sign of any chip of the tracking unit's code loses the
+       delimiter or a byte (run in the ``phases`` entry).
 
 Tracking in the model is behavioural, with loop gains of its own, so the
 testbench compares decoded packets and peaks with the model and not the loop
-states.
+states. At the ports, a stale early sample at a tracking start shows only
+through the DLL, and only at found phase 0, where a step earlier crosses a
+chip boundary. ``make tracking-check`` therefore binds a checker into the
+tracking unit, outside the sign-off bench, and runs ``phases``,
+``tracking_start`` and ``tracking`` with it. At the chip step that
+despreads each start's found chip it compares the early sample, the current
+word and the previous phases with the chip stream, watched on the ungated
+core clock. It must see at least one start whose found chip is the first
+after the start at phase 0 or 1, and ``make tracking-check-1v4`` must see it
+fail on release 1.4's RTL.
 
 The clean case used by the last four runs has 20 dB SNR, no carrier offset and
 no clock offset. With rectangular chips and the interpolator of section 4.1
@@ -1906,9 +1935,11 @@ No coverage exclusion is used. Releases 1.0, 1.1 and 1.3 leave survivors 2,
 draw. Release 1.4's patch changes source lines, and changed lines are drawn
 again, so its draw differs from release 1.1's. It leaves survivors 2, 13 and
 21 and 96, 97 and 112 (runs 025 and 026), and number 14 of its draw is
-another mutant, which is caught. Five of the survivors change nothing that
-a port can show. The sixth, 97, changes it only in the one tracking-start
-case where the RTL departs from section 4.9. The reasons are below.
+another mutant, which is caught. Release 1.5's patch changes the tracking
+unit, and number 14 of its first draw inverted chip 28 of the tracking
+code, which no run saw until ``single_chip`` was added. With it the draw
+leaves the same six survivors as release 1.4's (run 029). None of them
+changes anything that a port can show. The reasons are below.
 
 * Survivor 2, ``!stop`` held at 1 in the capture's ready logic, takes the
   chip that opens a window in the cycle of a stop and writes it to address
@@ -1938,13 +1969,13 @@ case where the RTL departs from section 4.9. The reasons are below.
   clears ``symbol_started``, so no symbol end, the only reader of
   ``column_pass``, falls in that cycle.
 * Survivor 97, the tracking gate enable held at 1, keeps the tracking clock
-  running between slots. A tracking start reloads every tracking register
-  except the current chip word and phases 6 and 7 of the previous word,
-  which with the mutant keep following the chip stream. That is what
-  section 4.9 specifies, and the RTL departs from it in this point (section
-  11). A check that fails the mutant would have to expect the RTL's stale
-  sample, against this specification and the model, so no run is added for
-  it.
+  running between slots. The tracking unit then stays idle, and its current
+  word keeps following the chip stream. A start loads every register that
+  the found chip reads, the current word with the FIFO's held word among
+  them (section 4.9), so the slot goes as with the gate closed, and only the
+  clock power differs. In releases 1.0 to 1.4 the start did not load the
+  current word, and the mutant changed the early sample of a found chip
+  that was the first after the start.
 * Survivor 112, ``shift_done`` held at 0 in the select of the phase loop's
   ``shift_value``, keeps the shifter shifting in idle cycles in which the
   design holds it. The count and the rounding bit do not change. Every step
@@ -1975,19 +2006,6 @@ The items below are still open.
   ``scan_capture``. There are no test patterns, and no capture between two
   shifts, with ``scan_en`` falling and rising again, is simulated. The shift
   through every chain is simulated on its own.
-
-* The RTL of releases 1.0 to 1.4 departs from section 4.9 at a tracking
-  start. A start does not reload the current chip word or phases 6 and 7 of
-  the previous word, which stop with the tracking clock between slots. When
-  the chip with the found offset is the first chip after the start and the
-  found phase is 0 or 1, the early sample of that chip takes phases 6 and 7
-  of a word from an earlier slot in place of the chip before it. This shifts
-  one early sample of the first DLL block. No case of the bench has that
-  offset and phase, and none of the 251 tracking starts in the bench's runs
-  falls on that chip. Release 1.4 changes only what its metal-only plan
-  fixes, so it keeps this RTL, and the fix is left for a release that
-  changes the RTL. Mutant 97 of the control draw survives because of it
-  (section 10, design review R53).
 
 * The window schedule of section 4.8 rests on the model's estimates of the
   lane latency and of the time to chip 0. The ``workload`` run measures 2,013
