@@ -1467,6 +1467,40 @@ Comparison with release 1.3             passed, outline, SRAMs, pins and abstrac
 Timing model check                      passed in all ten runs
 ======================================= =========================================
 
+5.9 Metal-only change of release 1.5
+------------------------------------
+
+Release 1.5 makes the tracking start of section 4.9 on release 1.4's layout
+in metal alone, as release 1.4 did on release 1.3's (section 5.8). Its level
+is ``bbrx-eco3``, with the limits and power goals of release 1.3, and no cell
+is added, removed, resized or moved. The current-word and previous-phases
+registers share one clock gate, whose enable was the chip strobe. The enable
+becomes the strobe OR the tracking start, a spare NOR of the two followed by
+a spare inverter. The ECO stage finds the gate from the registers, checks
+that it clocks these 80 registers and no other and that its enable comes
+from the FIFO's read strobe register, and stops otherwise.
+
+Each input of the NOR takes the nearest net that carries its signal, the
+driving register's or one behind its repair buffers, with room under the
+fanout limit. The start register lies about 400 um from the nearest spare
+cells, and a wire from it onto the NOR's input broke the antenna ratio in
+the first route (run 030). The cells used are given in the table below with
+their distance to the gate's enable pin and to the nets taken, from the
+stage's report.
+
+=============== =================== ================== ============================== =========== ===========
+Gate            Spare cell          Cell               Function                       Gate pin    Inputs
+=============== =================== ================== ============================== =========== ===========
+``start_nor``   ``spare_4_2_nor2``  ``sg13g2_nor2_1``  NOR of chip strobe and start   316.6 um    56.5, 104.3
+                                                                                                  um
+``word_enable`` ``spare_4_2_inv1``  ``sg13g2_inv_2``   Gate enable, strobe OR start   322.4 um    55.1, 110.0
+                                                                                                  um
+=============== =================== ================== ============================== =========== ===========
+
+Of the 360 spare gates and flip-flops 353 remain, all 30 flip-flops among
+them. No flip-flop joins or leaves a scan chain, and the moved enable pin
+leads to no scan input.
+
 6 Memories
 ==========
 
