@@ -11,7 +11,8 @@ edge, with scan ports on its south edge. Its core clock runs at 133 MHz.
 These notes describe release 1.2. Section 12 gives what release 1.3, a new
 layout of the same function, changes for the chip, and section 13 what
 release 1.4, a change of release 1.3 in metal alone, changes for software
-and the chip. Release 1.2's layout is that of release 1.1, a functional
+and the chip. Section 14 gives the same for release 1.5, a change of release
+1.4 in metal alone. Release 1.2's layout is that of release 1.1, a functional
 ECO of release 1.0 that changes the status crossing's recovery from a core
 reset (section 5), and it replaces 1.1's timing models by early
 and late models with the block's OCV (section 11.1). Every release is
@@ -950,3 +951,89 @@ Every timing figure moved by under 3 ps and the power by under 0.001 mW.
 The mean arrivals moved by 0.3 ps at most, so the chip balances the block's
 clocks as for release 1.3 (section 12.2). The AHB output setup slack is
 taken at ``ahb_hrdata[5]`` in both releases.
+
+14 Release 1.5
+==============
+
+Release 1.5 changes one point of release 1.4's function in metal alone
+(bbrx receiver specification, sections 4.9 and 5.9). A tracking start now
+loads the tracking unit's current chip word, so that a found chip that is
+the first chip after the start takes its early sample from the chip before
+it, and not from a word of an earlier slot. Its level is ``bbrx-eco3``. Its
+views come from its own final database (``make eco3-views``, into
+``build/eco3/views``), and its abstract and twelve timing models are
+committed under ``views/release_1v5/``. The figures below are those of run
+030 and the clean-clone rebuild of run 031, which gave the same database
+byte for byte (run record 031). Every other section holds for 1.5 as for
+1.4.
+
+14.1 What software and the chip see
+-----------------------------------
+
+No register, field, reset value or port behaviour that software depends on
+changes, and ID still reads 0xBB01_0120. A packet is decoded as before. The
+difference is one early sample of the first DLL block after a start whose
+found chip is the first after the start, which can change the DLL's first
+decision. Software cannot tell release 1.5 from release 1.4.
+
+The base layers, outline, pins, grid, SRAMs and every cell are release
+1.4's, and the abstract is release 1.4's line for line. Two spare cells of
+cluster 4_2 take the change, ``spare_4_2_nor2`` and ``spare_4_2_inv1``, on
+the enable of the clock gate of the tracking unit's word registers, so 353
+of the 360 spare gates and flip-flops are left. ``make eco3-nets`` counts
+the nets against release 1.4's final layout as given in the table below
+(run 030).
+
+=============================================  =====
+Nets                                           Count
+=============================================  =====
+New nets, the outputs of the spare cells used  2
+Nets with changed connections                  5
+Nets rerouted with unchanged connections       1
+Clock nets rerouted                            0
+Total (sign-off goal at most 15)               8
+=============================================  =====
+
+No flip-flop joins or leaves a scan chain, and the eight chains keep their
+lengths.
+
+14.2 Timing models, timing and power
+------------------------------------
+
+The twelve timing models of release 1.5 were compared with release 1.4's at
+every point of every table (run record 030). No arc of a functional port
+moved by more than 0.01 ps. The setup and hold arcs of ``scan_in[5]`` and
+``scan_in[7]`` moved by up to 4.3 ps at the slow corner. ``make
+eco3-check-model`` passed all ten runs with no check optimistic by more
+than 20 ps, and its self-test failed as it must. The figures of release 1.5
+are given in the table below beside release 1.4's, from sign-off unless the
+row names one of the project's scripts.
+
+================================================  ===========================  ===========================  ==========
+Figure                                            Release 1.4, run 026         Release 1.5, run 030         Limit
+================================================  ===========================  ===========================  ==========
+``core_clk`` setup slack, ``func``, slow          +1.085 ns                    +1.085 ns                    0
+AHB output setup slack, slow                      +2.471 ns                    +2.471 ns                    0
+Recovery slack, slow                              +3.210 ns                    +3.196 ns                    0
+Hold slack, slow, typical, fast                   +0.152, +0.101, +0.050 ns    +0.152, +0.101, +0.050 ns    0
+Mean arrival, slow, ``core_clk``, ``adc_clk``,    1.7845, 1.3174, 1.0602 ns    1.7842, 1.3174, 1.0602 ns
+``fab_clk``
+Latest ``core_clk`` sink, slow                    2.314 ns                     2.314 ns                     2.7 ns
+(``make eco3-targets``)
+Skew over all registers                           1.278 ns                     1.278 ns
+Port registers from their clock's mean, slow      0.336 ns                     0.336 ns                     0.6 ns
+(``fab_clk``)
+Worst clock slew at a register, typical           92.5 ps                      92.5 ps                      150 ps
+Power over the workload                           7.665 mW                     7.672 mW                     10.0 mW
+Of it, clock                                      2.966 mW                     2.971 mW                     5.2 mW
+Idle, standard cells (``make eco3-targets``)      2.122 mW                     2.127 mW
+Search, standard cells (``make eco3-targets``)    22.728 mW                    22.736 mW
+Idle over search                                  9.34%                        9.35%                        15%
+Static drop, VDD                                  0.069%                       0.069%                       2%
+Static drop, VSS                                  0.079%                       0.079%                       2%
+================================================  ===========================  ===========================  ==========
+
+The recovery slack is 14 ps less, at the deframer's byte strobe register,
+and every other timing figure moved by under 1 ps. The mean arrivals moved
+by 0.3 ps at most, so the chip balances the block's clocks as for release
+1.4.

@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 to 019 and 022 to 028 give the sign-off command's figures on extracted
+runs 008 to 019 and 022 to 032 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -324,3 +324,25 @@ starting point of the crossing fix.
      - 36,173
      - 604,466
      - 027_release_1v4.rst
+   * - 029
+     - release 1.5 bench on 1.4's function (fails as it must), tracking checker, bench, mutants and coverage on the patched RTL
+     - 9a78fe2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 029_bench_1v5.rst
+   * - 030
+     - release 1.5 change in metal on 1.4's final database, views, first whole sign-off of ``bbrx-eco3`` (LVS crashed once in magic, record not yet written)
+     - 6da3ed9
+     - +1.085 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 030_eco3.rst
