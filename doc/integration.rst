@@ -1014,7 +1014,7 @@ Figure                                            Release 1.4, run 026         R
 ================================================  ===========================  ===========================  ==========
 ``core_clk`` setup slack, ``func``, slow          +1.085 ns                    +1.085 ns                    0
 AHB output setup slack, slow                      +2.471 ns                    +2.471 ns                    0
-Recovery slack, slow                              +3.210 ns                    +3.196 ns                    0
+Recovery slack, slow                              +3.210 ns                    +3.195 ns                    0
 Hold slack, slow, typical, fast                   +0.152, +0.101, +0.050 ns    +0.152, +0.101, +0.050 ns    0
 Mean arrival, slow, ``core_clk``, ``adc_clk``,    1.7845, 1.3174, 1.0602 ns    1.7842, 1.3174, 1.0602 ns
 ``fab_clk``
@@ -1033,7 +1033,7 @@ Static drop, VDD                                  0.069%                       0
 Static drop, VSS                                  0.079%                       0.079%                       2%
 ================================================  ===========================  ===========================  ==========
 
-The recovery slack is 14 ps less, at the deframer's byte strobe register,
-and every other timing figure moved by under 1 ps. The mean arrivals moved
+The recovery slack is 15 ps less, at the deframer's byte strobe register in
+both releases, and every other timing figure moved by under 1 ps. The mean arrivals moved
 by 0.3 ps at most, so the chip balances the block's clocks as for release
 1.4.

@@ -59,6 +59,26 @@ bbrx-eco2,setup_slack_ns,1.08547
 bbrx-eco2,synth_cells,26875
 bbrx-eco2,timed_endpoints,22714
 bbrx-eco2,wire_length_um,1.61205e+06
+bbrx-eco3,bench_idle_end_ns,33738
+bbrx-eco3,bench_idle_start_ns,6393
+bbrx-eco3,bench_search_cycles,2013
+bbrx-eco3,bench_search_end_ns,57934
+bbrx-eco3,bench_search_passes,8
+bbrx-eco3,bench_search_start_ns,46060
+bbrx-eco3,cell_area_um2,612364
+bbrx-eco3,core_area_um2,1.7739e+06
+bbrx-eco3,die_area_um2,1.8312e+06
+bbrx-eco3,excepted_endpoints,1170
+bbrx-eco3,exceptions,23
+bbrx-eco3,hold_slack_ns,0.049781
+bbrx-eco3,max_delays_ns,47.518
+bbrx-eco3,period_ns,7.518
+bbrx-eco3,power_mw,7.6724
+bbrx-eco3,search_pass_cycles,251.625
+bbrx-eco3,setup_slack_ns,1.0847
+bbrx-eco3,synth_cells,26719
+bbrx-eco3,timed_endpoints,22714
+bbrx-eco3,wire_length_um,1.61232e+06
 bbrx-lp,bench_idle_end_ns,33738
 bbrx-lp,bench_idle_start_ns,6393
 bbrx-lp,bench_search_cycles,2013
