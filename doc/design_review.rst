@@ -778,14 +778,14 @@ in that run. Its two findings changed the documents only.
 5 Open coverage
 ===============
 
-Every finding but R23, R28, R52 and R53 has a covering test or script. R29
+Every finding but R23, R28, R52, R54 and R55 has a covering test or script. R29
 to R42 are covered by release 1.3's runs, whose record is run record 021. The
 sign-off crossings check (R1) passed on the routed netlist in runs 008 and
 009. The bench runs and mutants that cover R43 to R46, R49 and R51 passed
 in runs 025 and 026 of ``bbrx-eco2``, and the scan shift (R47) and the
 equivalence check (R50) passed in run 026.
 R48's bench run ``overrun_wrap`` came after run 026 and passed in the
-whole sign-offs of runs 027 and 028. R52 was a
-fault of wording alone, and no test covers it. R53 is open, since no case
-of the bench starts tracking on the chip where the RTL departs from the
-specification.
+whole sign-offs of runs 027 and 028. R52, R54 and R55 were faults of
+wording alone, and no test covers them. R53's run ``tracking_start``, the
+tracking checker and the fault ``eco3_start_word_stale`` passed or failed
+as they must in runs 029 to 032 of ``bbrx-eco3``.

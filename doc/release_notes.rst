@@ -6,7 +6,7 @@ bbrx is the DSSS QPSK baseband receiver of the sensor-network radio chip,
 hardened in IHP SG13G2 as one flat block with six SRAM macros and a 133 MHz
 core clock. Each release below is built from this checkout by ``make`` and
 is signed off by the ``signoff`` command with its own configuration.
-Releases 1.0 to 1.4 are signed off and released. Every
+Releases 1.0 to 1.5 are signed off and released. Every
 figure names the run that gave it, and the run records
 are listed in the run table.
 
@@ -20,12 +20,172 @@ Release  Level           Configuration               Runs                       
 1.2      ``bbrx-eco1``   ``signoff/bbrx_eco1.toml``  014 to 019                    SIGNOFF PASS, released
 1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    020 to 024                    SIGNOFF PASS, released
 1.4      ``bbrx-eco2``   ``signoff/bbrx_eco2.toml``  025 to 027, 028 (release)     SIGNOFF PASS, released
+1.5      ``bbrx-eco3``   ``signoff/bbrx_eco3.toml``  029 to 031, 032 (release)     SIGNOFF PASS, released
 =======  ==============  ==========================  ============================  ==================================
 
-1 Release 1.4: metal-only change on release 1.3
-===============================================
+1 Release 1.5: tracking start, in metal on release 1.4
+======================================================
 
 1.1 Purpose
+-----------
+
+In releases 1.0 to 1.4 a tracking start did not load the tracking unit's
+current chip word, whose clock stops between slots. When the chip with the
+found offset was the first chip after the start, at found phase 0 or 1, its
+early sample came from a word of an earlier slot, or 0 after a core reset,
+where the bbrx receiver specification (section 4.9) gives phases 6 and 7 of
+the chip before it. One early sample of the first DLL block was wrong, and
+it could change the DLL's first decision (design review R53). Release 1.5
+loads the word held at the FIFO's output at every start. The change is made
+in metal alone on release 1.4's layout, and releases 1.0 to 1.4 stay
+buildable and signed off as they are.
+
+1.2 Level, configuration and limits
+-----------------------------------
+
+The level is ``bbrx-eco3`` and its configuration ``signoff/bbrx_eco3.toml``,
+with release 1.3's locked limits, ``signoff/bbrx-lp.limits.toml``. Its
+``[frozen]`` table holds release 1.4's final database as release 1.4's held
+1.3's. The goals that state the size of the change are given in the table
+below.
+
+========================================================================  ==========
+Goal                                                                      Limit
+========================================================================  ==========
+``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``    0 each
+``nets_rerouted``                                                         at most 15
+========================================================================  ==========
+
+The configuration plants release 1.4's tracking start back into a copy of
+the patched RTL, besides the two faults of release 1.4, and the bench must
+fail on each.
+
+1.3 What stays
+--------------
+
+Every cell of release 1.4, its places, the outline, pins, grid and SRAMs
+stay, and the abstract is release 1.4's line for line. ID still reads
+0xBB01_0120, since nothing that software depends on changed (bbrx interface
+reference, section 5.12). The RTL, bench, flow stages and configurations of
+releases 1.0 to 1.4 are not edited, and the 1.4 stage's procedures moved
+into ``flow/spare_eco.tcl`` without changing its database.
+
+1.4 What changed
+----------------
+
+* ``eco/eco3_rtl.patch`` loads the current-word and previous-phases
+  registers at a tracking start as well as at each ``chip_valid``. ``make
+  eco3-src`` applies it after the patches of releases 1.1 and 1.4.
+* ``eco/eco3_bench.patch`` adds the runs ``tracking_start`` and
+  ``single_chip`` on the new cases of the same names, and a checker that
+  ``make tracking-check`` binds into the tracking unit outside the sign-off
+  bench (specification, section 10).
+* ``flow/eco3.tcl`` puts a spare NOR and a spare inverter on the enable of
+  the word registers' clock gate, each input taken from the nearest net
+  that carries its signal (specification, section 5.9).
+
+1.5 Runs and commits
+--------------------
+
+The commits of release 1.5 are given in the table below.
+
+========  ==================================================================
+Commit    Content
+========  ==================================================================
+95dc67e   RTL patch, bench patch with ``tracking_start`` and the checker
+24cb194   Source copies, synthesis and ``signoff/bbrx_eco3.toml``
+6c93902   ECO stage ``flow/eco3.tcl`` and the digest of release 1.4
+e9d9d06   ``flow/spare_eco.tcl`` shared by the 1.4 and 1.5 stages
+6da3ed9   Views under ``views/release_1v5/``
+9a78fe2   Bench run ``single_chip``
+========  ==================================================================
+
+The runs of release 1.5 are given in the table below.
+
+======  ==============================================  ==============================================
+Run     What ran                                        Result
+======  ==============================================  ==============================================
+029     The 1.5 bench on release 1.4's function,        Fails as it must, in ``tracking_start``; the
+        the bound checker, mutants and coverage         checker fails on 1.4 at 9 of 10 starts;
+                                                        mutants 26 of 30, then 27 of 30 with
+                                                        ``single_chip``
+030     The ECO stage, the views and a first whole      31 checks passed; LVS crashed in magic once
+        ``signoff run`` of ``bbrx-eco3``, and the       under load, record not yet written; every
+        project's scripts, on the working build         script passed
+031     ``make -j 2 signoff``, clean clone of 6da3ed9,  SIGNOFF PASS at all five levels, every
+        all five levels                                 script passes, every database equal to the
+                                                        released ones and 1.5's to run 030's
+032     ``--release`` on ``bbrx-eco3``, on run 031's    SIGNOFF PASS, 33 checks passed, nothing
+        build at commit 684df80                         pending, mutants 27 of 30 and 17 of 20
+======  ==============================================  ==============================================
+
+1.6 Results
+-----------
+
+The main figures are given in the table below beside release 1.4's. The
+mutant and coverage figures of release 1.5 are run 032's, over all twelve
+run entries of the final bench, and the others run 031's.
+
+=============================================  ====================  ====================
+Figure                                         Release 1.4, run 027  Release 1.5
+=============================================  ====================  ====================
+Mutants over all modules (bar 26 of 30)        27 of 30              27 of 30
+Mutants in control logic (bar 14 of 20)        17 of 20              17 of 20
+Lines covered (bar 90%)                        99.5%                 99.6%
+Branches covered (bar 90%)                     98.8%                 98.9%
+Cells added, removed, resized, moved           0, 0, 0, 0            0, 0, 0, 0
+Nets rerouted (goal at most 30, then 15)       23                    8
+Spare cells used                               5 of 480              7 of 480
+``core_clk`` setup slack, slow corner          +1.085 ns             +1.085 ns
+Hold slack, fast corner                        +0.050 ns             +0.050 ns
+Clock network power (goal 5.2 mW)              2.966 mW              2.971 mW
+Power of the block (goal 10.0 mW)              7.665 mW              7.672 mW
+Idle over search power (limit 15%)             9.34%                 9.35%
+Length of the measured run (goal 584,000 ns)   584,754 ns            584,754 ns
+=============================================  ====================  ====================
+
+The new NOR and inverter switch with the chip strobe, and the block's
+power over the workload rises by 0.007 mW. The integration notes, section
+14.2, compare timing and power in full.
+
+1.7 Sign-off result
+-------------------
+
+Run 030, the first whole sign-off on the working build, passed 31 checks
+and stopped on a crash of magic in the LVS extraction, with the machine
+loaded, and on the record, which no run had written yet. Run 031 rebuilt all
+five levels from a clean clone of commit 6da3ed9 with ``make -j 2 signoff``
+and gave SIGNOFF PASS for ``bbrx``, ``bbrx-eco1``, ``bbrx-lp``,
+``bbrx-eco2`` and ``bbrx-eco3``, every script of the project passing, LVS
+among the checks. Its release 1.5 database equals run 030's byte for byte,
+and its views equal the committed ones. Run 032 then ran ``--release`` on
+``bbrx-eco3`` at commit 684df80, whose bench holds ``single_chip``, and gave
+SIGNOFF PASS with 33 checks passed and nothing pending. Release 1.5 is
+signed off and released (run record 031).
+
+1.8 Left open and unchecked
+---------------------------
+
+These items are left open by release 1.5:
+
+* Six mutants survive, 2, 13 and 21 of the draw over all modules and 96, 97
+  and 112 of the control draw, the set of release 1.4. None changes
+  anything that a port can show (specification, section 10).
+* At the ports the stale sample showed only through the DLL at found phase
+  0, and only the bound checker sees phase 1. The run ``tracking_start``
+  rests on 32 correlators and on the present result timing to make the found
+  chip the first after the start.
+* ID does not tell release 1.5 from release 1.4.
+* No crosstalk analysis was run, and the static drop during a search was
+  not analysed. DRC ran the kit's main rules without the extra rules and
+  without density.
+* Magic crashed once in run 030 while it read the GDS for LVS, with the
+  machine loaded, and passed when run again.
+
+2 Release 1.4: metal-only change on release 1.3
+===============================================
+
+2.1 Purpose
 -----------
 
 In releases 1.0 to 1.3 a frame with a bad CRC is committed to a packet
@@ -39,7 +199,7 @@ interface reference, sections 5.9, 5.12 and 7). The change is made in metal
 alone on release 1.3's layout, so the chip keeps release 1.3's base layers.
 Releases 1.0, 1.1 and 1.3 stay buildable and signed off as they are.
 
-1.2 Level, configuration and limits
+2.2 Level, configuration and limits
 -----------------------------------
 
 The level is ``bbrx-eco2`` and its configuration ``signoff/bbrx_eco2.toml``.
@@ -62,7 +222,7 @@ the bench must fail on each. One restores release 1.3's commit rule, so
 that a bad frame is committed and numbered. The other restores release
 1.0's status crossing, which release 1.1 corrected.
 
-1.3 What stays
+2.3 What stays
 --------------
 
 The outline, every signal and supply pin, the grid, the places of the six
@@ -72,7 +232,7 @@ abstract is release 1.3's, line for line. Modes, clocks, port budgets and
 constraints are unchanged. The RTL, bench, flow stages and configurations
 of releases 1.0, 1.1 and 1.3 are not edited.
 
-1.4 What changed
+2.4 What changed
 ----------------
 
 The function changes as the bbrx receiver specification gives in sections
@@ -98,7 +258,7 @@ section 13.1. The changes are these:
 * The four CRC-good flip-flops stay in place and on their chains, cut off
   from the logic like spare cells. No flip-flop joins or leaves a chain.
 
-1.5 Runs and commits
+2.5 Runs and commits
 --------------------
 
 The commits of release 1.4 are given in the table below.
@@ -133,7 +293,7 @@ Run     What ran                                        Result
         build                                           pending
 ======  ==============================================  ==============================================
 
-1.6 Results
+2.6 Results
 -----------
 
 The main figures of run 026 are given in the table below beside release
@@ -166,7 +326,7 @@ The integration notes, section 13.4, compare the timing and power of the
 two releases in full. Every timing figure moved by under 3 ps and the power
 by under 0.001 mW.
 
-1.7 Sign-off result
+2.7 Sign-off result
 -------------------
 
 Run 026 gave SIGNOFF PASS for ``bbrx-eco2`` with 32 checks passed and two
@@ -185,7 +345,7 @@ coverage gave the figures of runs 025 and 026. Run 028 then ran
 and nothing pending. Release 1.4 is signed off and released (run record
 027).
 
-1.8 Rows measured by the project's scripts
+2.8 Rows measured by the project's scripts
 ------------------------------------------
 
 ``make signoff`` runs the project's own scripts on release 1.4's final
@@ -224,7 +384,7 @@ Release comparison                          pass: outline, SRAM places and abstr
 Clock power report (``eco2-clock-power``)   3.0872 mW, pass
 ==========================================  ==============================================
 
-1.9 Left open and unchecked
+2.9 Left open and unchecked
 ---------------------------
 
 These items are left open by release 1.4:
@@ -257,10 +417,10 @@ These items are left open by release 1.4:
   The run ``bad_release`` brackets it with releases about 2 ns apart at the
   closest.
 
-2 Release 1.3: low-power layout
+3 Release 1.3: low-power layout
 ===============================
 
-2.1 Purpose
+3.1 Purpose
 -----------
 
 Release 1.3 is a new layout of release 1.1's function, built to recover
@@ -270,7 +430,7 @@ clock tree and the placement that feeds it are built afresh. Releases 1.0
 and 1.1 stay buildable and signed off as they are. Release 1.3 was released
 by run 024.
 
-2.2 Level, configuration and limits
+3.2 Level, configuration and limits
 -----------------------------------
 
 The level is ``bbrx-lp``, its configuration ``signoff/bbrx_lp.toml`` and its
@@ -294,7 +454,7 @@ core clock insertion delay of at most 2.7 ns, the idle limit of 15% of
 search power, the hold-buffer cap, the approved cell list and the rules for
 cells on clock nets.
 
-2.3 What stays
+3.3 What stays
 --------------
 
 Release 1.3 is built from release 1.1's sources exactly. The RTL is the
@@ -305,7 +465,7 @@ pin, the supply pins and grid, and the places and orientations of the six
 SRAMs are those of release 1.1, so the chip's floorplan and abstract do not
 change. Modes, clocks, port budgets and constraints are unchanged.
 
-2.4 What changed
+3.4 What changed
 ----------------
 
 Only placement and the clock tree change (bbrx receiver specification,
@@ -319,7 +479,7 @@ post-route repair fixes slew and fanout before hold. Run record 020 gives
 the analysis of release 1.1 that chose these changes, and run record 021 the
 trials, the faults found and the comparison with release 1.1.
 
-2.5 Runs and commits
+3.5 Runs and commits
 --------------------
 
 The runs of release 1.3 are listed in the table below.
@@ -338,7 +498,7 @@ Run     Commit    What ran                                    Result
 024     b6fcb69   ``--release`` on the build of run 023       SIGNOFF PASS, 33 checks, nothing open
 ======  ========  ==========================================  ==========================================
 
-2.6 Results
+3.6 Results
 -----------
 
 The goals and the main figures of run 022 are given in the table below
@@ -358,7 +518,7 @@ Hold buffers                                   2.03%                 3.22%
 Clock buffers and inverters                    1,681                 1,233
 =============================================  ====================  ====================
 
-2.7 Sign-off result
+3.7 Sign-off result
 -------------------
 
 Run 023 rebuilt releases 1.0, 1.1 and 1.3 from a clean clone of b6fcb69
@@ -367,7 +527,7 @@ release 1.3's databases, views and pictures the same as run 022's. Run 024
 gave SIGNOFF PASS with ``--release`` on ``bbrx-lp``, so release 1.3 is
 released. Run record 023 has the lines.
 
-2.8 Left open and unchecked
+3.8 Left open and unchecked
 ---------------------------
 
 The skew over all registers is 1.280 ns against 0.577 ns in release 1.1,
@@ -378,10 +538,10 @@ analysed, and DRC ran without the kit's extra rules and without density.
 The RTL waste that run record 020 lists is left for a later release. Run
 record 021, section 7, lists the rest.
 
-3 Release 1.2: timing models
+4 Release 1.2: timing models
 ============================
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.2 hands over the layout of release 1.1 unchanged, with new timing
@@ -415,7 +575,7 @@ The changes are these:
   ``mac_tready`` setup at the slow corner, and by 1.911 ns and 0.091 ns at
   the fast corner (runs 014 and 018).
 
-3.2 Runs and commits
+4.2 Runs and commits
 --------------------
 
 Release 1.2 was signed off three times, each time by a clean-clone ``make
@@ -461,7 +621,7 @@ first built and passed after the clone was moved (record 018). The commits
 after 5971b95, up to the limits of release 1.3, change only the README, the
 integration notes and the run records.
 
-3.3 Sign-off result
+4.3 Sign-off result
 -------------------
 
 Runs 015, 017 and 019 gave SIGNOFF PASS with 33 checks and nothing open, so
@@ -469,12 +629,12 @@ release 1.2 is released from commits a4d339f, a7e991b and 5971b95, whose
 files are the same. ``signoff/pending`` holds no row. The model check
 agrees with flat timing within 11 ps either way in all ten of its runs, in
 each of runs 014, 016 and 018. The block's figures are those of release 1.1
-(section 4.3). At this release the specification, the interface reference,
+(section 5.3). At this release the specification, the interface reference,
 the design review (R1 to R28), the reference model and bench cases, the
 constraints, the approved cell list and its audit, and the integration notes
 are closed.
 
-3.4 Left open and unchecked
+4.4 Left open and unchecked
 ---------------------------
 
 The timing models leave out crosstalk, the SRAM models' own accuracy, the
@@ -482,12 +642,12 @@ scan capture mode, input slews other than ``sg13g2_buf_4``'s and derates
 other than 5% (integration notes, section 11.3). They were compared with
 flat timing at the two pin conditions of the model check only. The
 asynchronous resets' assertion through their synchronizers ends at no timing
-check. Every item that release 1.1 left open (section 4.5) stays open.
+check. Every item that release 1.1 left open (section 5.5) stays open.
 
-4 Release 1.1: status crossing ECO
+5 Release 1.1: status crossing ECO
 ==================================
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.1 is a functional ECO of release 1.0 on its signed-off layout. The
@@ -540,7 +700,7 @@ Two items of release 1.0 were closed:
   ``fab_clk`` cycle) is caught by the new main-bench run
   ``command_snapshot``.
 
-4.2 Runs and commits
+5.2 Runs and commits
 --------------------
 
 The runs of release 1.1 are given in the table below.
@@ -553,7 +713,7 @@ Run    Commit    Run                                                  Result
 013    71f59a9   ``--release`` on the build of run 012                SIGNOFF PASS, 33 checks, nothing open
 =====  ========  ===================================================  =====================================
 
-4.3 Sign-off result
+5.3 Sign-off result
 -------------------
 
 Release 1.1 passed sign-off in run 012 and was released in run 013. Runs
@@ -581,7 +741,7 @@ its ``frozen`` and ``goals`` checks. The ECO's worst recovery path of the
 core reset fell from +2.682 to +1.345 ns, through the reset branches that
 took the new flip-flops.
 
-4.4 Rows measured by the project's scripts
+5.4 Rows measured by the project's scripts
 ------------------------------------------
 
 The project's own target scripts run on the ECO's database as ``make
@@ -589,7 +749,7 @@ eco1-targets``, ``eco1-port-slack``, ``eco1-scan-shift``, ``eco1-audit`` and
 ``eco1-picture``. They give the idle power, insertion delay, hold buffer,
 clock gating, port and scan rows of the README's targets table.
 
-4.5 Left open and unchecked
+5.5 Left open and unchecked
 ---------------------------
 
 These items were left open by release 1.1 and stay open in release 1.2:
@@ -623,21 +783,21 @@ These items were left open by release 1.1 and stay open in release 1.2:
 * The clock network takes 6.97 of the workload's 11.62 mW. Release 1.3
   addresses it.
 
-5 Release 1.0: first sign-off
+6 Release 1.0: first sign-off
 =============================
 
-5.1 What it is
+6.1 What it is
 --------------
 
 Release 1.0 is the block as planned, at 32 correlators (``CORRELATORS`` =
 32), with its RTL frozen at bbdeee7. Its level is ``bbrx`` and its
 configuration ``signoff/bbrx.toml``. The bench has 12 run entries with 19
-runs on 1.0, and coverage and mutants pass with the figures of section 4.3.
+runs on 1.0, and coverage and mutants pass with the figures of section 5.3.
 The constraints for ``func`` and ``shift``, the approved cell list with its
 audit, the floorplan, grid, placement, scan chains, clock tree, routing,
 post-route ECO stage, fill and GDS are those that releases 1.1 and 1.2 keep.
 
-5.2 Runs and commits
+6.2 Runs and commits
 --------------------
 
 The runs of release 1.0 are given in the table below. Its figures are those
@@ -651,7 +811,7 @@ Run    Commit    Run                                           Result
 011    b0010f5   ``--release``                                 SIGNOFF PASS, 31 checks, nothing open
 =====  ========  ============================================  =========================================
 
-5.3 Sign-off result
+6.3 Sign-off result
 -------------------
 
 Release 1.0 is released from commit b0010f5 (run 011). It stays buildable.
@@ -660,15 +820,15 @@ Release 1.0 is released from commit b0010f5 (run 011). It stays buildable.
 and 018. On 1.0's database in run 018 the target scripts gave run 010's
 figures (insertion delay 2.241 ns, hold buffers 2.03%, idle power 12.20%).
 
-5.4 Left open
+6.4 Left open
 -------------
 
 Release 1.1 closed two items that release 1.0 left open, the short core
 resets of specification section 11 and mutant 92 of the control draw
-(section 4.1). The items that remain open are listed for release 1.1 in
-section 4.5.
+(section 5.1). The items that remain open are listed for release 1.1 in
+section 5.5.
 
-6 Rebuild and test times
+7 Rebuild and test times
 ========================
 
 ``make signoff`` rebuilds every stage of release 1.0 from the checkout, the

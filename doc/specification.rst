@@ -2026,9 +2026,13 @@ its four slot-length stops landing on the arctangent's last iteration. A
 change of the tracking or deframer pipeline by more than a cycle or two moves
 that point out of the four, and the run would still pass on the design.
 
-Among the branches not reached, 9 in release 1.1 and 8 in release 1.4, is
-the DLL's step earlier across a chip boundary, which moves the code index forward. No case has the negative clock
-offset over a long frame that would drive it, so that path is not simulated.
+The branches not reached are 9 in release 1.1, 8 in release 1.4 and 7 of
+661 in release 1.5 (run 032). Up to release 1.4 they included the DLL's step
+earlier across a chip boundary, which moves the code index forward, since no
+case has the negative clock offset over a long frame that would drive it.
+The run ``tracking_start`` reaches that step with its narrow dead band. The
+same step in the cycle of a chip step, which adds two to the code index, is
+still not reached.
 
 11 Items to be confirmed
 ========================

@@ -346,3 +346,25 @@ starting point of the crossing fix.
      - 36,173
      - 604,466
      - 030_eco3.rst
+   * - 031
+     - 1.0, 1.1, 1.3 and 1.4 rebuilt and release 1.5 built from a clean clone, whole sign-off of all five levels, SIGNOFF PASS
+     - 6da3ed9
+     - +1.085 ns (1.5)
+     - 0
+     - +0.050 ns (1.5)
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 031_release_1v5.rst
+   * - 032
+     - release 1.5 (``--release`` on ``bbrx_eco3.toml``), SIGNOFF PASS
+     - 684df80
+     - +1.085 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 36,173
+     - 604,466
+     - 031_release_1v5.rst
