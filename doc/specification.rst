@@ -205,7 +205,9 @@ ASCII string "123456789" is 0x29B1. The frame with LEN 0x02 and payload 0x01,
 ------------------------
 
 A packet must be received at 5 dB SNR, with a carrier offset of up to 100 kHz
-either way and a sample clock 50 ppm off. SNR is the signal power over the
+either way and a sample clock 50 ppm off. A frame whose preamble starts with
+the slot is received at these conditions. Section 4.8 gives the frames lost
+when tracking starts later in the preamble. SNR is the signal power over the
 noise power per complex sample at 100 Msps, with rectangular chips. The
 converter amplitude is about 40 codes per component, so the signal power is
 3,200 codes squared per complex sample. At 5 dB the noise on each component
@@ -586,10 +588,14 @@ in the package (24: 1, 32: 2, 40: 2, 48: 3). A programmed count of 0 searches
 one window. The cap drops every window whose result would leave less than one
 symbol of a preamble that starts with the slot. At 48 correlators window 3
 lands in symbol 35 and counts only with a latest symbol of 35 or more.
-Tracking needs at least five preamble symbols after its start to find the
-delimiter at the conditions of section 2.4, and four on a clean signal. A
-latest symbol above 34 therefore serves no preamble that starts with the
-slot, and window 3 at 48 correlators, in symbol 35, leaves about four.
+At the conditions of section 2.4 tracking misses the delimiter in about half
+of its starts with four preamble symbols after the start, 3 in 100 with five,
+1 in 100 with six and about 1 in 1,000 with seven to eleven, and in none of
+800 starts at each count from twelve to nineteen. On a clean signal four
+symbols suffice. A result of window 2 at 32 correlators, which leaves about
+7.4 symbols, lost 3 of 1,200 frames at those conditions. A latest symbol
+above 34 therefore serves no preamble that starts with the slot, and window 3
+at 48 correlators, in symbol 35, leaves about four.
 
 A result that is not found, or comes too late, passes on to the next window.
 The programmed count limits the results a slot takes, and the slot ends with
