@@ -206,14 +206,14 @@ ASCII string "123456789" is 0x29B1. The frame with LEN 0x02 and payload 0x01,
 
 A packet must be received at 5 dB SNR, with a carrier offset of up to 100 kHz
 either way and a sample clock 50 ppm off. A frame whose preamble starts with
-the slot is received at these conditions. Section 4.8 gives the frames lost
-when tracking starts later in the preamble. SNR is the signal power over the
-noise power per complex sample at 100 Msps, with rectangular chips. The
-converter amplitude is about 40 codes per component, so the signal power is
-3,200 codes squared per complex sample. At 5 dB the noise on each component
-has a standard deviation of 22.5 codes. A clean signal is received from 20
-codes per component to full scale. The 5 dB condition holds at about 40
-codes.
+the slot is received at these conditions, apart from about 1 in 20,000. Section
+4.8 gives the frames lost when tracking starts later in the preamble. SNR is
+the signal power over the noise power per complex sample at 100 Msps, with
+rectangular chips. The converter amplitude is about 40 codes per component, so
+the signal power is 3,200 codes squared per complex sample. At 5 dB the noise
+on each component has a standard deviation of 22.5 codes. A clean signal is
+received from 20 codes per component to full scale. The 5 dB condition holds at
+about 40 codes.
 
 At 100 kHz the carrier turns by 44.6 degrees a symbol. At 50 ppm the timing
 drifts by one phase (an eighth of a chip) every 2,500 chips, about 81 symbols,
@@ -588,14 +588,16 @@ in the package (24: 1, 32: 2, 40: 2, 48: 3). A programmed count of 0 searches
 one window. The cap drops every window whose result would leave less than one
 symbol of a preamble that starts with the slot. At 48 correlators window 3
 lands in symbol 35 and counts only with a latest symbol of 35 or more.
-At the conditions of section 2.4 tracking misses the delimiter in about half
-of its starts with four preamble symbols after the start, 3 in 100 with five,
-1 in 100 with six and about 1 in 1,000 with seven to eleven, and in none of
-800 starts at each count from twelve to nineteen. On a clean signal four
-symbols suffice. A result of window 2 at 32 correlators, which leaves about
-7.4 symbols, lost 3 of 1,200 frames at those conditions. A latest symbol
-above 34 therefore serves no preamble that starts with the slot, and window 3
-at 48 correlators, in symbol 35, leaves about four.
+Tracking misses the delimiter whenever fewer than five preamble symbols follow
+its start, because at the reset LOOP_CFG the loop locks after the fifth symbol
+at the earliest (section 4.9). At the conditions of section 2.4 it misses about
+half of its starts with five, about 4 in 1,000 with six, about 1 in 1,000 with
+seven and about 1 in 20,000 with eight to nineteen. On a clean signal five
+symbols suffice without carrier or clock offset, and six at 100 kHz and 50 ppm.
+A result of window 2 at 32 correlators, which leaves about 7.4 symbols, lost 3
+of 1,200 frames at those conditions. A latest symbol above 34 therefore serves
+no preamble that starts with the slot, and window 3 at 48 correlators, in
+symbol 35, leaves about four.
 
 A result that is not found, or comes too late, passes on to the next window.
 The programmed count limits the results a slot takes, and the slot ends with
@@ -659,7 +661,10 @@ correction measured on symbol k reaches the NCO at the end of symbol k + 1.
   2^-aid_shift. This pulls in 100 kHz, about 45 degrees a symbol, in one
   update.
 * The loop locks after lock_symbols consecutive symbols with an error below
-  22.5 degrees, or at the start-of-frame, whichever comes first.
+  22.5 degrees, or at the start-of-frame, whichever comes first. Symbols count
+  from the fourth after the start, the first that is measured after the first
+  frequency aid has reached the NCO, so at the reset value the loop locks
+  after the fifth symbol at the earliest.
 * After lock the error is decision-directed, taken modulo 90 degrees within
   plus and minus 45. The phase is corrected by the error shifted right by
   phase_shift and the frequency word by the error shifted right by
