@@ -50,6 +50,10 @@ SILENT_SNR_DB = 100.0
 SINGLE_CHIP_SYMBOL = 4 * model.PREAMBLE_BYTES - 4
 FRAME_SYMBOL       = 4 * model.PREAMBLE_BYTES
 
+# Transmitter chip clock 50 ppm slow. A burst edge 0.03 chips ahead of a
+# converter sample passes that sample after 600 chips.
+SLOW_CLOCK_PPM     = 50.0
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 GENERATOR = "model/make_cases.py"
@@ -71,9 +75,10 @@ class SlotPlan:
     def __init__(self, payload_length=None, lead=LEAD, fraction=0.5, slot_delay=SLOT_DELAY,
                  carrier_phase=0.0, late=False, corrupt=False, target_phase=None, blank=False,
                  gap_words=SLOT_GAP_WORDS, sent_bytes=None, sizes=None, target_offset=None,
-                 chip_stride=None):
+                 chip_stride=None, edge_passes=False):
         self.payload_length = payload_length
         self.chip_stride = chip_stride
+        self.edge_passes = edge_passes
         self.sizes = sizes
         self.sent_bytes = sent_bytes
         self.lead = lead
@@ -143,6 +148,17 @@ def single_chip_slot(payload_length, fraction, carrier_phase, stride):
     return SlotPlan(payload_length, fraction=fraction, carrier_phase=carrier_phase, chip_stride=stride)
 
 
+def slow_clock_slot(payload_length, lead, chip_fraction, carrier_phase, slot_delay):
+    # The burst starts chip_fraction into a chip, just ahead of a converter
+    # sample. Window 1 peaks on that sample's even phase, which by the
+    # tracking start lies in the chip before.
+    fraction = model.SAMPLES_PER_CHIP * chip_fraction
+    sample = int(math.ceil(fraction))
+    return SlotPlan(payload_length, lead=lead, fraction=fraction, carrier_phase=carrier_phase,
+                    slot_delay=slot_delay, target_phase=(2 * sample) % model.PHASES,
+                    target_offset=lead + sample // model.SAMPLES_PER_CHIP, edge_passes=True)
+
+
 CASE_PLANS = [
     CasePlan("workload", [SlotPlan(20, slot_delay=4096, carrier_phase=0.5),
                           SlotPlan(20, fraction=1.5, carrier_phase=2.0),
@@ -188,6 +204,22 @@ CASE_PLANS = [
     CasePlan("single_chip", [single_chip_slot(4, 0.5, 0.6, 1),
                              single_chip_slot(4, 3.5, 3.9, 12)],
              snr_db=SILENT_SNR_DB, seed=1115),
+    # Carrier phases near 170 degrees, where window 1 peaks on the even
+    # phase and the model's own tracker still receives the frame at every
+    # size. At other phases the model loses such slots, so it cannot check
+    # them.
+    CasePlan("slow_clock", [slow_clock_slot(2, 6, 0.22, 2.88, 8),
+                            slow_clock_slot(11, 6, 0.22, 3.01, 150),
+                            slow_clock_slot(5, 10, 0.22, 2.93, 60),
+                            slow_clock_slot(19, 6, 0.47, 2.90, 200),
+                            slow_clock_slot(3, 6, 0.47, 2.97, 33),
+                            slow_clock_slot(7, 13, 0.47, 3.02, 111),
+                            slow_clock_slot(4, 6, 0.72, 2.95, 4),
+                            slow_clock_slot(9, 6, 0.72, 2.87, 87),
+                            slow_clock_slot(2, 8, 0.72, 2.99, 176),
+                            slow_clock_slot(6, 7, 0.97, 2.92, 129),
+                            slow_clock_slot(14, 14, 0.97, 2.98, 45)],
+             ppm=SLOW_CLOCK_PPM, snr_db=SILENT_SNR_DB, seed=1116),
 ]
 
 
@@ -362,6 +394,15 @@ def check_single_chips(label, slot, chip_i, chip_q, failures):
             failures.append("%s: code chip %d inverted in tracking still gives the frame" % (label, index))
 
 
+def edge_passing_chip(plan, slot):
+    """Slot chip in which the first burst edge beyond its next sample falls."""
+    start = slot.burst.start_sample
+    gap = math.ceil(start) - start
+    stretch = 1.0 + plan.ppm * 1.0e-6
+    edge = int(math.floor(gap / (model.SAMPLES_PER_CHIP * plan.ppm * 1.0e-6))) + 1
+    return int((start + model.SAMPLES_PER_CHIP * stretch * edge) // model.SAMPLES_PER_CHIP) - slot.chip0_nominal
+
+
 def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
     label = "%s slot %d" % (plan.name, slot.index)
     window = expected_window(slot)
@@ -416,6 +457,14 @@ def check_slot(plan, slot, converter_words, chip_i, chip_q, rows, failures):
 
     if slot.plan.chip_stride is not None:
         check_single_chips(label, slot, chip_i, chip_q, failures)
+
+    # The sampled edge moves after window 1 and before the tracking start
+    if slot.plan.edge_passes and summary is not None:
+        if plan.ppm <= 0.0:
+            failures.append("%s: no slow clock moves the sampled edge" % label)
+        elif not model.WINDOW_CHIPS <= edge_passing_chip(plan, slot) < summary.tracking_start:
+            failures.append("%s: edges pass their sample at chip %d, not between window 1 and the tracking start at chip %d"
+                            % (label, edge_passing_chip(plan, slot), summary.tracking_start))
     return summary
 
 
