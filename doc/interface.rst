@@ -540,6 +540,7 @@ Bits   Field            Access Reset Description
 14:12  threshold_shift  RW     3     DLL dead band, the prompt strength shifted
                                      right by this
 17:16  block_shift      RW     3     DLL block of 2^block_shift symbols
+                                     after the acquisition
 22:20  lock_symbols     RW     2     Symbols within 22.5 degrees to lock, 1 to
                                      7. With 0 the loop stays data-aided over
                                      the delimiter, which is then missed, so no

@@ -216,9 +216,12 @@ received from 20 codes per component to full scale. The 5 dB condition holds at
 about 40 codes.
 
 At 100 kHz the carrier turns by 44.6 degrees a symbol. At 50 ppm the timing
-drifts by one phase (an eighth of a chip) every 2,500 chips, about 81 symbols,
-so the longest reception drifts by 13.4 phases and the prompt crosses one or
-two chip boundaries.
+drifts by an eighth of a chip every 2,500 chips, about 81 symbols, so the
+longest reception drifts by 1.7 chips and the prompt crosses one or two chip
+boundaries. With four samples a chip the sampled chip edge does not move one
+phase at a time. It moves by one sample, two phases, each time an edge passes
+a sampling instant, and such a step can fall between a window's capture and
+the tracking start.
 
 3 Receiver operation
 ====================
@@ -514,6 +517,10 @@ The peak picker keeps a running maximum as each lane finishes a hypothesis,
 together with its offset and phase, and sums every energy into E_sum.
 
 * The peak is the largest E. Ties go to the lowest k and then the lowest p.
+  On rectangular chips every phase whose samples lie inside the chip gives
+  the same E, so the found phase is the first phase after the chip edge.
+  Tracking moves the prompt towards the middle of the chip in its
+  acquisition (section 4.9).
 * E_sum is the sum of E over the 248 hypotheses with k below 31, in 28 bits.
 * The window is found when 3,968 x peak > THRESHOLD x E_sum. THRESHOLD is the
   8-bit ratio of the peak over the mean energy in sixteenths, and
@@ -618,7 +625,8 @@ at the first chip with index k after its result chip and does not model
 these two cycles. The found chip enters the current-word register with code
 index 0, and the next ``chip_valid`` despreads it. A start loads the loops
 afresh, with the NCO phase and frequency at 0, the carrier loop data-aided,
-the DLL sums cleared and the prompt at the found phase p. It also loads the
+the DLL sums cleared and acquiring, and the prompt at the found phase p. It
+also loads the
 current-word register with the word at the FIFO's output in the start cycle,
 the last chip delivered, so that the chip before the found chip is in place
 even when the found chip is the first chip after the start. A new start in
@@ -665,6 +673,11 @@ correction measured on symbol k reaches the NCO at the end of symbol k + 1.
   from the fourth after the start, the first that is measured after the first
   frequency aid has reached the NCO, so at the reset value the loop locks
   after the fifth symbol at the earliest.
+* A symbol that the DLL marks off the chip (below) corrects neither phase nor
+  frequency and clears the run of symbols towards lock. The next aid is taken
+  between the two symbols after it, so no rotation is measured across it.
+  Off the chip a clean signal gives weak but steady angles, which would
+  otherwise lock the loop up to 180 degrees off.
 * After lock the error is decision-directed, taken modulo 90 degrees within
   plus and minus 45. The phase is corrected by the error shifted right by
   phase_shift and the frequency word by the error shifted right by
@@ -685,6 +698,18 @@ reset value the dead band is 1/8 of the prompt, about half a phase of timing
 error. The decision is made in the cycle after the block's last late
 magnitude. The prompt-phase register is the decision register and drives the
 selects, so the new select acts in the next cycle.
+
+After a start the DLL acquires. It decides at the end of every symbol, as
+with a block of one symbol, until a decision leaves the prompt where it is,
+and then works over blocks of 2^block_shift symbols. A prompt that starts at
+the first phase after a chip edge, or a sample early because the edge has
+stepped since the window's capture (section 2.4), so reaches the middle of
+the chip within a few symbols. While it acquires, the DLL marks a symbol off
+the chip when its difference exceeds four times its strength, either way. On
+the found chip the prompt keeps at least half of the chip's sum, even on the
+phase that straddles the chip edge, so the difference stays within four
+times the strength there. The mark is set five cycles before the carrier
+loop's angle of the same symbol is done.
 
 A step out of 8 to 15 wraps the prompt phase and moves the code index in the
 same cycle. A step later takes the code index back by one and skips the next
