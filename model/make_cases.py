@@ -51,7 +51,8 @@ SINGLE_CHIP_SYMBOL = 4 * model.PREAMBLE_BYTES - 4
 FRAME_SYMBOL       = 4 * model.PREAMBLE_BYTES
 
 # Transmitter chip clock 50 ppm slow. A burst edge 0.03 chips ahead of a
-# converter sample passes that sample after 600 chips.
+# converter sample passes that sample after 600 chips, and one 0.04 chips
+# ahead after 800.
 SLOW_CLOCK_PPM     = 50.0
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -156,7 +157,20 @@ def slow_clock_slot(payload_length, lead, chip_fraction, carrier_phase, slot_del
     sample = int(math.ceil(fraction))
     return SlotPlan(payload_length, lead=lead, fraction=fraction, carrier_phase=carrier_phase,
                     slot_delay=slot_delay, target_phase=(2 * sample) % model.PHASES,
-                    target_offset=lead + sample // model.SAMPLES_PER_CHIP, edge_passes=True)
+                    target_offset=(lead + sample // model.SAMPLES_PER_CHIP) % model.CODE_LENGTH,
+                    edge_passes=True)
+
+
+def slow_clock_late_slot(payload_length, offset, chip_fraction, carrier_phase, slot_delay):
+    # The burst starts 12 symbols before chip 0, as the short slots do, so
+    # tracking starts with about eight preamble symbols left. Window 1 then
+    # spans burst chips 372 to 620, so the edges start 0.04 chips ahead of
+    # their sample and pass it near burst chip 800.
+    slot = slow_clock_slot(payload_length, offset - SHORT_PREAMBLE_SYMBOLS * model.CODE_LENGTH, chip_fraction,
+                           carrier_phase, slot_delay)
+    slot.sizes = SHORT_PREAMBLE_SIZES
+    slot.gap_words = SLOT_GAP_WORDS + SHORT_PREAMBLE_SYMBOLS * model.CODE_LENGTH
+    return slot
 
 
 CASE_PLANS = [
@@ -207,7 +221,8 @@ CASE_PLANS = [
     # Carrier phases near 170 degrees, where window 1 peaks on the even
     # phase and the model's own tracker still receives the frame at every
     # size. At other phases the model loses such slots, so it cannot check
-    # them.
+    # them. The late slots, checked at 32 to 48 correlators, are also
+    # received from 187 to 196 degrees.
     CasePlan("slow_clock", [slow_clock_slot(2, 6, 0.22, 2.88, 8),
                             slow_clock_slot(11, 6, 0.22, 3.01, 150),
                             slow_clock_slot(5, 10, 0.22, 2.93, 60),
@@ -218,7 +233,12 @@ CASE_PLANS = [
                             slow_clock_slot(9, 6, 0.72, 2.87, 87),
                             slow_clock_slot(2, 8, 0.72, 2.99, 176),
                             slow_clock_slot(6, 7, 0.97, 2.92, 129),
-                            slow_clock_slot(14, 14, 0.97, 2.98, 45)],
+                            slow_clock_slot(14, 14, 0.97, 2.98, 45),
+                            slow_clock_late_slot(3, 6, 0.21, 2.90, 40),
+                            slow_clock_late_slot(12, 11, 0.46, 3.33, 120),
+                            slow_clock_late_slot(5, 7, 0.71, 2.97, 9),
+                            slow_clock_late_slot(8, 13, 0.96, 3.30, 77),
+                            slow_clock_late_slot(2, 5, 0.96, 3.00, 150)],
              ppm=SLOW_CLOCK_PPM, snr_db=SILENT_SNR_DB, seed=1116),
 ]
 
