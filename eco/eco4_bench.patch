@@ -34,7 +34,7 @@
    // ----------------------------------------------------------------
    // Repeated slot timing
    // ----------------------------------------------------------------
-@@ -331,3 +338,41 @@
+@@ -331,3 +338,42 @@
        receive_slot(slot, slot_delay(slot), 1, $sformatf("single chip slot %0d", slot));
      end
    endtask
@@ -47,9 +47,10 @@
 +  // burst starts just ahead of a converter sample, and window 1 peaks on
 +  // that sample's even phase. At 32 correlators every chip edge passes the
 +  // sample between window 1 and the tracking start, so tracking starts
-+  // with that phase in the chip before the found chip. Registers keep
-+  // their reset values apart from SLOT_DELAY, and the bench places chip 0
-+  // at the case's word.
++  // with that phase in the chip before the found chip. The last five
++  // slots start 12 symbols into their preamble, so tracking has about
++  // eight preamble symbols left. Registers keep their reset values apart
++  // from SLOT_DELAY, and the bench places chip 0 at the case's word.
 +  task automatic run_slow_clock();
 +    int    failed;
 +    string what;
