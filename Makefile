@@ -55,8 +55,7 @@ include flow/stages.mk
 include scripts/targets.mk
 include flow/eco1.mk
 include flow/lp.mk
-include flow/eco2.mk
-include flow/eco3.mk
+include flow/v16.mk
 include tb/crossing_check.mk
 include tb/tracking_check.mk
 
@@ -135,33 +134,31 @@ power-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(FLOW_DIR)/3_pdn.odb flow/common.tcl flow/feeds.tcl scripts/power_sources.tcl
 	openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl > $(FLOW_DIR)/logs/power_sources.log
 
-# The whole sign-off of every release. Release 1.0 is rebuilt to GDS from the
-# checkout, then the 1.1 ECO on its database, and release 1.3's own layout of
-# the 1.1 synthesis. The hand-off views of 1.1 and 1.3 come from their final
-# databases. The command runs with every check on each release in turn and
-# records its figures in runs/, while the project's own target scripts run
-# beside it on the same release. Then the timing model checks, the scan
-# shift simulations, the cell audits, the layout pictures, the comparison of
-# 1.3 with 1.1 and 1.3's clock power. Release 1.4's change on 1.3's final
-# database follows with its own views, sign-off, targets, comparison with
-# 1.3, hold at each corner, nets rerouted and picture, and release 1.5's
-# change on 1.4's final database in the same way. Every part runs even
-# when one before it fails, and the target fails if any did. With -j 2
-# release 1.3's layout is built beside release 1.0's.
+# The whole sign-off of every release that the checkout builds. Release 1.0
+# is rebuilt to GDS from the checkout, then the 1.1 ECO on its database,
+# release 1.3's own layout of the 1.1 synthesis and release 1.6's own
+# layout of its patched sources. The hand-off views of 1.1, 1.3 and 1.6 come
+# from their final databases. The command runs with every check on each
+# release in turn and records its figures in runs/, while the project's own
+# target scripts run beside it on the same release. Then the timing model
+# checks, the scan shift simulations, the cell audits, the layout pictures,
+# the comparisons of 1.3 with 1.1 and of 1.6 with 1.3, and the clock power
+# of 1.3 and 1.6. Every part runs even when one before it fails, and the
+# target fails if any did. With -j 2 the layouts of 1.3 and 1.6 are built
+# beside release 1.0's. Releases 1.4 and 1.5, metal changes on 1.3, are not
+# built here (flow/eco2.mk and flow/eco3.mk, README).
 SIGNOFF_OUT      = build/signoff/bbrx
 ECO1_SIGNOFF_OUT = build/signoff/bbrx-eco1
 LP_SIGNOFF_OUT   = build/signoff/bbrx-lp
-ECO2_SIGNOFF_OUT = build/signoff/bbrx-eco2
-ECO3_SIGNOFF_OUT = build/signoff/bbrx-eco3
+V16_SIGNOFF_OUT  = build/signoff/bbrx-v16
 SIGNOFF_CORES    = 10
 
 .PHONY: signoff
-signoff: cells final power-sources eco1 lp eco2 eco2-synth eco3 eco3-synth
+signoff: cells final power-sources eco1 lp v16
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 views FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	$(MAKE) --no-print-directory lp-views || status=1; \
-	$(MAKE) --no-print-directory eco2-views || status=1; \
-	$(MAKE) --no-print-directory eco3-views || status=1; \
+	$(MAKE) --no-print-directory v16-views || status=1; \
 	{ $(MAKE) --no-print-directory targets > build/targets.log 2>&1; echo $$? > build/targets.status; } & \
 	signoff run signoff/bbrx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
 	wait; cat build/targets.log; test "$$(cat build/targets.status)" = 0 || status=1; \
@@ -171,12 +168,9 @@ signoff: cells final power-sources eco1 lp eco2 eco2-synth eco3 eco3-synth
 	{ $(MAKE) --no-print-directory lp-targets > $(LP_DIR)/targets.log 2>&1; echo $$? > $(LP_DIR)/targets.status; } & \
 	signoff run signoff/bbrx_lp.toml -j $(SIGNOFF_CORES) --record --out $(LP_SIGNOFF_OUT) || status=1; \
 	wait; cat $(LP_DIR)/targets.log; test "$$(cat $(LP_DIR)/targets.status)" = 0 || status=1; \
-	{ $(MAKE) --no-print-directory eco2-targets > $(ECO2_DIR)/targets.log 2>&1; echo $$? > $(ECO2_DIR)/targets.status; } & \
-	signoff run signoff/bbrx_eco2.toml -j $(SIGNOFF_CORES) --record --out $(ECO2_SIGNOFF_OUT) || status=1; \
-	wait; cat $(ECO2_DIR)/targets.log; test "$$(cat $(ECO2_DIR)/targets.status)" = 0 || status=1; \
-	{ $(MAKE) --no-print-directory eco3-targets > $(ECO3_DIR)/targets.log 2>&1; echo $$? > $(ECO3_DIR)/targets.status; } & \
-	signoff run signoff/bbrx_eco3.toml -j $(SIGNOFF_CORES) --record --out $(ECO3_SIGNOFF_OUT) || status=1; \
-	wait; cat $(ECO3_DIR)/targets.log; test "$$(cat $(ECO3_DIR)/targets.status)" = 0 || status=1; \
+	{ $(MAKE) --no-print-directory v16-targets > $(V16_DIR)/targets.log 2>&1; echo $$? > $(V16_DIR)/targets.status; } & \
+	signoff run signoff/bbrx_v16.toml -j $(SIGNOFF_CORES) --record --out $(V16_SIGNOFF_OUT) || status=1; \
+	wait; cat $(V16_DIR)/targets.log; test "$$(cat $(V16_DIR)/targets.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory -j 3 check-model FLOW_BUILD=$(ECO1_FLOW) || status=1; \
 	$(MAKE) --no-print-directory lp-check-model || status=1; \
 	$(MAKE) --no-print-directory check-model-selftest check-model-1v1 FLOW_BUILD=$(ECO1_FLOW) || status=1; \
@@ -189,16 +183,9 @@ signoff: cells final power-sources eco1 lp eco2 eco2-synth eco3 eco3-synth
 	$(MAKE) --no-print-directory lp-scan-shift lp-audit lp-picture clock-picture || status=1; \
 	$(MAKE) --no-print-directory compare-release compare-release-selftest || status=1; \
 	$(MAKE) --no-print-directory lp-clock-power selftest-clock-power || status=1; \
-	$(MAKE) --no-print-directory eco2-check-model || status=1; \
-	$(MAKE) --no-print-directory eco2-scan-shift eco2-audit eco2-picture || status=1; \
-	$(MAKE) --no-print-directory eco2-compare-release eco2-clock-power || status=1; \
-	$(MAKE) --no-print-directory -j 6 eco2-hold || status=1; \
-	$(MAKE) --no-print-directory eco2-nets || status=1; \
-	$(MAKE) --no-print-directory eco3-check-model || status=1; \
-	$(MAKE) --no-print-directory eco3-scan-shift eco3-audit eco3-picture || status=1; \
-	$(MAKE) --no-print-directory eco3-compare-release eco3-clock-power || status=1; \
-	$(MAKE) --no-print-directory -j 6 eco3-hold || status=1; \
-	$(MAKE) --no-print-directory eco3-nets || status=1; \
+	$(MAKE) --no-print-directory v16-check-model || status=1; \
+	$(MAKE) --no-print-directory v16-scan-shift v16-audit v16-picture || status=1; \
+	$(MAKE) --no-print-directory v16-compare-release v16-clock-power || status=1; \
 	exit $$status
 
 .PHONY: bench
@@ -258,7 +245,7 @@ model:
 
 # The flow through placement with its stage checks, the early sign-off on the
 # placed database, the floorplan check, and the bench. Mutants and coverage
-# run on release 1.5's sources (flow/eco3.mk), since 1.0's RTL and bench are
+# run on release 1.6's sources (flow/v16.mk), since 1.0's RTL and bench are
 # frozen.
 .PHONY: ci
 ci: model audit-selftest audit check-floorplan-selftest check-floorplan early

@@ -9,97 +9,83 @@
 LP_DIR     = build/lp
 LP_FLOW    = $(LP_DIR)/flow
 LP_VIEWS   = $(LP_DIR)/views
-LP_RUN     = FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(ECO1_SYNTH) $(RUN_OPENROAD)
+# The stages of a fresh layout, for a flow folder $(1) and a synthesized
+# netlist $(2), with make targets named from $(3). Release 1.6's layout of
+# its own synthesis runs the same stages.
+define layout_stages
+$(1)/2_floorplan.inputs: $$(FLOW_SCRIPTS) flow/lp_floorplan.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
+                         flow/pins.tcl $(2) $$(FLOW_DONT_USE) FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-LP_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS) flow/lp_floorplan.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
-                      $(ECO1_SYNTH) $(FLOW_DONT_USE)
-LP_PDN_INPUTS       = $(FLOW_SCRIPTS) flow/pdn.tcl $(LP_FLOW)/2_floorplan.odb
-LP_PLACE_INPUTS     = $(FLOW_SCRIPTS) flow/lp_place.tcl flow/lp_spares.tcl flow/scan_stitch.tcl $(LP_FLOW)/3_pdn.odb \
-                      $(FLOW_SDC) $(FLOW_DONT_USE)
-LP_CTS_INPUTS       = $(FLOW_SCRIPTS) flow/lp_cts.tcl $(LP_FLOW)/4_place.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
-                      $(FLOW_CLOCK_CELLS)
-LP_GRT_INPUTS       = $(FLOW_SCRIPTS) flow/global_route.tcl $(LP_FLOW)/5_cts.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
-                      $(FLOW_CLOCK_CELLS)
-LP_ROUTE_INPUTS     = $(FLOW_SCRIPTS) flow/route.tcl $(LP_FLOW)/6_grt.odb $(FLOW_SDC) $(FLOW_DONT_USE) \
-                      $(FLOW_CLOCK_CELLS)
-LP_ECO_INPUTS       = $(FLOW_SCRIPTS) flow/extract.tcl flow/lp_eco.tcl $(LP_FLOW)/6_route.odb $(FLOW_SDC) \
-                      $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS)
-LP_FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(LP_FLOW)/6_eco.odb $(FLOW_SDC) \
-                      $(FLOW_CLOCK_CELLS)
+$(1)/3_pdn.inputs: $$(FLOW_SCRIPTS) flow/pdn.tcl $(1)/2_floorplan.odb FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-LP_STAGES = 2_floorplan 3_pdn 4_place 5_cts 6_grt 6_route 6_eco 7_final
+$(1)/4_place.inputs: $$(FLOW_SCRIPTS) flow/lp_place.tcl flow/lp_spares.tcl flow/scan_stitch.tcl $(1)/3_pdn.odb \
+                     $$(FLOW_SDC) $$(FLOW_DONT_USE) FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-$(LP_FLOW)/2_floorplan.inputs: $(LP_FLOORPLAN_INPUTS) FORCE
-	$(call inputs_hash,$(LP_FLOORPLAN_INPUTS))
+$(1)/5_cts.inputs: $$(FLOW_SCRIPTS) flow/lp_cts.tcl $(1)/4_place.odb $$(FLOW_SDC) $$(FLOW_DONT_USE) $$(FLOW_CLOCK_CELLS) FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-$(LP_FLOW)/3_pdn.inputs: $(LP_PDN_INPUTS) FORCE
-	$(call inputs_hash,$(LP_PDN_INPUTS))
+$(1)/6_grt.inputs: $$(FLOW_SCRIPTS) flow/global_route.tcl $(1)/5_cts.odb $$(FLOW_SDC) $$(FLOW_DONT_USE) $$(FLOW_CLOCK_CELLS) FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-$(LP_FLOW)/4_place.inputs: $(LP_PLACE_INPUTS) FORCE
-	$(call inputs_hash,$(LP_PLACE_INPUTS))
+$(1)/6_route.inputs: $$(FLOW_SCRIPTS) flow/route.tcl $(1)/6_grt.odb $$(FLOW_SDC) $$(FLOW_DONT_USE) $$(FLOW_CLOCK_CELLS) FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-$(LP_FLOW)/5_cts.inputs: $(LP_CTS_INPUTS) FORCE
-	$(call inputs_hash,$(LP_CTS_INPUTS))
+$(1)/6_eco.inputs: $$(FLOW_SCRIPTS) flow/extract.tcl flow/lp_eco.tcl $(1)/6_route.odb $$(FLOW_SDC) $$(FLOW_DONT_USE) \
+                   $$(FLOW_CLOCK_CELLS) FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-$(LP_FLOW)/6_grt.inputs: $(LP_GRT_INPUTS) FORCE
-	$(call inputs_hash,$(LP_GRT_INPUTS))
+$(1)/7_final.inputs: $$(FLOW_SCRIPTS) flow/final.tcl flow/stream.py $(1)/6_eco.odb $$(FLOW_SDC) $$(FLOW_CLOCK_CELLS) FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-$(LP_FLOW)/6_route.inputs: $(LP_ROUTE_INPUTS) FORCE
-	$(call inputs_hash,$(LP_ROUTE_INPUTS))
+$(1)/2_floorplan.odb: $(1)/2_floorplan.inputs
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/2_floorplan.log flow/lp_floorplan.tcl
 
-$(LP_FLOW)/6_eco.inputs: $(LP_ECO_INPUTS) FORCE
-	$(call inputs_hash,$(LP_ECO_INPUTS))
+$(1)/3_pdn.odb: $(1)/3_pdn.inputs
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/3_pdn.log flow/pdn.tcl
 
-$(LP_FLOW)/7_final.inputs: $(LP_FINAL_INPUTS) FORCE
-	$(call inputs_hash,$(LP_FINAL_INPUTS))
+$(1)/4_place.odb: $(1)/4_place.inputs
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/4_place.log flow/lp_place.tcl
 
-# ----------------------------------------------------------------
-# Stages
-# ----------------------------------------------------------------
+$(1)/5_cts.odb: $(1)/5_cts.inputs
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/5_cts.log flow/lp_cts.tcl
 
-$(LP_FLOW)/2_floorplan.odb: $(LP_FLOW)/2_floorplan.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/2_floorplan.log flow/lp_floorplan.tcl
+$(1)/6_grt.odb: $(1)/6_grt.inputs
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/6_grt.log flow/global_route.tcl
 
-$(LP_FLOW)/3_pdn.odb: $(LP_FLOW)/3_pdn.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/3_pdn.log flow/pdn.tcl
+$(1)/6_route.odb: $(1)/6_route.inputs
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/6_route.log flow/route.tcl
 
-$(LP_FLOW)/4_place.odb: $(LP_FLOW)/4_place.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/4_place.log flow/lp_place.tcl
+$(1)/6_eco.odb: $(1)/6_eco.inputs
+	@mkdir -p $(1)/logs
+	FLOW_EXTRACT_DB=$(1)/6_route.odb FLOW_EXTRACT_SPEF=$(1)/eco/6_route \
+	  FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/6_eco_extract.log flow/extract.tcl
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/6_eco.log flow/lp_eco.tcl
 
-$(LP_FLOW)/5_cts.odb: $(LP_FLOW)/5_cts.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/5_cts.log flow/lp_cts.tcl
+$(1)/7_final.odb $(1)/7_final.gds &: $(1)/7_final.inputs
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(2) $$(RUN_OPENROAD) -log $(1)/logs/7_final.log flow/final.tcl
 
-$(LP_FLOW)/6_grt.odb: $(LP_FLOW)/6_grt.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/6_grt.log flow/global_route.tcl
+.PHONY: $(3)-floorplan $(3)-pdn $(3)-place $(3)-cts $(3)-grt $(3)-route $(3)-eco $(3)
+$(3)-floorplan: $(1)/2_floorplan.odb
+$(3)-pdn:       $(1)/3_pdn.odb
+$(3)-place:     $(1)/4_place.odb
+$(3)-cts:       $(1)/5_cts.odb
+$(3)-grt:       $(1)/6_grt.odb
+$(3)-route:     $(1)/6_route.odb
+$(3)-eco:       $(1)/6_eco.odb
+$(3):           $(1)/7_final.odb $(1)/7_final.gds
+endef
 
-$(LP_FLOW)/6_route.odb: $(LP_FLOW)/6_route.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/6_route.log flow/route.tcl
-
-$(LP_FLOW)/6_eco.odb: $(LP_FLOW)/6_eco.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	FLOW_EXTRACT_DB=$(LP_FLOW)/6_route.odb FLOW_EXTRACT_SPEF=$(LP_FLOW)/eco/6_route \
-	  $(LP_RUN) -log $(LP_FLOW)/logs/6_eco_extract.log flow/extract.tcl
-	$(LP_RUN) -log $(LP_FLOW)/logs/6_eco.log flow/lp_eco.tcl
-
-$(LP_FLOW)/7_final.odb $(LP_FLOW)/7_final.gds &: $(LP_FLOW)/7_final.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	$(LP_RUN) -log $(LP_FLOW)/logs/7_final.log flow/final.tcl
-
-.PHONY: lp-floorplan lp-pdn lp-place lp-cts lp-grt lp-route lp-eco lp
-lp-floorplan: $(LP_FLOW)/2_floorplan.odb
-lp-pdn:       $(LP_FLOW)/3_pdn.odb
-lp-place:     $(LP_FLOW)/4_place.odb
-lp-cts:       $(LP_FLOW)/5_cts.odb
-lp-grt:       $(LP_FLOW)/6_grt.odb
-lp-route:     $(LP_FLOW)/6_route.odb
-lp-eco:       $(LP_FLOW)/6_eco.odb
-lp:           $(LP_FLOW)/7_final.odb $(LP_FLOW)/7_final.gds
+$(eval $(call layout_stages,$(LP_FLOW),$(ECO1_SYNTH),lp))
 
 # ----------------------------------------------------------------
 # Release comparison
