@@ -517,10 +517,11 @@ The peak picker keeps a running maximum as each lane finishes a hypothesis,
 together with its offset and phase, and sums every energy into E_sum.
 
 * The peak is the largest E. Ties go to the lowest k and then the lowest p.
-  On rectangular chips every phase whose samples lie inside the chip gives
-  the same E, so the found phase is the first phase after the chip edge.
-  Tracking moves the prompt towards the middle of the chip in its
-  acquisition (section 4.9).
+  On rectangular chips the phases inside a chip give nearly the same E, and
+  the quantisation of section 4.1 decides between them with the carrier
+  phase. The found phase can be the first phase after a chip edge or one of
+  the last before the next edge, within a quarter of a phase of the edge.
+  Tracking moves the prompt inwards in its acquisition (section 4.9).
 * E_sum is the sum of E over the 248 hypotheses with k below 31, in 28 bits.
 * The window is found when 3,968 x peak > THRESHOLD x E_sum. THRESHOLD is the
   8-bit ratio of the peak over the mean energy in sixteenths, and
@@ -598,13 +599,17 @@ lands in symbol 35 and counts only with a latest symbol of 35 or more.
 Tracking misses the delimiter whenever fewer than five preamble symbols follow
 its start, because at the reset LOOP_CFG the loop locks after the fifth symbol
 at the earliest (section 4.9). At the conditions of section 2.4 it misses about
-half of its starts with five, about 4 in 1,000 with six, about 1 in 1,000 with
-seven and about 1 in 20,000 with eight to nineteen. On a clean signal five
-symbols suffice without carrier or clock offset, and six at 100 kHz and 50 ppm.
-A result of window 2 at 32 correlators, which leaves about 7.4 symbols, lost 3
-of 1,200 frames at those conditions. A latest symbol above 34 therefore serves
-no preamble that starts with the slot, and window 3 at 48 correlators, in
-symbol 35, leaves about four.
+half of its starts with five, about 2 in 1,000 with six, about 1 in 2,000 with
+seven and 1 of 24,000 with eight to nineteen. On a clean signal, with the
+carrier and clock offsets and the amplitude drawn across their ranges, it
+misses about 1 in 12 with five and none of 2,000 at each count from six to
+eight. A clean start whose sampled chip edge has stepped by a sample since the
+window's capture misses about 3 in 10 with five and none of 1,000 at each count
+from six to eight. These figures are those of run 033, on the tracking unit and
+the deframer alone. A result of window 2 at 32 correlators leaves about 7.4
+symbols, so tracking has six or seven. A latest symbol above 34 therefore
+serves no preamble that starts with the slot, and window 3 at 48 correlators,
+in symbol 35, leaves about four.
 
 A result that is not found, or comes too late, passes on to the next window.
 The programmed count limits the results a slot takes, and the slot ends with
@@ -705,11 +710,12 @@ and then works over blocks of 2^block_shift symbols. A prompt that starts at
 the first phase after a chip edge, or a sample early because the edge has
 stepped since the window's capture (section 2.4), so reaches the middle of
 the chip within a few symbols. While it acquires, the DLL marks a symbol off
-the chip when its difference exceeds four times its strength, either way. On
-the found chip the prompt keeps at least half of the chip's sum, even on the
-phase that straddles the chip edge, so the difference stays within four
-times the strength there. The mark is set five cycles before the carrier
-loop's angle of the same symbol is done.
+the chip when its difference exceeds four times its strength, either way.
+Late and early differ by at most the chip's sum, and on the found chip the
+prompt keeps about two fifths of it or more, even on the phase that
+straddles the chip edge, so a prompt on the found chip is never marked. A
+prompt on the neighbouring chip keeps about a thirtieth on a clean signal. The mark is set
+five cycles before the carrier loop's angle of the same symbol is done.
 
 A step out of 8 to 15 wraps the prompt phase and moves the code index in the
 same cycle. A step later takes the code index back by one and skips the next
@@ -1808,8 +1814,11 @@ check of ID or of a buffer's full flag, and only ``workload``, ``phases``,
 is release 1.4's with the patch ``eco/eco3_bench.patch`` as well, which adds
 the two runs marked release 1.5 below to the ``phases`` entry, on the cases
 ``tracking_start`` and ``single_chip``. On release 1.4's function it fails
-only in ``tracking_start`` (``make eco3-bench-base``). The runs are listed
-in the table below.
+only in ``tracking_start`` (run 029). Release 1.6's bench is release 1.5's
+with the patch ``eco/eco4_bench.patch`` as well, which adds the run
+``slow_clock`` to the ``phases`` entry. On release 1.5's function it fails
+only in ``slow_clock`` (``make v16-bench-base``, run 033). The runs are
+listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1933,6 +1942,18 @@ in the table below.
        every index 0 to 30 decides a symbol of the delimiter or the frame.
        A wrong sign of any chip of the tracking unit's code loses the
        delimiter or a byte (run in the ``phases`` entry).
+   * - ``slow_clock``
+     - Release 1.6 only. Clean rectangular chips at 40 codes, 0 Hz and the
+       transmitter's clock 50 ppm slow, with every register at its reset
+       value but SLOT_DELAY. Eleven slots start their preamble with the
+       slot, each burst chip edge 0.03 chips ahead of a converter sample, so
+       that the sampled edge steps by a sample between window 1's capture
+       and the tracking start. Five start 12 symbols before chip 0 with the
+       edges 0.04 chips ahead, which leaves tracking about 8 preamble
+       symbols. Every frame must be received from window 1 at the case's
+       found phase. The reference model receives such slots only at carrier
+       phases of about 164 to 173 and 187 to 196 degrees, and the case keeps
+       to them (run in the ``phases`` entry).
 
 Tracking in the model is behavioural, with loop gains of its own, so the
 testbench compares decoded packets and peaks with the model and not the loop
@@ -1944,15 +1965,17 @@ tracking unit, outside the sign-off bench, and runs ``phases``,
 despreads each start's found chip it compares the early sample, the current
 word and the previous phases with the chip stream, watched on the ungated
 core clock. It must see at least one start whose found chip is the first
-after the start at phase 0 or 1, and ``make tracking-check-1v4`` must see it
-fail on release 1.4's RTL.
+after the start at phase 0 or 1, and ``make tracking-check-stale`` must see
+it fail on release 1.6's RTL without the 1.5 start.
 
 The clean case used by the last four runs has 20 dB SNR, no carrier offset and
 no clock offset. With rectangular chips and the interpolator of section 4.1
-the peak always falls on an odd phase, because an odd phase whose outer taps
-reach into the neighbouring chip collects more energy. The ``phases`` case
-therefore uses triangular chips with their apex on phase p, so that every
-found phase 0 to 7 occurs.
+the found phase follows where the chip edges fall against the samples and,
+through the quantisation, the carrier phase (section 4.7). It is mostly an
+odd phase whose outer taps reach into the neighbouring chip, and next to a
+chip edge on the even phase of the first sample after it. The ``phases``
+case therefore uses triangular chips with their apex on phase p, so that
+every found phase 0 to 7 occurs.
 
 The ``tracking`` case has no noise, so that the converter reads exactly 0
 once the first frame's transmission stops. Its chips are triangular with the
