@@ -147,7 +147,29 @@ def dump_window(binary, work, window, start, end):
     match = re.search(r"^WINDOW (\d+) ns to (\d+) ns in (\S+)$", log, re.M)
     if not match or abs(float(match.group(2)) - end) > 1.0:
         raise CannotMeasure("the %s dump did not reach %.0f ns, see %s_dump.log" % (window, end, window))
-    return require(vcd)
+    return drop_real_variables(require(vcd))
+
+
+# The simulator dumps the bench's real variables with the design, and sta's
+# reader stops on some real values ("Error: stoll" on 6.998000000006869).
+# No real variable is a net of the netlist, so they are left out.
+def drop_real_variables(vcd):
+    kept = vcd + ".nets"
+    in_body = False
+    with open(vcd) as source, open(kept, "w") as target:
+        for line in source:
+            if not in_body:
+                if line.lstrip().startswith("$var real "):
+                    continue
+                if line.startswith("$enddefinitions"):
+                    in_body = True
+            elif line.startswith("r"):
+                continue
+            target.write(line)
+    if not in_body:
+        raise CannotMeasure("%s has no $enddefinitions" % vcd)
+    os.replace(kept, vcd)
+    return vcd
 
 
 # ------------------------------------------------------------------
