@@ -99,3 +99,23 @@ bbrx-lp,setup_slack_ns,1.08541
 bbrx-lp,synth_cells,26585
 bbrx-lp,timed_endpoints,22714
 bbrx-lp,wire_length_um,1.61097e+06
+bbrx-v16,bench_idle_end_ns,33738
+bbrx-v16,bench_idle_start_ns,6393
+bbrx-v16,bench_search_cycles,2013
+bbrx-v16,bench_search_end_ns,57934
+bbrx-v16,bench_search_passes,8
+bbrx-v16,bench_search_start_ns,46060
+bbrx-v16,cell_area_um2,618623
+bbrx-v16,core_area_um2,1.7739e+06
+bbrx-v16,die_area_um2,1.8312e+06
+bbrx-v16,excepted_endpoints,1162
+bbrx-v16,exceptions,23
+bbrx-v16,hold_slack_ns,0.044527
+bbrx-v16,max_delays_ns,47.518
+bbrx-v16,period_ns,7.518
+bbrx-v16,power_mw,7.74287
+bbrx-v16,search_pass_cycles,251.625
+bbrx-v16,setup_slack_ns,0.494528
+bbrx-v16,synth_cells,27108
+bbrx-v16,timed_endpoints,22704
+bbrx-v16,wire_length_um,1.62419e+06
