@@ -159,55 +159,58 @@ lp-check-floorplan-selftest: $(LP_FLOW)/4_place.odb
 # Views, targets, scan, audit and pictures of the release
 # ----------------------------------------------------------------
 
-# The view, model check and target rules of 1.0, pointed at the release's
-# final files in folders of its own
-LP_VIEW_FILES   = FLOW_BUILD=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS)
-LP_TARGET_FILES = FINAL_ODB=$(LP_FLOW)/7_final.odb FINAL_NETLIST=$(LP_FLOW)/7_final.v \
-                  FINAL_SPEF_SLOW=$(LP_FLOW)/7_final_slow.spef FINAL_SPEF_TYPICAL=$(LP_FLOW)/7_final_typ.spef \
-                  TARGET_BUILD=$(LP_DIR)/targets CHECK_PLACED_DB=$(LP_FLOW)/7_final.odb \
-                  CHECK_FLOORPLAN_DB=$(LP_FLOW)/2_floorplan.odb CHECK_SPARES_MIN_PCT=$(LP_SPARES_MIN_PCT)
+# The view, model check and target rules of 1.0, pointed at a release's
+# final files in folders of its own: make targets named from $(1), the
+# release folder $(2) with its flow folder $(3), the synthesized netlist
+# $(4) and the sign-off level $(5), whose activity gives the clock power.
+# Release 1.6 calls it as well.
+define release_scripts
+$(1)_view_files   = FLOW_BUILD=$(3) VIEWS_DIR=$(2)/views
+$(1)_target_files = FINAL_ODB=$(3)/7_final.odb FINAL_NETLIST=$(3)/7_final.v \
+                    FINAL_SPEF_SLOW=$(3)/7_final_slow.spef FINAL_SPEF_TYPICAL=$(3)/7_final_typ.spef \
+                    TARGET_BUILD=$(2)/targets CHECK_PLACED_DB=$(3)/7_final.odb \
+                    CHECK_FLOORPLAN_DB=$(3)/2_floorplan.odb CHECK_SPARES_MIN_PCT=$$(LP_SPARES_MIN_PCT)
 
-.PHONY: lp-views lp-check-model lp-targets lp-port-slack lp-scan-shift lp-audit lp-picture lp-clock-power
-lp-views: $(LP_FLOW)/7_final.odb
-	$(MAKE) --no-print-directory -j 3 views $(LP_VIEW_FILES)
+.PHONY: $(1)-views $(1)-check-model $(1)-targets $(1)-port-slack $(1)-scan-shift $(1)-audit $(1)-picture $(1)-clock-power
+$(1)-views: $(3)/7_final.odb
+	$$(MAKE) --no-print-directory -j 3 views $$($(1)_view_files)
 
-lp-check-model: lp-views
-	$(MAKE) --no-print-directory -j 3 check-model $(LP_VIEW_FILES)
-	$(MAKE) --no-print-directory check-model-selftest $(LP_VIEW_FILES)
+$(1)-check-model: $(1)-views
+	$$(MAKE) --no-print-directory -j 3 check-model $$($(1)_view_files)
+	$$(MAKE) --no-print-directory check-model-selftest $$($(1)_view_files)
 
-lp-targets:
-	$(MAKE) --no-print-directory targets $(LP_TARGET_FILES)
+$(1)-targets:
+	$$(MAKE) --no-print-directory targets $$($(1)_target_files)
 
-lp-port-slack:
-	$(MAKE) --no-print-directory port-slack $(LP_TARGET_FILES) FLOW_BUILD=$(LP_FLOW)
+$(1)-port-slack:
+	$$(MAKE) --no-print-directory port-slack $$($(1)_target_files) FLOW_BUILD=$(3)
 
-lp-scan-shift: $(LP_FLOW)/7_final.odb
-	$(PYTHON) scripts/scan_shift.py --netlist $(LP_FLOW)/7_final.v --chains $(LP_FLOW)/reports/scan_chains.txt \
-	  --out $(LP_DIR)/scan_shift
+$(1)-scan-shift: $(3)/7_final.odb
+	$$(PYTHON) scripts/scan_shift.py --netlist $(3)/7_final.v --chains $(3)/reports/scan_chains.txt \
+	  --out $(2)/scan_shift
 
-lp-audit: $(CELL_LISTS) $(LP_FLOW)/7_final.odb
-	$(AUDIT) $(ECO1_SYNTH) $(sort $(wildcard $(LP_FLOW)/[2-7]_*.odb))
+$(1)-audit: $$(CELL_LISTS) $(3)/7_final.odb
+	$$(AUDIT) $(4) $$(sort $$(wildcard $(3)/[2-7]_*.odb))
 
 # Clock power of the final database on the release's own sign-off activity,
 # and the idle and search windows of the idle power target
-LP_CLOCK_POWER = CLOCK_POWER_ODB=$(LP_FLOW)/7_final.odb CLOCK_POWER_SPEF=$(LP_FLOW)/7_final_typ.spef \
-                 CLOCK_POWER_ACTIVITY=build/signoff/bbrx-lp/activity/activity.tcl \
-                 CLOCK_POWER_IDLE_VCD=$(LP_DIR)/targets/idle_power/idle.vcd \
-                 CLOCK_POWER_SEARCH_VCD=$(LP_DIR)/targets/idle_power/search.vcd CLOCK_POWER_BUILD=$(LP_DIR)/clock_power
+$(1)-clock-power:
+	$$(MAKE) --no-print-directory clock-power CLOCK_POWER_ODB=$(3)/7_final.odb CLOCK_POWER_SPEF=$(3)/7_final_typ.spef \
+	  CLOCK_POWER_ACTIVITY=build/signoff/$(5)/activity/activity.tcl \
+	  CLOCK_POWER_IDLE_VCD=$(2)/targets/idle_power/idle.vcd \
+	  CLOCK_POWER_SEARCH_VCD=$(2)/targets/idle_power/search.vcd CLOCK_POWER_BUILD=$(2)/clock_power
 
-lp-clock-power:
-	$(MAKE) --no-print-directory clock-power $(LP_CLOCK_POWER)
+$(3)/reports/layout.inputs: $$(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(3)/7_final.odb FORCE
+	$$(call inputs_hash,$$(filter-out FORCE,$$^))
 
-LP_PICTURE_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(LP_FLOW)/7_final.odb
+$(3)/reports/layout.png: $(3)/reports/layout.inputs
+	@mkdir -p $(3)/logs
+	FLOW_BUILD=$(3) $$(RUN_OPENROAD) -log $(3)/logs/picture.log flow/picture.tcl
 
-$(LP_FLOW)/reports/layout.inputs: $(LP_PICTURE_INPUTS) FORCE
-	$(call inputs_hash,$(LP_PICTURE_INPUTS))
+$(1)-picture: $(3)/reports/layout.png
+endef
 
-$(LP_FLOW)/reports/layout.png: $(LP_FLOW)/reports/layout.inputs
-	@mkdir -p $(LP_FLOW)/logs
-	FLOW_BUILD=$(LP_FLOW) $(RUN_OPENROAD) -log $(LP_FLOW)/logs/picture.log flow/picture.tcl
-
-lp-picture: $(LP_FLOW)/reports/layout.png
+$(eval $(call release_scripts,lp,$(LP_DIR),$(LP_FLOW),$(ECO1_SYNTH),bbrx-lp))
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -112,51 +112,7 @@ v16-check-floorplan: $(V16_FLOW)/4_place.odb
 # Views, targets, scan, audit and pictures of the release
 # ----------------------------------------------------------------
 
-V16_VIEW_FILES   = FLOW_BUILD=$(V16_FLOW) VIEWS_DIR=$(V16_VIEWS)
-V16_TARGET_FILES = FINAL_ODB=$(V16_FLOW)/7_final.odb FINAL_NETLIST=$(V16_FLOW)/7_final.v \
-                   FINAL_SPEF_SLOW=$(V16_FLOW)/7_final_slow.spef FINAL_SPEF_TYPICAL=$(V16_FLOW)/7_final_typ.spef \
-                   TARGET_BUILD=$(V16_DIR)/targets CHECK_PLACED_DB=$(V16_FLOW)/7_final.odb \
-                   CHECK_FLOORPLAN_DB=$(V16_FLOW)/2_floorplan.odb CHECK_SPARES_MIN_PCT=$(LP_SPARES_MIN_PCT)
-
-.PHONY: v16-views v16-check-model v16-targets v16-port-slack v16-scan-shift v16-audit v16-picture v16-clock-power
-v16-views: $(V16_FLOW)/7_final.odb
-	$(MAKE) --no-print-directory -j 3 views $(V16_VIEW_FILES)
-
-v16-check-model: v16-views
-	$(MAKE) --no-print-directory -j 3 check-model $(V16_VIEW_FILES)
-	$(MAKE) --no-print-directory check-model-selftest $(V16_VIEW_FILES)
-
-v16-targets:
-	$(MAKE) --no-print-directory targets $(V16_TARGET_FILES)
-
-v16-port-slack:
-	$(MAKE) --no-print-directory port-slack $(V16_TARGET_FILES) FLOW_BUILD=$(V16_FLOW)
-
-v16-scan-shift: $(V16_FLOW)/7_final.odb
-	$(PYTHON) scripts/scan_shift.py --netlist $(V16_FLOW)/7_final.v --chains $(V16_FLOW)/reports/scan_chains.txt \
-	  --out $(V16_DIR)/scan_shift
-
-v16-audit: $(CELL_LISTS) $(V16_FLOW)/7_final.odb
-	$(AUDIT) $(V16_SYNTH) $(sort $(wildcard $(V16_FLOW)/[2-7]_*.odb))
-
-V16_CLOCK_POWER = CLOCK_POWER_ODB=$(V16_FLOW)/7_final.odb CLOCK_POWER_SPEF=$(V16_FLOW)/7_final_typ.spef \
-                  CLOCK_POWER_ACTIVITY=build/signoff/bbrx-v16/activity/activity.tcl \
-                  CLOCK_POWER_IDLE_VCD=$(V16_DIR)/targets/idle_power/idle.vcd \
-                  CLOCK_POWER_SEARCH_VCD=$(V16_DIR)/targets/idle_power/search.vcd CLOCK_POWER_BUILD=$(V16_DIR)/clock_power
-
-v16-clock-power:
-	$(MAKE) --no-print-directory clock-power $(V16_CLOCK_POWER)
-
-V16_PICTURE_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl flow/picture.py $(V16_FLOW)/7_final.odb
-
-$(V16_FLOW)/reports/layout.inputs: $(V16_PICTURE_INPUTS) FORCE
-	$(call inputs_hash,$(V16_PICTURE_INPUTS))
-
-$(V16_FLOW)/reports/layout.png: $(V16_FLOW)/reports/layout.inputs
-	@mkdir -p $(V16_FLOW)/logs
-	FLOW_BUILD=$(V16_FLOW) $(RUN_OPENROAD) -log $(V16_FLOW)/logs/picture.log flow/picture.tcl
-
-v16-picture: $(V16_FLOW)/reports/layout.png
+$(eval $(call release_scripts,v16,$(V16_DIR),$(V16_FLOW),$(V16_SYNTH),bbrx-v16))
 
 # ----------------------------------------------------------------
 # Continuous integration
