@@ -768,17 +768,118 @@ in that run. Its two findings changed the documents only.
    * - R55
      - low
      - The documents still described the old start: survivor 97's reason in
-       specification section 10, R53 open in section 5 of this document,
+       specification section 10, R53 open in the open coverage section of this document,
        the README's open item on R53, a release note citing a removed item
        of specification section 11, and no record of the 1.5 change.
      - Fixed in the documents for release 1.5. Release 1.4's notes keep
        what held for it.
      - None. Wording.
 
-5 Open coverage
+5 Review of the release 1.6 change
+==================================
+
+R56 was found in simulation of release 1.5 with clean signals and a slow
+transmitter clock. Once the RTL patch and the specification's sections 2.4,
+4.7, 4.8 and 4.9 were written, the change was reviewed apart from their
+writing. The review read the patch, the three changed modules and the
+modules they use, and worked cases through them in a scratch simulation of
+the tracking unit and the deframer on releases 1.5 and 1.6, about 16,000
+starts, with single-term changes of the new RTL and the project's whole
+bench built in scratch. It did not run the sign-off command, the mutant
+tool, coverage, gate simulation, timing or the layout. Starts at every found
+phase with the prompt wrapping out of 8 to 15 while acquiring, a found chip
+that is the first chip after the start, a new start in mid-slot, a
+slot-length stop while acquiring, silence and noise alone, 5 dB, amplitudes
+from 20 codes to full scale, a fast transmitter clock and LOOP_CFG values
+other than reset were worked and lost no frame that release 1.5 received.
+The off-chip mark came exactly five cycles before the carrier loop's angle
+in every acquisition symbol. The review gave R57 to R60, and the findings
+are given in the table below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R56
+     - high
+     - Clean rectangular chips at 40 codes, 0 Hz, the transmitter's clock
+       50 ppm slow and every burst chip edge 0.03 chips ahead of a converter
+       sample, at 32 correlators with reset registers. The sampled edge
+       steps by a sample between window 1's capture and the tracking start,
+       so the prompt at the found phase lies on the chip before the found
+       chip. The DLL, deciding once in eight symbols, leaves it there for 8
+       to 16 symbols. The carrier loop locks on the weak but steady sums
+       (about (5, 5) against (155, 155) on the chip) and, decision-directed,
+       keeps the carrier 180 degrees off once the prompt reaches the chip.
+       Every bit is inverted, the delimiter is missed and the slot ends with
+       no frame, in about one slot in four at 24 and 32 correlators.
+     - Fixed in release 1.6. After a start the DLL decides at every symbol
+       until a decision leaves the prompt where it is, and while it
+       acquires it marks a symbol whose late and early magnitudes differ by
+       more than four times the prompt's as off the chip. The carrier loop
+       takes no correction, frequency aid or lock count from a marked
+       symbol (specification 4.9). A new layout, since the change does not
+       fit the spare cells (specification 5.10).
+     - Bench run ``slow_clock``, faults ``eco4_no_acquisition`` and
+       ``eco4_off_chip_ignored``, ``make v16-preamble`` (runs 033 and 034).
+   * - R57
+     - medium
+     - The run ``slow_clock`` at commit 64b589f started every slot from
+       window 1, about 19 symbols before the delimiter, where the
+       acquisition alone repairs R56. With the off-chip mark tied to 0 all
+       twelve bench entries passed, while starts with 6 to 10 preamble
+       symbols left lost 20 to 28% of frames in the scratch simulation.
+     - Fixed in the bench. Five slots of ``slow_clock`` start 12 symbols
+       before chip 0, with the edges 0.04 chips ahead of a sample, and
+       leave tracking about 8 preamble symbols.
+     - Fault ``eco4_off_chip_ignored`` (run 034).
+   * - R58
+     - medium
+     - Four terms of the change altered no outcome within section 2.4's
+       conditions in the scratch simulation: the zero correction of a
+       marked symbol, the mark in the aid's start, the mark in the clear of
+       the run towards lock, and the mark when late is the weaker. Within
+       those conditions only the first symbol after a start can be off the
+       chip, where the aid count already clears the run, and the next
+       data-aided symbol undoes its correction.
+     - None. The rule is that a marked symbol gives the carrier loop
+       nothing, which must hold for a prompt off the chip on either side and
+       after the first aids, for example after a timing step of more than a
+       sample. Mutants on these terms can survive the bench and are read as
+       they are drawn.
+     - Mutants of release 1.6 (runs 034 and 035).
+   * - R59
+     - low
+     - Specification 4.7 said that on rectangular chips the found phase is
+       the first phase after the chip edge, and section 10 that it is always
+       an odd phase. The model's search on one clean burst gave the first
+       phase after the edge at some carrier phases, 1.24 phases after it at
+       others and 5.24 at 200 degrees. Section 4.9 said that the phase
+       straddling the edge keeps at least half of the chip's sum, where 40
+       to 47% was measured.
+     - Fixed in the documents. Section 4.7 gives both ends of the chip,
+       section 10 refers to it, and section 4.9 gives about two fifths.
+     - None. Wording.
+   * - R60
+     - low
+     - Specification 4.8 said that six preamble symbols suffice on a clean
+       signal at 100 kHz and 50 ppm. A clean burst at -15.2 kHz, +50 ppm and
+       25 codes with six symbols left missed the delimiter on releases 1.5
+       and 1.6, because symbol 5 was not within 22.5 degrees.
+     - Fixed in the documents. Section 4.8 gives the misses measured over
+       carrier and clock offsets and amplitudes drawn across their ranges.
+     - ``make v16-preamble`` (run 033).
+
+6 Open coverage
 ===============
 
-Every finding but R23, R28, R52, R54 and R55 has a covering test or script. R29
+Every finding but R23, R28, R52, R54, R55 and R59 has a covering test or
+script, and R58 has mutants alone. R29
 to R42 are covered by release 1.3's runs, whose record is run record 021. The
 sign-off crossings check (R1) passed on the routed netlist in runs 008 and
 009. The bench runs and mutants that cover R43 to R46, R49 and R51 passed
@@ -789,3 +890,7 @@ whole sign-offs of runs 027 and 028. R52, R54 and R55 were faults of
 wording alone, and no test covers them. R53's run ``tracking_start``, the
 tracking checker and the fault ``eco3_start_word_stale`` passed or failed
 as they must in runs 029 to 032 of ``bbrx-eco3``.
+R56 and R57 are covered by the run ``slow_clock`` and the faults
+``eco4_no_acquisition`` and ``eco4_off_chip_ignored`` of ``bbrx-v16`` (run
+034), and R60 by the preamble measurement of run 033. R59 was a fault of
+wording alone.

@@ -12,7 +12,8 @@ These notes describe release 1.2. Section 12 gives what release 1.3, a new
 layout of the same function, changes for the chip, and section 13 what
 release 1.4, a change of release 1.3 in metal alone, changes for software
 and the chip. Section 14 gives the same for release 1.5, a change of release
-1.4 in metal alone. Release 1.2's layout is that of release 1.1, a functional
+1.4 in metal alone, and section 15 for release 1.6, a new layout of release
+1.5's function with the tracking repair. Release 1.2's layout is that of release 1.1, a functional
 ECO of release 1.0 that changes the status crossing's recovery from a core
 reset (section 5), and it replaces 1.1's timing models by early
 and late models with the block's OCV (section 11.1). Every release is
@@ -1037,3 +1038,80 @@ The recovery slack is 15 ps less, at the deframer's byte strobe register in
 both releases, and every other timing figure moved by under 1 ps. The mean arrivals moved
 by 0.3 ps at most, so the chip balances the block's clocks as for release
 1.4.
+
+15 Release 1.6
+==============
+
+Release 1.6 repairs tracking after a start (bbrx receiver specification,
+sections 4.9 and 5.10). The DLL acquires after every start, and a symbol
+whose prompt lies off the found chip gives the carrier loop nothing, so a
+clean frame from a slow transmitter clock is no longer lost when a chip
+edge passes a converter sample between a window's capture and the tracking
+start. The change does not fit the spare cells, and release 1.6 is a new
+layout of its patched sources by release 1.3's stages. Its level is
+``bbrx-v16``. Its views come from its own final database (``make
+v16-views``, into ``build/v16/views``), and its abstract and twelve timing
+models are committed under ``views/release_1v6/``. The figures below are
+those of run 034.
+
+15.1 What software and the chip see
+-----------------------------------
+
+No register, field, reset value or port behaviour that software depends on
+changes, and ID still reads 0xBB01_0120. Frames that release 1.5 lost in
+the case above are received, and the preamble figures of specification
+section 4.8 are release 1.6's. While the DLL acquires it can move the
+prompt at every symbol, and a move across a chip boundary makes that symbol
+30 or 32 chips long, as any DLL step does (specification, section 4.9).
+
+The outline, pins, grid and SRAM places are release 1.3's, which releases
+1.4 and 1.5 keep, and the abstract is release 1.5's line for line. Every
+standard cell is placed anew: 36,877 with 480 new spares, against 36,173 in
+releases 1.3 to 1.5, and all 480 spares are unused. The scan chains hold
+655 or 656 flip-flops each in chains 0 to 5, 743 in chain 6 and 343 in
+chain 7, 5,018 in all, two fewer than release 1.5's. The new synthesis
+leaves out the four CRC-good flip-flops of the buffer owner and the register
+file that release 1.4's function no longer reads, and the change adds the
+DLL's acquisition flag and off-chip mark.
+
+15.2 Timing models, timing and power
+------------------------------------
+
+Every arc of the new layout's models differs from release 1.5's. Over the
+six functional models the median change of a table entry is 40 ps, and the
+largest are the setup of ``fab_rst_n`` at the slow corner, 1.422 to 2.735
+ns, ``ahb_hwrite`` (0.79 ns) and ``ahb_hrdata`` (up to 0.73 ns). The chip
+must be timed again with release 1.6's models. ``make v16-check-model``
+passed all ten runs with no check optimistic by more than 20 ps, and its
+self-test failed as it must. The figures of release 1.6 are given in the
+table below beside release 1.5's, from sign-off unless the row names one of
+the project's scripts.
+
+================================================  ===========================  ===========================  ==========
+Figure                                            Release 1.5, run 030         Release 1.6, run 034         Limit
+================================================  ===========================  ===========================  ==========
+``core_clk`` setup slack, ``func``, slow          +1.085 ns                    +0.495 ns                    0
+AHB output setup slack, slow                      +2.471 ns                    +2.394 ns                    0
+Recovery slack, slow                              +3.195 ns                    +3.007 ns                    0
+Hold slack, slow, typical, fast                   +0.152, +0.101, +0.050 ns    +0.169, +0.086, +0.045 ns    0
+Mean arrival, slow, ``core_clk``, ``adc_clk``,    1.7842, 1.3174, 1.0602 ns    1.8584, 1.2390, 1.1123 ns
+``fab_clk``
+Latest ``core_clk`` sink, slow                    2.314 ns                     2.413 ns                     2.7 ns
+(``make v16-targets``)
+Skew over all registers                           1.278 ns                     1.352 ns
+Port registers from their clock's mean, slow      0.336 ns                     0.305 ns                     0.6 ns
+(``fab_clk``)
+Worst clock slew at a register, typical           92.5 ps                      110.1 ps                     150 ps
+Power over the workload                           7.672 mW                     7.743 mW                     10.0 mW
+Of it, clock                                      2.971 mW                     3.007 mW                     5.2 mW
+Idle, standard cells (``make v16-targets``)       2.127 mW                     2.158 mW
+Search, standard cells (``make v16-targets``)     22.736 mW                    22.815 mW
+Idle over search                                  9.35%                        9.46%                        15%
+Static drop, VDD                                  0.069%                       0.052%                       2%
+Static drop, VSS                                  0.079%                       0.054%                       2%
+================================================  ===========================  ===========================  ==========
+
+The worst setup path of release 1.6 runs through the DLL's decision, from
+its threshold register to the code index, where release 1.5's was +1.085
+ns elsewhere in the core. The skew over all registers, like release 1.3's,
+is judged only by setup and hold at the three corners.

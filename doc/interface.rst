@@ -659,18 +659,21 @@ the table below.
 Bits   Field         Access Value        Description
 ====== ============= ====== ============ ========================================
 7:0    correlators   R      32           ``CORRELATORS``, 24, 32, 40 or 48
-15:8   revision      R      1            1 in releases 1.4 and 1.5, 0 in
+15:8   revision      R      1            1 in releases 1.4 to 1.6, 0 in
                                          releases 1.0 to 1.3
 31:16  identity      R      0xBB01       Block identity
 ====== ============= ====== ============ ========================================
 
-At 32 correlators ID reads 0xBB01_0120 in releases 1.4 and 1.5 and
+At 32 correlators ID reads 0xBB01_0120 in releases 1.4 to 1.6 and
 0xBB01_0020 in releases 1.0 to 1.3. The revision tells software whether a
 frame with a bad CRC is committed to a buffer (section 5.9). A revision of 0
 means that it is, and a revision of 1 that it is not. Release 1.5 changes
 no register or port behaviour that software depends on, so it keeps
 revision 1. It differs from release 1.4 only in one timing sample at a
-tracking start (receiver specification, section 4.9).
+tracking start (receiver specification, section 4.9). Release 1.6 keeps
+revision 1 as well. No register, field or reset value changes, and it
+receives frames that release 1.5 could lose after a tracking start
+(receiver specification, section 4.9).
 
 6 Interrupt
 ===========

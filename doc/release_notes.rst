@@ -6,7 +6,7 @@ bbrx is the DSSS QPSK baseband receiver of the sensor-network radio chip,
 hardened in IHP SG13G2 as one flat block with six SRAM macros and a 133 MHz
 core clock. Each release below is built from this checkout by ``make`` and
 is signed off by the ``signoff`` command with its own configuration.
-Releases 1.0 to 1.5 are signed off and released. Every
+Releases 1.0 to 1.6 are signed off and released. Every
 figure names the run that gave it, and the run records
 are listed in the run table.
 
@@ -21,12 +21,176 @@ Release  Level           Configuration               Runs                       
 1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    020 to 024                    SIGNOFF PASS, released
 1.4      ``bbrx-eco2``   ``signoff/bbrx_eco2.toml``  025 to 027, 028 (release)     SIGNOFF PASS, released
 1.5      ``bbrx-eco3``   ``signoff/bbrx_eco3.toml``  029 to 031, 032 (release)     SIGNOFF PASS, released
+1.6      ``bbrx-v16``    ``signoff/bbrx_v16.toml``   033, 034, 035 (release)       SIGNOFF PASS, released
 =======  ==============  ==========================  ============================  ==================================
 
-1 Release 1.5: tracking start, in metal on release 1.4
-======================================================
+1 Release 1.6: tracking acquisition, new layout
+===============================================
 
 1.1 Purpose
+-----------
+
+Release 1.5 lost clean frames when the transmitter's clock was slow and a
+chip edge passed a converter sample between a window's capture and the
+tracking start. The sampled edge then stepped by a sample, the prompt
+started on the chip before the found chip, the DLL left it there for 8 to
+16 symbols, and the carrier loop could lock on its weak but steady sums and
+hold the carrier 90 or 180 degrees off (design review R56). About one such
+clean slot in four was lost at 24 and 32 correlators. Release 1.6 makes the
+DLL acquire after every start, deciding at each symbol until a decision
+leaves the prompt where it is, and gives the carrier loop nothing from a
+symbol whose prompt the DLL finds off the chip (bbrx receiver
+specification, section 4.9). The change does not fit the spare cells, so
+release 1.6 is laid out afresh (specification, section 5.10).
+
+1.2 Level, configuration and limits
+-----------------------------------
+
+The level is ``bbrx-v16`` and its configuration ``signoff/bbrx_v16.toml``,
+with release 1.3's locked limits, ``signoff/bbrx-lp.limits.toml``. Its
+``[frozen]`` table holds release 1.3's final database, which releases 1.4
+and 1.5 keep, for the ports, pins, pin order, outline and TopMetal1. The
+goals that state the size of the change are given in the table below.
+
+=====================================  ================
+Goal                                   Limit
+=====================================  ================
+``synth_cells``                        at most 27,200
+``cell_area_um2``                      at most 625,000
+=====================================  ================
+
+The configuration plants release 1.5's DLL and release 1.5's lock rule back
+into a copy of the patched RTL, besides the three faults of releases 1.4
+and 1.5, and the bench must fail on each.
+
+1.3 What stays
+--------------
+
+The outline, pins, grid, SRAM places, spare clusters and clock structure
+are release 1.3's, and the abstract is release 1.5's line for line. ID
+still reads 0xBB01_0120, since no register, field or reset value changes.
+The RTL, bench, flow stages and configurations of releases 1.0 to 1.5 are
+not edited, except that ``flow/lp.mk``'s stage rules became a template that
+both layouts call, with the same commands and inputs (``make lp`` leaves
+release 1.3's released database as it is).
+
+1.4 What changed
+----------------
+
+* ``eco/eco4_rtl.patch`` adds the DLL's acquisition and off-chip mark and
+  the carrier loop's use of the mark. ``make v16-src`` applies it after the
+  patches of releases 1.1, 1.4 and 1.5.
+* ``eco/eco4_bench.patch`` adds the run ``slow_clock`` on the new case of
+  the same name to the ``phases`` entry (specification, section 10).
+* ``flow/v16.mk`` synthesises the patched sources and lays them out by
+  release 1.3's stages, and builds the release's views, scripts and
+  checks. ``make v16-preamble`` measures the delimiters missed by the
+  preamble symbols left after a start (``scripts/preamble_sweep.py``).
+* The metal-only stages of releases 1.4 and 1.5 stay in the tree but leave
+  the build and CI. They run at commit 64b589f.
+* ``scripts/idle_power.py`` leaves the bench's real variables out of its
+  window dumps, which sta could not read on release 1.6's run.
+
+1.5 Runs and commits
+--------------------
+
+The commits of release 1.6 are given in the table below.
+
+========  ==================================================================
+Commit    Content
+========  ==================================================================
+64b589f   RTL patch and specification sections 2.4, 4.7 and 4.9
+96e9dc0   Case ``slow_clock``, slot-aligned slots
+bc415d8   Bench patch with the run ``slow_clock``
+a37e1a2   Late-start slots of ``slow_clock``
+7e4bcbe   ``flow/v16.mk``, the stage template and ``signoff/bbrx_v16.toml``
+ba21e34   Preamble measurement and specification section 4.8
+f34be61   Idle power dumps without the bench's real variables
+4c27f27   Views under ``views/release_1v6/`` and the sign-off record
+========  ==================================================================
+
+The runs of release 1.6 are given in the table below.
+
+======  ==============================================  ==============================================
+Run     What ran                                        Result
+======  ==============================================  ==============================================
+033     The 1.6 bench on releases 1.5 and 1.6, and      Fails on 1.5 in ``slow_clock`` alone, passes
+        the preamble measurement on both                on 1.6; no miss with six symbols or more on
+                                                        a clean signal on 1.6
+034     ``make v16``, the views, the whole              SIGNOFF PASS, 32 checks; every script passes
+        ``signoff run`` of ``bbrx-v16`` and the
+        project's scripts, on the working build
+035     ``--release`` on ``bbrx-v16``, on run 034's     SIGNOFF PASS, 33 checks passed, nothing
+        build at commit 4c27f27                         pending, mutants 27 of 30 and 17 of 20
+======  ==============================================  ==============================================
+
+1.6 Results
+-----------
+
+The main figures are given in the table below beside release 1.5's, from
+run 034 unless marked.
+
+=============================================  ====================  ====================
+Figure                                         Release 1.5           Release 1.6
+=============================================  ====================  ====================
+Mutants over all modules (bar 26 of 30)        27 of 30              27 of 30
+Mutants in control logic (bar 14 of 20)        17 of 20              17 of 20
+Lines covered (bar 90%)                        99.6%                 99.6% (1,553 of 1,559)
+Branches covered (bar 90%)                     98.9%                 99.0% (666 of 673)
+Cells in synthesis                             26,719                27,108
+Standard cells placed, spares included         36,173                36,877
+``core_clk`` setup slack, slow corner          +1.085 ns             +0.495 ns
+Hold slack, fast corner                        +0.050 ns             +0.045 ns
+Core clock insertion delay (limit 2.7 ns)      2.314 ns              2.413 ns
+Hold buffers (limit 8%)                        3.22%                 3.41%
+Clock network power (goal 5.2 mW)              2.971 mW              3.007 mW
+Power of the block (goal 10.0 mW)              7.672 mW              7.743 mW
+Idle over search power (limit 15%)             9.35%                 9.46%
+Static drop, VDD and VSS (limit 2%)            0.069%, 0.079%        0.052%, 0.054%
+Length of the measured run (goal 584,000 ns)   584,754 ns            584,754 ns
+=============================================  ====================  ====================
+
+The worst setup path runs through the DLL's decision, from its threshold
+register to the code index. The integration notes, section 15, compare
+timing and power in full, and run record 033 gives the preamble
+measurement.
+
+1.7 Sign-off result
+-------------------
+
+Run 034's first whole sign-off failed the rebuilt check alone, because the
+feed points of release 1.0's grid stage had not been built on the working
+build. With ``make power-sources`` the second gave SIGNOFF PASS with 32
+checks, and the project's scripts passed once the idle power dumps were
+fixed. Run 035 then ran ``--release`` on ``bbrx-v16`` at commit 4c27f27, on
+run 034's build, and gave SIGNOFF PASS with 33 checks passed and nothing
+pending, the record check finding run 034's 20 figures. Release 1.6 is
+signed off and released (run record 034).
+
+1.8 Left open and unchecked
+---------------------------
+
+These items are left open by release 1.6:
+
+* The six mutant survivors of release 1.5 remain, and no term of the change
+  was drawn. Four terms of the change alter no outcome within section 2.4's
+  conditions, so a mutant on them can survive the bench (design review
+  R58).
+* The reference model's tracking loses most slow-clock slots, so the case
+  ``slow_clock`` keeps to the carrier phases where it receives them.
+* Section 4.8's figures rest on the tracking unit and the deframer alone,
+  with the start placed by the script and the search result from the
+  model.
+* ID reads the same in releases 1.4, 1.5 and 1.6.
+* No clean-clone ``make signoff`` of all four levels has run at this
+  release, and releases 1.4 and 1.5 are no longer built by it.
+* Crosstalk, the drop during a search, DRC density and the kit's extra
+  rules were not checked, as in every release.
+
+2 Release 1.5: tracking start, in metal on release 1.4
+======================================================
+
+2.1 Purpose
 -----------
 
 In releases 1.0 to 1.4 a tracking start did not load the tracking unit's
@@ -40,7 +204,7 @@ loads the word held at the FIFO's output at every start. The change is made
 in metal alone on release 1.4's layout, and releases 1.0 to 1.4 stay
 buildable and signed off as they are.
 
-1.2 Level, configuration and limits
+2.2 Level, configuration and limits
 -----------------------------------
 
 The level is ``bbrx-eco3`` and its configuration ``signoff/bbrx_eco3.toml``,
@@ -60,7 +224,7 @@ The configuration plants release 1.4's tracking start back into a copy of
 the patched RTL, besides the two faults of release 1.4, and the bench must
 fail on each.
 
-1.3 What stays
+2.3 What stays
 --------------
 
 Every cell of release 1.4, its places, the outline, pins, grid and SRAMs
@@ -70,7 +234,7 @@ reference, section 5.12). The RTL, bench, flow stages and configurations of
 releases 1.0 to 1.4 are not edited, and the 1.4 stage's procedures moved
 into ``flow/spare_eco.tcl`` without changing its database.
 
-1.4 What changed
+2.4 What changed
 ----------------
 
 * ``eco/eco3_rtl.patch`` loads the current-word and previous-phases
@@ -84,7 +248,7 @@ into ``flow/spare_eco.tcl`` without changing its database.
   the word registers' clock gate, each input taken from the nearest net
   that carries its signal (specification, section 5.9).
 
-1.5 Runs and commits
+2.5 Runs and commits
 --------------------
 
 The commits of release 1.5 are given in the table below.
@@ -119,7 +283,7 @@ Run     What ran                                        Result
         build at commit 684df80                         pending, mutants 27 of 30 and 17 of 20
 ======  ==============================================  ==============================================
 
-1.6 Results
+2.6 Results
 -----------
 
 The main figures are given in the table below beside release 1.4's. The
@@ -148,7 +312,7 @@ The new NOR and inverter switch with the chip strobe, and the block's
 power over the workload rises by 0.007 mW. The integration notes, section
 14.2, compare timing and power in full.
 
-1.7 Sign-off result
+2.7 Sign-off result
 -------------------
 
 Run 030, the first whole sign-off on the working build, passed 31 checks
@@ -163,7 +327,7 @@ and its views equal the committed ones. Run 032 then ran ``--release`` on
 SIGNOFF PASS with 33 checks passed and nothing pending. Release 1.5 is
 signed off and released (run record 031).
 
-1.8 Left open and unchecked
+2.8 Left open and unchecked
 ---------------------------
 
 These items are left open by release 1.5:
@@ -182,10 +346,10 @@ These items are left open by release 1.5:
 * Magic crashed once in run 030 while it read the GDS for LVS, with the
   machine loaded, and passed when run again.
 
-2 Release 1.4: metal-only change on release 1.3
+3 Release 1.4: metal-only change on release 1.3
 ===============================================
 
-2.1 Purpose
+3.1 Purpose
 -----------
 
 In releases 1.0 to 1.3 a frame with a bad CRC is committed to a packet
@@ -199,7 +363,7 @@ interface reference, sections 5.9, 5.12 and 7). The change is made in metal
 alone on release 1.3's layout, so the chip keeps release 1.3's base layers.
 Releases 1.0, 1.1 and 1.3 stay buildable and signed off as they are.
 
-2.2 Level, configuration and limits
+3.2 Level, configuration and limits
 -----------------------------------
 
 The level is ``bbrx-eco2`` and its configuration ``signoff/bbrx_eco2.toml``.
@@ -222,7 +386,7 @@ the bench must fail on each. One restores release 1.3's commit rule, so
 that a bad frame is committed and numbered. The other restores release
 1.0's status crossing, which release 1.1 corrected.
 
-2.3 What stays
+3.3 What stays
 --------------
 
 The outline, every signal and supply pin, the grid, the places of the six
@@ -232,7 +396,7 @@ abstract is release 1.3's, line for line. Modes, clocks, port budgets and
 constraints are unchanged. The RTL, bench, flow stages and configurations
 of releases 1.0, 1.1 and 1.3 are not edited.
 
-2.4 What changed
+3.4 What changed
 ----------------
 
 The function changes as the bbrx receiver specification gives in sections
@@ -258,7 +422,7 @@ section 13.1. The changes are these:
 * The four CRC-good flip-flops stay in place and on their chains, cut off
   from the logic like spare cells. No flip-flop joins or leaves a chain.
 
-2.5 Runs and commits
+3.5 Runs and commits
 --------------------
 
 The commits of release 1.4 are given in the table below.
@@ -293,7 +457,7 @@ Run     What ran                                        Result
         build                                           pending
 ======  ==============================================  ==============================================
 
-2.6 Results
+3.6 Results
 -----------
 
 The main figures of run 026 are given in the table below beside release
@@ -326,7 +490,7 @@ The integration notes, section 13.4, compare the timing and power of the
 two releases in full. Every timing figure moved by under 3 ps and the power
 by under 0.001 mW.
 
-2.7 Sign-off result
+3.7 Sign-off result
 -------------------
 
 Run 026 gave SIGNOFF PASS for ``bbrx-eco2`` with 32 checks passed and two
@@ -345,7 +509,7 @@ coverage gave the figures of runs 025 and 026. Run 028 then ran
 and nothing pending. Release 1.4 is signed off and released (run record
 027).
 
-2.8 Rows measured by the project's scripts
+3.8 Rows measured by the project's scripts
 ------------------------------------------
 
 ``make signoff`` runs the project's own scripts on release 1.4's final
@@ -384,7 +548,7 @@ Release comparison                          pass: outline, SRAM places and abstr
 Clock power report (``eco2-clock-power``)   3.0872 mW, pass
 ==========================================  ==============================================
 
-2.9 Left open and unchecked
+3.9 Left open and unchecked
 ---------------------------
 
 These items are left open by release 1.4:
@@ -417,10 +581,10 @@ These items are left open by release 1.4:
   The run ``bad_release`` brackets it with releases about 2 ns apart at the
   closest.
 
-3 Release 1.3: low-power layout
+4 Release 1.3: low-power layout
 ===============================
 
-3.1 Purpose
+4.1 Purpose
 -----------
 
 Release 1.3 is a new layout of release 1.1's function, built to recover
@@ -430,7 +594,7 @@ clock tree and the placement that feeds it are built afresh. Releases 1.0
 and 1.1 stay buildable and signed off as they are. Release 1.3 was released
 by run 024.
 
-3.2 Level, configuration and limits
+4.2 Level, configuration and limits
 -----------------------------------
 
 The level is ``bbrx-lp``, its configuration ``signoff/bbrx_lp.toml`` and its
@@ -454,7 +618,7 @@ core clock insertion delay of at most 2.7 ns, the idle limit of 15% of
 search power, the hold-buffer cap, the approved cell list and the rules for
 cells on clock nets.
 
-3.3 What stays
+4.3 What stays
 --------------
 
 Release 1.3 is built from release 1.1's sources exactly. The RTL is the
@@ -465,7 +629,7 @@ pin, the supply pins and grid, and the places and orientations of the six
 SRAMs are those of release 1.1, so the chip's floorplan and abstract do not
 change. Modes, clocks, port budgets and constraints are unchanged.
 
-3.4 What changed
+4.4 What changed
 ----------------
 
 Only placement and the clock tree change (bbrx receiver specification,
@@ -479,7 +643,7 @@ post-route repair fixes slew and fanout before hold. Run record 020 gives
 the analysis of release 1.1 that chose these changes, and run record 021 the
 trials, the faults found and the comparison with release 1.1.
 
-3.5 Runs and commits
+4.5 Runs and commits
 --------------------
 
 The runs of release 1.3 are listed in the table below.
@@ -498,7 +662,7 @@ Run     Commit    What ran                                    Result
 024     b6fcb69   ``--release`` on the build of run 023       SIGNOFF PASS, 33 checks, nothing open
 ======  ========  ==========================================  ==========================================
 
-3.6 Results
+4.6 Results
 -----------
 
 The goals and the main figures of run 022 are given in the table below
@@ -518,7 +682,7 @@ Hold buffers                                   2.03%                 3.22%
 Clock buffers and inverters                    1,681                 1,233
 =============================================  ====================  ====================
 
-3.7 Sign-off result
+4.7 Sign-off result
 -------------------
 
 Run 023 rebuilt releases 1.0, 1.1 and 1.3 from a clean clone of b6fcb69
@@ -527,7 +691,7 @@ release 1.3's databases, views and pictures the same as run 022's. Run 024
 gave SIGNOFF PASS with ``--release`` on ``bbrx-lp``, so release 1.3 is
 released. Run record 023 has the lines.
 
-3.8 Left open and unchecked
+4.8 Left open and unchecked
 ---------------------------
 
 The skew over all registers is 1.280 ns against 0.577 ns in release 1.1,
@@ -538,10 +702,10 @@ analysed, and DRC ran without the kit's extra rules and without density.
 The RTL waste that run record 020 lists is left for a later release. Run
 record 021, section 7, lists the rest.
 
-4 Release 1.2: timing models
+5 Release 1.2: timing models
 ============================
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.2 hands over the layout of release 1.1 unchanged, with new timing
@@ -575,7 +739,7 @@ The changes are these:
   ``mac_tready`` setup at the slow corner, and by 1.911 ns and 0.091 ns at
   the fast corner (runs 014 and 018).
 
-4.2 Runs and commits
+5.2 Runs and commits
 --------------------
 
 Release 1.2 was signed off three times, each time by a clean-clone ``make
@@ -621,7 +785,7 @@ first built and passed after the clone was moved (record 018). The commits
 after 5971b95, up to the limits of release 1.3, change only the README, the
 integration notes and the run records.
 
-4.3 Sign-off result
+5.3 Sign-off result
 -------------------
 
 Runs 015, 017 and 019 gave SIGNOFF PASS with 33 checks and nothing open, so
@@ -629,12 +793,12 @@ release 1.2 is released from commits a4d339f, a7e991b and 5971b95, whose
 files are the same. ``signoff/pending`` holds no row. The model check
 agrees with flat timing within 11 ps either way in all ten of its runs, in
 each of runs 014, 016 and 018. The block's figures are those of release 1.1
-(section 5.3). At this release the specification, the interface reference,
+(section 6.3). At this release the specification, the interface reference,
 the design review (R1 to R28), the reference model and bench cases, the
 constraints, the approved cell list and its audit, and the integration notes
 are closed.
 
-4.4 Left open and unchecked
+5.4 Left open and unchecked
 ---------------------------
 
 The timing models leave out crosstalk, the SRAM models' own accuracy, the
@@ -642,12 +806,12 @@ scan capture mode, input slews other than ``sg13g2_buf_4``'s and derates
 other than 5% (integration notes, section 11.3). They were compared with
 flat timing at the two pin conditions of the model check only. The
 asynchronous resets' assertion through their synchronizers ends at no timing
-check. Every item that release 1.1 left open (section 5.5) stays open.
+check. Every item that release 1.1 left open (section 6.5) stays open.
 
-5 Release 1.1: status crossing ECO
+6 Release 1.1: status crossing ECO
 ==================================
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 Release 1.1 is a functional ECO of release 1.0 on its signed-off layout. The
@@ -700,7 +864,7 @@ Two items of release 1.0 were closed:
   ``fab_clk`` cycle) is caught by the new main-bench run
   ``command_snapshot``.
 
-5.2 Runs and commits
+6.2 Runs and commits
 --------------------
 
 The runs of release 1.1 are given in the table below.
@@ -713,7 +877,7 @@ Run    Commit    Run                                                  Result
 013    71f59a9   ``--release`` on the build of run 012                SIGNOFF PASS, 33 checks, nothing open
 =====  ========  ===================================================  =====================================
 
-5.3 Sign-off result
+6.3 Sign-off result
 -------------------
 
 Release 1.1 passed sign-off in run 012 and was released in run 013. Runs
@@ -741,7 +905,7 @@ its ``frozen`` and ``goals`` checks. The ECO's worst recovery path of the
 core reset fell from +2.682 to +1.345 ns, through the reset branches that
 took the new flip-flops.
 
-5.4 Rows measured by the project's scripts
+6.4 Rows measured by the project's scripts
 ------------------------------------------
 
 The project's own target scripts run on the ECO's database as ``make
@@ -749,7 +913,7 @@ eco1-targets``, ``eco1-port-slack``, ``eco1-scan-shift``, ``eco1-audit`` and
 ``eco1-picture``. They give the idle power, insertion delay, hold buffer,
 clock gating, port and scan rows of the README's targets table.
 
-5.5 Left open and unchecked
+6.5 Left open and unchecked
 ---------------------------
 
 These items were left open by release 1.1 and stay open in release 1.2:
@@ -783,10 +947,10 @@ These items were left open by release 1.1 and stay open in release 1.2:
 * The clock network takes 6.97 of the workload's 11.62 mW. Release 1.3
   addresses it.
 
-6 Release 1.0: first sign-off
+7 Release 1.0: first sign-off
 =============================
 
-6.1 What it is
+7.1 What it is
 --------------
 
 Release 1.0 is the block as planned, at 32 correlators (``CORRELATORS`` =
@@ -797,7 +961,7 @@ The constraints for ``func`` and ``shift``, the approved cell list with its
 audit, the floorplan, grid, placement, scan chains, clock tree, routing,
 post-route ECO stage, fill and GDS are those that releases 1.1 and 1.2 keep.
 
-6.2 Runs and commits
+7.2 Runs and commits
 --------------------
 
 The runs of release 1.0 are given in the table below. Its figures are those
@@ -811,7 +975,7 @@ Run    Commit    Run                                           Result
 011    b0010f5   ``--release``                                 SIGNOFF PASS, 31 checks, nothing open
 =====  ========  ============================================  =========================================
 
-6.3 Sign-off result
+7.3 Sign-off result
 -------------------
 
 Release 1.0 is released from commit b0010f5 (run 011). It stays buildable.
@@ -820,7 +984,7 @@ Release 1.0 is released from commit b0010f5 (run 011). It stays buildable.
 and 018. On 1.0's database in run 018 the target scripts gave run 010's
 figures (insertion delay 2.241 ns, hold buffers 2.03%, idle power 12.20%).
 
-6.4 Left open
+7.4 Left open
 -------------
 
 Release 1.1 closed two items that release 1.0 left open, the short core
@@ -828,7 +992,7 @@ resets of specification section 11 and mutant 92 of the control draw
 (section 5.1). The items that remain open are listed for release 1.1 in
 section 5.5.
 
-7 Rebuild and test times
+8 Rebuild and test times
 ========================
 
 ``make signoff`` rebuilds every stage of release 1.0 from the checkout, the

@@ -1543,6 +1543,46 @@ Of the 360 spare gates and flip-flops 353 remain, all 30 flip-flops among
 them. No flip-flop joins or leaves a scan chain, and the moved enable pin
 leads to no scan input.
 
+5.10 Layout of release 1.6
+--------------------------
+
+Release 1.6 adds the DLL's acquisition and off-chip mark of section 4.9. The
+change needs two flip-flops, a comparison of the 16-bit difference with four
+times the 15-bit strength either way, and the mark in four terms of the carrier
+loop. Its synthesis has 27,108 cells against release 1.5's 26,719. The 353
+spare cells that release 1.5 leaves are two-input gates, inverters, buffers,
+multiplexers and 30 flip-flops in clusters about 190 um apart (section 5.6),
+and the carrier loop's terms would change logic inside its synthesised netlist
+that no register names, so the change does not fit in metal. Release 1.6 is
+therefore laid out afresh from the synthesis of the patched sources, by release
+1.3's stages (section 5.5) with their settings. The stages of releases 1.4 and
+1.5 are not needed for it and are not built.
+
+The level is ``bbrx-v16``, with the limits and power goals of release 1.3.
+Its frozen table holds release 1.3's final database, which releases 1.4 and
+1.5 keep, for the ports, pins, pin order, outline and TopMetal1, and the
+release comparison holds the SRAM places and the abstract, which is release
+1.5's line for line. The floorplan, grid, pins, SRAM places, spare clusters
+and clock structure are release 1.3's, and every standard cell is placed
+anew. The core scan chains hold 655 or 656 flip-flops each, 3,932 in all,
+chain 6 holds 743 and chain 7 343, 5,018 with the 30 spare flip-flops. The
+main figures of run 034 are given in the table below beside release 1.5's.
+
+==============================================  ==================  ==================
+Figure                                          Release 1.5         Release 1.6
+==============================================  ==================  ==================
+Cells in synthesis                              26,719              27,108
+Standard-cell area                              612,364 um2         618,623 um2
+``core_clk`` setup slack, slow corner           +1.085 ns           +0.495 ns
+Hold slack, worst corner                        +0.050 ns           +0.045 ns
+Core clock insertion delay                      2.314 ns            2.413 ns
+Hold buffers                                    2,686, 3.22%        2,872, 3.41%
+Power of the block, typical corner              7.672 mW            7.743 mW
+==============================================  ==================  ==================
+
+The worst setup path of release 1.6 runs from the DLL's threshold register
+through the comparison and the decision to the code index, 24 cells deep.
+
 6 Memories
 ==========
 
@@ -2031,8 +2071,10 @@ again, so its draw differs from release 1.1's. It leaves survivors 2, 13 and
 another mutant, which is caught. Release 1.5's patch changes the tracking
 unit, and number 14 of its first draw inverted chip 28 of the tracking
 code, which no run saw until ``single_chip`` was added. With it the draw
-leaves the same six survivors as release 1.4's (run 029). None of them
-changes anything that a port can show. The reasons are below.
+leaves the same six survivors as release 1.4's (run 029). Release 1.6's
+patch changes the DLL and the carrier loop, and its draw leaves the same
+six again (run 034), with none of the new terms drawn. None of them changes
+anything that a port can show. The reasons are below.
 
 * Survivor 2, ``!stop`` held at 1 in the capture's ready logic, takes the
   chip that opens a window in the cycle of a stop and writes it to address
@@ -2085,8 +2127,8 @@ its four slot-length stops landing on the arctangent's last iteration. A
 change of the tracking or deframer pipeline by more than a cycle or two moves
 that point out of the four, and the run would still pass on the design.
 
-The branches not reached are 9 in release 1.1, 8 in release 1.4 and 7 of
-661 in release 1.5 (run 032). Up to release 1.4 they included the DLL's step
+The branches not reached are 9 in release 1.1, 8 in release 1.4, 7 of 661
+in release 1.5 (run 032) and 7 of 673 in release 1.6 (run 034). Up to release 1.4 they included the DLL's step
 earlier across a chip boundary, which moves the code index forward, since no
 case has the negative clock offset over a long frame that would drive it.
 The run ``tracking_start`` reaches that step with its narrow dead band. The

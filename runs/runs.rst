@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 to 019 and 022 to 032 give the sign-off command's figures on extracted
+runs 008 to 019, 022 to 032, 034 and 035 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -368,3 +368,36 @@ starting point of the crossing fix.
      - 36,173
      - 604,466
      - 031_release_1v5.rst
+   * - 033
+     - release 1.6 bench on releases 1.5 and 1.6, preamble measurement of both
+     - ba21e34
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 033_bench_1v6.rst
+   * - 034
+     - release 1.6 laid out by release 1.3's stages, views, whole sign-off of ``bbrx-v16``, SIGNOFF PASS, every script passing
+     - 4c27f27
+     - +0.495 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 36,877
+     - 610,665
+     - 034_v16.rst
+   * - 035
+     - release 1.6 (``--release`` on ``bbrx_v16.toml``), SIGNOFF PASS, 33 checks
+     - 4c27f27
+     - +0.495 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 36,877
+     - 610,665
+     - 034_v16.rst
