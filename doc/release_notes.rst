@@ -1018,4 +1018,6 @@ a4d339f   20.5 min    beside the first 20 minutes of run 014
 0231d48   20.4 min
 5971b95   12.6 min    new machine (Debian 13, OpenROAD 26Q2, Yosys 0.69)
 ddbbdb4   12.9 min    new machine, the next commit (d52fa4e) changed only the README
+4c27f27   24.7 min    release 1.6, beside run 035
+d1387b0   23.1 min    release 1.6 with the release scripts as one template
 ========  ==========  ================================================================
