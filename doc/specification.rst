@@ -2157,3 +2157,9 @@ The items below are still open.
   netlist by the same run without that check. The delays of the routed
   crossing wires are bounded by the constraints of section 8.3 and were not
   simulated.
+* The preamble figures of section 4.8 come from the tracking unit and the
+  deframer alone (run 033), with the search result from the model and the
+  tracking start placed by the script two cycles after a chip. The whole
+  design was not swept here. Release 1.5's figures from a sweep of the
+  whole design, made outside this repository, were lower at six and seven
+  symbols than its unit-level ones.
