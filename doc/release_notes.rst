@@ -21,7 +21,7 @@ Release  Level           Configuration               Runs                       
 1.3      ``bbrx-lp``     ``signoff/bbrx_lp.toml``    020 to 024                    SIGNOFF PASS, released
 1.4      ``bbrx-eco2``   ``signoff/bbrx_eco2.toml``  025 to 027, 028 (release)     SIGNOFF PASS, released
 1.5      ``bbrx-eco3``   ``signoff/bbrx_eco3.toml``  029 to 031, 032 (release)     SIGNOFF PASS, released
-1.6      ``bbrx-v16``    ``signoff/bbrx_v16.toml``   033, 034, 035 (release)       SIGNOFF PASS, released
+1.6      ``bbrx-v16``    ``signoff/bbrx_v16.toml``   033, 034, 035 (release), 036  SIGNOFF PASS, released
 =======  ==============  ==========================  ============================  ==================================
 
 1 Release 1.6: tracking acquisition, new layout
@@ -122,6 +122,8 @@ Run     What ran                                        Result
         project's scripts, on the working build
 035     ``--release`` on ``bbrx-v16``, on run 034's     SIGNOFF PASS, 33 checks passed, nothing
         build at commit 4c27f27                         pending, mutants 27 of 30 and 17 of 20
+036     ``make -j 2 signoff``, clean clone of 12cce2d,  SIGNOFF PASS at all four levels, every
+        empty build cache, 212 minutes                  database equal to the released one
 ======  ==============================================  ==============================================
 
 1.6 Results
@@ -165,7 +167,11 @@ checks, and the project's scripts passed once the idle power dumps were
 fixed. Run 035 then ran ``--release`` on ``bbrx-v16`` at commit 4c27f27, on
 run 034's build, and gave SIGNOFF PASS with 33 checks passed and nothing
 pending, the record check finding run 034's 20 figures. Release 1.6 is
-signed off and released (run record 034).
+signed off and released (run record 034). Run 036 rebuilt releases 1.0,
+1.1, 1.3 and 1.6 from a clean clone of commit 12cce2d on an empty build
+cache with ``make -j 2 signoff``. Every level gave SIGNOFF PASS, every
+database, view and picture came out equal to the released ones, and the
+record rows came out unchanged (run record 036).
 
 1.8 Left open and unchecked
 ---------------------------
@@ -182,8 +188,8 @@ These items are left open by release 1.6:
   with the start placed by the script and the search result from the
   model.
 * ID reads the same in releases 1.4, 1.5 and 1.6.
-* No clean-clone ``make signoff`` of all four levels has run at this
-  release, and releases 1.4 and 1.5 are no longer built by it.
+* Releases 1.4 and 1.5 are no longer built by ``make signoff``. They
+  build at commit 64b589f and were last rebuilt in run 031.
 * Crosstalk, the drop during a search, DRC density and the kit's extra
   rules were not checked, as in every release.
 
@@ -1020,4 +1026,5 @@ a4d339f   20.5 min    beside the first 20 minutes of run 014
 ddbbdb4   12.9 min    new machine, the next commit (d52fa4e) changed only the README
 4c27f27   24.7 min    release 1.6, beside run 035
 d1387b0   23.1 min    release 1.6 with the release scripts as one template
+12cce2d   38.7 min    release 1.6 documents, beside the first 39 minutes of run 036
 ========  ==========  ================================================================

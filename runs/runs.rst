@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner (1.08 V, 125 C) with 5% OCV. Up to run 006 the
 clocks are ideal and overflow is that of a trial global route. From run 007
 on the clock tree is built, hold is the worst over the three corners, and
-runs 008 to 019, 022 to 032, 034 and 035 give the sign-off command's figures on extracted
+runs 008 to 019, 022 to 032, 034 to 036 give the sign-off command's figures on extracted
 parasitics, with DRC counted by the kit's decks. Cells are standard cells
 after repair, without fill, diodes or tap cells, and area is their area. Run
 000 is the first placement of the full design, kept in record 003 as the
@@ -401,3 +401,14 @@ starting point of the crossing fix.
      - 36,877
      - 610,665
      - 034_v16.rst
+   * - 036
+     - 1.0, 1.1, 1.3 and 1.6 rebuilt from a clean clone on an empty build cache, whole sign-off of all four levels, SIGNOFF PASS, every database equal to the released ones
+     - 12cce2d
+     - +0.495 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 36,877
+     - 610,665
+     - 036_clean_clone_1v6.rst

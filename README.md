@@ -36,13 +36,13 @@ releases are listed in the table below.
 
 | Release | Level | Configuration | Runs | Commit | Sign-off result |
 |---|---|---|---|---|---|
-| 1.0 | `bbrx` | `signoff/bbrx.toml` | 010, released in 011, rebuilt in 012, 014, 016, 018, 023 and 031 | b0010f5 | SIGNOFF PASS, released |
+| 1.0 | `bbrx` | `signoff/bbrx.toml` | 010, released in 011, rebuilt in 012, 014, 016, 018, 023, 031 and 036 | b0010f5 | SIGNOFF PASS, released |
 | 1.1, ECO on 1.0 | `bbrx-eco1` | `signoff/bbrx_eco1.toml` | 012, released in 013 | 273b00c, 71f59a9 | SIGNOFF PASS, released |
 | 1.2, timing models | `bbrx-eco1` | `signoff/bbrx_eco1.toml` | 014 and 015, 016 and 017, 018 and 019 | a4d339f, a7e991b, 5971b95 | SIGNOFF PASS, released with nothing open |
-| 1.3, low-power layout | `bbrx-lp` | `signoff/bbrx_lp.toml` | 020 (analysis), 021 (trials), 022, rebuilt in 023 and 031, released in 024 | b6fcb69 | SIGNOFF PASS, released with nothing open |
+| 1.3, low-power layout | `bbrx-lp` | `signoff/bbrx_lp.toml` | 020 (analysis), 021 (trials), 022, rebuilt in 023, 031 and 036, released in 024 | b6fcb69 | SIGNOFF PASS, released with nothing open |
 | 1.4, metal-only change on 1.3 | `bbrx-eco2` | `signoff/bbrx_eco2.toml` | 025 (bench and mutants), 026, rebuilt in 027 and 031, released in 028 | fe083cb, 4fa3e8b, 2411d99, 3e03c67 | SIGNOFF PASS, released |
 | 1.5, metal-only change on 1.4 | `bbrx-eco3` | `signoff/bbrx_eco3.toml` | 029 (bench and mutants), 030, 031, released in 032 | 95dc67e to 9a78fe2 | SIGNOFF PASS, released |
-| 1.6, new layout of the tracking repair | `bbrx-v16` | `signoff/bbrx_v16.toml` | 033 (bench and preamble measurement), 034, released in 035 | 64b589f to 4c27f27 | SIGNOFF PASS, released |
+| 1.6, new layout of the tracking repair | `bbrx-v16` | `signoff/bbrx_v16.toml` | 033 (bench and preamble measurement), 034, released in 035, rebuilt in 036 | 64b589f to 4c27f27 | SIGNOFF PASS, released |
 
 The RTL and bench changes of releases 1.4 to 1.6 are patches in `eco/` on
 the 1.1 sources. Release 1.6 is built by `flow/v16.mk` from the synthesis
@@ -65,7 +65,9 @@ clone. Release 1.4's equal release 1.3's in every row but the block's power,
 7.665 mW (run 026). Release 1.5's are those of run 030 at commit 6da3ed9,
 whose database run 031 rebuilt byte for byte from a clean clone. Release
 1.6's are those of run 034 on the working build at commit 4c27f27, from the
-sign-off command and the project's scripts on the same database. Timing has
+sign-off command and the project's scripts on the same database, which run
+036 rebuilt byte for byte from a clean clone of commit 12cce2d with the
+same figures. Timing has
 extracted parasitics and 5% OCV, setup at the slow corner and hold at every
 corner. Power is taken over the whole workload run in `func` at the typical
 corner. The targets are given in the table below.
@@ -137,9 +139,10 @@ release under the command's bars. These items stay open:
 - The RTL waste that run record 020 found is left for a later release.
 
 CI (`.ci/run`, with an empty HOME) last ran on a clean clone of commit
-d1387b0 and passed in 1388 s (23.1 minutes), with the start of a
-clean-clone `make -j 2 signoff` beside its last five minutes (run record
-034, section 5). The commits after it change documents and run records only.
+12cce2d and passed in 2320 s (38.7 minutes), beside the first 39 minutes
+of run 036's clean-clone `make -j 2 signoff` (run record 036, section 3).
+Alone, at commit d1387b0, it took 23.1 minutes. The commits after 12cce2d
+change the README, the release notes and the run records only.
 
 ## Tools
 
@@ -190,9 +193,11 @@ v16`), the last two beside 1.0's with `-j 2`, and the views of 1.1, 1.3 and
 `signoff/bbrx_v16.toml`, each beside the project's own target scripts. The
 model checks, scan shifts, audits, pictures, the comparisons of 1.3 with
 1.1 and of 1.6 with 1.3, and the clock power reports of 1.3 and 1.6 follow.
-All parts run even when one fails, and the target then fails. It has not
-run whole since releases 1.4 and 1.5 left it. In run 031, with them, it took
-128 minutes on the 15-core build machine. Release 1.6's layout took 25.5
+All parts run even when one fails, and the target then fails. In run 036,
+at commit 12cce2d on an empty build cache, it took 212 minutes on the
+15-core build machine, with a CI dry run beside its first 39 minutes, and
+every database came out equal to the released one. In run 031, with
+releases 1.4 and 1.5 in it, it took 128 minutes. Release 1.6's layout took 25.5
 minutes and its sign-off 12 minutes in run 034. The port slack scripts
 (`make eco1-port-slack`, `lp-port-slack`, `v16-port-slack`) are not part of
 it and run on their own, as does the preamble measurement (`make
